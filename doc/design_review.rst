@@ -1,0 +1,137 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it
+and got only the requirements and the plan. Each worked concrete cases through
+the plan and reported only faults that it could show. A second reading of the
+plan added six cases (S1 to S6). The table keeps each finding, its fix and the
+test or run that covers it. Bench runs are named by their ``+test`` plusarg.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A credit spent at selection in cycle s comes back in s+6 at best, so 16
+       credits allow at most 2.3 operations a cycle, below the peak of four.
+     - high
+     - Alignment and decode share one stage, so the credit loop is 6 + r
+       cycles. The pool is 32 credits, enough for r = 2, and returned credits
+       are spent in the cycle after they arrive.
+     - ``workload`` (FIGURE ops_per_cycle, credits returned at r = 2) and
+       ``credits`` (pool empty, late returns, never exceeded)
+   * - R2
+     - A redirect to a 32-bit instruction that straddles two words needs a
+       second read five or more cycles later, so the operation arrives in
+       cycle 10 to 12.
+     - high
+     - With PC[2:1] = 3 and no residue, selection holds the bank for two
+       back-to-back reads. The operation arrives in cycle 7. The hit check
+       covers both lines.
+     - ``redirect`` (every halfword offset, 16- and 32-bit, word and line
+       ends, FIGURE redirect_cycles asserted at most 7)
+   * - R3
+     - A registered ready on a channel on which the block sends repeats or
+       drops a transfer (``axi_bready``, ``axi_rready``, ``fill_req_ready``).
+     - high
+     - These three readies drive the hold mux of the output register
+       directly. Receiving channels keep a pin register and a two-entry skid
+       buffer behind a registered ready.
+     - ``handshake`` (ready held high and random on every channel, one
+       transfer per handshake)
+   * - R4
+     - A trap redirect and the write-back of an older operation of the same
+       thread land on one edge, so the thread resumes on the old path or
+       waits for a redirect that never comes.
+     - high
+     - Every write-back carries its selection's path count and is ignored on a
+       mismatch. A redirect wins on a shared edge and masks its thread from
+       selection while in the input register. A start waits for an owed
+       redirect.
+     - ``traps`` (a trap redirect against an operation in each stage, branch
+       and plain, a late redirect after a restart)
+   * - R5
+     - A line checked only when accepted can be written after a redirect moved
+       the window, and a line requested before FENCE.I or a restart can bring
+       back old code.
+     - high
+     - A line is checked against the window when it is written. Each thread
+       counts outstanding requests. FENCE.I and a start empty the window only
+       when the count is zero. The fabric is reset with the core domain.
+     - ``fills`` (out-of-order returns, window moved while lines are staged or
+       in flight, FENCE.I and restart with requests outstanding)
+   * - R6
+     - The stall mask was read one cycle late, so two operations of a stalled
+       thread could reach the pins after the stall bit.
+     - medium
+     - Selection reads the stall mask straight from the input register. At
+       most one operation follows a stall.
+     - ``stall`` (stall bits in every phase of a selection)
+   * - R7
+     - Eight core chains and two register chains cannot be balanced within
+       10%.
+     - medium
+     - One chain length is chosen after synthesis and each domain gets
+       ceil(flops / length) chains.
+     - CI floorplan and scan check, scan shift simulation
+   * - R8
+     - A bank address register in the channel adds a cycle to the redirect
+       path, which has none to spare.
+     - medium
+     - Selection drives the SRAM pins directly. The channel holds only the
+       address muxes and write-data registers.
+     - ``redirect``
+   * - S1
+     - A redirect in the input register during the second cycle of a fill
+       write moves the window on the same edge as fill completion, so an old
+       line is marked valid in the new window.
+     - high
+     - The valid bit is set only when the line lies in the window as it stands
+       after that edge. A redirect, window advance, start or end of a FENCE.I
+       on the same edge wins.
+     - ``fills``
+   * - S2
+     - After FENCE.I, the redirect releases the thread while a request from
+       before the fence is outstanding, or the window is emptied before the
+       store has completed.
+     - high
+     - From the decode of FENCE.I the thread makes no request and is not
+       selected. Once its redirect has arrived and no request is outstanding,
+       the window is emptied at the redirect's target and the thread runs.
+     - ``fills``
+   * - S3
+     - A thread restarted while it owes a redirect keeps its path bit while
+       the execution cluster toggles its own, so every later operation is
+       dropped and the thread hangs.
+     - high
+     - Every redirect advances the path count, in every state. During a start
+       pending only its target is discarded.
+     - ``traps``
+   * - S4
+     - Two trap redirects close together return a one-bit path to its old
+       value, so an abandoned operation looks live.
+     - high
+     - The path is a three-bit count. Fewer than eight redirects can arrive
+       while one operation is between selection and issue.
+     - ``traps`` (two close redirects)
+   * - S5
+     - Sign-off assumes both clocks aligned at the pins, but an integrator
+       balancing insertion delays moves one pin against the other, and the
+       internal crossing paths then fail.
+     - medium
+     - The pins must be aligned within 20 ps, and that skew is added to the
+       setup and hold uncertainty between the two clocks. The two trees are
+       matched inside the block.
+     - Constraints (inter-clock uncertainty), clock tree run (not built yet)
+   * - S6
+     - Asynchronous reset assertion of one domain changes the inputs of flops
+       that the other domain reads without a synchronizer.
+     - medium
+     - Both resets are synchronized on assertion and release by two plain
+       flops. The minimum reset pulse is four clock cycles.
+     - ``core_reset`` and ``reg_reset``

@@ -1,0 +1,255 @@
+Brassica-DEC decode cluster plan
+================================
+
+The decode cluster feeds one execution cluster of a SmartNIC packet engine. It
+buffers the RV32IMC code of ``THREADS`` hardware threads (32 as built), selects
+up to four threads a cycle from four different instruction buffer banks,
+aligns, expands and decodes one instruction for each, and issues the four
+operations to the execution cluster. Threads are interleaved as in
+"Performance Gain from Data and Control Dependency Elimination in Embedded
+Processors" (Codreanu and Hobincu), section II.A: a thread holds at most one
+instruction between selection and issue, so the block has no branch
+prediction, flush or forwarding, and a redirect simply replaces the thread's
+fetch pointer.
+
+The block is flat, one level ``decode_cluster``, closed on ASAP7 with the
+routing stack cut to M1 to M7. The ports, registers and every rule that the
+testbench checks are given in the interface note (``interface.rst``). This
+note gives the structure, the clocking, the floorplan and the budgets behind
+them.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - contents
+   * - Return inputs
+     - ``return_input``
+     - input register of the stall mask, redirect and credit return
+   * - Thread table
+     - ``thread_table``
+     - per thread: PC, path count, buffer window and valid bits, residue
+       halfword, outstanding requests, enable, wait, in-flight, FENCE.I and
+       start state; eligibility
+   * - Thread select
+     - ``thread_select``
+     - per-bank round robin, pick of up to four banks, bank busy, credit pool,
+       slot control
+   * - Fill port
+     - ``fill_port``
+     - line channel with skid buffer, window check, two write engines, request
+       arbiter and queue, request output register
+   * - Instruction buffers
+     - ``ibuf_bank`` x8 around ``ibuf_ram``
+     - address and write mux, one ``fakeram7_128x64`` each
+   * - Read crossbar
+     - ``read_crossbar``
+     - eight 64-bit banks to four slots
+   * - Decode slots
+     - ``decode_slot`` x4 with ``rvc_expand`` and ``rv32_decode``
+     - halfword alignment, compressed expansion and RV32IM decode in one stage
+   * - Issue merge
+     - ``issue_merge``
+     - lane packing and output register
+   * - Registers
+     - ``axi_regs``
+     - AXI4-Lite slave, enables, start addresses, status
+   * - Wrappers
+     - ``reset_sync``, ``clock_gate``, ``rx_channel``
+     - reset synchronizer, integrated clock gate, receive channel
+
+Thread t lives in bank t mod 8 at local index t div 8. A bank word address is
+{local index, word}, 2 + 5 bits, so each thread owns 32 words of 64 bits, which
+is 256 bytes or 64 four-byte instructions. The window of a thread is 16
+consecutive 16-byte lines, and line L sits in slot L[7:4] of the thread's
+words. A fill line is two words, so it takes its bank for two cycles.
+
+Pipeline
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - work
+     - registered at its end
+   * - IN
+     - return bus from the east pins
+     - stall mask, redirect, credit return
+   * - TS
+     - redirect applied to PC, path count and window, hit check, fill
+       completion, write-backs from DEC, starts
+     - thread table and eligibility
+   * - SEL
+     - per-bank round robin, pick of up to four banks, credit reservation,
+       bank address and enable
+     - SRAM address (captured by the SRAM), slot control
+   * - RD
+     - SRAM read and crossbar
+     - slot word
+   * - DEC
+     - alignment with the residue, compressed expansion, decode, next PC
+     - decoded operation, write-back
+   * - ISS
+     - packing onto the lowest lanes
+     - issue pins
+
+The select loop runs in one cycle from the registered eligibility, bank busy
+and credit state, and from the stall mask and redirect in the IN register, to
+the grants and the round-robin update. Each bank's address comes from its own
+round robin, and the pick of banks reaches only the read enables, so the
+bank-level pick stays off the address path. Nothing stands between SEL and
+the SRAM pins.
+
+Derived figures
+---------------
+
+Redirect latency. A redirect on the pins in cycle 0 is in the IN register in
+cycle 1, where TS writes the target and the new eligibility. SEL reads the
+bank in cycle 2, RD in 3, DEC in 4 and ISS in 5, so the operation is on the
+issue pins in cycle 6. A target at PC[2:1] = 3 with no residue is read twice
+back to back (the first word supplies the low halfword), which moves the
+operation to cycle 7. The limit of seven cycles is then used up, so no stage
+can be added on this path.
+
+Turnaround. A thread selected in cycle s writes back from DEC at the end of
+s+2, TS takes it in s+3 and the thread can be selected again in s+4. Each
+thread therefore offers one operation every four cycles, so 32 threads offer 8
+a cycle and 24 offer 6, both above the peak of four. A bank offers THREADS/8
+reads every four cycles, so the eight banks together offer 8 or 6 reads a
+cycle.
+
+Credit loop. A credit reserved in cycle s is on the issue pins in s+4. With
+an execution cluster that holds an operation r cycles, the credit is back on
+the pins in s+5+r, in the IN register in s+6+r, and SEL spends it in that
+cycle. The loop is 6 + r cycles, so four operations a cycle need 4(6 + r)
+credits. ``CREDITS`` = 32 allows r = 2.
+
+Stall. SEL reads the stall mask from the IN register, so a stall bit on the
+pins in cycle c blocks selection from c+1. An operation selected in cycle c
+is still issued, so at most one operation follows a stall.
+
+Fill bandwidth. Straight-line code at four operations a cycle of about three
+bytes each needs about 12 bytes a cycle. The line channel takes one 16-byte
+line a cycle, and two write engines write two lines to different banks at
+once, so one line a cycle is sustained. A line written costs its bank two
+read cycles.
+
+Clocking
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - clocks
+   * - ``core_clk``
+     - 1.111 ns (900 MHz)
+     - everything except the register block
+   * - ``reg_clk``
+     - 2.222 ns (450 MHz)
+     - the AXI4-Lite slave and its registers
+
+The register clock is divided from the core clock outside the block and
+enters on its own pin, with its rising edge on every second core edge. The
+constraints create both clocks from time zero, and the limits list them as
+related, so paths between them are ordinary timed paths with no synchronizer.
+A path from ``reg_clk`` to ``core_clk`` gets one core period, and so does a
+path from ``core_clk`` to ``reg_clk``, from the core edge just before the
+register edge. Because the block's own paths between the clocks depend on the
+two pins being aligned, the integration requires them to arrive within 20 ps
+of each other. That skew is added to the uncertainty between the clocks
+(50 ps for setup, 28 ps for hold), and the two clock trees are matched inside
+the block.
+
+Each domain has its own reset pin, synchronized in its own domain by two plain
+flops with no asynchronous clear. Assertion and release are both synchronous,
+so no flop sees a reset edge that is not timed. Every other flop takes the
+synchronized reset synchronously, because no ASAP7 scan flop has an
+asynchronous reset. In test mode the synchronizer output is replaced by the
+reset pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - case analysis
+     - clocks
+   * - ``func``
+     - ``test_mode`` = 0, ``scan_en`` = 0
+     - as above
+   * - ``shift``
+     - ``test_mode`` = 1, ``scan_en`` = 1
+     - both at 10 ns (100 MHz)
+
+Uncertainty is 30 ps for setup and 8 ps for hold in both modes. Corners are SS
+(0.63 V, 100 C), TT and FF. The SRAM has a typical view only, so its arcs take
+a 10% derate, and every figure that rests on it is an estimate.
+
+Floorplan
+---------
+
+Sizes. The plan's estimate of 38,000 cells at about 0.14 um2 and eight macros
+of 16.72 x 21.6 um (2,890 um2 together) gives 8,210 um2. At 52% utilization
+that is a core of 15,790 um2, which at 1.5:1 is about 155 x 103 um. The first
+synthesis replaces the cell area, and the outline is frozen at RTL freeze.
+
+Data flows from west to east, and the regions follow it:
+
+- West strip: fill staging and the request arbiter, next to the fill pins.
+- Bank array: two columns of four macros. The west column is mirrored (MY)
+  and the east column is not (R0), so every pin edge faces a shared channel of
+  about 18 um, which holds the bank address muxes, the write-data registers
+  and the first level of the read crossbar. The stack is 86.4 um tall and
+  centred, which leaves about 8 um above and below it.
+- Middle: thread select against the channel, with the thread table around it.
+- Decode slots 0 to 3 from north to south, east of the thread table.
+- East strip: issue output registers and return input registers.
+- South band under the thread table: the register block, next to the AXI4-Lite
+  pins.
+- North-east corner: the 25 x 25 um process and thermal monitor, a hard
+  placement blockage and a routing blockage on M1 to M3. No pin lies on the
+  25 um of either edge beside it.
+
+Pins. The east edge carries 476 pins (4 issue valids, 400 operation bits, 32
+stall bits, 37 redirect bits and 3 credit bits) in the 78 um below the
+keep-out. M4 has a pitch of 48 nm, which gives 1,625 tracks there, or 3.4
+tracks a pin, so the pins alternate between M4 and M6. The west edge carries
+198 (163 on the line channel and 35 on the request channel). The south edge
+carries 106 AXI4-Lite pins, four clock and reset pins, ``test_mode``,
+``scan_en`` and 28 scan pins, 140 in all.
+
+Power grid
+----------
+
+M1 and M2 follow the rails. M5 straps run north to south and cross the macros,
+whose supply pins are on M4. M6 straps run east to west. M7 straps run north
+to south at a fixed pitch and are the block's supply pins, where the chip
+grid's M7 straps land. We plan about 15% of the tracks of M6 and of M7 for
+straps, against the limit of 30%, because the read crossbar needs M6 and M7
+over the bank array. Static IR drop must stay within 3% on VDD and VSS with
+3.5 mW in each SRAM.
+
+Test and clock gating
+---------------------
+
+Every flop except the four reset synchronizer flops is a scan flop. Chains are
+kept within one clock domain, so no lock-up latch is needed. One chain length
+L is chosen after synthesis, and each domain gets ceil(flops / L) chains, so
+every chain is within 10% of L. The port list carries 14 chains, 12 on the
+core clock and 2 on the register clock, from the estimate of about 6,700 core
+flops and 1,250 register flops. Clock gates with a test enable driven by
+``scan_en`` sit on the thread table entries, the start-address registers and
+the pipeline stages.
+
+Vt and cells
+------------
+
+LVT is the base library. SLVT is allowed only on critical paths, up to 25% of
+instances, and we aim at 20%. The limits cap the synthesized netlist at 1.5
+times a ceiling of 100,000 cells.
