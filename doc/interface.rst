@@ -362,12 +362,14 @@ instruction.
 
 A 16-bit instruction is one whose bits [1:0] are not 11. It is illegal when it
 is all zeros, when it is reserved in RV32C (C.ADDI4SPN with a zero immediate,
-C.LWSP with rd = 0, C.JR with rs1 = 0, C.ADDI16SP with a zero immediate,
-C.LUI with a zero immediate, funct6 100111 in quadrant 1), when it is an RV32C
+funct3 100 in quadrant 0, C.LWSP with rd = 0, C.JR with rs1 = 0, C.ADDI16SP
+with a zero immediate, C.LUI with a zero immediate for any rd, funct6 100111
+in quadrant 1), when it is an RV32C
 floating-point or RV64 encoding (C.FLD, C.FSD, C.FLW, C.FSW, C.FLDSP, C.FSDSP,
 C.FLWSP, C.FSWSP), or when it is C.SLLI, C.SRLI or C.SRAI with shamt[5] = 1.
 Every other 16-bit encoding, hints included, is legal and is described by its
-expansion.
+expansion. An illegal 16-bit instruction has ``rvc`` = 1 and advances PC by 2
+bytes. FENCE checks only funct3, so any fm, pred and succ bits are legal.
 
 Return bus (east)
 -----------------
