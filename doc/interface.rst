@@ -39,11 +39,11 @@ Clocks and resets
    * - ``scan_en``
      - in
      - Scan shift enable. Must be 0 when ``test_mode`` is 0.
-   * - ``scan_in[13:0]``
+   * - ``scan_in[10:0]``
      - in
-     - Scan chain inputs. Chains 0 to 11 are on ``core_clk``, chains 12 and
-       13 on ``reg_clk``.
-   * - ``scan_out[13:0]``
+     - Scan chain inputs. Chains 0 to 8 are on ``core_clk``, chains 9 and 10
+       on ``reg_clk``.
+   * - ``scan_out[10:0]``
      - out
      - Scan chain outputs. Driven low in functional RTL, connected by scan
        stitching.

@@ -222,7 +222,7 @@ keep-out. M4 has a pitch of 48 nm, which gives 1,625 tracks there, or 3.4
 tracks a pin, so the pins alternate between M4 and M6. The west edge carries
 198 (163 on the line channel and 35 on the request channel). The south edge
 carries 106 AXI4-Lite pins, four clock and reset pins, ``test_mode``,
-``scan_en`` and 28 scan pins, 140 in all.
+``scan_en`` and 22 scan pins, 134 in all.
 
 Power grid
 ----------
@@ -241,9 +241,11 @@ Test and clock gating
 Every flop except the four reset synchronizer flops is a scan flop. Chains are
 kept within one clock domain, so no lock-up latch is needed. One chain length
 L is chosen after synthesis, and each domain gets ceil(flops / L) chains, so
-every chain is within 10% of L. The port list carries 14 chains, 12 on the
-core clock and 2 on the register clock, from the estimate of about 6,700 core
-flops and 1,250 register flops. Clock gates with a test enable driven by
+every chain is within 10% of L. The trial netlist has 5,768 core flops and
+1,248 register flops. Nine core chains of 641 and two register chains of 624
+are within 2.2% of one length, while the planned ten and two would be 6.7%
+apart and leave little room for later changes. The port list therefore carries
+11 chains, 9 on the core clock and 2 on the register clock. Clock gates with a test enable driven by
 ``scan_en`` sit on the thread table entries, the start-address registers and
 the pipeline stages.
 

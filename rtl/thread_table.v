@@ -1,0 +1,416 @@
+// Per-thread fetch state, buffer windows and line requests.
+module thread_table #(
+    parameter THREADS = 32
+) (
+    input  wire                  clk,
+    input  wire                  rst,
+    input  wire                  test_enable,
+
+    // input register
+    input  wire                  redirect_valid,
+    input  wire [4:0]            redirect_thread,
+    input  wire [30:0]           redirect_pc,
+
+    // registers
+    input  wire [THREADS-1:0]    thread_enable,
+    input  wire [THREADS*31-1:0] start_pc,
+    output wire [THREADS-1:0]    thread_running,
+
+    // selections in the read stage
+    input  wire [3:0]            slot_valid,
+    input  wire [19:0]           slot_thread,
+    input  wire [7:0]            slot_mode,
+
+    // write-backs from the decode slots
+    input  wire [3:0]            wb_valid,
+    input  wire [19:0]           wb_thread,
+    input  wire [11:0]           wb_path,
+    input  wire [123:0]          wb_next_pc,
+    input  wire [63:0]           wb_residue,
+    input  wire [3:0]            wb_residue_valid,
+    input  wire [3:0]            wb_wait,
+    input  wire [3:0]            wb_fence_i,
+    input  wire [3:0]            wb_line_advance,
+
+    // fill lines
+    input  wire [4:0]            check_thread,
+    input  wire [27:0]           check_line,
+    output wire                  check_in_window,
+    output wire                  check_hold,
+    input  wire                  drop_valid,
+    input  wire [4:0]            drop_thread,
+    input  wire                  complete_valid,
+    input  wire [4:0]            complete_thread,
+    input  wire [27:0]           complete_line,
+
+    // line requests
+    input  wire                  request_room,
+    output reg                   request_valid,
+    output reg  [4:0]            request_thread,
+    output wire [27:0]           request_line,
+
+    // state read by selection
+    output wire [THREADS-1:0]    eligible,
+    output wire [THREADS*31-1:0] thread_pc,
+    output wire [THREADS*3-1:0]  thread_path,
+    output wire [THREADS*16-1:0] thread_residue,
+    output wire [THREADS-1:0]    thread_residue_valid
+);
+
+    localparam [1:0]  MODE_SECOND = 2'd2;
+    localparam [31:0] THREAD_MASK = (THREADS >= 32) ? 32'hffff_ffff : ((32'd1 << THREADS) - 32'd1);
+
+    // Hit check of a thread's next read. A word read needs the line of the
+    // PC, a read at halfword 3 needs the line of the next word as well, and a
+    // read with a residue needs only the next word, unless the residue is a
+    // whole 16-bit instruction.
+    function hit_check;
+        input [6:0]  pc;
+        input        residue_valid;
+        input [1:0]  residue;
+        input [15:0] valid;
+        reg   [3:0]  slot;
+        reg   [3:0]  next_slot;
+        reg          need_current;
+        reg          need_next;
+        begin
+            slot = pc[6:3];
+            next_slot = pc[6:3] + {3'd0, pc[2]};
+            need_current = ~residue_valid;
+            need_next = residue_valid ? (residue == 2'b11) : (pc[1:0] == 2'b11);
+            hit_check = (~need_current | valid[slot]) & (~need_next | valid[next_slot]);
+        end
+    endfunction
+
+    // STATE VIEWS
+    // Padded to 32 entries so that a thread number can index them directly.
+    wire [32*28-1:0] line_view;
+    wire [32*4-1:0]  behind_view;
+    wire [32*5-1:0]  ahead_view;
+    wire [32*16-1:0] valid_view;
+    wire [31:0]      start_pending_view;
+    wire [31:0]      base_advance_view;
+
+    // REDIRECT
+    // A target in the requested part of the window keeps the window. The
+    // offset is taken from the window base, which lies behind the PC.
+    wire [27:0] redirect_old_line = line_view[28*redirect_thread +: 28];
+    wire [3:0]  redirect_old_behind = behind_view[4*redirect_thread +: 4];
+    wire [4:0]  redirect_old_ahead = ahead_view[5*redirect_thread +: 5];
+    wire [15:0] redirect_old_valid = valid_view[16*redirect_thread +: 16];
+    wire [27:0] target_line = redirect_pc[30:3];
+    wire [27:0] target_offset = target_line - redirect_old_line + {24'd0, redirect_old_behind};
+    wire [4:0]  requested_lines = {1'b0, redirect_old_behind} + redirect_old_ahead;
+    wire        target_kept = (target_offset[27:5] == 23'd0) & (target_offset[4:0] < requested_lines);
+
+    // A kept target in the last line of the window moves the base up one
+    // line, so that the line after the target can still be requested.
+    wire        target_slide = (target_offset[3:0] == 4'd15);
+    wire [3:0]  kept_behind = target_slide ? 4'd14 : target_offset[3:0];
+    wire [4:0]  kept_ahead = requested_lines - target_offset[4:0];
+    wire [3:0]  redirect_base_slot = redirect_old_line[3:0] - redirect_old_behind;
+    wire [15:0] redirect_slide_clear = target_slide ? (16'd1 << redirect_base_slot) : 16'd0;
+    wire        redirect_hit = target_kept & hit_check(redirect_pc[6:0], 1'b0, 2'd0, redirect_old_valid & ~redirect_slide_clear);
+
+    // FILL CHECK BEFORE THE WRITE
+    // A line is held back while a redirect of its thread is in the input
+    // register, because that redirect can move the window on the edge before
+    // the write starts.
+    wire [27:0] check_pc_line = line_view[28*check_thread +: 28];
+    wire [3:0]  check_behind = behind_view[4*check_thread +: 4];
+    // Only the line offset above the window size is tested.
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [27:0] check_offset = check_line - check_pc_line + {24'd0, check_behind};
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    assign check_in_window = THREAD_MASK[check_thread] & (check_offset[27:4] == 24'd0);
+    assign check_hold = redirect_valid & (redirect_thread == check_thread);
+
+    // FILL COMPLETION
+    // The line is marked valid only if it lies in the window as it stands
+    // after this edge.
+    wire [27:0] complete_pc_line = line_view[28*complete_thread +: 28];
+    wire [3:0]  complete_behind = behind_view[4*complete_thread +: 4];
+    wire [27:0] complete_offset = complete_line - complete_pc_line + {24'd0, complete_behind};
+    wire        complete_in_window = (complete_offset[27:4] == 24'd0);
+    wire        complete_at_base = (complete_offset[3:0] == 4'd0);
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [27:0] complete_target_offset = complete_line - target_line;
+    /* verilator lint_on UNUSEDSIGNAL */
+    wire        complete_in_target = (complete_target_offset[27:4] == 24'd0);
+    wire        complete_redirected = redirect_valid & (redirect_thread == complete_thread) & ~start_pending_view[complete_thread];
+    wire        complete_advanced = base_advance_view[complete_thread];
+
+    reg complete_keep;
+
+    always @* begin
+        if (complete_redirected & ~target_kept) begin
+            complete_keep = complete_in_target;
+        end else if (complete_redirected) begin
+            complete_keep = complete_in_window & ~(target_slide & complete_at_base);
+        end else begin
+            complete_keep = complete_in_window & ~(complete_advanced & complete_at_base);
+        end
+    end
+
+    wire [15:0] complete_set = (complete_valid & complete_keep & THREAD_MASK[complete_thread]) ? (16'd1 << complete_line[3:0]) : 16'd0;
+
+    // REQUEST ARBITER
+    wire [THREADS-1:0] request_wanted;
+    wire [THREADS-1:0] request_grant;
+    wire               request_pick = request_room & (|request_wanted);
+
+    round_robin #(
+        .WIDTH (THREADS)
+    ) u_request_arbiter (
+        .clk     (clk),
+        .rst     (rst),
+        .request (request_wanted & {THREADS{request_room}}),
+        .advance (request_pick),
+        .grant   (request_grant)
+    );
+
+    reg [4:0] pick_number;
+    reg [3:0] pick_ahead;
+    integer   index;
+
+    always @* begin
+        pick_number = 5'd0;
+        pick_ahead = 4'd0;
+        for (index = 0; index < THREADS; index = index + 1) begin
+            pick_number = pick_number | ({5{request_grant[index]}} & index[4:0]);
+            pick_ahead = pick_ahead | ({4{request_grant[index]}} & ahead_view[5*index +: 4]);
+        end
+    end
+
+    // REQUEST ADDRESS STAGE
+    // The picked thread had no redirect or write-back on the edge of the
+    // pick, so its PC still holds here.
+    reg [3:0] request_ahead;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            request_valid <= 1'b0;
+        end else begin
+            request_valid <= request_pick;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (request_pick) begin
+            request_thread <= pick_number;
+            request_ahead <= pick_ahead;
+        end
+    end
+
+    wire [27:0] request_pc_line = line_view[28*request_thread +: 28];
+
+    assign request_line = request_pc_line + {24'd0, request_ahead};
+
+    // THREAD ENTRIES
+    genvar thread;
+    genvar slot;
+
+    generate
+        for (thread = THREADS; thread < 32; thread = thread + 1) begin : gen_padding
+            assign line_view[28*thread +: 28] = 28'd0;
+            assign behind_view[4*thread +: 4] = 4'd0;
+            assign ahead_view[5*thread +: 5] = 5'd0;
+            assign valid_view[16*thread +: 16] = 16'd0;
+            assign start_pending_view[thread] = 1'b0;
+            assign base_advance_view[thread] = 1'b0;
+        end
+
+        for (thread = 0; thread < THREADS; thread = thread + 1) begin : gen_thread
+            localparam [4:0] NUMBER = thread;
+
+            reg [30:0] pc;
+            reg [15:0] residue;
+            reg        residue_valid;
+            reg [2:0]  path;
+            reg [3:0]  behind;             // lines of the window below the PC line
+            reg [4:0]  ahead;              // requested lines from the PC line up
+            reg [15:0] valid;
+            reg [3:0]  outstanding;
+            reg        waiting;
+            reg        in_flight;
+            reg        fence_pending;
+            reg        start_pending;
+            reg        enable_seen;
+            reg        running;
+            reg        eligible_flag;
+
+            // WRITE-BACK OF THIS THREAD
+            wire [3:0] wb_here;
+            wire [3:0] slot_here;
+
+            for (slot = 0; slot < 4; slot = slot + 1) begin : gen_slot
+                assign wb_here[slot] = wb_valid[slot] & (wb_thread[5*slot +: 5] == NUMBER);
+                assign slot_here[slot] = slot_valid[slot] & (slot_mode[2*slot +: 2] != MODE_SECOND) & (slot_thread[5*slot +: 5] == NUMBER);
+            end
+
+            reg [2:0]  wb_path_here;
+            reg [30:0] wb_pc_here;
+            reg [15:0] wb_residue_here;
+            reg        wb_residue_valid_here;
+            reg        wb_wait_here;
+            reg        wb_fence_here;
+            reg        wb_advance_here;
+            integer    source;
+
+            always @* begin
+                wb_path_here = 3'd0;
+                wb_pc_here = 31'd0;
+                wb_residue_here = 16'd0;
+                wb_residue_valid_here = 1'b0;
+                wb_wait_here = 1'b0;
+                wb_fence_here = 1'b0;
+                wb_advance_here = 1'b0;
+                for (source = 0; source < 4; source = source + 1) begin
+                    wb_path_here = wb_path_here | ({3{wb_here[source]}} & wb_path[3*source +: 3]);
+                    wb_pc_here = wb_pc_here | ({31{wb_here[source]}} & wb_next_pc[31*source +: 31]);
+                    wb_residue_here = wb_residue_here | ({16{wb_here[source]}} & wb_residue[16*source +: 16]);
+                    wb_residue_valid_here = wb_residue_valid_here | (wb_here[source] & wb_residue_valid[source]);
+                    wb_wait_here = wb_wait_here | (wb_here[source] & wb_wait[source]);
+                    wb_fence_here = wb_fence_here | (wb_here[source] & wb_fence_i[source]);
+                    wb_advance_here = wb_advance_here | (wb_here[source] & wb_line_advance[source]);
+                end
+            end
+
+            // EVENTS
+            // A redirect wins over a write-back on the same edge, and a
+            // write-back of an older path is ignored.
+            wire redirect_here = redirect_valid & (redirect_thread == NUMBER);
+            wire redirect_apply = redirect_here & ~start_pending;
+            wire wb_take = (|wb_here) & (wb_path_here == path) & ~redirect_here;
+            wire selected = |slot_here;
+            wire rising = thread_enable[thread] & ~enable_seen;
+            wire falling = ~thread_enable[thread] & enable_seen;
+            wire quiet = (outstanding == 4'd0);
+            wire start = start_pending & thread_enable[thread] & ~in_flight & ~waiting & quiet;
+            wire fence_end = fence_pending & ~waiting & quiet;
+            wire window_reset = (redirect_apply & ~target_kept) | start | fence_end;
+            wire line_advance = wb_take & wb_advance_here;
+            wire base_advance = line_advance & (behind >= 4'd7);
+            wire picked = request_grant[thread];
+            wire drop_here = drop_valid & (drop_thread == NUMBER);
+            wire complete_here = complete_valid & (complete_thread == NUMBER);
+            wire [15:0] fill_set = complete_here ? complete_set : 16'd0;
+            wire [3:0]  base_slot = pc[6:3] - behind;
+            wire [15:0] base_clear = (base_advance | (redirect_apply & target_slide)) ? (16'd1 << base_slot) : 16'd0;
+            wire [15:0] valid_kept = valid & ~base_clear;
+
+            // PC AND RESIDUE
+            wire        pc_load = redirect_apply | start | wb_take;
+            wire [30:0] pc_next = redirect_apply ? redirect_pc : (start ? start_pc[31*thread +: 31] : wb_pc_here);
+            wire        entry_clock;
+
+            clock_gate u_entry_gate (
+                .clk         (clk),
+                .enable      (pc_load),
+                .test_enable (test_enable),
+                .gated_clk   (entry_clock)
+            );
+
+            always @(posedge entry_clock) begin
+                pc <= pc_next;
+                residue <= wb_residue_here;
+            end
+
+            // CONTROL
+            wire waiting_next = redirect_here ? 1'b0 : (wb_take ? wb_wait_here : waiting);
+            wire in_flight_next = redirect_here ? 1'b0 : (selected | (in_flight & ~wb_take));
+            wire fence_next = (start | fence_end) ? 1'b0 : (fence_pending | (wb_take & wb_fence_here));
+            wire running_next = (running & ~falling) | start;
+            wire residue_valid_next = wb_take ? wb_residue_valid_here : (residue_valid & ~window_reset & ~redirect_apply);
+
+            always @(posedge clk) begin
+                if (rst) begin
+                    residue_valid <= 1'b0;
+                    path <= 3'd0;
+                    waiting <= 1'b0;
+                    in_flight <= 1'b0;
+                    fence_pending <= 1'b0;
+                    start_pending <= 1'b0;
+                    enable_seen <= 1'b0;
+                    running <= 1'b0;
+                    outstanding <= 4'd0;
+                end else begin
+                    residue_valid <= residue_valid_next;
+                    path <= path + {2'd0, redirect_here};
+                    waiting <= waiting_next;
+                    in_flight <= in_flight_next;
+                    fence_pending <= fence_next;
+                    start_pending <= (start_pending | rising) & ~falling & ~start;
+                    enable_seen <= thread_enable[thread];
+                    running <= running_next;
+                    outstanding <= outstanding + {3'd0, picked} - {3'd0, drop_here} - {3'd0, complete_here};
+                end
+            end
+
+            // WINDOW
+            always @(posedge clk) begin
+                if (rst) begin
+                    behind <= 4'd0;
+                    ahead <= 5'd0;
+                    valid <= 16'd0;
+                end else if (window_reset) begin
+                    behind <= 4'd0;
+                    ahead <= 5'd0;
+                    valid <= fill_set;
+                end else if (redirect_apply) begin
+                    behind <= kept_behind;
+                    ahead <= kept_ahead;
+                    valid <= valid_kept | fill_set;
+                end else if (line_advance) begin
+                    behind <= base_advance ? behind : behind + 4'd1;
+                    ahead <= ahead - 5'd1;
+                    valid <= valid_kept | fill_set;
+                end else begin
+                    ahead <= ahead + {4'd0, picked};
+                    valid <= valid | fill_set;
+                end
+            end
+
+            // ELIGIBILITY
+            // Registered from the state after this edge. Lines completing on
+            // the same edge count one cycle later.
+            wire [6:0]  hit_pc = wb_take ? wb_pc_here[6:0] : pc[6:0];
+            wire        hit_residue_valid = wb_take ? wb_residue_valid_here : residue_valid;
+            wire [1:0]  hit_residue = wb_take ? wb_residue_here[1:0] : residue[1:0];
+            wire        plain_hit = hit_check(hit_pc, hit_residue_valid, hit_residue, valid_kept);
+            wire        hit_next = redirect_apply ? redirect_hit : (plain_hit & ~window_reset);
+
+            always @(posedge clk) begin
+                if (rst) begin
+                    eligible_flag <= 1'b0;
+                end else begin
+                    eligible_flag <= running_next & ~waiting_next & ~fence_next & ~in_flight_next & hit_next;
+                end
+            end
+
+            // REQUEST
+            // A thread with a redirect or write-back on this edge waits a
+            // cycle, so that the address stage sees the PC of the pick.
+            wire [4:0] window_lines = {1'b0, behind} + ahead;
+
+            assign request_wanted[thread] = running & ~fence_pending & (ahead <= 5'd8) & (window_lines < 5'd16) & (outstanding < 4'd15) & ~redirect_here & ~(|wb_here);
+
+            // VIEWS AND OUTPUTS
+            assign line_view[28*thread +: 28] = pc[30:3];
+            assign behind_view[4*thread +: 4] = behind;
+            assign ahead_view[5*thread +: 5] = ahead;
+            assign valid_view[16*thread +: 16] = valid;
+            assign start_pending_view[thread] = start_pending;
+            assign base_advance_view[thread] = base_advance;
+
+            assign eligible[thread] = eligible_flag;
+            assign thread_pc[31*thread +: 31] = pc;
+            assign thread_path[3*thread +: 3] = path;
+            assign thread_residue[16*thread +: 16] = residue;
+            assign thread_residue_valid[thread] = residue_valid;
+            assign thread_running[thread] = running;
+        end
+    endgenerate
+
+endmodule
