@@ -1,0 +1,168 @@
+source [file join [file dirname [info script]] setup.tcl]
+load_netlist
+
+# AREA FROM THE NETLIST
+set block [current_block]
+set sram_master fakeram7_128x64
+set macros {}
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  if {[$master getName] eq $sram_master} {
+    lappend macros $inst
+    set macro_area [expr {$macro_area + $area}]
+  } elseif {[$master isBlock]} {
+    error "unexpected block [$inst getName] ([$master getName])"
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+if {[llength $macros] != 8} {
+  error "expected 8 SRAM macros, found [llength $macros]"
+}
+
+# OUTLINE
+# The die is 1.5:1 and the core sits 1.08 um (four rows) inside it. With
+# core height h the core area is (1.5 (h + 2m) - 2m) h, solved for 52% of
+# cells and macros. The height is rounded to an even number of rows and the
+# width then set for 52%, which leaves the die within 0.5% of 1.5:1.
+set utilization 0.52
+set aspect 1.5
+set margin 1.08
+set row_height 0.27
+set site_width 0.054
+
+set core_target [expr {($cell_area + $macro_area) / $utilization}]
+set core_height [expr {(-$margin + sqrt($margin * $margin + 4 * $aspect * $core_target)) / (2 * $aspect)}]
+set core_height [expr {round($core_height / (2 * $row_height)) * 2 * $row_height}]
+set core_width [expr {round($core_target / $core_height / $site_width) * $site_width}]
+set die_height [expr {$core_height + 2 * $margin}]
+set die_width [expr {$core_width + 2 * $margin}]
+
+initialize_floorplan -site $platform_site \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $margin $margin [expr {$die_width - $margin}] [expr {$die_height - $margin}]]
+source $platform/make_tracks.tcl
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# BANK ARRAY
+# Two columns of four banks, pin edges facing an 18 um channel. The SRAM pins
+# sit on its west edge, so the west column is mirrored. Macro y is kept on
+# multiples of 2.16 um, which lie on the rows (1.08 + 0.27 k) and put every M4
+# pin on a track (0.012 + 0.048 k).
+set sram [[ord::get_db] findMaster $sram_master]
+set sram_width [um [$sram getWidth]]
+set sram_height [um [$sram getHeight]]
+set west_strip 18.0
+set channel 18.0
+set macro_y_step 2.16
+
+set stack_height [expr {4 * $sram_height}]
+set stack_y [expr {round(($die_height - $stack_height) / 2 / $macro_y_step) * $macro_y_step}]
+set west_x [expr {$margin + round($west_strip / $site_width) * $site_width}]
+set east_x [expr {$west_x + round(($sram_width + $channel) / $site_width) * $site_width}]
+
+foreach inst $macros {
+  set name [$inst getName]
+  if {![regexp {gen_bank\\?\[([0-7])\\?\]} $name -> bank]} {
+    error "macro $name has no bank index"
+  }
+  # The read crossbar muxes banks 2j and 2j+1 first, so each such pair faces
+  # across the channel: even banks west, odd banks east, pair 0 at the north
+  set row [expr {$bank / 2}]
+  set y [expr {$stack_y + (3 - $row) * $sram_height}]
+  if {$bank % 2 == 0} {
+    place_macro -macro_name $name -location [list $west_x $y] -orientation MY
+  } else {
+    place_macro -macro_name $name -location [list $east_x $y] -orientation R0
+  }
+  $inst setPlacementStatus LOCKED
+}
+
+# MONITOR KEEP-OUT
+# The process and thermal monitor takes the north-east 25 x 25 um. Rows are
+# cut back from it before the taps go in, so that no endcap lands inside.
+set keepout 25.0
+set kx1 [expr {$die_width - $keepout}]
+set ky1 [expr {$die_height - $keepout}]
+set kx2 $die_width
+set ky2 $die_height
+odb::dbBlockage_create $block [dbu $kx1] [dbu $ky1] [dbu $kx2] [dbu $ky2]
+set tech [ord::get_db_tech]
+foreach layer {M1 M2 M3} {
+  odb::dbObstruction_create $block [$tech findLayer $layer] [dbu $kx1] [dbu $ky1] [dbu $kx2] [dbu $ky2]
+}
+
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMax] <= [dbu $ky1] || [$box xMax] <= [dbu $kx1]} {
+    continue
+  }
+  set site [$row getSite]
+  set origin [$row getOrigin]
+  set x0 [lindex $origin 0]
+  set sites [expr {([dbu $kx1] - $x0) / [$site getWidth]}]
+  set name [$row getName]
+  set orient [$row getOrient]
+  odb::dbRow_destroy $row
+  odb::dbRow_create $block $name $site $x0 [lindex $origin 1] $orient HORIZONTAL $sites [$site getWidth]
+}
+
+# TAPS
+# Halos of 1.08 um leave row pieces of 15.8 um in the channel and 16.9 um in
+# the west strip, above the 14 um under which a row piece gets no tap.
+set halo 1.08
+tapcell -distance 25 -tapcell_master $platform_tap_cell -endcap_master $platform_tap_cell \
+  -halo_width_x $halo -halo_width_y $halo
+
+set taps {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE_WELLTAP"} {
+    set box [$inst getBBox]
+    dict lappend taps [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+}
+set untapped 0
+set shortest 1e9
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set shortest [expr {min($shortest, [um [expr {[$box xMax] - [$box xMin]}]])}]
+  set tapped 0
+  if {[dict exists $taps [$box yMin]]} {
+    foreach span [dict get $taps [$box yMin]] {
+      if {[lindex $span 0] >= [$box xMin] && [lindex $span 1] <= [$box xMax]} {
+        set tapped 1
+        break
+      }
+    }
+  }
+  if {!$tapped} {
+    incr untapped
+  }
+}
+if {$untapped > 0} {
+  error "$untapped rows have no tap"
+}
+
+# REPORT
+set core_area [expr {$core_width * $core_height}]
+set fp [open $reports/floorplan.rpt w]
+puts $fp "die_um $die_width $die_height"
+puts $fp "core_um $margin $margin [expr {$die_width - $margin}] [expr {$die_height - $margin}]"
+puts $fp "cell_area_um2 [format %.1f $cell_area]"
+puts $fp "macro_area_um2 [format %.1f $macro_area]"
+puts $fp "start_utilization [format %.4f [expr {($cell_area + $macro_area) / $core_area}]]"
+puts $fp "channel_um [format %.3f [expr {$east_x - $west_x - $sram_width}]]"
+puts $fp "west_strip_um [format %.3f [expr {$west_x - $margin}]]"
+puts $fp "keepout_um $kx1 $ky1 $kx2 $ky2"
+puts $fp "shortest_row_um [format %.3f $shortest]"
+foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $macros] {
+  set box [$inst getBBox]
+  puts $fp "macro [$inst getName] [$inst getOrient] [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]"
+}
+close $fp
+puts [exec cat $reports/floorplan.rpt]
+
+save_stage 2_1_floorplan
