@@ -188,37 +188,81 @@ module thread_select #(
     // BANK PICK
     // Up to the limit, banks are granted in rotating order from the bank
     // pointer. A bank's rank is the number of requesting banks before it.
+    // Counts are kept as thermometers that saturate at 4 (bit k set when the
+    // count exceeds k), because no rank of 4 or more is granted and adders
+    // would put a carry chain between the requests and the grants.
+    function [3:0] count_pair;
+        input first;
+        input second;
+        begin
+            count_pair = {2'b00, first & second, first | second};
+        end
+    endfunction
+
+    function [3:0] count_merge;
+        input [3:0] first;
+        input [3:0] second;
+        begin
+            count_merge[0] = first[0] | second[0];
+            count_merge[1] = first[1] | second[1] | (first[0] & second[0]);
+            count_merge[2] = first[2] | second[2] | (first[1] & second[0]) | (first[0] & second[1]);
+            count_merge[3] = first[3] | second[3] | (first[2] & second[0]) | (first[1] & second[1]) | (first[0] & second[2]);
+        end
+    endfunction
+
+    // Bit r is set when a rank of r lies below the limit.
+    wire [3:0] rank_allowed = {limit > 3'd3, limit > 3'd2, limit > 3'd1, limit > 3'd0};
+
     reg [2:0] bank_order [0:7];
-    reg [2:0] bank_rank [0:7];
-    reg [3:0] request_total;
+    reg [6:0] earlier_request;           // requests 1 to 7 banks back, within the order
+    reg [3:0] rank_count;
+    reg [3:0] bank_rank [0:7];           // one-hot rank 0 to 3, zero from 4 up
     reg [7:0] grant_vector;
     integer   bank_index;
-    integer   other;
+    integer   distance;
 
     always @* begin
         for (bank_index = 0; bank_index < 8; bank_index = bank_index + 1) begin
             bank_order[bank_index] = bank_index[2:0] - bank_pointer;
         end
 
-        request_total = 4'd0;
+        // The banks before a bank in the order are the nearest ones below it,
+        // as many as its own place in the order.
         for (bank_index = 0; bank_index < 8; bank_index = bank_index + 1) begin
-            request_total = request_total + {3'd0, bank_request[bank_index]};
-            bank_rank[bank_index] = 3'd0;
-            for (other = 0; other < 8; other = other + 1) begin
-                if (other != bank_index) begin
-                    bank_rank[bank_index] = bank_rank[bank_index] + {2'd0, bank_request[other] & (bank_order[other] < bank_order[bank_index])};
-                end
+            for (distance = 1; distance < 8; distance = distance + 1) begin
+                earlier_request[distance - 1] = bank_request[(bank_index + 8 - distance) % 8] & (distance <= bank_order[bank_index]);
             end
-            grant_vector[bank_index] = bank_request[bank_index] & (bank_rank[bank_index] < limit);
+            rank_count = count_merge(count_merge(count_pair(earlier_request[0], earlier_request[1]), count_pair(earlier_request[2], earlier_request[3])),
+                                     count_merge(count_pair(earlier_request[4], earlier_request[5]), {3'b000, earlier_request[6]}));
+            bank_rank[bank_index] = {rank_count[2] & ~rank_count[3], rank_count[1] & ~rank_count[2], rank_count[0] & ~rank_count[1], ~rank_count[0]};
+            grant_vector[bank_index] = bank_request[bank_index] & (|(bank_rank[bank_index] & rank_allowed));
         end
     end
 
     assign grant = grant_vector;
 
-    wire [3:0] limit_wide = {1'b0, limit};
-    wire [2:0] selections = (request_total < limit_wide) ? request_total[2:0] : limit;
+    // Selections are the smaller of the request count and the limit.
+    wire [3:0] request_count = count_merge(count_merge(count_pair(bank_request[0], bank_request[1]), count_pair(bank_request[2], bank_request[3])),
+                                           count_merge(count_pair(bank_request[4], bank_request[5]), count_pair(bank_request[6], bank_request[7])));
+    wire [3:0] selection_count = request_count & rank_allowed;
+    wire [2:0] selections = {selection_count[3],
+                             selection_count[1] & ~selection_count[3],
+                             (selection_count[0] & ~selection_count[1]) | (selection_count[2] & ~selection_count[3])};
 
     // SLOT ASSIGNMENT
+    // A slot takes the granted bank whose rank names it in the free slot
+    // list, so the list and the limit are matched before the ranks arrive.
+    reg [15:0] rank_slot;                // bit 4*slot+rank
+    integer    rank_index;
+
+    always @* begin
+        for (slot_index = 0; slot_index < 4; slot_index = slot_index + 1) begin
+            for (rank_index = 0; rank_index < 4; rank_index = rank_index + 1) begin
+                rank_slot[4*slot_index + rank_index] = rank_allowed[rank_index] & (free_slot[rank_index] == slot_index[1:0]);
+            end
+        end
+    end
+
     reg [3:0]   load_slot;
     reg [19:0]  next_thread;
     reg [11:0]  next_path;
@@ -238,7 +282,7 @@ module thread_select #(
         next_bank = 12'd0;
         for (slot_index = 0; slot_index < 4; slot_index = slot_index + 1) begin
             for (bank_index = 0; bank_index < 8; bank_index = bank_index + 1) begin
-                assigned = grant_vector[bank_index] & (free_slot[bank_rank[bank_index][1:0]] == slot_index[1:0]);
+                assigned = bank_request[bank_index] & (|(bank_rank[bank_index] & rank_slot[4*slot_index +: 4]));
                 load_slot[slot_index] = load_slot[slot_index] | assigned;
                 next_thread[5*slot_index +: 5] = next_thread[5*slot_index +: 5] | ({5{assigned}} & bank_thread[5*bank_index +: 5]);
                 next_path[3*slot_index +: 3] = next_path[3*slot_index +: 3] | ({3{assigned}} & bank_path[3*bank_index +: 3]);

@@ -82,14 +82,35 @@ module thread_table #(
         end
     endfunction
 
+    // Window test of a line, true when line - pc_line + behind lies in 0 to
+    // 15. The low four bits of the sum carry or borrow at most one into the
+    // upper part, so the test is an equality compare of the upper part of
+    // pc_line with that of line, or of line plus or minus one. The thread
+    // mux in front of pc_line then meets only equality compares, and the
+    // increments of line run beside it.
+    function line_in_window;
+        input [27:0] line;
+        input [27:0] pc_line;
+        input [3:0]  behind;
+        reg   [4:0]  low_sum;
+        begin
+            low_sum = {1'b0, line[3:0]} + {1'b0, behind};
+            if (low_sum < {1'b0, pc_line[3:0]}) begin
+                line_in_window = (pc_line[27:4] == line[27:4] - 24'd1);
+            end else if (low_sum >= {1'b1, pc_line[3:0]}) begin
+                line_in_window = (pc_line[27:4] == line[27:4] + 24'd1);
+            end else begin
+                line_in_window = (pc_line[27:4] == line[27:4]);
+            end
+        end
+    endfunction
+
     // STATE VIEWS
     // Padded to 32 entries so that a thread number can index them directly.
     wire [32*28-1:0] line_view;
     wire [32*4-1:0]  behind_view;
     wire [32*5-1:0]  ahead_view;
     wire [32*16-1:0] valid_view;
-    wire [31:0]      start_pending_view;
-    wire [31:0]      base_advance_view;
 
     // REDIRECT
     // A target in the requested part of the window keeps the window. The
@@ -99,9 +120,20 @@ module thread_table #(
     wire [4:0]  redirect_old_ahead = ahead_view[5*redirect_thread +: 5];
     wire [15:0] redirect_old_valid = valid_view[16*redirect_thread +: 16];
     wire [27:0] target_line = redirect_pc[30:3];
-    wire [27:0] target_offset = target_line - redirect_old_line + {24'd0, redirect_old_behind};
     wire [4:0]  requested_lines = {1'b0, redirect_old_behind} + redirect_old_ahead;
-    wire        target_kept = (target_offset[27:5] == 23'd0) & (target_offset[4:0] < requested_lines);
+
+    // The offset is split at bit 5 as in line_in_window, with a low sum in
+    // -31 to 46. Only its low five bits are needed beyond the window test.
+    wire [22:0] target_upper = target_line[27:5];
+    wire [22:0] target_upper_above = target_upper + 23'd1;
+    wire [22:0] target_upper_below = target_upper - 23'd1;
+    wire [6:0]  target_low = {2'd0, target_line[4:0]} - {2'd0, redirect_old_line[4:0]} + {3'd0, redirect_old_behind};
+    wire [22:0] redirect_old_upper = redirect_old_line[27:5];
+    wire        target_near = ((target_low[6:5] == 2'b00) & (redirect_old_upper == target_upper)) |
+                              ((target_low[6:5] == 2'b01) & (redirect_old_upper == target_upper_above)) |
+                              ((target_low[6:5] == 2'b11) & (redirect_old_upper == target_upper_below));
+    wire [4:0]  target_offset = target_low[4:0];
+    wire        target_kept = target_near & (target_offset < requested_lines);
 
     // A kept target in the last line of the window moves the base up one
     // line, so that the line after the target can still be requested.
@@ -118,42 +150,25 @@ module thread_table #(
     // the write starts.
     wire [27:0] check_pc_line = line_view[28*check_thread +: 28];
     wire [3:0]  check_behind = behind_view[4*check_thread +: 4];
-    // Only the line offset above the window size is tested.
-    /* verilator lint_off UNUSEDSIGNAL */
-    wire [27:0] check_offset = check_line - check_pc_line + {24'd0, check_behind};
-    /* verilator lint_on UNUSEDSIGNAL */
 
-    assign check_in_window = THREAD_MASK[check_thread] & (check_offset[27:4] == 24'd0);
+    assign check_in_window = THREAD_MASK[check_thread] & line_in_window(check_line, check_pc_line, check_behind);
     assign check_hold = redirect_valid & (redirect_thread == check_thread);
 
     // FILL COMPLETION
     // The line is marked valid only if it lies in the window as it stands
-    // after this edge.
+    // after this edge. The entry of the thread picks the test, because its
+    // own redirect and base advance decide which window that is.
     wire [27:0] complete_pc_line = line_view[28*complete_thread +: 28];
     wire [3:0]  complete_behind = behind_view[4*complete_thread +: 4];
-    wire [27:0] complete_offset = complete_line - complete_pc_line + {24'd0, complete_behind};
-    wire        complete_in_window = (complete_offset[27:4] == 24'd0);
-    wire        complete_at_base = (complete_offset[3:0] == 4'd0);
+    wire [3:0]  complete_slot_offset = complete_line[3:0] - complete_pc_line[3:0] + complete_behind;
+    wire        complete_in_window = line_in_window(complete_line, complete_pc_line, complete_behind);
+    wire        complete_at_base = (complete_slot_offset == 4'd0);
     /* verilator lint_off UNUSEDSIGNAL */
     wire [27:0] complete_target_offset = complete_line - target_line;
     /* verilator lint_on UNUSEDSIGNAL */
     wire        complete_in_target = (complete_target_offset[27:4] == 24'd0);
-    wire        complete_redirected = redirect_valid & (redirect_thread == complete_thread) & ~start_pending_view[complete_thread];
-    wire        complete_advanced = base_advance_view[complete_thread];
-
-    reg complete_keep;
-
-    always @* begin
-        if (complete_redirected & ~target_kept) begin
-            complete_keep = complete_in_target;
-        end else if (complete_redirected) begin
-            complete_keep = complete_in_window & ~(target_slide & complete_at_base);
-        end else begin
-            complete_keep = complete_in_window & ~(complete_advanced & complete_at_base);
-        end
-    end
-
-    wire [15:0] complete_set = (complete_valid & complete_keep & THREAD_MASK[complete_thread]) ? (16'd1 << complete_line[3:0]) : 16'd0;
+    wire        complete_in_kept = complete_in_window & ~(target_slide & complete_at_base);
+    wire [15:0] complete_slot = 16'd1 << complete_line[3:0];
 
     // REQUEST ARBITER
     wire [THREADS-1:0] request_wanted;
@@ -217,8 +232,6 @@ module thread_table #(
             assign behind_view[4*thread +: 4] = 4'd0;
             assign ahead_view[5*thread +: 5] = 5'd0;
             assign valid_view[16*thread +: 16] = 16'd0;
-            assign start_pending_view[thread] = 1'b0;
-            assign base_advance_view[thread] = 1'b0;
         end
 
         for (thread = 0; thread < THREADS; thread = thread + 1) begin : gen_thread
@@ -289,16 +302,20 @@ module thread_table #(
             wire quiet = (outstanding == 4'd0);
             wire start = start_pending & thread_enable[thread] & ~in_flight & ~waiting & quiet;
             wire fence_end = fence_pending & ~waiting & quiet;
-            wire window_reset = (redirect_apply & ~target_kept) | start | fence_end;
+            wire window_clear = redirect_apply | start | fence_end;
             wire line_advance = wb_take & wb_advance_here;
             wire base_advance = line_advance & (behind >= 4'd7);
             wire picked = request_grant[thread];
             wire drop_here = drop_valid & (drop_thread == NUMBER);
             wire complete_here = complete_valid & (complete_thread == NUMBER);
-            wire [15:0] fill_set = complete_here ? complete_set : 16'd0;
+            wire [15:0] fill_slot = complete_here ? complete_slot : 16'd0;
+            wire        fill_in_window = complete_in_window & ~(base_advance & complete_at_base);
+            wire [15:0] fill_set = (redirect_apply ? complete_in_target : fill_in_window) ? fill_slot : 16'd0;
+            wire [15:0] fill_kept = complete_in_kept ? fill_slot : 16'd0;
             wire [3:0]  base_slot = pc[6:3] - behind;
-            wire [15:0] base_clear = (base_advance | (redirect_apply & target_slide)) ? (16'd1 << base_slot) : 16'd0;
-            wire [15:0] valid_kept = valid & ~base_clear;
+            wire [15:0] base_bit = 16'd1 << base_slot;
+            wire [15:0] valid_advanced = valid & ~(base_advance ? base_bit : 16'd0);
+            wire [15:0] valid_slid = valid & ~(target_slide ? base_bit : 16'd0);
 
             // PC AND RESIDUE
             wire        pc_load = redirect_apply | start | wb_take;
@@ -322,7 +339,7 @@ module thread_table #(
             wire in_flight_next = redirect_here ? 1'b0 : (selected | (in_flight & ~wb_take));
             wire fence_next = (start | fence_end) ? 1'b0 : (fence_pending | (wb_take & wb_fence_here));
             wire running_next = (running & ~falling) | start;
-            wire residue_valid_next = wb_take ? wb_residue_valid_here : (residue_valid & ~window_reset & ~redirect_apply);
+            wire residue_valid_next = wb_take ? wb_residue_valid_here : (residue_valid & ~window_clear);
 
             always @(posedge clk) begin
                 if (rst) begin
@@ -349,26 +366,49 @@ module thread_table #(
             end
 
             // WINDOW
+            // The keep decision of a redirect arrives late, so the window
+            // after a kept target is formed beside the window otherwise, and
+            // the decision picks between them last. A moved target clears
+            // the window like a start.
+            reg [3:0]  behind_next;
+            reg [4:0]  ahead_next;
+            reg [15:0] valid_next;
+
+            always @* begin
+                if (window_clear) begin
+                    behind_next = 4'd0;
+                    ahead_next = 5'd0;
+                    valid_next = fill_set;
+                end else if (line_advance) begin
+                    behind_next = base_advance ? behind : behind + 4'd1;
+                    ahead_next = ahead - 5'd1;
+                    valid_next = valid_advanced | fill_set;
+                end else begin
+                    behind_next = behind;
+                    ahead_next = ahead + {4'd0, picked};
+                    valid_next = valid | fill_set;
+                end
+            end
+
+            wire redirect_kept = redirect_apply & target_kept;
+
             always @(posedge clk) begin
                 if (rst) begin
                     behind <= 4'd0;
                     ahead <= 5'd0;
                     valid <= 16'd0;
-                end else if (window_reset) begin
+                end else if (redirect_kept & fence_end) begin
                     behind <= 4'd0;
                     ahead <= 5'd0;
-                    valid <= fill_set;
-                end else if (redirect_apply) begin
+                    valid <= fill_kept;
+                end else if (redirect_kept) begin
                     behind <= kept_behind;
                     ahead <= kept_ahead;
-                    valid <= valid_kept | fill_set;
-                end else if (line_advance) begin
-                    behind <= base_advance ? behind : behind + 4'd1;
-                    ahead <= ahead - 5'd1;
-                    valid <= valid_kept | fill_set;
+                    valid <= valid_slid | fill_kept;
                 end else begin
-                    ahead <= ahead + {4'd0, picked};
-                    valid <= valid | fill_set;
+                    behind <= behind_next;
+                    ahead <= ahead_next;
+                    valid <= valid_next;
                 end
             end
 
@@ -378,8 +418,12 @@ module thread_table #(
             wire [6:0]  hit_pc = wb_take ? wb_pc_here[6:0] : pc[6:0];
             wire        hit_residue_valid = wb_take ? wb_residue_valid_here : residue_valid;
             wire [1:0]  hit_residue = wb_take ? wb_residue_here[1:0] : residue[1:0];
-            wire        plain_hit = hit_check(hit_pc, hit_residue_valid, hit_residue, valid_kept);
-            wire        hit_next = redirect_apply ? redirect_hit : (plain_hit & ~window_reset);
+            wire        plain_hit = hit_check(hit_pc, hit_residue_valid, hit_residue, valid_advanced);
+
+            // Without a redirect, the window state after this edge depends
+            // on none of the redirect terms, so they are left out of the
+            // plain hit to keep the thread mux off its path.
+            wire        hit_next = redirect_apply ? redirect_hit : (plain_hit & ~start & ~fence_end);
 
             always @(posedge clk) begin
                 if (rst) begin
@@ -401,8 +445,6 @@ module thread_table #(
             assign behind_view[4*thread +: 4] = behind;
             assign ahead_view[5*thread +: 5] = ahead;
             assign valid_view[16*thread +: 16] = valid;
-            assign start_pending_view[thread] = start_pending;
-            assign base_advance_view[thread] = base_advance;
 
             assign eligible[thread] = eligible_flag;
             assign thread_pc[31*thread +: 31] = pc;
