@@ -534,8 +534,13 @@ Where requests meet
    * - Credits exhausted
      - Selection stops until credits return. Returned credits may be spent in
        the next cycle.
-   * - AXI4-Lite write and read of one register in one cycle
-     - The read returns the value before the write.
+   * - AXI4-Lite write and read of one register
+     - A write is performed only after every read whose AR handshake
+       completed before or in the same cycle as the write's last handshake
+       (AW or W), so such a read returns the value before the write. A read
+       whose AR handshake completes later returns either value until
+       ``axi_bvalid`` of the write has been raised, and the value after the
+       write from then on.
    * - AXI4-Lite write on AW and W in different cycles
      - The write is performed when both have arrived, in arrival order of the
        pairs.

@@ -92,8 +92,11 @@ module axi_regs #(
     wire write_response_open = ~axi_bvalid | axi_bready;
     wire read_response_open = ~axi_rvalid | axi_rready;
 
-    assign write_fire = write_address_valid & write_data_valid & write_response_open;
+    // A write waits for every read that is already waiting, so a read taken
+    // with or before a write still returns the value before it. A read
+    // performed in the same cycle reads the registers before the edge.
     assign read_fire = read_address_valid & read_response_open;
+    assign write_fire = write_address_valid & write_data_valid & write_response_open & (~read_address_valid | read_fire);
 
     // WRITE DECODE
     wire write_hits_enable = (write_address == 10'd0);
