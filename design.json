@@ -50,6 +50,7 @@
       "model/fakeram7_128x64.v",
       "model/ICGx1_ASAP7_75t_L.v",
       "model/decode_model.sv",
+      "tb/bench_code.sv",
       "tb/decode_cluster_tb.sv"
     ],
     "inc": [],
@@ -57,7 +58,17 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=redirect",
+      "+test=traps",
+      "+test=fills",
+      "+test=stall",
+      "+test=credits",
+      "+test=handshake",
+      "+test=registers",
+      "+test=decode",
+      "+test=core_reset",
+      "+test=reg_reset"
     ]
   },
   "spec": "doc/interface.rst",

@@ -1,0 +1,2361 @@
+`timescale 1ns/1ps
+
+module decode_cluster_tb;
+  import decode_model::*;
+  import bench_code::*;
+
+  localparam int HISTORY = 64;
+  localparam int DISABLE_MARGIN = 16;
+  localparam int RESET_CYCLES = 12;
+  localparam bit [1:0] RESP_OKAY = 2'b00;
+  localparam bit [1:0] RESP_SLVERR = 2'b10;
+
+  localparam int TARGET_PROGRAM = 0;
+  localparam int TARGET_LIST = 1;
+  localparam int TARGET_SEQUENTIAL = 2;
+  localparam int TARGET_RANDOM_START = 3;
+
+  // CLOCKS
+  // reg_clk toggles on every core_clk rising edge, so its rising edges
+  // coincide with every second rising edge of core_clk.
+  real  period_ns;
+  logic core_clk = 1'b0;
+  logic reg_clk = 1'b0;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      period_ns = 1.111;
+    end
+    forever begin
+      #(period_ns / 2.0);
+      core_clk = ~core_clk;
+      if (core_clk) begin
+        reg_clk = ~reg_clk;
+      end
+    end
+  end
+
+  // DUT
+  logic         core_rst_n = 1'b0;
+  logic         reg_rst_n = 1'b0;
+  logic         test_mode = 1'b0;
+  logic         scan_en = 1'b0;
+  logic [10:0]  scan_in = '0;
+  wire  [10:0]  scan_out;
+  logic         fill_valid = 1'b0;
+  wire          fill_ready;
+  logic [4:0]   fill_thread = '0;
+  logic [27:0]  fill_addr = '0;
+  logic [127:0] fill_data = '0;
+  wire          fill_req_valid;
+  logic         fill_req_ready = 1'b0;
+  wire  [4:0]   fill_req_thread;
+  wire  [27:0]  fill_req_addr;
+  wire  [3:0]   issue_valid;
+  wire  [399:0] issue_op;
+  logic [31:0]  stall_mask = '0;
+  logic         redirect_valid = 1'b0;
+  logic [4:0]   redirect_thread = '0;
+  logic [30:0]  redirect_pc = '0;
+  logic [2:0]   credit_return = '0;
+  logic         axi_awvalid = 1'b0;
+  wire          axi_awready;
+  logic [11:0]  axi_awaddr = '0;
+  logic         axi_wvalid = 1'b0;
+  wire          axi_wready;
+  logic [31:0]  axi_wdata = '0;
+  logic [3:0]   axi_wstrb = '0;
+  wire          axi_bvalid;
+  logic         axi_bready = 1'b0;
+  wire  [1:0]   axi_bresp;
+  logic         axi_arvalid = 1'b0;
+  wire          axi_arready;
+  logic [11:0]  axi_araddr = '0;
+  wire          axi_rvalid;
+  logic         axi_rready = 1'b0;
+  wire  [31:0]  axi_rdata;
+  wire  [1:0]   axi_rresp;
+
+  decode_cluster dut (
+    .core_clk        (core_clk),
+    .reg_clk         (reg_clk),
+    .core_rst_n      (core_rst_n),
+    .reg_rst_n       (reg_rst_n),
+    .test_mode       (test_mode),
+    .scan_en         (scan_en),
+    .scan_in         (scan_in),
+    .scan_out        (scan_out),
+    .fill_valid      (fill_valid),
+    .fill_ready      (fill_ready),
+    .fill_thread     (fill_thread),
+    .fill_addr       (fill_addr),
+    .fill_data       (fill_data),
+    .fill_req_valid  (fill_req_valid),
+    .fill_req_ready  (fill_req_ready),
+    .fill_req_thread (fill_req_thread),
+    .fill_req_addr   (fill_req_addr),
+    .issue_valid     (issue_valid),
+    .issue_op        (issue_op),
+    .stall_mask      (stall_mask),
+    .redirect_valid  (redirect_valid),
+    .redirect_thread (redirect_thread),
+    .redirect_pc     (redirect_pc),
+    .credit_return   (credit_return),
+    .axi_awvalid     (axi_awvalid),
+    .axi_awready     (axi_awready),
+    .axi_awaddr      (axi_awaddr),
+    .axi_wvalid      (axi_wvalid),
+    .axi_wready      (axi_wready),
+    .axi_wdata       (axi_wdata),
+    .axi_wstrb       (axi_wstrb),
+    .axi_bvalid      (axi_bvalid),
+    .axi_bready      (axi_bready),
+    .axi_bresp       (axi_bresp),
+    .axi_arvalid     (axi_arvalid),
+    .axi_arready     (axi_arready),
+    .axi_araddr      (axi_araddr),
+    .axi_rvalid      (axi_rvalid),
+    .axi_rready      (axi_rready),
+    .axi_rdata       (axi_rdata),
+    .axi_rresp       (axi_rresp)
+  );
+
+  // RUN STATE
+  string        test_name;
+  int           trace_thread = -1;
+  bit           trace_axi;
+  int           max_cycles;
+  int           cycle;                  // core cycle now on the pins
+  int           reg_cycle;              // register cycle now on the pins
+  bit           checks_on;
+  event         cycle_done;
+  event         reg_cycle_done;
+  code_image    image;
+  thread_stream stream [THREADS];
+
+  // CORE DOMAIN RESET
+  bit core_reset_level = 1'b0;
+  bit core_quiet = 1'b1;                // execution cluster and fabric held in reset
+  int core_low_cycle = 0;
+  int core_high_cycle = -100;
+  int core_resets = 0;
+
+  // EXECUTION CLUSTER
+  typedef struct {
+    int        due;
+    int        thread;
+    bit [30:0] target;
+    bit        held;
+  } owed_t;
+
+  typedef struct {
+    int        cycle;
+    int        thread;
+    bit [30:0] target;
+    bit        counted;                 // false for a redirect sent while the core is in reset
+  } trap_t;
+
+  // What is left of a path after its redirect: the operation on the pins in
+  // the redirect's own cycle and at most one selected before it.
+  typedef struct {
+    bit         valid;
+    int         cycle;
+    bit         waiting;
+    bit [30:0]  pc;
+    bit         fresh;
+    int         count;
+  } kill_t;
+
+  owed_t      owed_queue[$];
+  trap_t      trap_queue[$];
+  kill_t      kills [THREADS][8];
+  int         credit_due[$];
+  int         credit_delay_min = 2;
+  int         credit_delay_max = 2;
+  bit         credit_hold;
+  int         credit_release;           // credits to return now while held
+  int         redirect_delay_min = 2;
+  int         redirect_delay_max = 2;
+  int         branch_taken_percent = 50;
+  bit [31:0]  hold_owed;
+  int         target_mode [THREADS];
+  bit [30:0]  target_list [THREADS][$];
+  bit [30:0]  region_start [THREADS];
+  bit [30:0]  region_end [THREADS];
+  bit [30:0]  region_starts [THREADS][$];
+  bit [31:0]  start_address [THREADS];
+
+  int         issued_total;
+  int         returned_total;
+  int         returned_history [HISTORY];
+  logic [31:0] stall_history [HISTORY];
+  logic [31:0] stall_level;
+  int         last_redirect_cycle [THREADS];
+  bit         measuring [THREADS];
+  bit         exact_latency [THREADS];
+  bit         exact_gap [THREADS];
+  int         worst_latency;
+  int         latency_count;
+  int         last_live_cycle [THREADS];
+  bit         last_live_straddle [THREADS];
+  bit         last_live_fresh [THREADS];
+  int         disable_deadline [THREADS];
+  bit         start_unconfirmed [THREADS];
+  bit [30:0]  pre_start_pc [THREADS];
+  bit [30:0]  pc_ring [THREADS][8];
+  int         idle_cycles [THREADS];
+  bit         liveness_off;
+  int         live_ops [THREADS];
+  int         live_total;
+  int         dead_total;
+  int         redirects_sent;
+  int         traps_sent;
+  int         stall_since [THREADS];
+  int         ops_after_stall [THREADS];
+  int         ops_after_stall_seen;
+  int         window_from = -1;
+  int         window_to = -1;
+  int         window_ops;
+  int         class_seen [16];
+  int         illegal_seen;
+  int         compressed_seen;
+  bit         fence_blocked [THREADS];
+  int         fence_cycle [THREADS];
+  bit         fence_rewrite [THREADS];
+  int         fences_done;
+  bit         probe_armed;
+  int         probe_first;
+  int         probe_last;
+
+  // FABRIC
+  typedef struct {
+    int         thread;
+    bit [27:0]  line;
+    bit [127:0] data;
+    int         due;
+    bit         held;
+  } fill_t;
+
+  fill_t      fill_pending[$];
+  bit         offering;
+  fill_t      offer;
+  int         fill_delay_min = 4;
+  int         fill_delay_max = 12;
+  int         fill_gap_percent = 0;
+  int         fill_req_ready_percent = 100;
+  int         outstanding_req [THREADS];
+  int         requests_total;
+  int         lines_total;
+  int         back_to_back_requests;
+  int         last_request_cycle = -10;
+  bit [27:0]  previous_line [THREADS];
+  bit         have_previous [THREADS];
+  bit         restart_allowed [THREADS];
+  int         restart_cycle [THREADS];
+  int         slow_line_delay [bit [32:0]];
+  bit         hold_line [bit [32:0]];
+  logic       previous_req_valid;
+  logic       previous_req_ready;
+  logic [4:0] previous_req_thread;
+  logic [27:0] previous_req_addr;
+  int         offer_start_cycle;
+
+  function automatic bit [32:0] line_key(int thread, bit [27:0] line);
+    return {5'(thread), line};
+  endfunction
+
+  // REGISTER DOMAIN RESET
+  bit reg_reset_level = 1'b0;
+  bit reg_quiet = 1'b1;
+  int reg_low_cycle = 0;
+  int reg_high_cycle = -100;
+
+  // AXI4-LITE MASTER
+  typedef struct {
+    bit [11:0] addr;
+    int        delay;
+  } address_item_t;
+
+  typedef struct {
+    bit [31:0] data;
+    bit [3:0]  strb;
+    int        delay;
+  } data_item_t;
+
+  typedef struct {
+    bit [31:0] data;
+    bit [1:0]  resp;
+  } read_result_t;
+
+  typedef struct {
+    bit [11:0] addr;
+    int        edge_index;
+    bit [1:0]  resp;
+    bit        check_data;
+    bit [31:0] value;
+    bit        either;
+    bit [31:0] other;
+  } read_expect_t;
+
+  address_item_t aw_queue[$];
+  data_item_t    w_queue[$];
+  address_item_t ar_queue[$];
+  bit            aw_active, w_active, ar_active;
+  bit            aw_taken, w_taken, ar_taken;
+  int            bready_percent = 100;
+  int            rready_percent = 100;
+  bit [1:0]      b_results[$];
+  read_result_t  r_results[$];
+  bit [1:0]      b_expected[$];
+  read_expect_t  r_expected[$];
+  bit [11:0]     aw_arrived[$];
+  data_item_t    w_arrived[$];
+  int            aw_edge, w_edge, ar_edge;
+  bit [31:0]     shadow_enable;
+  bit [31:0]     shadow_start [THREADS];
+  int            last_write_edge [34];
+  bit [31:0]     last_write_old [34];
+  logic          previous_bvalid, previous_bready, previous_rvalid, previous_rready;
+  logic [1:0]    previous_bresp, previous_rresp;
+  logic [31:0]   previous_rdata;
+  int            axi_writes, axi_reads;
+
+  // REGISTER MAP
+  function automatic int register_index(bit [11:0] addr);
+    if (addr[11:2] == 10'h000) return 0;
+    if (addr[11:2] == 10'h001) return 1;
+    if (addr[11:2] == 10'h002) return 2;
+    if (addr[11:7] == 5'b00001) return 3 + int'(addr[6:2]);
+    return -1;
+  endfunction
+
+  function automatic bit [31:0] shadow_value(int index);
+    return index == 0 ? shadow_enable : shadow_start[index - 3];
+  endfunction
+
+  function automatic void fail(string message);
+    $display("cycle %0d, test %s: MISMATCH %s", cycle, test_name, message);
+    if (trace_thread >= 0) begin
+      $display("  fabric: %0d lines pending, offering %0d (t%0d %07h), outstanding for t%0d: %0d",
+               fill_pending.size(), offering, offer.thread, offer.line, trace_thread, outstanding_req[trace_thread]);
+      foreach (fill_pending[i]) begin
+        if (fill_pending[i].thread == trace_thread) $display("  pending t%0d %07h due %0d held %0d", fill_pending[i].thread, fill_pending[i].line, fill_pending[i].due, fill_pending[i].held);
+      end
+    end
+    $display("BENCH FAIL");
+    $error("%s", message);
+    $finish;
+  endfunction
+
+  function automatic string compare_ops(operation_t got, operation_t expected);
+    string text;
+    text = $sformatf("\n  expected %s\n  got      %s", describe(expected), describe(got));
+    return text;
+  endfunction
+
+  // CORE DRIVER
+  // Every core input changes on the falling edge, half a cycle before the
+  // rising edge that samples it.
+  always @(negedge core_clk) begin
+    drive_core();
+  end
+
+  function automatic void flush_core_side();
+    owed_queue.delete();
+    trap_queue = trap_queue.find(item) with (item.cycle > cycle);
+    credit_due.delete();
+    fill_pending.delete();
+    offering = 1'b0;
+  endfunction
+
+  function automatic void send_redirect(int thread, bit [30:0] target, bit counted);
+    thread_stream s;
+    redirect_valid = 1'b1;
+    redirect_thread = 5'(thread);
+    redirect_pc = target;
+    if (!counted) begin
+      return;
+    end
+    s = stream[thread];
+    if (thread == trace_thread) $display("cycle %0d: redirect t%0d to %08h, path %0d to %0d", cycle, thread, {target, 1'b0}, s.path, s.path + 3'd1);
+    kills[thread][s.path].valid = 1'b1;
+    kills[thread][s.path].cycle = cycle;
+    kills[thread][s.path].waiting = s.waiting;
+    kills[thread][s.path].pc = s.pc;
+    kills[thread][s.path].fresh = s.fresh;
+    kills[thread][s.path].count = 0;
+    s.redirect(target);
+    last_redirect_cycle[thread] = cycle;
+    measuring[thread] = 1'b1;
+    restart_allowed[thread] = 1'b1;
+    restart_cycle[thread] = cycle;
+    fence_blocked[thread] = 1'b0;
+    redirects_sent++;
+  endfunction
+
+  function automatic void drive_core();
+    int        picked;
+    int        count;
+    int        candidates[$];
+
+    // Reset pin
+    if (core_rst_n !== core_reset_level) begin
+      core_rst_n = core_reset_level;
+      if (!core_reset_level) begin
+        core_low_cycle = cycle;
+        core_quiet = 1'b1;
+        flush_core_side();
+      end else begin
+        core_high_cycle = cycle;
+      end
+    end
+
+    // Return bus
+    stall_mask = stall_level;
+    redirect_valid = 1'b0;
+    redirect_thread = 5'(random32());
+    redirect_pc = 31'(random32());
+    picked = -1;
+    foreach (trap_queue[i]) begin
+      if (trap_queue[i].cycle == cycle) begin
+        picked = i;
+      end
+    end
+    if (picked >= 0) begin
+      send_redirect(trap_queue[picked].thread, trap_queue[picked].target, trap_queue[picked].counted && !core_quiet);
+      if (trap_queue[picked].counted) begin
+        traps_sent++;
+      end
+      trap_queue.delete(picked);
+    end else if (!core_quiet) begin
+      foreach (owed_queue[i]) begin
+        if (!owed_queue[i].held && owed_queue[i].due <= cycle &&
+            (picked < 0 || owed_queue[i].due < owed_queue[picked].due)) begin
+          picked = i;
+        end
+      end
+      if (picked >= 0) begin
+        send_redirect(owed_queue[picked].thread, owed_queue[picked].target, 1'b1);
+        owed_queue.delete(picked);
+      end
+    end
+
+    count = 0;
+    if (!core_quiet) begin
+      if (credit_hold) begin
+        while (count < 4 && credit_release > 0 && credit_due.size() > 0) begin
+          void'(credit_due.pop_front());
+          credit_release--;
+          count++;
+        end
+      end else begin
+        while (count < 4 && credit_due.size() > 0 && credit_due[0] <= cycle) begin
+          void'(credit_due.pop_front());
+          count++;
+        end
+      end
+    end
+    credit_return = 3'(count);
+    returned_total += count;
+    returned_history[cycle % HISTORY] = returned_total;
+
+    // Fabric
+    if (core_quiet) begin
+      fill_req_ready = 1'b0;
+      offering = 1'b0;
+    end else begin
+      fill_req_ready = chance(fill_req_ready_percent);
+      // Out of order, but only among the four lines due longest, so none starves.
+      if (!offering && !chance(fill_gap_percent)) begin
+        foreach (fill_pending[i]) begin
+          if (!fill_pending[i].held && fill_pending[i].due <= cycle) begin
+            candidates.push_back(i);
+          end
+        end
+        candidates.sort() with (fill_pending[item].due);
+        if (candidates.size() > 0) begin
+          picked = candidates[random_below(candidates.size() < 4 ? candidates.size() : 4)];
+          offer = fill_pending[picked];
+          fill_pending.delete(picked);
+          offering = 1'b1;
+        end
+      end
+    end
+    fill_valid = offering;
+    if (offering) begin
+      fill_thread = 5'(offer.thread);
+      fill_addr = offer.line;
+      fill_data = offer.data;
+    end else begin
+      fill_thread = 5'(random32());
+      fill_addr = 28'(random32());
+      fill_data = {random32(), random32(), random32(), random32()};
+    end
+  endfunction
+
+  // EXECUTION CLUSTER CHOICES
+  function automatic int random_delay(int low, int high);
+    return random_range(low, high);
+  endfunction
+
+  function automatic bit [30:0] random_region_start(int thread);
+    if (region_starts[thread].size() == 0) begin
+      return region_start[thread];
+    end
+    return region_starts[thread][random_below(region_starts[thread].size())];
+  endfunction
+
+  function automatic bit [30:0] exec_target(int thread, operation_t op);
+    bit [30:0] next;
+    next = op.pc + (op.rvc ? 31'd1 : 31'd2);
+    case (target_mode[thread])
+      TARGET_LIST: begin
+        if (target_list[thread].size() > 0) begin
+          return target_list[thread].pop_front();
+        end
+        return random_region_start(thread);
+      end
+      TARGET_SEQUENTIAL: begin
+        if (next >= region_end[thread]) begin
+          return region_start[thread];
+        end
+        return next;
+      end
+      TARGET_RANDOM_START: return random_region_start(thread);
+      default: begin
+        if (op.illegal) begin
+          return random_region_start(thread);
+        end
+        case (op.op_class)
+          CLASS_BRANCH: return chance(branch_taken_percent) ? op.pc + op.imm[31:1] : next;
+          CLASS_JAL:    return op.pc + op.imm[31:1];
+          CLASS_FENCEI: return next;
+          default:      return random_region_start(thread);
+        endcase
+      end
+    endcase
+  endfunction
+
+  // FENCE.I REWRITE
+  // A thread marked for it gets new code in its whole region when its
+  // FENCE.I is taken; the fence itself and the code before it stay.
+  function automatic void rewrite_after_fence(int thread, operation_t op);
+    bit [31:0] from;
+    bit [31:0] to;
+    from = {op.pc, 1'b0} + 4;
+    to = {region_end[thread], 1'b0};
+    write_straight(image, from, int'(to - from) - 4, 50);
+    image.write_word(to - 4, encode_jump(to - 4, {region_start[thread], 1'b0}, 5'd0));
+  endfunction
+
+  // CORE MONITOR
+  always @(posedge core_clk) begin
+    sample_core();
+    cycle++;
+    -> cycle_done;
+  end
+
+  function automatic void reset_core_model();
+    for (int t = 0; t < THREADS; t++) begin
+      stream[t].start_pc = shadow_start[t][31:1];
+      stream[t].core_reset();
+      for (int p = 0; p < 8; p++) begin
+        kills[t][p].valid = 1'b0;
+      end
+      measuring[t] = 1'b0;
+      last_redirect_cycle[t] = -100;
+      last_live_cycle[t] = -100;
+      outstanding_req[t] = 0;
+      have_previous[t] = 1'b0;
+      restart_allowed[t] = 1'b1;
+      restart_cycle[t] = cycle;
+      fence_blocked[t] = 1'b0;
+      idle_cycles[t] = 0;
+      start_unconfirmed[t] = 1'b1;
+      pre_start_pc[t] = stream[t].pc;
+      for (int i = 0; i < 8; i++) begin
+        pc_ring[t][i] = stream[t].pc;
+      end
+    end
+    issued_total = 0;
+    returned_total = 0;
+    for (int i = 0; i < HISTORY; i++) begin
+      returned_history[i] = 0;
+    end
+    credit_due.delete();
+    owed_queue.delete();
+    fill_pending.delete();
+    offering = 1'b0;
+    previous_req_valid = 1'b0;
+  endfunction
+
+  function automatic void check_known();
+    if ($isunknown({fill_ready, fill_req_valid, issue_valid})) begin
+      fail($sformatf("unknown control output: fill_ready %b fill_req_valid %b issue_valid %b",
+                     fill_ready, fill_req_valid, issue_valid));
+    end
+    if (fill_req_valid && $isunknown({fill_req_thread, fill_req_addr})) begin
+      fail("unknown fill request payload");
+    end
+    for (int lane = 0; lane < 4; lane++) begin
+      if (issue_valid[lane] && $isunknown(issue_op[100*lane +: 100])) begin
+        fail($sformatf("unknown operation on lane %0d", lane));
+      end
+    end
+  endfunction
+
+  function automatic void check_live(operation_t op, int now);
+    thread_stream s;
+    operation_t   expected;
+    bit           straddle;
+    int           selected;
+    int           latency;
+    int           t;
+
+    t = op.thread;
+    s = stream[t];
+    expected = s.predict(image);
+    straddle = s.fresh && s.pc[1:0] == 2'b11;
+    selected = now - 4 - int'(straddle);
+
+    if (s.waiting) begin
+      fail($sformatf("thread %0d issued a live operation while it waits for a redirect%s", t, compare_ops(op, expected)));
+    end
+    if (!s.enabled && now > disable_deadline[t]) begin
+      fail($sformatf("thread %0d issued a live operation %0d cycles after its enable fell", t, now - disable_deadline[t] + DISABLE_MARGIN));
+    end
+    if (op != expected) begin
+      fail($sformatf("operation differs from the model%s", compare_ops(op, expected)));
+    end
+
+    // Selection rules
+    if (selected - 1 >= core_high_cycle + 3 && stall_history[(selected - 1) % HISTORY][t]) begin
+      fail($sformatf("thread %0d selected in cycle %0d while its stall bit was in the input register%s", t, selected, compare_ops(op, expected)));
+    end
+    if (stall_since[t] >= 0 && now > stall_since[t]) begin
+      ops_after_stall[t]++;
+      ops_after_stall_seen++;
+      if (ops_after_stall[t] > 1) begin
+        fail($sformatf("thread %0d: second live operation after its stall bit rose in cycle %0d", t, stall_since[t]));
+      end
+    end
+    if (s.fresh && measuring[t]) begin
+      latency = now - last_redirect_cycle[t];
+      if (latency < 6 + int'(straddle)) begin
+        fail($sformatf("thread %0d: first operation of the new path %0d cycles after the redirect, earliest is %0d%s",
+                       t, latency, 6 + int'(straddle), compare_ops(op, expected)));
+      end
+      if (exact_latency[t]) begin
+        if (latency != 6 + int'(straddle)) begin
+          fail($sformatf("thread %0d: redirect to buffered pc %08h reached the issue pins after %0d cycles, expected %0d%s",
+                         t, {s.pc, 1'b0}, latency, 6 + int'(straddle), compare_ops(op, expected)));
+        end
+        if (latency > worst_latency) begin
+          worst_latency = latency;
+        end
+        latency_count++;
+      end
+      measuring[t] = 1'b0;
+    end
+    if (!s.fresh) begin
+      if (now - last_live_cycle[t] < (last_live_straddle[t] ? 3 : 4)) begin
+        fail($sformatf("thread %0d: two live operations %0d cycles apart", t, now - last_live_cycle[t]));
+      end
+      if (exact_gap[t] && !last_live_fresh[t] && now - last_live_cycle[t] != 4) begin
+        fail($sformatf("thread %0d: straight buffered code issued %0d cycles after the previous operation, expected 4",
+                       t, now - last_live_cycle[t]));
+      end
+    end
+
+    if (probe_armed) begin
+      if (probe_first < 0) probe_first = selected;
+      probe_last = selected;
+    end
+    last_live_straddle[t] = straddle;
+    last_live_fresh[t] = s.fresh;
+    last_live_cycle[t] = now;
+    s.take(op);
+    start_unconfirmed[t] = 1'b0;
+    live_ops[t]++;
+    live_total++;
+    idle_cycles[t] = 0;
+    class_seen[op.op_class] += op.illegal ? 0 : 1;
+    illegal_seen += op.illegal;
+    compressed_seen += op.rvc;
+
+    if (op.waits) begin
+      owed_t item;
+      item.due = now + random_delay(redirect_delay_min, redirect_delay_max);
+      item.thread = t;
+      item.target = exec_target(t, op);
+      item.held = hold_owed[t];
+      owed_queue.push_back(item);
+    end
+    if (!op.illegal && op.op_class == CLASS_FENCEI) begin
+      fence_blocked[t] = 1'b1;
+      fence_cycle[t] = now;
+      fences_done++;
+      if (fence_rewrite[t]) begin
+        rewrite_after_fence(t, op);
+      end
+    end
+  endfunction
+
+  function automatic void check_dead(operation_t op, int now);
+    int         t;
+    operation_t expected;
+    bit         straddle;
+    t = op.thread;
+    if (!kills[t][op.path].valid) begin
+      fail($sformatf("thread %0d issued an operation with path %0d, which the execution cluster never had (count %0d)%s",
+                     t, op.path, stream[t].path, compare_ops(op, stream[t].predict(image))));
+    end
+    expected = image.decode_at(kills[t][op.path].pc);
+    expected.thread = 5'(t);
+    expected.path = op.path;
+    expected.pc = kills[t][op.path].pc;
+    straddle = kills[t][op.path].fresh && kills[t][op.path].pc[1:0] == 2'b11;
+    if (kills[t][op.path].waiting) begin
+      fail($sformatf("thread %0d: operation of path %0d issued after a wait operation of that path%s",
+                     t, op.path, compare_ops(op, expected)));
+    end
+    if (now > kills[t][op.path].cycle) begin
+      kills[t][op.path].count++;
+      if (kills[t][op.path].count > 1) begin
+        fail($sformatf("thread %0d: second operation of dead path %0d after its redirect in cycle %0d",
+                       t, op.path, kills[t][op.path].cycle));
+      end
+      if (now > kills[t][op.path].cycle + 4 + int'(straddle)) begin
+        fail($sformatf("thread %0d: operation of path %0d reached the pins %0d cycles after the redirect of cycle %0d, so it was selected after it",
+                       t, op.path, now - kills[t][op.path].cycle, kills[t][op.path].cycle));
+      end
+    end
+    if (op != expected) begin
+      fail($sformatf("dead operation differs from the one the thread had in flight%s", compare_ops(op, expected)));
+    end
+    if (probe_armed) begin
+      if (probe_first < 0) probe_first = now - 4 - int'(straddle);
+      probe_last = now - 4 - int'(straddle);
+    end
+    kills[t][op.path].pc = kills[t][op.path].pc + (op.rvc ? 31'd1 : 31'd2);
+    kills[t][op.path].fresh = 1'b0;
+    kills[t][op.path].waiting = op.waits;
+    dead_total++;
+  endfunction
+
+  function automatic void check_request(int t, bit [27:0] line, int now);
+    bit [27:0] highest;
+    bit [27:0] candidate;
+
+    highest = 28'((stream[t].pc + 31'd2) >> 3);
+    for (int i = 0; i < 8; i++) begin
+      candidate = 28'((pc_ring[t][i] + 31'd2) >> 3);
+      if (candidate > highest) highest = candidate;
+    end
+    if (start_unconfirmed[t]) begin
+      candidate = 28'((pre_start_pc[t] + 31'd2) >> 3);
+      if (candidate > highest) highest = candidate;
+    end
+    if (line > highest + 28'd8) begin
+      fail($sformatf("thread %0d requested line %07h, more than 8 lines ahead of its pc %08h", t, line, {stream[t].pc, 1'b0}));
+    end
+    // A window restart may follow each redirect, start or FENCE.I, and
+    // several may follow a burst of redirects.
+    if (have_previous[t] && line != previous_line[t] + 28'd1 && now > restart_cycle[t] + 64) begin
+      if (restart_allowed[t]) begin
+        restart_allowed[t] = 1'b0;
+      end else begin
+        fail($sformatf("thread %0d requested line %07h after line %07h with no redirect, start or FENCE.I between",
+                       t, line, previous_line[t]));
+      end
+    end
+    if (fence_blocked[t] && offer_start_cycle > fence_cycle[t]) begin
+      fail($sformatf("thread %0d offered a line request in cycle %0d after its FENCE.I reached the pins in cycle %0d",
+                     t, offer_start_cycle, fence_cycle[t]));
+    end
+    if (outstanding_req[t] >= 15) begin
+      fail($sformatf("thread %0d has a sixteenth line request outstanding", t));
+    end
+    previous_line[t] = line;
+    have_previous[t] = 1'b1;
+  endfunction
+
+  function automatic void sample_core();
+    int         now;
+    operation_t op;
+    int         t;
+    fill_t      item;
+
+    now = cycle;
+    stall_history[now % HISTORY] = stall_mask;
+    for (int i = 0; i < THREADS; i++) begin
+      if (!stall_mask[i]) begin
+        stall_since[i] = -1;
+      end else if (stall_since[i] < 0 && (now == 0 || !stall_history[(now - 1) % HISTORY][i])) begin
+        stall_since[i] = now;
+        ops_after_stall[i] = 0;
+      end
+    end
+
+    if (checks_on) begin
+      check_known();
+    end
+
+    // Outputs in reset
+    if (checks_on && now >= core_low_cycle + 3 && (core_high_cycle < core_low_cycle || now <= core_high_cycle + 2)) begin
+      if (fill_ready !== 1'b0 || fill_req_valid !== 1'b0 || issue_valid !== 4'b0000) begin
+        fail($sformatf("core domain in reset (pin low in cycle %0d) but fill_ready %b fill_req_valid %b issue_valid %b",
+                       core_low_cycle, fill_ready, fill_req_valid, issue_valid));
+      end
+    end
+    if (checks_on && core_resets > 0 && now == core_high_cycle + 3 && fill_ready !== 1'b1) begin
+      fail($sformatf("fill_ready did not rise on the first edge after the core reset ended (pin high in cycle %0d)", core_high_cycle));
+    end
+
+    if (core_quiet) begin
+      if (core_high_cycle > core_low_cycle && now == core_high_cycle + 2) begin
+        reset_core_model();
+        core_quiet = 1'b0;
+      end
+      return;
+    end
+
+    // Issue lanes
+    if (!(issue_valid inside {4'b0000, 4'b0001, 4'b0011, 4'b0111, 4'b1111})) begin
+      fail($sformatf("issue_valid %b is not packed onto the lowest lanes", issue_valid));
+    end
+    for (int lane = 0; lane < 4; lane++) begin
+      if (issue_valid[lane]) begin
+        op = operation_t'(issue_op[100*lane +: 100]);
+        if (op.thread == trace_thread) $display("cycle %0d: lane %0d %s (model path %0d)", now, lane, describe(op), stream[op.thread].path);
+        issued_total++;
+        if (now >= window_from && now < window_to) begin
+          window_ops++;
+        end
+        credit_due.push_back(now + random_delay(credit_delay_min, credit_delay_max));
+        if (op.path == stream[op.thread].path) begin
+          check_live(op, now);
+        end else begin
+          check_dead(op, now);
+        end
+      end
+    end
+    credit_due.sort();
+
+    // Credit pool
+    if (issued_total > CREDITS + (now >= 5 ? returned_history[(now - 5) % HISTORY] : 0) ||
+        issued_total - returned_total > CREDITS) begin
+      fail($sformatf("credit pool exceeded: %0d operations issued, %0d credits returned up to cycle %0d",
+                     issued_total, returned_history[(now - 5) % HISTORY], now - 5));
+    end
+
+    // Fill requests
+    if (previous_req_valid && !previous_req_ready) begin
+      if (fill_req_valid !== 1'b1 || fill_req_thread !== previous_req_thread || fill_req_addr !== previous_req_addr) begin
+        fail($sformatf("fill request dropped or changed before its transfer: was t%0d %07h, now valid %b t%0d %07h",
+                       previous_req_thread, previous_req_addr, fill_req_valid, fill_req_thread, fill_req_addr));
+      end
+    end else if (fill_req_valid) begin
+      offer_start_cycle = now;
+    end
+    if (fill_req_valid && fill_req_ready) begin
+      t = fill_req_thread;
+      if (t == trace_thread) $display("cycle %0d: request t%0d line %07h (outstanding %0d)", now, t, fill_req_addr, outstanding_req[t]);
+      check_request(t, fill_req_addr, now);
+      item.thread = t;
+      item.line = fill_req_addr;
+      item.data = image.read_line(fill_req_addr);
+      item.due = now + random_delay(fill_delay_min, fill_delay_max);
+      if (slow_line_delay.exists(line_key(t, fill_req_addr))) begin
+        item.due = now + slow_line_delay[line_key(t, fill_req_addr)];
+      end
+      item.held = hold_line.exists(line_key(t, fill_req_addr));
+      if (item.held) begin
+        hold_line.delete(line_key(t, fill_req_addr));
+      end
+      fill_pending.push_back(item);
+      outstanding_req[t]++;
+      requests_total++;
+      if (last_request_cycle == now - 1) begin
+        back_to_back_requests++;
+      end
+      last_request_cycle = now;
+    end
+    previous_req_valid = fill_req_valid;
+    previous_req_ready = fill_req_ready;
+    previous_req_thread = fill_req_thread;
+    previous_req_addr = fill_req_addr;
+
+    // Fill lines
+    if (fill_valid && fill_ready) begin
+      if (offer.thread == trace_thread) $display("cycle %0d: line t%0d %07h written to the fill port", now, offer.thread, offer.line);
+      outstanding_req[offer.thread]--;
+      lines_total++;
+      offering = 1'b0;
+    end
+
+    // Progress
+    for (int i = 0; i < THREADS; i++) begin
+      for (int j = 7; j > 0; j--) begin
+        pc_ring[i][j] = pc_ring[i][j - 1];
+      end
+      pc_ring[i][0] = stream[i].pc;
+      if (stream[i].enabled && !stream[i].waiting && !stall_mask[i] && !liveness_off) begin
+        idle_cycles[i]++;
+        if (idle_cycles[i] > 600) begin
+          fail($sformatf("thread %0d issued nothing for 600 cycles while enabled and not waiting (pc %08h)",
+                         i, {stream[i].pc, 1'b0}));
+        end
+      end else begin
+        idle_cycles[i] = 0;
+      end
+    end
+
+    if (now > max_cycles) begin
+      fail($sformatf("watchdog: run did not finish within %0d cycles", max_cycles));
+    end
+  endfunction
+
+  // AXI DRIVER
+  // AXI inputs change on the falling core edge just before a rising reg_clk edge.
+  always @(negedge core_clk) begin
+    if (!reg_clk) begin
+      drive_axi();
+    end
+  end
+
+  function automatic void flush_axi();
+    aw_queue.delete();
+    w_queue.delete();
+    ar_queue.delete();
+    aw_active = 1'b0;
+    w_active = 1'b0;
+    ar_active = 1'b0;
+    aw_taken = 1'b0;
+    w_taken = 1'b0;
+    ar_taken = 1'b0;
+    b_expected.delete();
+    r_expected.delete();
+    aw_arrived.delete();
+    w_arrived.delete();
+  endfunction
+
+  function automatic void drive_axi();
+    if (reg_rst_n !== reg_reset_level) begin
+      reg_rst_n = reg_reset_level;
+      if (!reg_reset_level) begin
+        reg_low_cycle = reg_cycle;
+        reg_quiet = 1'b1;
+        flush_axi();
+      end else begin
+        reg_high_cycle = reg_cycle;
+      end
+    end
+
+    if (aw_taken) begin
+      void'(aw_queue.pop_front());
+      aw_active = 1'b0;
+      aw_taken = 1'b0;
+    end
+    if (w_taken) begin
+      void'(w_queue.pop_front());
+      w_active = 1'b0;
+      w_taken = 1'b0;
+    end
+    if (ar_taken) begin
+      void'(ar_queue.pop_front());
+      ar_active = 1'b0;
+      ar_taken = 1'b0;
+    end
+    if (!aw_active && aw_queue.size() > 0) begin
+      if (aw_queue[0].delay > 0) aw_queue[0].delay--;
+      else aw_active = 1'b1;
+    end
+    if (!w_active && w_queue.size() > 0) begin
+      if (w_queue[0].delay > 0) w_queue[0].delay--;
+      else w_active = 1'b1;
+    end
+    if (!ar_active && ar_queue.size() > 0) begin
+      if (ar_queue[0].delay > 0) ar_queue[0].delay--;
+      else ar_active = 1'b1;
+    end
+
+    axi_awvalid = aw_active;
+    axi_awaddr = aw_active ? aw_queue[0].addr : 12'(random32());
+    axi_wvalid = w_active;
+    axi_wdata = w_active ? w_queue[0].data : random32();
+    axi_wstrb = w_active ? w_queue[0].strb : 4'(random32());
+    axi_arvalid = ar_active;
+    axi_araddr = ar_active ? ar_queue[0].addr : 12'(random32());
+    axi_bready = chance(bready_percent);
+    axi_rready = chance(rready_percent);
+  endfunction
+
+  // AXI MONITOR
+  always @(posedge reg_clk) begin
+    sample_axi();
+    reg_cycle++;
+    -> reg_cycle_done;
+  end
+
+  function automatic void apply_enable(bit [31:0] previous_value, bit [31:0] next_value);
+    for (int t = 0; t < THREADS; t++) begin
+      if (!previous_value[t] && next_value[t]) begin
+        pre_start_pc[t] = stream[t].pc;
+        start_unconfirmed[t] = 1'b1;
+        stream[t].enable_rise(shadow_start[t][31:1]);
+        restart_allowed[t] = 1'b1;
+        restart_cycle[t] = cycle;
+        idle_cycles[t] = 0;
+      end else if (previous_value[t] && !next_value[t]) begin
+        stream[t].enable_fall();
+        disable_deadline[t] = cycle + DISABLE_MARGIN;
+      end
+    end
+  endfunction
+
+  function automatic void arrive_write(bit [11:0] addr, data_item_t item, int edge_index);
+    int        index;
+    bit [31:0] mask;
+    bit [31:0] previous_value;
+    bit [31:0] next_value;
+    index = register_index(addr);
+    axi_writes++;
+    if (index < 0 || index == 1 || index == 2) begin
+      b_expected.push_back(RESP_SLVERR);
+      return;
+    end
+    b_expected.push_back(RESP_OKAY);
+    for (int i = 0; i < 4; i++) begin
+      mask[8*i +: 8] = {8{item.strb[i]}};
+    end
+    previous_value = shadow_value(index);
+    next_value = (previous_value & ~mask) | (item.data & mask);
+    if (index >= 3) begin
+      next_value[0] = 1'b0;
+      shadow_start[index - 3] = next_value;
+    end else begin
+      shadow_enable = next_value;
+      apply_enable(previous_value, next_value);
+    end
+    last_write_edge[index] = edge_index;
+    last_write_old[index] = previous_value;
+  endfunction
+
+  function automatic read_expect_t expect_read(bit [11:0] addr, int edge_index);
+    read_expect_t expectation;
+    int           index;
+    index = register_index(addr);
+    expectation.addr = addr;
+    expectation.edge_index = edge_index;
+    expectation.check_data = 1'b1;
+    expectation.either = 1'b0;
+    expectation.resp = RESP_OKAY;
+    if (index < 0) begin
+      expectation.resp = RESP_SLVERR;
+      expectation.value = 32'h0;
+    end else if (index == 1 || index == 2) begin
+      expectation.check_data = 1'b0;
+    end else begin
+      expectation.value = shadow_value(index);
+      if (last_write_edge[index] < edge_index && last_write_edge[index] >= edge_index - 3) begin
+        expectation.either = 1'b1;
+        expectation.other = last_write_old[index];
+      end
+    end
+    axi_reads++;
+    return expectation;
+  endfunction
+
+  function automatic void sample_axi();
+    int           now;
+    read_result_t result;
+    read_expect_t expectation;
+    bit [1:0]     expected_resp;
+    bit           in_reset;
+
+    now = reg_cycle;
+    in_reset = now >= reg_low_cycle + 3 && (reg_high_cycle < reg_low_cycle || now <= reg_high_cycle + 2);
+
+    if (checks_on) begin
+      if ($isunknown({axi_awready, axi_wready, axi_arready, axi_bvalid, axi_rvalid})) begin
+        fail("unknown AXI4-Lite control output");
+      end
+      if (in_reset && {axi_awready, axi_wready, axi_arready, axi_bvalid, axi_rvalid} !== 5'b00000) begin
+        fail($sformatf("register domain in reset (pin low in reg cycle %0d) but awready %b wready %b arready %b bvalid %b rvalid %b",
+                       reg_low_cycle, axi_awready, axi_wready, axi_arready, axi_bvalid, axi_rvalid));
+      end
+      if (reg_high_cycle > reg_low_cycle && now == reg_high_cycle + 3 && {axi_awready, axi_wready, axi_arready} !== 3'b111) begin
+        fail($sformatf("AXI4-Lite ready outputs did not rise on the first edge after the register reset ended: awready %b wready %b arready %b",
+                       axi_awready, axi_wready, axi_arready));
+      end
+    end
+
+    if (reg_quiet) begin
+      if (reg_high_cycle > reg_low_cycle && now == reg_high_cycle + 2) begin
+        shadow_enable = 32'h0;
+        for (int t = 0; t < THREADS; t++) begin
+          shadow_start[t] = 32'h0;
+        end
+        for (int i = 0; i < 34; i++) begin
+          last_write_edge[i] = -100;
+        end
+        previous_bvalid = 1'b0;
+        previous_rvalid = 1'b0;
+        reg_quiet = 1'b0;
+      end
+      return;
+    end
+
+    // Response holds
+    if (previous_bvalid && !previous_bready && (axi_bvalid !== 1'b1 || axi_bresp !== previous_bresp)) begin
+      fail("write response dropped or changed before bready");
+    end
+    if (previous_rvalid && !previous_rready && (axi_rvalid !== 1'b1 || axi_rresp !== previous_rresp || axi_rdata !== previous_rdata)) begin
+      fail("read response dropped or changed before rready");
+    end
+    previous_bvalid = axi_bvalid;
+    previous_bready = axi_bready;
+    previous_bresp = axi_bresp;
+    previous_rvalid = axi_rvalid;
+    previous_rready = axi_rready;
+    previous_rresp = axi_rresp;
+    previous_rdata = axi_rdata;
+
+    // Responses
+    if (axi_bvalid && axi_bready) begin
+      if (b_expected.size() == 0) begin
+        fail("write response with no write outstanding");
+      end
+      expected_resp = b_expected.pop_front();
+      if (axi_bresp !== expected_resp) begin
+        fail($sformatf("write response %b, expected %b", axi_bresp, expected_resp));
+      end
+      b_results.push_back(axi_bresp);
+    end
+    if (axi_rvalid && axi_rready) begin
+      if (r_expected.size() == 0) begin
+        fail("read response with no read outstanding");
+      end
+      expectation = r_expected.pop_front();
+      if (axi_rresp !== expectation.resp) begin
+        fail($sformatf("read response %b, expected %b", axi_rresp, expectation.resp));
+      end
+      if (expectation.check_data && axi_rdata !== expectation.value &&
+          !(expectation.either && axi_rdata === expectation.other)) begin
+        fail($sformatf("read of %03h taken in reg cycle %0d returned %08h, expected %08h%s (last write to it arrived in reg cycle %0d, value now %08h)",
+                       expectation.addr, expectation.edge_index, axi_rdata, expectation.value,
+                       expectation.either ? $sformatf(" or %08h", expectation.other) : "",
+                       register_index(expectation.addr) >= 0 ? last_write_edge[register_index(expectation.addr)] : -1,
+                       register_index(expectation.addr) >= 0 ? shadow_value(register_index(expectation.addr)) : 0));
+      end
+      result.data = axi_rdata;
+      result.resp = axi_rresp;
+      r_results.push_back(result);
+    end
+
+    // Requests
+    if (axi_arvalid && axi_arready && trace_axi) $display("reg cycle %0d: read %03h taken", now, axi_araddr);
+    if (axi_awvalid && axi_awready && trace_axi) $display("reg cycle %0d: AW %03h taken", now, axi_awaddr);
+    if (axi_wvalid && axi_wready && trace_axi) $display("reg cycle %0d: W %08h %b taken", now, axi_wdata, axi_wstrb);
+    if (axi_arvalid && axi_arready) begin
+      r_expected.push_back(expect_read(axi_araddr, now));
+      ar_taken = 1'b1;
+      ar_edge = now;
+    end
+    if (axi_awvalid && axi_awready) begin
+      aw_arrived.push_back(axi_awaddr);
+      aw_taken = 1'b1;
+      aw_edge = now;
+    end
+    if (axi_wvalid && axi_wready) begin
+      data_item_t item;
+      item.data = axi_wdata;
+      item.strb = axi_wstrb;
+      item.delay = 0;
+      w_arrived.push_back(item);
+      w_taken = 1'b1;
+      w_edge = now;
+    end
+    while (aw_arrived.size() > 0 && w_arrived.size() > 0) begin
+      if (trace_axi) $display("reg cycle %0d: write %03h data %08h strb %b arrives", now, aw_arrived[0], w_arrived[0].data, w_arrived[0].strb);
+      arrive_write(aw_arrived.pop_front(), w_arrived.pop_front(), now);
+    end
+  endfunction
+
+  // REGISTER ACCESS TASKS
+  task automatic wait_cycles(int count);
+    repeat (count) @(cycle_done);
+  endtask
+
+  task automatic queue_write(bit [11:0] addr, bit [31:0] data, bit [3:0] strb = 4'hf, int aw_delay = 0, int w_delay = 0);
+    address_item_t a;
+    data_item_t    d;
+    a.addr = addr;
+    a.delay = aw_delay;
+    d.data = data;
+    d.strb = strb;
+    d.delay = w_delay;
+    aw_queue.push_back(a);
+    w_queue.push_back(d);
+  endtask
+
+  task automatic queue_read(bit [11:0] addr, int delay = 0);
+    address_item_t a;
+    a.addr = addr;
+    a.delay = delay;
+    ar_queue.push_back(a);
+  endtask
+
+  task automatic wait_writes(int count);
+    int guard;
+    guard = 0;
+    while (b_results.size() < count) begin
+      @(reg_cycle_done);
+      guard++;
+      if (guard > 4000) fail("AXI4-Lite write responses did not arrive");
+    end
+  endtask
+
+  task automatic wait_reads(int count);
+    int guard;
+    guard = 0;
+    while (r_results.size() < count) begin
+      @(reg_cycle_done);
+      guard++;
+      if (guard > 4000) fail("AXI4-Lite read responses did not arrive");
+    end
+  endtask
+
+  // Register accesses from processes running side by side take turns.
+  bit axi_busy;
+
+  task automatic axi_lock();
+    while (axi_busy) @(reg_cycle_done);
+    axi_busy = 1'b1;
+  endtask
+
+  task automatic axi_unlock();
+    axi_busy = 1'b0;
+  endtask
+
+  task automatic reg_write(bit [11:0] addr, bit [31:0] data, bit [3:0] strb = 4'hf, int aw_delay = 0, int w_delay = 0);
+    axi_lock();
+    b_results.delete();
+    queue_write(addr, data, strb, aw_delay, w_delay);
+    wait_writes(1);
+    b_results.delete();
+    axi_unlock();
+  endtask
+
+  task automatic reg_read(bit [11:0] addr, output bit [31:0] data, output bit [1:0] resp);
+    axi_lock();
+    r_results.delete();
+    queue_read(addr);
+    wait_reads(1);
+    data = r_results[0].data;
+    resp = r_results[0].resp;
+    r_results.delete();
+    axi_unlock();
+  endtask
+
+  task automatic update_enable(bit [31:0] set_mask, bit [31:0] clear_mask);
+    axi_lock();
+    b_results.delete();
+    queue_write(12'h000, (shadow_enable | set_mask) & ~clear_mask);
+    wait_writes(1);
+    b_results.delete();
+    axi_unlock();
+  endtask
+
+  task automatic set_enable(bit [31:0] value);
+    update_enable(value, ~value);
+  endtask
+
+  task automatic program_starts(bit [31:0] mask);
+    int count;
+    axi_lock();
+    b_results.delete();
+    count = 0;
+    for (int t = 0; t < THREADS; t++) begin
+      if (mask[t]) begin
+        queue_write(12'h080 + 12'(4 * t), start_address[t]);
+        count++;
+      end
+    end
+    wait_writes(count);
+    b_results.delete();
+    axi_unlock();
+  endtask
+
+  function automatic bit [31:0] expected_running();
+    bit [31:0] value;
+    for (int t = 0; t < THREADS; t++) begin
+      value[t] = stream[t].enabled && !start_unconfirmed[t];
+    end
+    return value;
+  endfunction
+
+  task automatic check_register(bit [11:0] addr, bit [31:0] expected, string what);
+    bit [31:0] data;
+    bit [1:0]  resp;
+    reg_read(addr, data, resp);
+    if (data !== expected) begin
+      fail($sformatf("%s reads %08h, expected %08h", what, data, expected));
+    end
+  endtask
+
+  task automatic check_credits_register(string when);
+    check_register(12'h008, 32'(CREDITS - (issued_total - returned_total)), $sformatf("CREDITS %s", when));
+  endtask
+
+  // THREAD SET-UP
+  function automatic void set_region(int t, bit [31:0] base, int bytes);
+    region_start[t] = base[31:1];
+    region_end[t] = 31'((base + bytes) >> 1);
+    start_address[t] = base;
+    stream[t].start_pc = base[31:1];
+  endfunction
+
+  function automatic void setup_loop(int t, bit [31:0] base, int bytes, int block_min, int block_max,
+                                     int compressed_percent, int system_percent);
+    loop_program code;
+    code = new(base, bytes);
+    code.plan(block_min, block_max, compressed_percent, system_percent);
+    code.write(image);
+    set_region(t, base, bytes);
+    region_starts[t].delete();
+    foreach (code.starts[i]) begin
+      region_starts[t].push_back(code.starts[i][31:1]);
+    end
+  endfunction
+
+  function automatic bit [31:0] thread_mask(int first, int count);
+    bit [31:0] mask;
+    mask = 32'h0;
+    for (int t = first; t < first + count; t++) begin
+      mask[t] = 1'b1;
+    end
+    return mask;
+  endfunction
+
+  task automatic start_threads(bit [31:0] mask);
+    program_starts(mask);
+    update_enable(mask, 32'h0);
+  endtask
+
+  task automatic stop_threads(bit [31:0] mask);
+    update_enable(32'h0, mask);
+  endtask
+
+  // Waits until no redirect is owed, no line is outstanding and every credit is back.
+  task automatic drain(int limit = 400);
+    int guard;
+    int busy;
+    guard = 0;
+    forever begin
+      busy = owed_queue.size() + fill_pending.size() + credit_due.size() + int'(offering);
+      for (int t = 0; t < THREADS; t++) begin
+        busy += outstanding_req[t];
+      end
+      if (busy == 0 && issued_total == returned_total) break;
+      @(cycle_done);
+      guard++;
+      if (guard > limit) fail("bench could not drain the block");
+    end
+    wait_cycles(8);
+  endtask
+
+  task automatic wait_fabric_idle(int t, int quiet_cycles);
+    int quiet;
+    int guard;
+    quiet = 0;
+    guard = 0;
+    while (quiet < quiet_cycles) begin
+      @(cycle_done);
+      quiet = (outstanding_req[t] == 0 && !fill_req_valid) ? quiet + 1 : 0;
+      guard++;
+      if (guard > 2000) fail($sformatf("thread %0d kept requesting lines", t));
+    end
+  endtask
+
+  task automatic wait_live_op(int t);
+    int seen;
+    int guard;
+    seen = live_ops[t];
+    guard = 0;
+    while (live_ops[t] == seen) begin
+      @(cycle_done);
+      guard++;
+      if (guard > 800) fail($sformatf("thread %0d issued no live operation", t));
+    end
+  endtask
+
+  task automatic wait_waiting(int t);
+    int guard;
+    guard = 0;
+    while (!stream[t].waiting) begin
+      @(cycle_done);
+      guard++;
+      if (guard > 800) fail($sformatf("thread %0d never reached a wait operation", t));
+    end
+  endtask
+
+  function automatic void schedule_trap(int at_cycle, int t, bit [30:0] target, bit counted = 1'b1);
+    trap_t item;
+    item.cycle = at_cycle;
+    item.thread = t;
+    item.target = target;
+    item.counted = counted;
+    trap_queue.push_back(item);
+  endfunction
+
+  function automatic void release_owed(int t, bit use_target, bit [30:0] target);
+    foreach (owed_queue[i]) begin
+      if (owed_queue[i].thread == t) begin
+        owed_queue[i].held = 1'b0;
+        owed_queue[i].due = cycle;
+        if (use_target) owed_queue[i].target = target;
+      end
+    end
+  endfunction
+
+  function automatic int owed_count(int t);
+    int count;
+    count = 0;
+    foreach (owed_queue[i]) begin
+      if (owed_queue[i].thread == t) count++;
+    end
+    return count;
+  endfunction
+
+  // WORKLOAD
+  task automatic test_workload();
+    fill_delay_min = 8;
+    fill_delay_max = 24;
+    fill_req_ready_percent = 100;
+    credit_delay_min = 2;
+    credit_delay_max = 2;
+    redirect_delay_min = 2;
+    redirect_delay_max = 2;
+    branch_taken_percent = 60;
+    for (int t = 0; t < THREADS; t++) begin
+      setup_loop(t, 32'h0010_0000 + 32'(t) * 32'h800 + 32'(random_below(8)) * 32'h10,
+                 random_range(64, 112), 5, 11, 45, 3);
+    end
+    start_threads(32'hffff_ffff);
+    window_from = cycle + 1000;
+    window_to = window_from + 3000;
+    wait_cycles(4000 + 50);
+    $display("workload: %0d operations in cycles %0d to %0d, %0d live, %0d redirects, %0d lines",
+             window_ops, window_from, window_to, live_total, redirects_sent, lines_total);
+    $display("FIGURE ops_per_cycle %0.2f", real'(window_ops) / real'(window_to - window_from));
+    stop_threads(32'hffff_ffff);
+    wait_cycles(40);
+    drain();
+    check_credits_register("after the workload");
+    check_register(12'h004, 32'h0, "RUNNING after every enable fell");
+  endtask
+
+  // REDIRECT LATENCY
+  task automatic test_redirect();
+    int          t;
+    bit [31:0]   base;
+    loop_program code;
+    bit [31:0]   found [2][8];
+    bit          complete;
+    bit [30:0]   targets[$];
+    int          attempt;
+
+    t = 5;
+    base = 32'h0002_0000;
+    fill_delay_min = 2;
+    fill_delay_max = 6;
+
+    // Code whose instruction starts cover every halfword offset with both lengths
+    for (attempt = 0; attempt < 400; attempt++) begin
+      code = new(base, 112);
+      code.plan(3, 6, 50, 0);
+      foreach (found[i, j]) found[i][j] = 32'h0;
+      foreach (code.slots[i]) begin
+        if (code.slots[i].address < base + 32'h70) begin
+          found[code.slots[i].length == 4][code.slots[i].address[3:1]] = code.slots[i].address;
+        end
+      end
+      complete = 1'b1;
+      foreach (found[i, j]) complete &= (found[i][j] != 0);
+      if (complete) break;
+    end
+    if (!complete) fail("could not build code covering every offset");
+    code.write(image);
+    set_region(t, base, 112);
+    foreach (code.starts[i]) region_starts[t].push_back(code.starts[i][31:1]);
+
+    // Warm-up, then wait until every line has been requested and written
+    redirect_delay_min = 1;
+    redirect_delay_max = 4;
+    target_mode[t] = TARGET_RANDOM_START;
+    start_threads(32'h1 << t);
+    wait_cycles(500);
+    wait_fabric_idle(t, 40);
+
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int j = 0; j < 8; j++) begin
+        for (int i = 0; i < 2; i++) begin
+          targets.push_back(found[i][j][31:1]);
+        end
+      end
+    end
+    targets.shuffle();
+    foreach (targets[i]) target_list[t].push_back(targets[i]);
+    target_mode[t] = TARGET_LIST;
+    exact_latency[t] = 1'b1;
+    exact_gap[t] = 1'b1;
+    while (target_list[t].size() > 0) begin
+      wait_cycles(1);
+      if (cycle > max_cycles - 200) break;
+    end
+    wait_waiting(t);
+    wait_live_op(t);
+    wait_cycles(20);
+    if (latency_count < 32) fail($sformatf("only %0d redirect latencies measured", latency_count));
+    $display("redirect: %0d redirects measured, worst %0d cycles", latency_count, worst_latency);
+    $display("FIGURE redirect_cycles %0d", worst_latency);
+    if (worst_latency > 7) fail($sformatf("redirect latency %0d exceeds 7 cycles", worst_latency));
+    exact_latency[t] = 1'b0;
+    exact_gap[t] = 1'b0;
+    target_mode[t] = TARGET_PROGRAM;
+  endtask
+
+  // TRAP REDIRECTS
+  function automatic operation_t op_after_next(int t);
+    thread_stream s;
+    s = stream[t];
+    return image.decode_at(s.pc + 31'(s.length(image)));
+  endfunction
+
+  task automatic trap_phases();
+    int        t;
+    int        d;
+    int        now;
+    bit        branch_kind;
+    bit        good;
+    operation_t next_op;
+    operation_t later_op;
+    int        guard;
+
+    t = 2;
+    setup_loop(t, 32'h0003_0000, 112, 3, 6, 50, 0);
+    branch_taken_percent = 30;
+    redirect_delay_min = 3;
+    redirect_delay_max = 3;
+    fill_delay_min = 2;
+    fill_delay_max = 5;
+    start_threads(32'h1 << t);
+    wait_cycles(300);
+    wait_fabric_idle(t, 30);
+    exact_latency[t] = 1'b1;
+
+    // One trap with an operation in each stage, plain and branch
+    for (int rep = 0; rep < 2; rep++) begin
+      for (d = 0; d < 7; d++) begin
+        for (int k = 0; k < 2; k++) begin
+          branch_kind = (k == 1);
+          guard = 0;
+          forever begin
+            @(cycle_done);
+            guard++;
+            if (guard > 3000) fail("trap phase found no suitable operation");
+            if (last_live_cycle[t] != cycle - 1 || stream[t].waiting || owed_count(t) > 0) continue;
+            next_op = stream[t].predict(image);
+            later_op = op_after_next(t);
+            if (d < 3) begin
+              good = branch_kind ? (next_op.op_class == CLASS_BRANCH && !next_op.illegal) : !next_op.waits;
+            end else begin
+              good = !next_op.waits &&
+                     (branch_kind ? (later_op.op_class == CLASS_BRANCH && !later_op.illegal) : !later_op.waits);
+            end
+            if (good) break;
+          end
+          schedule_trap(cycle + d, t, random_region_start(t));
+          wait_cycles(d + 12);
+          wait_fabric_idle(t, 4);
+        end
+      end
+    end
+
+    // Two traps close together: the path count moves by two
+    for (int gap = 1; gap <= 6; gap++) begin
+      wait_live_op(t);
+      if (stream[t].waiting) wait_live_op(t);
+      now = cycle;
+      schedule_trap(now + random_below(3), t, random_region_start(t));
+      schedule_trap(now + 3 + gap, t, random_region_start(t));
+      wait_cycles(gap + 16);
+      wait_fabric_idle(t, 4);
+    end
+    exact_latency[t] = 1'b0;
+  endtask
+
+  task automatic late_redirect_phases();
+    int        t;
+    bit [31:0] data;
+    bit [1:0]  resp;
+    bit [30:0] elsewhere;
+
+    t = 2;
+    elsewhere = 31'h0004_0000 >> 1;
+    for (int variant = 0; variant < 3; variant++) begin
+      hold_owed[t] = 1'b1;
+      wait_waiting(t);
+      wait_cycles(4);
+      stop_threads(32'h1 << t);
+      wait_cycles(30);
+      if (variant == 1) begin
+        // Redirect while disabled: taken as pc, then the start replaces it
+        release_owed(t, 1'b1, random_region_start(t));
+        wait_cycles(10);
+      end
+      if (variant == 2) begin
+        release_owed(t, 1'b1, random_region_start(t));
+        wait_cycles(3);
+        schedule_trap(cycle + 1, t, elsewhere);
+        schedule_trap(cycle + 2, t, elsewhere + 31'd8);
+        wait_cycles(10);
+      end
+      start_threads(32'h1 << t);
+      wait_cycles(30);
+      if (variant == 0) begin
+        reg_read(12'h004, data, resp);
+        if (data[t]) fail($sformatf("RUNNING bit %0d is set although the thread owes a redirect after its re-enable", t));
+        if (owed_count(t) != 1) fail("owed redirect lost");
+        release_owed(t, 1'b1, elsewhere);
+      end
+      hold_owed[t] = 1'b0;
+      wait_live_op(t);
+      wait_cycles(20);
+      check_register(12'h004, expected_running(), "RUNNING after the restart");
+    end
+  endtask
+
+  task automatic trap_storm();
+    int t;
+    for (int i = 0; i < 16; i++) begin
+      if (i != 2) setup_loop(i, 32'h0005_0000 + 32'(i) * 32'h400, random_range(96, 200), 3, 8, 50, 5);
+    end
+    start_threads(thread_mask(0, 16) & ~32'h4);
+    fill_delay_min = 4;
+    fill_delay_max = 30;
+    redirect_delay_min = 1;
+    redirect_delay_max = 6;
+    for (int i = 0; i < 160; i++) begin
+      wait_cycles(random_range(1, 12));
+      t = random_below(16);
+      if (start_unconfirmed[t]) continue;
+      schedule_trap(cycle + 1, t, chance(80) ? random_region_start(t) : region_start[(t + 1) % 16] + 31'(random_below(64)));
+      if (chance(25)) schedule_trap(cycle + 1 + random_range(1, 4), t, random_region_start(t));
+    end
+  endtask
+
+  task automatic test_traps();
+    trap_phases();
+    late_redirect_phases();
+    trap_storm();
+    wait_cycles(100);
+    $display("traps: %0d traps, %0d dead operations, %0d live", traps_sent, dead_total, live_total);
+    if (dead_total < 20) fail("traps left too few operations in flight to check");
+  endtask
+
+  // FILLS
+  task automatic fill_storm();
+    bit [31:0] mask;
+    fill_delay_min = 1;
+    fill_delay_max = 60;
+    fill_gap_percent = 30;
+    fill_req_ready_percent = 70;
+    redirect_delay_min = 1;
+    redirect_delay_max = 8;
+    mask = 32'h0303_0303;
+    for (int t = 0; t < THREADS; t++) begin
+      if (mask[t]) begin
+        set_region(t, 32'h0100_0000 + 32'(t) * 32'h1000, 1024);
+        write_straight(image, start_address[t], 1024 - 4, 50);
+        image.write_word(start_address[t] + 1020, encode_jump(start_address[t] + 1020, start_address[t], 5'd0));
+        target_mode[t] = TARGET_SEQUENTIAL;
+        region_starts[t].delete();
+        for (int k = 0; k < 16; k++) region_starts[t].push_back(region_start[t] + 31'(32 * k));
+      end
+    end
+    start_threads(mask);
+    for (int i = 0; i < 60; i++) begin
+      int t;
+      wait_cycles(random_range(5, 25));
+      t = (random_below(2)) + 8 * random_below(4);
+      if (mask[t] && !start_unconfirmed[t]) schedule_trap(cycle + 1, t, random_region_start(t) + 31'(2 * random_below(8)));
+    end
+    stop_threads(mask);
+    wait_cycles(40);
+    drain(800);
+    fill_gap_percent = 0;
+    fill_req_ready_percent = 100;
+  endtask
+
+  // A redirect lands while a line of the old window is being written.
+  // Region A waits at a jump with line A+4 held in the fabric; the line is
+  // released k cycles before or after the redirect to B+0x38, and line B+4
+  // comes late, so a stale A+4 marked valid would issue at B+0x40.
+  task automatic stale_line_sweep(int t, int offset_first);
+    bit [31:0] region_a;
+    bit [31:0] region_b;
+    int        k;
+    int        guard;
+    bit        pending;
+
+    region_a = 32'h0200_0000 + 32'(t) * 32'h1000;
+    region_b = region_a + 32'h800;
+    set_region(t, region_a, 16 * 16);
+    write_straight(image, region_a, 12, 50);
+    image.write_word(region_a + 12, encode_jump(region_a + 12, region_a, 5'd0));
+    write_straight(image, region_a + 16, 240, 50);
+    write_straight(image, region_b, 16 * 16, 50);
+    image.write_word(region_b + 32'h58, encode_jump(region_b + 32'h58, region_a, 5'd0));
+    slow_line_delay[line_key(t, 28'(region_b[31:4] + 4))] = 80;
+    target_mode[t] = TARGET_LIST;
+    hold_line[line_key(t, 28'(region_a[31:4] + 4))] = 1'b1;
+    hold_owed[t] = 1'b1;
+    target_list[t].push_back(31'((region_b + 32'h38) >> 1));
+    start_threads(32'h1 << t);
+
+    for (int i = 0; i < 12; i++) begin
+      k = ((i + offset_first) % 12) - 2;
+
+      // Waiting at the jump of A with only the held line outstanding
+      guard = 0;
+      forever begin
+        @(cycle_done);
+        pending = 1'b0;
+        foreach (fill_pending[j]) begin
+          if (fill_pending[j].held && fill_pending[j].thread == t) pending = 1'b1;
+        end
+        if (pending && stream[t].waiting && owed_count(t) == 1 && outstanding_req[t] == 1) break;
+        guard++;
+        if (guard > 1500) fail($sformatf("thread %0d: stale line set-up did not settle", t));
+      end
+      wait_cycles(2);
+      hold_owed[t] = 1'b0;
+      if (k < 0) begin
+        release_owed(t, 1'b0, 0);
+        wait_cycles(-k);
+      end
+      foreach (fill_pending[j]) begin
+        if (fill_pending[j].held && fill_pending[j].thread == t) begin
+          fill_pending[j].held = 1'b0;
+          fill_pending[j].due = cycle;
+        end
+      end
+      if (k >= 0) begin
+        wait_cycles(k);
+        release_owed(t, 1'b0, 0);
+      end
+      target_list[t].push_back(31'(region_a >> 1));
+
+      // Through B+0x40 to the jump at B+0x58, then back to A
+      guard = 0;
+      while (!(stream[t].waiting && stream[t].pc[30:7] == region_b[31:8])) begin
+        @(cycle_done);
+        guard++;
+        if (guard > 1500) fail($sformatf("thread %0d did not reach the jump in region B", t));
+      end
+      if (i < 11) begin
+        hold_line[line_key(t, 28'(region_a[31:4] + 4))] = 1'b1;
+        hold_owed[t] = 1'b1;
+        target_list[t].push_back(31'((region_b + 32'h38) >> 1));
+      end
+    end
+    wait_live_op(t);
+    stop_threads(32'h1 << t);
+    target_list[t].delete();
+    target_mode[t] = TARGET_PROGRAM;
+  endtask
+
+  // FENCE.I with lines outstanding: lines requested before it hold old code.
+  int fences_with_outstanding;
+
+  task automatic fence_phase(int t, int repeats);
+    bit [31:0] base;
+    bit [31:0] fence_at;
+    int        fence_line;
+    int        guard;
+
+    base = 32'h0300_0000 + 32'(t) * 32'h1000;
+    for (int r = 0; r < repeats; r++) begin
+      set_region(t, base, 256);
+      fence_at = base + 32'h10 + 32'(4 * random_below(6));
+      fence_line = int'((fence_at - base) >> 4);
+      write_straight(image, base, int'(fence_at - base), 50);
+      image.write_word(fence_at, encode_i(12'(random32()), 5'(random32()), 3'b001, 5'(random32()), OPCODE_FENCE));
+      write_straight(image, fence_at + 4, int'(base + 252 - fence_at - 4), 50);
+      image.write_word(base + 252, encode_jump(base + 252, base, 5'd0));
+      for (int line = fence_line + 1; line < fence_line + 10; line++) begin
+        slow_line_delay[line_key(t, 28'(base[31:4] + line))] = 50 + 10 * (line - fence_line);
+      end
+      target_mode[t] = TARGET_PROGRAM;
+      fence_rewrite[t] = 1'b1;
+      redirect_delay_min = (r % 2 == 0) ? 2 : 90;
+      redirect_delay_max = redirect_delay_min;
+      start_threads(32'h1 << t);
+      guard = 0;
+      while (!fence_blocked[t]) begin
+        @(cycle_done);
+        guard++;
+        if (guard > 1000) fail($sformatf("thread %0d never reached its FENCE.I", t));
+      end
+      if (outstanding_req[t] > 0) fences_with_outstanding++;
+      fence_rewrite[t] = 1'b0;
+      slow_line_delay.delete();
+      wait_live_op(t);
+      wait_cycles(200);
+      stop_threads(32'h1 << t);
+      wait_cycles(30);
+      drain(600);
+      base += 32'h400;
+    end
+    redirect_delay_min = 2;
+    redirect_delay_max = 2;
+  endtask
+
+  // Disable and re-enable with lines outstanding, with new code at START.
+  task automatic reenable_phase(int t, int repeats);
+    bit [31:0] base;
+    base = 32'h0400_0000 + 32'(t) * 32'h1000;
+    set_region(t, base, 512);
+    write_straight(image, base, 508, 50);
+    image.write_word(base + 508, encode_jump(base + 508, base, 5'd0));
+    target_mode[t] = TARGET_PROGRAM;
+    fill_delay_min = 40;
+    fill_delay_max = 90;
+    start_threads(32'h1 << t);
+    for (int r = 0; r < repeats; r++) begin
+      wait_cycles(random_range(40, 120));
+      if (outstanding_req[t] == 0) wait_cycles(1);
+      stop_threads(32'h1 << t);
+      wait_cycles(30);
+      write_straight(image, base, 508, 50);
+      image.write_word(base + 508, encode_jump(base + 508, base, 5'd0));
+      update_enable(32'h1 << t, 32'h0);
+      wait_live_op(t);
+    end
+    wait_cycles(100);
+    stop_threads(32'h1 << t);
+    fill_delay_min = 4;
+    fill_delay_max = 12;
+  endtask
+
+  task automatic test_fills();
+    fill_storm();
+    fill_delay_min = 2;
+    fill_delay_max = 5;
+    redirect_delay_min = 2;
+    redirect_delay_max = 2;
+    fork
+      stale_line_sweep(4, 0);
+      stale_line_sweep(13, 6);
+    join
+    fill_delay_min = 2;
+    fill_delay_max = 5;
+    fence_phase(6, 4);
+    if (fences_with_outstanding == 0) fail("no FENCE.I was reached with a line request outstanding");
+    reenable_phase(7, 3);
+    wait_cycles(50);
+    $display("fills: %0d requests, %0d lines, %0d FENCE.I, %0d live operations", requests_total, lines_total, fences_done, live_total);
+  endtask
+
+  // STALLS
+  task automatic test_stall();
+    int t;
+    int duration;
+
+    t = 3;
+    setup_loop(t, 32'h0006_0000, 200, 4, 9, 50, 0);
+    branch_taken_percent = 40;
+    redirect_delay_min = 2;
+    redirect_delay_max = 3;
+    start_threads(32'h1 << t);
+    wait_cycles(200);
+
+    // Every phase against the selection of one thread
+    for (int phase = 0; phase < 6; phase++) begin
+      for (int i = 0; i < 4; i++) begin
+        duration = (i == 3) ? 7 : i + 1;
+        wait_live_op(t);
+        if (stream[t].waiting) wait_live_op(t);
+        wait_cycles(phase);
+        stall_level[t] = 1'b1;
+        wait_cycles(duration);
+        stall_level[t] = 1'b0;
+        wait_cycles(6);
+      end
+    end
+
+    // Random stalls over many threads
+    for (int i = 0; i < 16; i++) begin
+      if (i != t) setup_loop(i, 32'h0007_0000 + 32'(i) * 32'h400, random_range(96, 200), 3, 9, 50, 3);
+    end
+    start_threads(thread_mask(0, 16));
+    for (int i = 0; i < 1500; i++) begin
+      wait_cycles(1);
+      for (int j = 0; j < 16; j++) begin
+        if (chance(stall_level[j] ? 30 : 4)) stall_level[j] = ~stall_level[j];
+      end
+    end
+    stall_level = 32'h0;
+    wait_cycles(50);
+    $display("stall: %0d live operations after a stall rose, %0d live in all", ops_after_stall_seen, live_total);
+    if (ops_after_stall_seen < 20) fail("stall run saw too few operations after a stall");
+  endtask
+
+  // CREDITS
+  task automatic test_credits();
+    int    issued_before;
+    int    now;
+    int    count;
+
+    for (int t = 0; t < THREADS; t++) begin
+      setup_loop(t, 32'h0008_0000 + 32'(t) * 32'h400, random_range(160, 224), 6, 12, 50, 0);
+    end
+    redirect_delay_min = 2;
+    redirect_delay_max = 4;
+    credit_delay_min = 5;
+    credit_delay_max = 40;
+    start_threads(32'hffff_ffff);
+    wait_cycles(1200);
+
+    // Pool empty: nothing issues until a credit comes back
+    liveness_off = 1'b1;
+    credit_hold = 1'b1;
+    credit_release = 0;
+    wait_cycles(60);
+    if (issued_total - returned_total != CREDITS) begin
+      fail($sformatf("with no credit returned the block stopped at %0d operations outstanding, expected %0d",
+                     issued_total - returned_total, CREDITS));
+    end
+    check_register(12'h008, 32'h0, "CREDITS with the pool empty");
+    for (int round = 0; round < 12; round++) begin
+      count = (round % 4) + 1;
+      wait_cycles(12);
+      issued_before = issued_total;
+      probe_first = -1;
+      probe_armed = 1'b1;
+      credit_release = count;
+      @(cycle_done);
+      now = cycle - 1;
+      wait_cycles(10);
+      probe_armed = 1'b0;
+      if (issued_total - issued_before != count) begin
+        fail($sformatf("%0d credits returned in cycle %0d, %0d operations issued", count, now, issued_total - issued_before));
+      end
+      if (probe_first != now + 1 || probe_last != now + 1) begin
+        fail($sformatf("%0d credits returned on the pins in cycle %0d were spent by selections in cycles %0d to %0d, expected %0d",
+                       count, now, probe_first, probe_last, now + 1));
+      end
+    end
+    credit_hold = 1'b0;
+    liveness_off = 1'b0;
+
+    // Returns at two cycles
+    credit_delay_min = 2;
+    credit_delay_max = 2;
+    wait_cycles(600);
+    stop_threads(32'hffff_ffff);
+    wait_cycles(40);
+    drain(600);
+    check_credits_register("after the pool refilled");
+    check_register(12'h008, 32'(CREDITS), "CREDITS when idle");
+  endtask
+
+  // HANDSHAKES
+  task automatic test_handshake();
+    for (int t = 0; t < THREADS; t++) begin
+      setup_loop(t, 32'h0009_0000 + 32'(t) * 32'h400, random_range(160, 320), 3, 8, 50, 3);
+    end
+
+    // Ready held high everywhere
+    fill_req_ready_percent = 100;
+    fill_gap_percent = 0;
+    fill_delay_min = 1;
+    fill_delay_max = 3;
+    bready_percent = 100;
+    rready_percent = 100;
+    start_threads(32'hffff_ffff);
+    for (int i = 0; i < 40; i++) begin
+      queue_write(12'h080 + 12'(4 * random_below(32)), random32() | 32'h0100_0000);
+      queue_read(12'h080 + 12'(4 * random_below(32)));
+      queue_read(12'h004);
+    end
+    b_results.delete();
+    r_results.delete();
+    wait_writes(40);
+    wait_reads(80);
+    wait_cycles(400);
+    if (back_to_back_requests < 8) fail($sformatf("only %0d fill requests were taken in consecutive cycles with fill_req_ready held high", back_to_back_requests));
+
+    // Random ready and valid on every channel
+    fill_req_ready_percent = 50;
+    fill_gap_percent = 50;
+    fill_delay_min = 1;
+    fill_delay_max = 40;
+    bready_percent = 50;
+    rready_percent = 50;
+    b_results.delete();
+    r_results.delete();
+    for (int i = 0; i < 60; i++) begin
+      queue_write(12'h080 + 12'(4 * random_below(32)), random32() | 32'h0100_0000, 4'(random32()),
+                  random_below(4), random_below(4));
+      queue_read(12'(random32()) & 12'hffc, random_below(3));
+    end
+    wait_writes(60);
+    wait_reads(60);
+    wait_cycles(600);
+    stop_threads(32'hffff_ffff);
+    wait_cycles(40);
+    bready_percent = 100;
+    rready_percent = 100;
+    fill_req_ready_percent = 100;
+    fill_gap_percent = 0;
+    drain(800);
+    $display("handshake: %0d requests (%0d back to back), %0d lines, %0d AXI writes, %0d reads",
+             requests_total, back_to_back_requests, lines_total, axi_writes, axi_reads);
+  endtask
+
+  // REGISTERS
+  task automatic test_registers();
+    bit [31:0] old_value;
+    int        count;
+    bit [31:0] mask;
+
+    // Reset values
+    check_register(12'h000, 32'h0, "ENABLE after reset");
+    check_register(12'h004, 32'h0, "RUNNING after reset");
+    check_register(12'h008, 32'(CREDITS), "CREDITS after reset");
+    for (int t = 0; t < THREADS; t++) check_register(12'h080 + 12'(4 * t), 32'h0, $sformatf("START[%0d] after reset", t));
+
+    // Distinct START values, with strobes
+    b_results.delete();
+    for (int t = 0; t < THREADS; t++) queue_write(12'h080 + 12'(4 * t), 32'h1357_9bdf ^ (32'(t) * 32'h0101_0101));
+    wait_writes(THREADS);
+    b_results.delete();
+    for (int i = 0; i < 48; i++) begin
+      queue_write(12'h080 + 12'(4 * random_below(32)), random32(), 4'(random32()));
+    end
+    wait_writes(48);
+    b_results.delete();
+    for (int i = 0; i < 8; i++) begin
+      reg_write(12'h000, random32(), 4'(random32()));
+      check_register(12'h000, shadow_enable, "ENABLE after a write with strobes");
+      wait_cycles(40);
+    end
+    set_enable(32'h0);
+    wait_cycles(40);
+
+    // Every word offset, with the low address bits set on some
+    r_results.delete();
+    for (int offset = 0; offset < 4096; offset += 4) begin
+      queue_read(12'(offset) | 12'(random_below(4)));
+    end
+    wait_reads(1024);
+    r_results.delete();
+
+    // Writes to unmapped and read-only offsets change nothing
+    count = 0;
+    b_results.delete();
+    for (int offset = 4; offset < 4096; offset += 4) begin
+      if (register_index(12'(offset)) < 0 || offset == 4 || offset == 8) begin
+        queue_write(12'(offset), 32'hffff_ffff, 4'hf);
+        count++;
+      end
+    end
+    wait_writes(count);
+    b_results.delete();
+    r_results.delete();
+    for (int offset = 0; offset < 12'h100; offset += 4) queue_read(12'(offset));
+    wait_reads(64);
+    r_results.delete();
+
+    // AW and W apart, in both orders
+    reg_write(12'h084, 32'hcafe_f00d, 4'hf, 3, 0);
+    reg_write(12'h088, 32'h1234_5679, 4'hf, 0, 4);
+    check_register(12'h084, 32'hcafe_f00c, "START[1] after AW before W");
+    check_register(12'h088, 32'h1234_5678, "START[2] after W before AW");
+
+    // Enables toggled while threads run
+    for (int t = 0; t < 16; t++) begin
+      setup_loop(t, 32'h000a_0000 + 32'(t) * 32'h400, random_range(96, 200), 3, 8, 50, 3);
+    end
+    program_starts(thread_mask(0, 16));
+    set_enable(thread_mask(0, 16));
+    for (int i = 0; i < 24; i++) begin
+      wait_cycles(random_range(40, 70));
+      mask = 32'h0;
+      for (int b = 0; b < 3; b++) mask[random_below(16)] = 1'b1;
+      update_enable(~shadow_enable & mask, shadow_enable & mask);
+    end
+    wait_cycles(300);
+    check_register(12'h004, expected_running(), "RUNNING after the enables settled");
+    check_register(12'h000, shadow_enable, "ENABLE");
+    stop_threads(32'hffff_ffff);
+    wait_cycles(40);
+    drain(600);
+    check_register(12'h004, 32'h0, "RUNNING with every thread disabled");
+    check_credits_register("after the register run");
+    // A write and a read of one register in one cycle: AW, W and AR
+    // together, AW ahead of W and AR, W ahead of AW and AR, and the three
+    // together while an earlier read waits for rready.
+    for (int i = 0; i < 8; i++) begin
+      wait_cycles(6);
+      old_value = shadow_start[5];
+      b_results.delete();
+      r_results.delete();
+      if (i >= 6) begin
+        rready_percent = 0;
+        queue_read(12'h098);
+        repeat (3) @(reg_cycle_done);
+      end
+      queue_write(12'h094, random32(), 4'hf, (i % 3 == 2) ? 3 : 0, (i % 3 == 1) ? 3 : 0);
+      queue_read(12'h094, (i % 3 == 0) ? 0 : 3);
+      if (i >= 6) begin
+        repeat (8) @(reg_cycle_done);
+        rready_percent = 100;
+      end
+      wait_writes(1);
+      wait_reads(i >= 6 ? 2 : 1);
+      if (ar_edge != ((i % 3 == 1) ? w_edge : aw_edge) || aw_edge > ar_edge || w_edge > ar_edge) begin
+        fail($sformatf("write completion (AW %0d, W %0d) and read (AR %0d) did not meet in one cycle", aw_edge, w_edge, ar_edge));
+      end
+      if (r_results[r_results.size() - 1].data !== {old_value[31:1], 1'b0}) begin
+        fail($sformatf("read taken in the cycle its register is written (AW in reg cycle %0d, W in %0d, AR in %0d%s) returned %08h, expected the value before the write %08h",
+                       aw_edge, w_edge, ar_edge, i >= 6 ? ", an earlier read waiting for rready" : "",
+                       r_results[r_results.size() - 1].data, old_value));
+      end
+      b_results.delete();
+      r_results.delete();
+    end
+
+    $display("registers: %0d writes, %0d reads", axi_writes, axi_reads);
+  endtask
+
+  // DECODE
+  task automatic test_decode();
+    for (int t = 0; t < THREADS; t++) begin
+      set_region(t, 32'h000c_0000 + 32'(t) * 32'h800, 1024);
+      write_random_stream(image, start_address[t], 1024);
+      target_mode[t] = TARGET_SEQUENTIAL;
+    end
+    redirect_delay_min = 1;
+    redirect_delay_max = 3;
+    fill_delay_min = 2;
+    fill_delay_max = 10;
+    start_threads(32'hffff_ffff);
+    wait_cycles(4200);
+    stop_threads(32'hffff_ffff);
+    wait_cycles(40);
+    drain(600);
+    $display("decode: %0d live operations, %0d illegal, %0d compressed", live_total, illegal_seen, compressed_seen);
+    for (int c = 0; c < 16; c++) begin
+      if (class_seen[c] == 0) fail($sformatf("decode run never issued class %s", class_name(4'(c))));
+    end
+  endtask
+
+  // RESETS
+  task automatic core_reset_pulse(int low_cycles);
+    @(cycle_done);
+    core_reset_level = 1'b0;
+    wait_cycles(low_cycles);
+    core_reset_level = 1'b1;
+    @(cycle_done);
+    core_resets++;
+  endtask
+
+  task automatic reg_reset_pulse(int low_reg_cycles);
+    @(reg_cycle_done);
+    reg_reset_level = 1'b0;
+    repeat (low_reg_cycles) @(reg_cycle_done);
+    reg_reset_level = 1'b1;
+  endtask
+
+  task automatic test_core_reset();
+    int        release_cycle;
+    bit [31:0] enabled;
+
+    for (int t = 0; t < 16; t++) begin
+      setup_loop(t, 32'h000d_0000 + 32'(t) * 32'h400, random_range(96, 200), 3, 8, 50, 3);
+    end
+    fill_delay_min = 4;
+    fill_delay_max = 40;
+    credit_delay_min = 2;
+    credit_delay_max = 9;
+    redirect_delay_min = 1;
+    redirect_delay_max = 9;
+    start_threads(thread_mask(0, 16));
+    for (int t = 20; t < 24; t++) begin
+      setup_loop(t, 32'h000e_0000 + 32'(t) * 32'h400, 128, 3, 8, 50, 0);
+    end
+    program_starts(thread_mask(20, 4));
+    wait_cycles(700);
+
+    for (int pulse = 0; pulse < 2; pulse++) begin
+      enabled = shadow_enable;
+      fork
+        core_reset_pulse(pulse == 0 ? 24 : 4);
+        begin
+          if (pulse == 0) begin
+            wait_cycles(10);
+            check_register(12'h004, 32'h0, "RUNNING during a core reset");
+            check_register(12'h008, 32'h0, "CREDITS during a core reset");
+          end
+        end
+      join
+      release_cycle = core_high_cycle;
+      // Redirects: one sampled in reset is ignored, one in the first cycle after counts
+      schedule_trap(release_cycle + 1, 20 + 2 * pulse, 31'h0000_1000, 1'b0);
+      schedule_trap(release_cycle + 3, 21 + 2 * pulse, 31'h0000_2000, 1'b1);
+      while (cycle <= release_cycle + 2) @(cycle_done);
+      stall_level[3] = 1'b1;
+      wait_cycles(3);
+      stall_level[3] = 1'b0;
+      check_register(12'h000, enabled, "ENABLE after a core reset");
+      for (int t = 0; t < 16; t++) begin
+        check_register(12'h080 + 12'(4 * t), start_address[t], $sformatf("START[%0d] after a core reset", t));
+      end
+      wait_cycles(300);
+      start_threads(32'h3 << (20 + 2 * pulse));
+      wait_cycles(300);
+      check_register(12'h004, expected_running(), "RUNNING after a core reset");
+      if (live_ops[20 + 2 * pulse] == 0 || live_ops[21 + 2 * pulse] == 0) begin
+        fail("threads redirected around the core reset did not run");
+      end
+    end
+    stop_threads(32'hffff_ffff);
+    wait_cycles(40);
+    drain(600);
+    check_credits_register("after the core resets");
+  endtask
+
+  task automatic test_reg_reset();
+    bit [31:0] mask;
+
+    for (int t = 0; t < 16; t++) begin
+      setup_loop(t, 32'h000f_0000 + 32'(t) * 32'h400, random_range(96, 200), 3, 8, 50, 3);
+    end
+    fill_delay_min = 4;
+    fill_delay_max = 30;
+    redirect_delay_min = 6;
+    redirect_delay_max = 30;
+    credit_delay_min = 2;
+    credit_delay_max = 12;
+    start_threads(thread_mask(0, 16));
+    wait_cycles(600);
+
+    // Waiting accesses across the end of the reset
+    fork
+      reg_reset_pulse(6);
+      begin
+        repeat (4) @(reg_cycle_done);
+        b_results.delete();
+        r_results.delete();
+        queue_write(12'h080, 32'h0011_0000);
+        queue_read(12'h084);
+      end
+    join
+    for (int t = 0; t < THREADS; t++) begin
+      if (stream[t].enabled) begin
+        stream[t].enable_fall();
+        disable_deadline[t] = cycle + DISABLE_MARGIN;
+      end
+    end
+    wait_writes(1);
+    wait_reads(1);
+    if (aw_edge != reg_high_cycle + 3 || ar_edge != reg_high_cycle + 3) begin
+      fail($sformatf("access waiting at the end of the register reset taken in reg cycle %0d/%0d, expected %0d",
+                     aw_edge, ar_edge, reg_high_cycle + 3));
+    end
+    b_results.delete();
+    r_results.delete();
+
+    // Owed redirects and credits still count while every thread is stopped
+    wait_cycles(80);
+    check_register(12'h000, 32'h0, "ENABLE after a register reset");
+    check_register(12'h004, 32'h0, "RUNNING after a register reset");
+    drain(400);
+    check_credits_register("after a register reset");
+
+    // New start addresses
+    for (int t = 0; t < 16; t++) begin
+      setup_loop(t, 32'h0011_0000 + 32'(t) * 32'h400, random_range(96, 200), 3, 8, 50, 3);
+    end
+    mask = thread_mask(0, 16);
+    start_threads(mask);
+    wait_cycles(500);
+    check_register(12'h004, expected_running(), "RUNNING after the restart");
+    stop_threads(32'hffff_ffff);
+    wait_cycles(40);
+    drain(600);
+  endtask
+
+  // MAIN
+  initial begin
+    bit [31:0] seed;
+
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("trace=%d", trace_thread)) trace_thread = -1;
+    trace_axi = $test$plusargs("trace_axi");
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 32'h0;
+      foreach (test_name[i]) seed = seed * 31 + 32'(test_name[i]);
+    end
+    random_seed(seed);
+    image = new();
+    for (int t = 0; t < THREADS; t++) begin
+      stream[t] = new(t);
+      target_mode[t] = TARGET_PROGRAM;
+      stall_since[t] = -1;
+      disable_deadline[t] = 0;
+      region_start[t] = 31'h0;
+      region_end[t] = 31'h0;
+    end
+    for (int i = 0; i < 34; i++) last_write_edge[i] = -100;
+    stall_level = 32'h0;
+    max_cycles = 16000;
+
+    // Both resets from time zero
+    core_reset_level = 1'b0;
+    reg_reset_level = 1'b0;
+    wait_cycles(RESET_CYCLES);
+    core_reset_level = 1'b1;
+    reg_reset_level = 1'b1;
+    while (core_quiet || reg_quiet) @(cycle_done);
+    checks_on = 1'b1;
+    wait_cycles(4);
+
+    case (test_name)
+      "workload":   test_workload();
+      "redirect":   test_redirect();
+      "traps":      test_traps();
+      "fills":      test_fills();
+      "stall":      test_stall();
+      "credits":    test_credits();
+      "handshake":  test_handshake();
+      "registers":  test_registers();
+      "decode":     test_decode();
+      "core_reset": test_core_reset();
+      "reg_reset":  test_reg_reset();
+      default:      fail({"unknown test ", test_name});
+    endcase
+
+    wait_cycles(10);
+    $display("%s: %0d cycles, %0d operations issued (%0d live, %0d dead), %0d redirects, %0d fill requests",
+             test_name, cycle, live_total + dead_total, live_total, dead_total, redirects_sent, requests_total);
+    $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule
