@@ -1,0 +1,133 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DEFAULT_GOAL := ci
+
+include tools/tools.mk
+
+TOP = decode_cluster
+CONFIG = signoff/decode_cluster.toml
+LIMITS = signoff/decode_cluster.limits.toml
+RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SDC = constraints/decode_cluster.sdc constraints/func.sdc constraints/shift.sdc
+
+SYNTH_DIR = build/synth
+PLATFORM_DIR = build/platform
+FLOW_DIR = build/flow
+LOG_DIR = build/logs
+EQUIV_DIR = build/eq
+
+NETLIST = $(SYNTH_DIR)/$(TOP).v
+PLATFORM = $(PLATFORM_DIR)/platform.tcl
+
+# The bench checks of CI. Mutants join them once the bench passes:
+# make ci BENCH_CHECKS=lock,design,bench,mutants
+BENCH_CHECKS ?= lock,design,bench
+
+# STAGES
+# A stage runs again only when the content of one of its inputs changes,
+# not their dates. The sum of the inputs is kept beside the output.
+# stage: output, inputs, command, log
+define stage
+	@mkdir -p $(dir $(1)) $(LOG_DIR)
+	@sum=$$(sha256sum $(2) | sha256sum | cut -d' ' -f1); \
+	if [ -f $(1) ] && [ "$$(cat $(1).inputs 2>/dev/null)" = "$$sum" ]; then \
+	    echo "$(1): inputs unchanged"; \
+	else \
+	    echo "$(1): running, log in $(4)"; \
+	    rm -f $(1).inputs; \
+	    if $(3); then \
+	        echo "$$sum" > $(1).inputs; \
+	    else \
+	        tail -n 40 $(4); echo "$(1): FAILED"; exit 1; \
+	    fi; \
+	fi
+endef
+
+FLOW_ENV = DESIGN=$(TOP) PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(FLOW_DIR) \
+    NETLIST=$(NETLIST) SDC_FUNC=constraints/func.sdc THREADS=$(PNR_THREADS)
+FLOW_COMMON = flow/setup.tcl $(PLATFORM) $(SDC) $(PNR_TOOL_FILES)
+
+.PHONY: ci synth platform floorplan place equiv early check-floorplan bench signoff model clean
+
+# SYNTHESIS
+synth:
+	$(call stage,$(NETLIST),$(RTL) $(SDC) $(SYNTH_TOOL_FILES), \
+	    $(call synth_run,$(NETLIST),$(SYNTH_DIR)/reports,$(SYNTH_DIR)/stages,constraints/func.sdc,$(RTL)) \
+	    > $(LOG_DIR)/synth.log 2>&1,$(LOG_DIR)/synth.log)
+	@$(call synth_summary,$(LOG_DIR)/synth.log)
+
+# PLATFORM
+platform:
+	$(call stage,$(PLATFORM),scripts/derive_platform.py, \
+	    python3 scripts/derive_platform.py --out $(PLATFORM_DIR) > $(LOG_DIR)/platform.log 2>&1,$(LOG_DIR)/platform.log)
+
+# FLOORPLAN
+floorplan: synth platform
+	$(call stage,$(FLOW_DIR)/2_1_floorplan.odb,$(NETLIST) flow/floorplan.tcl $(FLOW_COMMON), \
+	    $(FLOW_ENV) $(call pnr_run,flow/floorplan.tcl,$(LOG_DIR)/2_1_floorplan.log),$(LOG_DIR)/2_1_floorplan.log)
+	$(call stage,$(FLOW_DIR)/2_2_pins.odb,$(FLOW_DIR)/2_1_floorplan.odb flow/pins.tcl $(FLOW_COMMON), \
+	    $(FLOW_ENV) $(call pnr_run,flow/pins.tcl,$(LOG_DIR)/2_2_pins.log),$(LOG_DIR)/2_2_pins.log)
+	$(call stage,$(FLOW_DIR)/2_3_pdn.odb,$(FLOW_DIR)/2_2_pins.odb flow/pdn.tcl $(FLOW_COMMON), \
+	    $(FLOW_ENV) $(call pnr_run,flow/pdn.tcl,$(LOG_DIR)/2_3_pdn.log),$(LOG_DIR)/2_3_pdn.log)
+	$(call stage,$(FLOW_DIR)/2_floorplan.odb,$(FLOW_DIR)/2_3_pdn.odb flow/scan_swap.tcl $(FLOW_COMMON), \
+	    $(FLOW_ENV) $(call pnr_run,flow/scan_swap.tcl,$(LOG_DIR)/2_4_scan_swap.log),$(LOG_DIR)/2_4_scan_swap.log)
+
+# PLACEMENT
+# Global placement, scan stitching by location, repair and legalization.
+place: floorplan
+	$(call stage,$(FLOW_DIR)/3_place.odb,$(FLOW_DIR)/2_floorplan.odb flow/place.tcl flow/scan_stitch.tcl $(FLOW_COMMON), \
+	    $(FLOW_ENV) $(call pnr_run,flow/place.tcl,$(LOG_DIR)/3_place.log),$(LOG_DIR)/3_place.log)
+	@test -f $(FLOW_DIR)/3_place.def || { echo "$(FLOW_DIR)/3_place.def is missing"; exit 1; }
+
+# EQUIVALENCE
+# The last netlist of the flow against the RTL.
+equiv: place
+	$(call stage,$(FLOW_DIR)/3_place.v,$(FLOW_DIR)/3_place.odb $(EQUIV_TOOL_FILES), \
+	    $(call equiv_netlist,$(FLOW_DIR)/3_place.odb,$(FLOW_DIR)/3_place.v),$(FLOW_DIR)/3_place.v.log)
+	$(call stage,$(EQUIV_DIR)/report.json,$(FLOW_DIR)/3_place.v $(RTL) $(EQUIV_TOOL_FILES), \
+	    $(call equiv_run,$(EQUIV_DIR),$(FLOW_DIR)/3_place.v,$(SYNTH_DIR)/stages,$(RTL)) \
+	    > $(LOG_DIR)/equiv.log 2>&1,$(LOG_DIR)/equiv.log)
+	@$(call equiv_summary,$(LOG_DIR)/equiv.log)
+
+# CHECKS
+early: place
+	signoff run $(CONFIG) --early $(FLOW_DIR)/3_place.def --out build/signoff_early
+
+# The check itself must fail on each bad input in tests/cases.
+check-floorplan: place
+	$(FLOW_ENV) python3 scripts/check_floorplan.py
+	bash tests/cases/floorplan_bad_inputs.sh $(FLOW_DIR)
+
+bench:
+	signoff run $(CONFIG) --only $(BENCH_CHECKS) --out build/signoff_bench
+
+# CI
+# Every step runs, so that one failure does not hide the others.
+CI_STEPS = bench synth platform floorplan place equiv early check-floorplan
+
+ci:
+	@passed=0; failed=0; failures=""; \
+	for step in $(CI_STEPS); do \
+	    echo "=== $$step"; \
+	    if $(MAKE) --no-print-directory $$step; then \
+	        passed=$$((passed + 1)); \
+	    else \
+	        failed=$$((failed + 1)); failures="$$failures $$step"; \
+	    fi; \
+	done; \
+	if [ $$failed -gt 0 ]; then echo "failed:$$failures"; fi; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# SIGN-OFF
+# Clock tree, routing and the hand-off views are not scripted yet, so a full
+# sign-off run cannot be made.
+signoff: place
+	@echo "signoff: the clock tree and routing stages are not in the flow yet; no routed layout to sign off"
+	@exit 1
+
+model:
+	@echo "model: nothing in this design is model-checked"
+
+clean:
+	rm -rf $(SYNTH_DIR) $(PLATFORM_DIR) $(FLOW_DIR) $(LOG_DIR) $(EQUIV_DIR) build/signoff_*

@@ -1,0 +1,72 @@
+include = "signoff/decode_cluster.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/synth/decode_cluster.v"
+def = "build/flow/3_place.def"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[platform]
+lef = [
+    "build/platform/lef/asap7_tech_1x_m7.lef",
+    "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef",
+    "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef",
+]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["model/fakeram7_128x64.v"]
+
+# PORTS
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_pct = [0, 20]
+output_pct = [0, 20]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0, 20]
+output_pct = [0, 20]
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]"]
+reason = "the registers are word aligned and AXI4-Lite address bits [1:0] are ignored"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
+
+# RESETS
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "reg_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, each into a two-flop synchronizer in its own domain"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "reg_rst_n"]
+modes = ["shift"]
+reason = "test mode takes the reset pins straight to every flop of their domain, past the synchronizers, and the tester holds them still while shifting"
+
+[power]
+workload = "test=workload"
