@@ -1,0 +1,94 @@
+lassign $argv netlist report_dir stages_dir sdc_file
+set rtl_files [lrange $argv 4 end]
+set top decode_cluster
+file mkdir $report_dir
+
+# LIBRARIES
+# Slow corner only. LVT is the base and SLVT serves the critical paths. The
+# RVT buffer library is read for the port driver that the constraints name.
+# The SRAM comes last because the first library sets the units.
+set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+set_thread_count 4
+foreach vt {LVT SLVT} {
+    read_liberty [list \
+        $lib_dir/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz \
+        $lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz \
+        $lib_dir/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz \
+        $lib_dir/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz \
+        $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib]
+}
+read_liberty $lib_dir/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz
+read_liberty $lib_dir/fakeram7_128x64.lib
+
+# CELL CHOICE
+# Every flop maps to DFFHQNx*, the plain twin of the SDFHx* scan flop that
+# replaces it after the floorplan. DFFHQx4 has no scan twin, no scan flop has
+# an asynchronous reset, and latches appear only inside the clock gates that
+# the RTL instantiates. Clock gating is not inferred, so the ICG cells stay
+# free for those instances.
+set_dont_use [list \
+    *_ASAP7_75t_R \
+    *x1p*_ASAP7* *xp*_ASAP7* \
+    SDF* \
+    DFFHQx4* DFFLQ* DFFASRHQN* \
+    DHLx* DLLx*]
+
+# WIRES
+set lef_dir $::env(FLOW_HOME)/platforms/asap7/lef
+read_lef [list \
+    $lef_dir/asap7_tech_1x_201209.lef \
+    $lef_dir/asap7sc7p5t_28_L_1x_220121a.lef \
+    $lef_dir/asap7sc7p5t_28_SL_1x_220121a.lef \
+    $lef_dir/fakeram7_128x64.lef]
+flow_source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+
+# DESIGN
+# Registers keep their names and polarity so that the layout can be held to
+# the RTL register by register.
+set_design_rules -same_polarity
+set_register_policy keep
+set_keep_registers
+set_keep_hierarchy -all -across
+read_rtl -top $top $rtl_files
+
+# CONSTRAINTS
+read_sdc -read_dir /opt/signoff $sdc_file
+
+# SYNTHESIS
+# Paths between registers are built 5% longer than the constraints say, to
+# leave room for what placement loses. On the first netlist this took the
+# worst slack after placement from -102 ps to +14 ps for no added area.
+set_layout_estimate -figures {derate 0.05}
+synthesize -effort high -stages $stages_dir
+
+# REPORTS
+report_results > $report_dir/results.txt
+report_cell_usage > $report_dir/cells_by_unit.txt
+report_cell_usage -flat > $report_dir/cells.txt
+report_estimate -path_count 4 > $report_dir/estimate.txt
+report_checks -path_count 20 > $report_dir/paths.txt
+report_self_check > $report_dir/self_check.txt
+write_register_record -flat $report_dir/registers.tsv
+
+# Cells, flops and SLVT cells of each unit, by the first level of the name
+set units {}
+foreach cell [get_cells *] {
+    set name [get_full_name $cell]
+    set unit [regsub {\[[0-9]+\]$} [lindex [split $name "/."] 0] ""]
+    if {$unit eq $name} {
+        set unit (top)
+    }
+    set type [get_property $cell ref_name]
+    dict incr units $unit
+    dict incr units $unit,flops [string match DFF* $type]
+    dict incr units $unit,slvt [string match *_SL $type]
+}
+set report [open $report_dir/units.txt w]
+puts $report [format "%-14s %8s %8s %8s" unit cells flops slvt]
+foreach unit [lsort [lsearch -all -inline -not [dict keys $units] *,*]] {
+    puts $report [format "%-14s %8d %8d %8d" $unit [dict get $units $unit] \
+        [dict get $units $unit,flops] [dict get $units $unit,slvt]]
+}
+close $report
+
+write_netlist -flat -paths $netlist

@@ -1,0 +1,34 @@
+# SYNTHESIS
+SYNTH = gatesyn
+SYNTH_SCRIPT = tools/synth.tcl
+SYNTH_TOOL_FILES = $(SYNTH_SCRIPT) tools/tools.mk
+
+# synth_run: netlist, report folder, stage folder, constraints, sources
+synth_run = $(SYNTH) $(SYNTH_SCRIPT) $(1) $(2) $(3) $(4) $(5)
+
+# synth_summary: log; the line that gives the estimated slack
+synth_summary = grep -h "FLOW-040" $(1) || true
+
+# PLACE AND ROUTE
+PNR = laypnr
+PNR_THREADS = 4
+PNR_TOOL_FILES = tools/tools.mk
+
+# pnr_run: script, log
+pnr_run = $(PNR) -exit -no_splash -threads $(PNR_THREADS) $(1) > $(2) 2>&1
+
+# EQUIVALENCE
+EQUIV_SCRIPT = tools/eqcheck/run.sh
+EQUIV_TOOL_FILES = $(EQUIV_SCRIPT) tools/eqcheck/strip_ports.py tools/eqcheck/netlist.tcl tools/tools.mk
+
+# equiv_netlist: layout database, netlist
+equiv_netlist = LAYOUT_DB=$(1) LAYOUT_NETLIST=$(2) $(PNR) -exit -no_splash tools/eqcheck/netlist.tcl > $(2).log 2>&1
+
+# equiv_run: work folder, netlist, synthesis stages, sources
+equiv_run = bash $(EQUIV_SCRIPT) $(1) $(2) $(3) $(4)
+
+# equiv_summary: log; the verdict line
+equiv_summary = grep -h "Verdict" $(1) | tail -n 1 || true
+
+# SIMULATION
+SIM = poppy
