@@ -62,6 +62,53 @@ Units
      - ``reset_sync``, ``clock_gate``, ``rx_channel``
      - reset synchronizer, integrated clock gate, receive channel
 
+The first synthesis at the slow corner (commit 4981ab1) gave the count below,
+against the plan's estimate of 38,000. The read crossbar was merged into the
+top level. Placement at commit bc9a8cc added 3,500 cells (scan, port and
+repair buffers) to 43,172, and the clock tree, timing repair and hold buffers
+come on top. ``THREADS`` stays at 32, the largest count allowed, because that
+is the nearest to the mission's estimate of 50,000 placed cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - cells
+     - flops
+   * - ``u_threads``
+     - 19,937
+     - 2,826
+   * - ``gen_slot`` (4)
+     - 4,987
+     - 1,156
+   * - ``u_regs``
+     - 3,530
+     - 1,248
+   * - ``u_fill``
+     - 3,482
+     - 925
+   * - top level and read crossbar
+     - 2,705
+     - 0
+   * - ``u_select``
+     - 2,356
+     - 385
+   * - ``u_issue``
+     - 1,047
+     - 404
+   * - ``gen_bank`` (8)
+     - 785 and 8 SRAMs
+     - 0
+   * - ``u_return``
+     - 109
+     - 72
+   * - reset synchronizers (2)
+     - 6
+     - 4
+   * - total
+     - 38,944
+     - 7,020
+
 Thread t lives in bank t mod 8 at local index t div 8. A bank word address is
 {local index, word}, 2 + 5 bits, so each thread owns 32 words of 64 bits, which
 is 256 bytes or 64 four-byte instructions. The window of a thread is 16
@@ -197,7 +244,10 @@ Floorplan
 Sizes. The plan's estimate of 38,000 cells at about 0.14 um2 and eight macros
 of 16.72 x 21.6 um (2,890 um2 together) gives 8,210 um2. At 52% utilization
 that is a core of 15,790 um2, which at 1.5:1 is about 155 x 103 um. The first
-synthesis replaces the cell area, and the outline is frozen at RTL freeze.
+synthesis replaces the cell area. At commit bc9a8cc the netlist holds
+5,470 um2 of cells, and with the macros at 52% the core is 155.84 x 103.14 um
+inside a die of 158.00 x 105.30 um (1.08 um margin, 1.501:1). The outline is
+frozen at RTL freeze.
 
 Data flows from west to east, and the regions follow it:
 

@@ -1,0 +1,44 @@
+Runs
+====
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - cell area (um2)
+   * - `01 <01_trial_placement.rst>`_
+     - 5cc5caa
+     - placement
+     - -70.6
+     - -6,171
+     - not timed
+     - not routed
+     - not routed
+     - 6,318
+   * - `02 <02_select_and_redirect_paths.rst>`_
+     - 4981ab1
+     - placement
+     - -18.4
+     - -103
+     - not timed
+     - not routed
+     - not routed
+     - not recorded
+   * - `03 <03_ci_placement.rst>`_
+     - bc9a8cc
+     - placement
+     - -28.3
+     - -243
+     - not timed
+     - not routed
+     - not routed
+     - 6,303
+
+Slack is setup at SS in ``func`` with ideal clocks before the clock tree.
