@@ -44,10 +44,12 @@ define stage
 endef
 
 FLOW_ENV = DESIGN=$(TOP) PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(FLOW_DIR) \
-    NETLIST=$(NETLIST) SDC_FUNC=constraints/func.sdc THREADS=$(PNR_THREADS)
+    NETLIST=$(NETLIST) SDC_FUNC=constraints/func.sdc THREADS=$(PNR_THREADS) \
+    ROUTE_THREADS=$(PNR_ROUTE_THREADS)
 FLOW_COMMON = flow/setup.tcl $(PLATFORM) $(SDC) $(PNR_TOOL_FILES)
 
-.PHONY: ci synth platform floorplan place equiv early check-floorplan bench signoff model clean
+.PHONY: ci synth platform floorplan place cts route final gds equiv early check-floorplan check-flow \
+    bench signoff model clean
 
 # SYNTHESIS
 synth:
@@ -79,6 +81,38 @@ place: floorplan
 	    $(FLOW_ENV) $(call pnr_run,flow/place.tcl,$(LOG_DIR)/3_place.log),$(LOG_DIR)/3_place.log)
 	@test -f $(FLOW_DIR)/3_place.def || { echo "$(FLOW_DIR)/3_place.def is missing"; exit 1; }
 
+# CLOCK TREE
+cts: place
+	$(call stage,$(FLOW_DIR)/4_cts.odb,$(FLOW_DIR)/3_place.odb flow/cts.tcl $(FLOW_COMMON), \
+	    $(FLOW_ENV) $(call pnr_run,flow/cts.tcl,$(LOG_DIR)/4_cts.log),$(LOG_DIR)/4_cts.log)
+
+# ROUTING
+route: cts
+	$(call stage,$(FLOW_DIR)/5_route.odb,$(FLOW_DIR)/4_cts.odb flow/route.tcl $(FLOW_COMMON), \
+	    $(FLOW_ENV) $(call pnr_run,flow/route.tcl,$(LOG_DIR)/5_route.log),$(LOG_DIR)/5_route.log)
+
+# FINISH
+# Filler, the final database, DEF and netlist.
+final: route
+	$(call stage,$(FLOW_DIR)/6_final.odb,$(FLOW_DIR)/5_route.odb flow/finish.tcl $(FLOW_COMMON), \
+	    $(FLOW_ENV) $(call pnr_run,flow/finish.tcl,$(LOG_DIR)/6_final.log),$(LOG_DIR)/6_final.log)
+
+# GDS AND PICTURE
+# KLayout merges the cell layouts into the routed DEF. The SRAM has no
+# layout and stays an empty cell.
+GDS = $(FLOW_DIR)/6_final.gds
+PICTURE = $(FLOW_DIR)/final.png
+
+gds: final
+	$(call stage,$(GDS),$(FLOW_DIR)/6_final.def scripts/stream_gds.py $(PLATFORM), \
+	    klayout -zz -r scripts/stream_gds.py -rd design=$(FLOW_DIR)/6_final.def -rd out=$(GDS) \
+	        -rd tech=$(PLATFORM_DIR)/asap7_m7.lyt -rd gds="$$(cat $(PLATFORM_DIR)/cell_gds.list)" \
+	        -rd empty='fakeram7_.*' > $(LOG_DIR)/6_gds.log 2>&1,$(LOG_DIR)/6_gds.log)
+	$(call stage,$(PICTURE),$(FLOW_DIR)/6_final.def scripts/layout_picture.tcl, \
+	    QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(FLOW_DIR)/6_final.def \
+	        PICTURE_FILE=$(PICTURE) PICTURE_ROUTING=1 openroad -exit -no_splash scripts/layout_picture.tcl \
+	        > $(LOG_DIR)/6_picture.log 2>&1,$(LOG_DIR)/6_picture.log)
+
 # EQUIVALENCE
 # The last netlist of the flow against the RTL.
 equiv: place
@@ -98,12 +132,16 @@ check-floorplan: place
 	$(FLOW_ENV) python3 scripts/check_floorplan.py
 	bash tests/cases/floorplan_bad_inputs.sh $(FLOW_DIR)
 
+# Each flow check must stop the flow on its bad input in tests/cases.
+check-flow: place
+	PNR_RUN="$(PNR) -exit -no_splash -threads $(PNR_THREADS)" $(FLOW_ENV) bash tests/cases/flow_bad_inputs.sh
+
 bench:
 	signoff run $(CONFIG) --only $(BENCH_CHECKS) --out build/signoff_bench
 
 # CI
 # Every step runs, so that one failure does not hide the others.
-CI_STEPS = bench synth platform floorplan place equiv early check-floorplan
+CI_STEPS = bench synth platform floorplan place equiv early check-floorplan check-flow
 
 ci:
 	@passed=0; failed=0; failures=""; \
@@ -120,11 +158,13 @@ ci:
 	test $$failed -eq 0
 
 # SIGN-OFF
-# Clock tree, routing and the hand-off views are not scripted yet, so a full
-# sign-off run cannot be made.
-signoff: place
-	@echo "signoff: the clock tree and routing stages are not in the flow yet; no routed layout to sign off"
-	@exit 1
+# Every stage from synthesis to GDS, each redone only where its inputs
+# changed, then the full sign-off in both modes. It takes about 20 minutes
+# and 30 GB, so run one at a time.
+SIGNOFF_CORES = 6
+
+signoff: gds
+	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --out build/signoff_full
 
 model:
 	@echo "model: nothing in this design is model-checked"

@@ -49,9 +49,9 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 
 # BANK ARRAY
 # Two columns of four banks, pin edges facing an 18 um channel. The SRAM pins
-# sit on its west edge, so the west column is mirrored. Macro y is kept on
-# multiples of 2.16 um, which lie on the rows (1.08 + 0.27 k) and put every M4
-# pin on a track (0.012 + 0.048 k).
+# sit on its west edge, so the west column is mirrored. The stack starts on a
+# multiple of 2.16 um, which lies on the rows (1.08 + 0.27 k) and puts every
+# M4 pin on a track (0.012 + 0.048 k).
 set sram [[ord::get_db] findMaster $sram_master]
 set sram_width [um [$sram getWidth]]
 set sram_height [um [$sram getHeight]]
@@ -59,7 +59,13 @@ set west_strip 18.0
 set channel 18.0
 set macro_y_step 2.16
 
-set stack_height [expr {4 * $sram_height}]
+# Banks of a column stand 0.48 um (ten M4 tracks) apart, which keeps their
+# pins on the tracks. The lowest read data pin lies 0.048 um above the macro
+# edge, and with abutted banks its M4 access wire broke the wide-metal
+# spacing to the obstruction of the bank below. A gap of 2.16 um crowded the
+# routes around the ends of the columns into overflow.
+set bank_gap 0.48
+set stack_height [expr {4 * $sram_height + 3 * $bank_gap}]
 set stack_y [expr {round(($die_height - $stack_height) / 2 / $macro_y_step) * $macro_y_step}]
 set west_x [expr {$margin + round($west_strip / $site_width) * $site_width}]
 set east_x [expr {$west_x + round(($sram_width + $channel) / $site_width) * $site_width}]
@@ -72,7 +78,7 @@ foreach inst $macros {
   # The read crossbar muxes banks 2j and 2j+1 first, so each such pair faces
   # across the channel: even banks west, odd banks east, pair 0 at the north
   set row [expr {$bank / 2}]
-  set y [expr {$stack_y + (3 - $row) * $sram_height}]
+  set y [expr {$stack_y + (3 - $row) * ($sram_height + $bank_gap)}]
   if {$bank % 2 == 0} {
     place_macro -macro_name $name -location [list $west_x $y] -orientation MY
   } else {
@@ -109,6 +115,8 @@ foreach row [$block getRows] {
   odb::dbRow_destroy $row
   odb::dbRow_create $block $name $site $x0 [lindex $origin 1] $orient HORIZONTAL $sites [$site getWidth]
 }
+
+check_macros
 
 # TAPS
 # Halos of 1.08 um leave row pieces of 15.8 um in the channel and 16.9 um in

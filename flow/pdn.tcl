@@ -54,9 +54,8 @@ add_pdn_connect -grid sram -layers {M4 M5}
 pdngen
 
 # CHECKS
-foreach net {VDD VSS} {
-  check_power_grid -net $net -floorplanning
-}
+check_macros
+check_supplies 1
 
 # Every SRAM supply pin needs vias from the M5 straps
 set v4 [[ord::get_db_tech] findLayer V4]

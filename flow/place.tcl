@@ -11,6 +11,7 @@ global_placement -timing_driven -density $density
 
 # SCAN CHAINS
 source [file join [file dirname [info script]] scan_stitch.tcl]
+check_constraints
 global_placement -incremental -density $density
 
 # REPAIR AND LEGALIZE
@@ -23,8 +24,12 @@ unset_case_analysis $test_ports
 repair_design
 set_case_analysis 0 $test_ports
 detailed_placement
-check_placement -verbose
 estimate_parasitics -placement
+
+# CHECKS
+check_placement -verbose
+check_macros
+check_supplies
 
 # REPORTS
 set cells 0
@@ -51,4 +56,3 @@ report_checks -path_delay max -group_path_count 10 -sort_by_slack -fields {slew 
 puts [exec cat $rpt]
 
 save_stage 3_place
-write_def $results/3_place.def

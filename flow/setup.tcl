@@ -5,6 +5,7 @@
 #   NETLIST       synthesized netlist (build/synth/decode_cluster.v)
 #   SDC_FUNC      functional constraints (constraints/func.sdc)
 #   THREADS       worker threads (4)
+#   ROUTE_THREADS detailed routing threads (8)
 
 proc env_or {name default} {
   if {[info exists ::env($name)] && $::env($name) ne ""} {
@@ -30,9 +31,23 @@ if {![file exists $platform/platform.tcl]} {
 source $platform/platform.tcl
 
 # LIBRARIES
-# Timing is read at SS only, the corner where setup closes.
-foreach lib $platform_libs_ss {
-  read_liberty $lib
+# Stages up to placement time SS alone, where setup closes. From the clock
+# tree on, a stage sets corners to {ss ff} before sourcing this file, so that
+# repair sees hold at FF in the same session.
+if {![info exists corners]} {
+  set corners {ss}
+}
+if {[llength $corners] > 1} {
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach lib [set platform_libs_$corner] {
+      read_liberty -corner $corner $lib
+    }
+  }
+} else {
+  foreach lib [set platform_libs_[lindex $corners 0]] {
+    read_liberty $lib
+  }
 }
 
 # Scan flops stay out of repair, DFFHQx4 has no scan twin, and RVT is read
@@ -63,18 +78,259 @@ proc load_stage {name} {
   set_routing_layers -signal M2-M7 -clock M4-M7
 }
 
+# CONSTRAINTS
+# Any message while the SDC is read is an error, because a name that matches
+# nothing is only a warning to the timer and would drop the constraint. The
+# one message allowed is a clock redefined when the SDC is read again after
+# the clock tree.
+set sdc_allowed_messages {{clock .* redefined} {redefining clock}}
+
 proc load_constraints {} {
   if {![file exists $::sdc_func]} {
     error "constraints $::sdc_func not found"
   }
-  read_sdc $::sdc_func
+  tee -variable ::sdc_messages [list read_sdc $::sdc_func]
+  set bad {}
+  foreach line [split $::sdc_messages "\n"] {
+    if {![regexp {^\[(WARNING|ERROR)} $line]} {
+      continue
+    }
+    set allowed 0
+    foreach pattern $::sdc_allowed_messages {
+      if {[regexp -nocase $pattern $line]} {
+        set allowed 1
+      }
+    }
+    if {!$allowed} {
+      lappend bad $line
+    }
+  }
+  if {$bad ne {}} {
+    error "reading $::sdc_func gave [llength $bad] message(s):\n[join $bad \n]"
+  }
   source $::platform/setRC.tcl
   set_dont_use $::dont_use_cells
+  check_constraints
 }
 
+# Address bits [1:0] of both AXI4-Lite channels are unread, because the
+# registers are word aligned. The timer lists an unread input port among its
+# unconstrained endpoints, so these four are taken out of that list by name,
+# and only after the database shows that nothing reads them.
+set unread_inputs {axi_awaddr[0] axi_awaddr[1] axi_araddr[0] axi_araddr[1]}
+
+proc port_loads {name} {
+  set bterm [[current_block] findBTerm $name]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+    return 0
+  }
+  set loads 0
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  return $loads
+}
+
+# Before the chains are stitched after global placement, every scan input is
+# unread too. Once one chain is stitched, all must be.
+proc unread_allowed {} {
+  set allowed $::unread_inputs
+  set scan_inputs {}
+  foreach bterm [[current_block] getBTerms] {
+    if {[string match {scan_in\[*\]} [$bterm getName]]} {
+      lappend scan_inputs [$bterm getName]
+    }
+  }
+  set stitched 0
+  foreach name $scan_inputs {
+    if {[port_loads $name] > 0} {
+      incr stitched
+    }
+  }
+  if {$stitched == 0} {
+    lappend allowed {*}$scan_inputs
+  } elseif {$stitched != [llength $scan_inputs]} {
+    error "only $stitched of [llength $scan_inputs] scan inputs are stitched"
+  }
+  return $allowed
+}
+
+# The functional constraints hold scan_en at 0, which leaves the scan input
+# of every scan flop untimed. Those paths are timed by the shift constraints,
+# so an SI pin whose SE pin is fed from scan_en is not a fault here.
+proc is_scan_input {name} {
+  if {![regexp {^(.*)/SI$} $name -> inst_name]} {
+    return 0
+  }
+  set inst [[current_block] findInst $inst_name]
+  if {$inst eq "NULL" || ![string match SDF* [[$inst getMaster] getName]]} {
+    return 0
+  }
+  set net [[$inst findITerm SE] getNet]
+  for {set depth 0} {$net ne "NULL" && $depth < 16} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] eq "scan_en"} {
+        return 1
+      }
+    }
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "NULL" || ![regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]]} {
+      return 0
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return 0
+}
+
+# check_setup must be clean but for the unread inputs above
+proc check_constraints {} {
+  tee -variable ::setup_report -quiet {check_setup -verbose}
+  set allowed [unread_allowed]
+  set faults {}
+  set unread {}
+  set scan_inputs 0
+  set section ""
+  foreach line [split $::setup_report "\n"] {
+    if {[string trim $line] eq ""} {
+      continue
+    }
+    if {![string match " *" $line]} {
+      set section $line
+      if {![regexp {unconstrained endpoints} $line]} {
+        lappend faults $line
+      }
+      continue
+    }
+    set name [string trim $line]
+    if {![regexp {unconstrained endpoints} $section]} {
+      lappend faults "$section $name"
+    } elseif {$name in $allowed && [port_loads $name] == 0} {
+      lappend unread $name
+    } elseif {[is_scan_input $name]} {
+      incr scan_inputs
+    } else {
+      lappend faults "$section $name"
+    }
+  }
+  set fp [open $::reports/check_setup.rpt w]
+  puts $fp "unread_inputs [llength $unread] [lsort -dictionary $unread]"
+  puts $fp "scan_inputs_held $scan_inputs"
+  puts $fp "unconstrained_endpoints [llength $faults]"
+  foreach fault $faults {
+    puts $fp "  $fault"
+  }
+  close $fp
+  if {$faults ne {}} {
+    error "check_setup is not clean:\n[join [lrange $faults 0 19] \n]"
+  }
+  puts "check_setup: clean, [llength $unread] unread inputs ([join [lsort -dictionary $unread] {, }]), $scan_inputs scan inputs held by scan_en"
+}
+
+# MACRO CHECKS
+# Each macro must be fixed in place, inside the core, on the manufacturing
+# grid, and clear of the other macros and of placement blockages.
+proc check_macros {} {
+  set block [current_block]
+  set grid [[ord::get_db_tech] getManufacturingGrid]
+  set core [$block getCoreArea]
+  set macros {}
+  set faults {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    lappend macros $inst
+    set name [$inst getName]
+    set box [$inst getBBox]
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+      lappend faults "$name is [$inst getPlacementStatus], not fixed"
+    }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      lappend faults "$name lies outside the core"
+    }
+    lassign [$inst getLocation] x y
+    if {$x % $grid || $y % $grid} {
+      lappend faults "$name at ([um $x], [um $y]) is off the manufacturing grid"
+    }
+    foreach blockage [$block getBlockages] {
+      set area [$blockage getBBox]
+      if {[$box xMin] < [$area xMax] && [$box xMax] > [$area xMin] && [$box yMin] < [$area yMax] && [$box yMax] > [$area yMin]} {
+        lappend faults "$name overlaps a placement blockage"
+      }
+    }
+  }
+  foreach first $macros {
+    foreach second $macros {
+      if {[string compare [$first getName] [$second getName]] >= 0} {
+        continue
+      }
+      set a [$first getBBox]
+      set b [$second getBBox]
+      if {[$a xMin] < [$b xMax] && [$a xMax] > [$b xMin] && [$a yMin] < [$b yMax] && [$a yMax] > [$b yMin]} {
+        lappend faults "[$first getName] overlaps [$second getName]"
+      }
+    }
+  }
+  if {$faults ne {}} {
+    error "illegal macros:\n[join $faults \n]"
+  }
+  puts "macros: [llength $macros] fixed, inside the core, on grid, no overlap"
+}
+
+# SUPPLY CHECKS
+# Every supply pin of every instance must be on VDD or VSS, and each grid
+# must be connected.
+proc check_supplies {{floorplanning 0}} {
+  global_connect
+  set faults {}
+  foreach inst [[current_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      set type [[$iterm getMTerm] getSigType]
+      if {$type ni {POWER GROUND}} {
+        continue
+      }
+      set expected [expr {$type eq "POWER" ? "VDD" : "VSS"}]
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getName] ne $expected} {
+        lappend faults "[$inst getName]/[[$iterm getMTerm] getName] is not on $expected"
+      }
+    }
+  }
+  if {$faults ne {}} {
+    error "[llength $faults] unconnected supply pins:\n[join [lrange $faults 0 19] \n]"
+  }
+  foreach net {VDD VSS} {
+    if {$floorplanning} {
+      check_power_grid -net $net -floorplanning
+    } else {
+      check_power_grid -net $net
+    }
+  }
+  puts "supplies: every supply pin on its net, VDD and VSS grids connected"
+}
+
+# Worst and total negative slack of setup and hold at each corner
+proc write_corner_slacks {fp} {
+  foreach corner $::corners {
+    foreach {check side} {setup -max hold -min} {
+      puts $fp [format "%s_%s wns %.1f tns %.1f" $check $corner \
+        [worst_slack $side -corner $corner] [total_negative_slack $side -corner $corner]]
+    }
+  }
+}
+
+# Each stage leaves a DEF beside its database
 proc save_stage {name} {
   write_db $::results/$name.odb
-  puts "saved $::results/$name.odb"
+  write_def $::results/$name.def
+  puts "saved $::results/$name.odb and $::results/$name.def"
 }
 
 proc current_block {} {

@@ -257,8 +257,11 @@ def check_macros(design):
         columns[column].append(x)
         if orient != facing[column]:
             problems.append(f"bank {bank.group(1)} is {orient}, expected {facing[column]}")
-        if abs((y / 2.16) - round(y / 2.16)) > 1e-6 or abs(((x - 1.08) / 0.054) - round((x - 1.08) / 0.054)) > 1e-6:
-            problems.append(f"bank {bank.group(1)} at ({x}, {y}) is off the placement and track grid")
+        # The banks of a column stand a few M4 tracks apart, so only the
+        # lowest one sits on a row. Every bank must keep its M4 pins on the
+        # tracks (y a multiple of 0.048 um) and its x on the site grid.
+        if abs((y / 0.048) - round(y / 0.048)) > 1e-6 or abs(((x - 1.08) / 0.054) - round((x - 1.08) / 0.054)) > 1e-6:
+            problems.append(f"bank {bank.group(1)} at ({x}, {y}) is off the M4 track or site grid")
     if len(set(columns["west"])) == 1 and len(set(columns["east"])) == 1:
         channel = columns["east"][0] - columns["west"][0] - 16.72
         if abs(channel - CHANNEL) > CHANNEL_TOLERANCE:

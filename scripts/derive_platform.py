@@ -234,6 +234,11 @@ def main():
         if not path.is_file():
             fail(f"missing {path}")
     (out / "cell_lef.list").write_text("".join(f"{path}\n" for path in cell_lefs))
+    cell_gds = [kit / "gds" / f"asap7sc7p5t_28_{tag}_220121a.gds" for tag in VTS.values()]
+    for path in cell_gds:
+        if not path.is_file():
+            fail(f"missing {path}")
+    (out / "cell_gds.list").write_text("".join(f"{path}\n" for path in cell_gds))
     (out / "macro_lef.list").write_text(f"{sram_lef}\n")
 
     lists = liberty_lists(kit, out)

@@ -11,15 +11,25 @@ foreach lef [concat $platform_cell_lefs $platform_macro_lefs] {
 read_def $def_file
 
 # VIEW
-# Cells, macros, the keep-out and the M7 supply straps
+# Cells, macros, the keep-out and the M7 supply straps, or with
+# PICTURE_ROUTING set every routing layer of the finished layout
 set view {}
-foreach {control visible} {
-  "Layers/*" false
-  "Layers/M7" true
-  "Instances/Physical/*" false
-  "Misc/Instances/Blockages" true
-  "Misc/Scale bar" true
-} {
+if {[info exists env(PICTURE_ROUTING)] && $env(PICTURE_ROUTING)} {
+  set controls {
+    "Layers/*" true
+    "Instances/Physical/*" false
+    "Misc/Scale bar" true
+  }
+} else {
+  set controls {
+    "Layers/*" false
+    "Layers/M7" true
+    "Instances/Physical/*" false
+    "Misc/Instances/Blockages" true
+    "Misc/Scale bar" true
+  }
+}
+foreach {control visible} $controls {
   lappend view -display_option [list $control $visible]
 }
 save_image -resolution 0.1 {*}$view $image

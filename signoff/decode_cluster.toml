@@ -3,7 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/synth/decode_cluster.v"
-def = "build/flow/3_place.def"
+def = "build/flow/6_final.def"
+gds = "build/flow/6_final.gds"
 
 [[mode]]
 name = "func"

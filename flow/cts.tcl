@@ -1,0 +1,292 @@
+set corners {ss ff}
+source [file join [file dirname [info script]] setup.tcl]
+load_stage 3_place
+
+set block [current_block]
+
+# CLOCK WIRE ESTIMATE
+# The platform prices clock wires at 51 ohm/um. Clock nets are routed on M4
+# to M7, so the tree is planned with M5 values (19 ohm/um), which keeps the
+# builder from adding levels for wire resistance that will not be there.
+set_wire_rc -clock -layer M5
+
+# SRAM CLOCK PINS
+# The builder puts macros on a tree of their own, which clocked the SRAMs
+# well before their registers. Their pins are taken off before the tree and
+# hung on a leaf of the register tree afterwards.
+set sram_clock_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set iterm [$inst findITerm clk]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    error "[$inst getName] has no clock"
+  }
+  lappend sram_clock_pins [list $iterm [$net getName]]
+  $iterm disconnect
+}
+
+# TREE
+# BUFx12f at the root and on the trunk, BUFx4 and BUFx8 at the leaves. With
+# these the builder meets a 60 ps slew aim at the registers at SS (59 ps at
+# worst), so the 60 ps limit at TT holds with room for routing, and one
+# buffer family in both trees keeps their delays alike across corners.
+# Skew is bounded so that the builder does not spend it on setup, because
+# hold into the SRAMs and between the two clocks has little room.
+set tree_buffer BUFx12f_ASAP7_75t_L
+set max_skew 30
+set max_slew 60
+clock_tree_synthesis -root_buf $tree_buffer -buf_list [list BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L $tree_buffer] \
+  -max_skew $max_skew -max_slew $max_slew -apply_ndr none
+
+# CLOCK GATE BRANCHES
+# A gate that drives a few registers may be left without a buffer, and its
+# registers then hang on the gate output alone. Each such branch gets one.
+set gate_buffers 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [[$inst findITerm GCLK] getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set buffered 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set buffered 1
+    }
+  }
+  if {!$buffered} {
+    insert_buffer -net [$net getName] -buffer_cell BUFx4_ASAP7_75t_L \
+      -buffer_name [$inst getName]_branch -net_name [$inst getName]_branch
+    incr gate_buffers
+  }
+}
+puts "clock gate branches buffered: $gate_buffers"
+
+# SRAM CLOCKS ON THE REGISTER TREE
+# Each SRAM gets a buffer of its own beside its clock pin, fed from the same
+# net as the nearest ungated core_clk leaf buffer, so that it is clocked at
+# the leaf level like the registers around it.
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+proc ungated_core_leaf {inst} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set net [[$inst findITerm A] getNet]
+    foreach bterm [$net getBTerms] {
+      return [expr {[$bterm getName] eq "core_clk"}]
+    }
+    set inst [driver_of $net]
+    if {$inst eq "NULL" || ![string match BUF* [[$inst getMaster] getName]]} {
+      return 0
+    }
+  }
+  return 0
+}
+
+set leaves {}
+foreach inst [$block getInsts] {
+  if {![string match BUF* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [[$inst findITerm Y] getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set drives_flops 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [string match SDF* [[[$iterm getInst] getMaster] getName]]} {
+      set drives_flops 1
+      break
+    }
+  }
+  if {$drives_flops && [ungated_core_leaf $inst]} {
+    lappend leaves $inst
+  }
+}
+if {$leaves eq {}} {
+  error "no ungated core_clk leaf buffer found"
+}
+
+foreach entry $sram_clock_pins {
+  lassign $entry iterm old_name
+  set sram [$iterm getInst]
+  lassign [$iterm getAvgXY] found x y
+  set box [$sram getBBox]
+  set side [expr {$x < ([$box xMin] + [$box xMax]) / 2 ? -1 : 1}]
+  set x [expr {$x + $side * [dbu 1.5]}]
+  set best ""
+  set best_distance 1e18
+  foreach leaf $leaves {
+    lassign [$leaf getLocation] lx ly
+    set distance [expr {abs($lx - $x) + abs($ly - $y)}]
+    if {$distance < $best_distance} {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  # An instance and a net of one name stop the netlist readers of sign-off
+  set buffer [odb::dbInst_create $block [$best getMaster] "[$sram getName]_clock_buffer"]
+  set net [odb::dbNet_create $block "[$sram getName]_clock"]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [[$best findITerm A] getNet]
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  $buffer setLocation [expr {$x - ($side < 0 ? [[$best getMaster] getWidth] : 0)}] $y
+  $buffer setPlacementStatus PLACED
+  puts "[$sram getName]/clk: [[$best getMaster] getName] beside [$best getName] ([format %.1f [um $best_distance]] um)"
+  set old [$block findNet $old_name]
+  if {$old ne "NULL" && [llength [$old getITerms]] == 0 && [llength [$old getBTerms]] == 0} {
+    odb::dbNet_destroy $old
+  }
+}
+global_connect
+detailed_placement
+estimate_parasitics -placement
+
+# INSERTION DELAY MATCHING
+# The two clock pins arrive within 20 ps, so paths between the clocks hold
+# only if the trees inside are matched. Buffers are added at the root of the
+# shorter tree until the mean latencies at the registers are within 15 ps,
+# late at SS and early at FF.
+set latency_bound 15.0
+
+proc mean_latencies {} {
+  set sums {core_clk {0.0 0.0 0} reg_clk {0.0 0.0 0}}
+  foreach pin [get_pins -hierarchical */CLK] {
+    set clocks [get_property $pin clocks]
+    if {[llength $clocks] != 1} {
+      continue
+    }
+    set clock [get_full_name $clocks]
+    set inst [[sta::sta_to_db_pin $pin] getInst]
+    if {![dict exists $sums $clock] || ![string match SDF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    lassign [dict get $sums $clock] late early count
+    dict set sums $clock [list [expr {$late + [get_property $pin arrival_max_rise]}] \
+      [expr {$early + [get_property $pin arrival_min_rise]}] [incr count]]
+  }
+  set means {}
+  dict for {clock sum} $sums {
+    lassign $sum late early count
+    dict set means $clock [list [expr {$late / $count}] [expr {$early / $count}]]
+  }
+  return $means
+}
+
+proc root_net {clock} {
+  set net [[[current_block] findBTerm $clock] getNet]
+  return [$net getName]
+}
+
+set balance_buffers 0
+for {set round 0} {$round < 12} {incr round} {
+  set means [mean_latencies]
+  lassign [dict get $means core_clk] core_ss core_ff
+  lassign [dict get $means reg_clk] reg_ss reg_ff
+  puts [format "latency round %d: core_clk %.1f ps SS, %.1f ps FF; reg_clk %.1f ps SS, %.1f ps FF" \
+    $round $core_ss $core_ff $reg_ss $reg_ff]
+  set gap_ss [expr {$core_ss - $reg_ss}]
+  set gap_ff [expr {$core_ff - $reg_ff}]
+  if {abs($gap_ss) <= $latency_bound && abs($gap_ff) <= $latency_bound} {
+    break
+  }
+  if {$gap_ss * $gap_ff < 0} {
+    error "the clock trees differ in opposite directions at SS and FF"
+  }
+  set shorter [expr {$gap_ss > 0 ? "reg_clk" : "core_clk"}]
+  insert_buffer -net [root_net $shorter] -buffer_cell BUFx4_ASAP7_75t_L \
+    -buffer_name ${shorter}_balance -net_name ${shorter}_balance
+  incr balance_buffers
+  detailed_placement
+  estimate_parasitics -placement
+}
+if {abs($gap_ss) > $latency_bound || abs($gap_ff) > $latency_bound} {
+  error "clock trees still differ by [format %.1f $gap_ss] ps at SS and [format %.1f $gap_ff] ps at FF"
+}
+puts "clock trees matched with $balance_buffers buffers at the root"
+
+# CONSTRAINTS FROM THE BUILT TREE
+# Port budgets count from the mean arrival at the registers, which only the
+# built tree gives.
+set ::clock_tree_built 1
+load_constraints
+estimate_parasitics -placement
+
+# TIMING REPAIR
+# Setup at SS and hold at FF in one session. The scan enable is freed for
+# repair so that the shift paths into SI get hold buffers too; it has no
+# input delay, so its own paths stay untimed.
+set test_ports [get_ports scan_en]
+unset_case_analysis $test_ports
+repair_timing -setup -hold -hold_margin 0 -max_buffer_percent 20 -warn_on_max_buffer_count
+set_case_analysis 0 $test_ports
+detailed_placement
+estimate_parasitics -placement
+
+# CHECKS
+check_placement -verbose
+check_macros
+check_supplies
+check_constraints
+
+# REPORTS
+set rpt $reports/cts.rpt
+set fp [open $rpt w]
+set cells 0
+set hold_buffers 0
+set clock_buffers 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} {
+    continue
+  }
+  incr cells
+  set name [$inst getName]
+  if {[string match hold* $name]} {
+    incr hold_buffers
+  }
+  set output [$inst findITerm Y]
+  if {$output ne "NULL" && [$output getNet] ne "NULL" && [[$output getNet] getSigType] eq "CLOCK"} {
+    incr clock_buffers
+  }
+}
+puts $fp "cells $cells"
+puts $fp "clock_buffers $clock_buffers"
+puts $fp "hold_buffers $hold_buffers"
+puts $fp "balance_buffers $balance_buffers"
+set means [mean_latencies]
+foreach clock {core_clk reg_clk} {
+  lassign [dict get $means $clock] late early
+  puts $fp [format "mean_latency %s ss_late %.1f ff_early %.1f" $clock $late $early]
+}
+close $fp
+report_design_area >> $rpt
+foreach corner $corners {
+  foreach clock {core_clk reg_clk} {
+    tee -file $reports/cts_latency_${corner}_$clock.rpt -quiet "report_clock_latency -clock $clock -corner $corner"
+  }
+  tee -file $reports/cts_skew_$corner.rpt -quiet "report_clock_skew -corner $corner"
+  tee -file $reports/cts_${corner}_setup.rpt -quiet "report_checks -path_delay max -corner $corner -group_path_count 5 -format end"
+  tee -file $reports/cts_${corner}_hold.rpt -quiet "report_checks -path_delay min -corner $corner -group_path_count 5 -format end"
+}
+set fp [open $rpt a]
+write_corner_slacks $fp
+close $fp
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $rpt
+report_checks -path_delay max -group_path_count 5 -sort_by_slack -fields {slew cap fanout} -digits 1 > $reports/cts_paths.rpt
+report_checks -path_delay min -group_path_count 5 -sort_by_slack -fields {slew cap fanout} -digits 1 >> $reports/cts_paths.rpt
+puts [exec cat $rpt]
+
+save_stage 4_cts

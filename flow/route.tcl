@@ -1,0 +1,108 @@
+set corners {ss ff}
+source [file join [file dirname [info script]] setup.tcl]
+set ::clock_tree_built 1
+load_stage 4_cts
+
+set block [current_block]
+
+# LAYER ADJUSTMENTS
+# Without adjustment the global route has no overflow and uses 21% of M2,
+# 29% of M3, 36% of M4, 21% of M5, 35% of M6 and 19% of M7. A flat 0.25
+# overflows at 189 gcells, 151 of them on M6, whose straps already take 15%
+# of the tracks, so M6 and M7 keep their full capacity. M2 and M4 overflowed
+# at every cut tried (0.25 and 0.15 on M2, 0.15 and 0.10 on M4), always
+# beside the SRAM pin edges in the channel, so they keep theirs too. M3 and
+# M5 have room and keep some back for the router.
+set_global_routing_layer_adjustment M3 0.20
+set_global_routing_layer_adjustment M5 0.10
+
+# GLOBAL ROUTE
+proc route_overflow {log} {
+  set overflow -1
+  foreach line [split $log "\n"] {
+    if {[regexp {^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $line -> total]} {
+      set overflow $total
+    }
+  }
+  return $overflow
+}
+
+tee -variable ::route_log {global_route -congestion_report_file $reports/congestion.rpt -verbose}
+set overflow [route_overflow $::route_log]
+estimate_parasitics -global_routing
+
+set fp [open $reports/route.rpt w]
+puts $fp "global_route_overflow $overflow"
+puts $fp "before repair"
+write_corner_slacks $fp
+close $fp
+report_checks -path_delay max -corner ss -group_path_count 10 -sort_by_slack -fields {slew cap fanout} -digits 1 > $reports/global_route_paths.rpt
+
+# REPAIR ON GLOBAL ROUTES
+# The scan enable is freed as after the clock tree, so that shift paths keep
+# their hold repair. The whole design is routed again afterwards, which takes
+# seconds here and reports the overflow that an incremental route does not.
+set test_ports [get_ports scan_en]
+unset_case_analysis $test_ports
+repair_timing -setup -hold -hold_margin 0 -max_buffer_percent 20 -warn_on_max_buffer_count
+set_case_analysis 0 $test_ports
+detailed_placement
+tee -variable ::route_log {global_route -congestion_report_file $reports/congestion.rpt -verbose}
+estimate_parasitics -global_routing
+
+set overflow [route_overflow $::route_log]
+set setup_ss [worst_slack -max -corner ss]
+set fp [open $reports/route.rpt a]
+puts $fp "after repair"
+puts $fp "global_route_overflow $overflow"
+write_corner_slacks $fp
+close $fp
+
+# The router starts only from a clean global route and a timing within 5%
+# of the core period, because it cannot recover either.
+if {$overflow != 0} {
+  error "global route leaves $overflow gcells of overflow (-1: no report)"
+}
+if {$setup_ss < -55.0} {
+  error "setup at SS is [format %.1f $setup_ss] ps after global route"
+}
+
+# ANTENNAS
+set antennas [check_antennas -report_file $reports/antenna_global.rpt]
+if {$antennas > 0} {
+  repair_antennas -ratio_margin 10
+  set antennas [check_antennas -report_file $reports/antenna_global.rpt]
+}
+
+# DETAILED ROUTE
+set_thread_count [env_or ROUTE_THREADS 8]
+detailed_route -output_drc $reports/route_drc.rpt -verbose 1
+set violations [detailed_route_num_drvs]
+set_thread_count $threads
+set antennas_routed [check_antennas -report_file $reports/antenna.rpt]
+
+set fp [open $reports/route.rpt a]
+puts $fp "router_violations $violations"
+puts $fp "antenna_violations_global $antennas"
+puts $fp "antenna_violations $antennas_routed"
+close $fp
+report_wire_length -summary -detailed_route >> $reports/route.rpt
+
+check_placement -verbose
+check_supplies
+save_stage 5_route
+if {$violations > 0 || $antennas_routed > 0} {
+  error "$violations router violations and $antennas_routed antenna violations left"
+}
+
+# TIMING ON EXTRACTED WIRES
+# Extraction drops the router's patches, so it runs after the database is
+# written.
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+set fp [open $reports/route.rpt a]
+puts $fp "extracted"
+write_corner_slacks $fp
+close $fp
+report_checks -path_delay max -corner ss -group_path_count 10 -sort_by_slack -fields {slew cap fanout} -digits 1 > $reports/route_paths.rpt
+report_checks -path_delay min -corner ff -group_path_count 10 -sort_by_slack -fields {slew cap fanout} -digits 1 >> $reports/route_paths.rpt
+puts [exec cat $reports/route.rpt]

@@ -1,0 +1,32 @@
+source flow/setup.tcl
+
+switch $env(FLOW_CASE) {
+  sdc {
+    load_stage 3_place
+  }
+  macro {
+    load_stage 3_place
+    set sram [lindex [lsearch -all -inline -glob [lmap inst [[current_block] getInsts] {$inst getName}] *gen_bank*2*u_sram] 0]
+    set inst [[current_block] findInst $sram]
+    lassign [$inst getLocation] x y
+    $inst setPlacementStatus PLACED
+    $inst setLocation $x [expr {$y + [dbu 10.0]}]
+    check_macros
+  }
+  supply {
+    load_stage 3_place
+    set block [current_block]
+    set stray [odb::dbNet_create $block VDD_STRAY]
+    $stray setSpecial
+    $stray setSigType POWER
+    foreach inst [$block getInsts] {
+      if {[string match SDF* [[$inst getMaster] getName]]} {
+        [$inst findITerm VDD] connect $stray
+        puts "moved [$inst getName]/VDD to VDD_STRAY"
+        break
+      }
+    }
+    check_supplies
+  }
+}
+puts "FLOW_CASE $env(FLOW_CASE) passed every check"
