@@ -40,5 +40,15 @@ Runs
      - not routed
      - not routed
      - 6,303
+   * - `04 <04_first_route.rst>`_
+     - 6688f5c
+     - detailed route, sign-off stopped
+     - +93.6
+     - 0
+     - -1.1 (FF)
+     - 0
+     - 0 router; sign-off DRC unfinished
+     - 9,777
 
-Slack is setup at SS in ``func`` with ideal clocks before the clock tree.
+Slack is setup at SS in ``func``, with ideal clocks before the clock tree
+(runs 01 to 03) and extracted in the flow after routing (run 04).
