@@ -68,7 +68,8 @@
       "+test=registers",
       "+test=decode",
       "+test=core_reset",
-      "+test=reg_reset"
+      "+test=reg_reset",
+      "+test=threads"
     ]
   },
   "spec": "doc/interface.rst",

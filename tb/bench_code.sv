@@ -338,6 +338,32 @@ package bench_code;
 
   // RANDOM ENCODINGS
   // Any halfword or word, legal or not, for checking the decoder.
+
+  // Compressed encodings at the edges of the legal set: the reserved and
+  // floating-point forms, and the legal neighbours of each.
+  function automatic bit [15:0] random_edge16();
+    bit [15:0] r;
+    bit [4:0]  rd;
+    r = 16'(random32());
+    rd = 5'(random_range(1, 31));
+    case (random_below(14))
+      0:  return 16'h0000;
+      1:  return {3'b000, 8'h00, r[4:2], 2'b00};
+      2:  return {3'b011, 1'b0, 5'd2, 5'd0, 2'b01};
+      3:  return {3'b011, r[12], 5'd2, r[6:2] | 5'd1, 2'b01};
+      4:  return {3'b011, 1'b0, (rd == 5'd2) ? 5'd3 : rd, 5'd0, 2'b01};
+      5:  return {3'b010, r[12], 5'd0, r[6:2], 2'b10};
+      6:  return 16'h8002;
+      7:  return 16'h9002;
+      8:  return {3'b100, r[12], rd, 5'd0, 2'b10};
+      9:  return {3'b000, 1'b1, r[11:2], 2'b10};
+      10: return {3'b100, 1'b1, 1'b0, r[10:2], 2'b01};
+      11: return {3'b100, 1'b1, 2'b11, r[9:2], 2'b01};
+      12: return {r[14:13], 1'b1, r[12:2], 2'b00};
+      default: return {r[14:13], 1'b1, r[12:2], 2'b10};
+    endcase
+  endfunction
+
   function automatic void write_random_stream(code_image image, bit [31:0] base, int bytes);
     bit [31:0] address;
     bit [31:0] word;
@@ -350,6 +376,9 @@ package bench_code;
         half = 16'(random32());
         if (half[1:0] == 2'b11) begin
           half[1:0] = 2'(random_below(3));
+        end
+        if (pick == 0) begin
+          half = random_edge16();
         end
         image.write_half(address, half);
         address += 2;

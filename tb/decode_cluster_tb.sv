@@ -139,6 +139,7 @@ module decode_cluster_tb;
   int core_low_cycle = 0;
   int core_high_cycle = -100;
   int core_resets = 0;
+  int core_lag = 2;                     // edges from the pin to the core logic: 2, or 0 in test mode
 
   // EXECUTION CLUSTER
   typedef struct {
@@ -176,6 +177,7 @@ module decode_cluster_tb;
   int         credit_release;           // credits to return now while held
   int         redirect_delay_min = 2;
   int         redirect_delay_max = 2;
+  int         fence_redirect_delay;     // overrides the delay for FENCE.I when not 0
   int         branch_taken_percent = 50;
   bit [31:0]  hold_owed;
   int         target_mode [THREADS];
@@ -250,8 +252,11 @@ module decode_cluster_tb;
   int         last_request_cycle = -10;
   bit [27:0]  previous_line [THREADS];
   bit         have_previous [THREADS];
-  bit         restart_allowed [THREADS];
-  int         restart_cycle [THREADS];
+  bit [27:0]  restart_lines [THREADS][16];  // lines at which the window may restart, oldest first
+  int         restart_count [THREADS];
+  bit         loop_locked [THREADS];
+  bit         loop_requested [bit [32:0]];
+  int         redirects_of [THREADS];
   int         slow_line_delay [bit [32:0]];
   bit         hold_line [bit [32:0]];
   logic       previous_req_valid;
@@ -293,9 +298,17 @@ module decode_cluster_tb;
     bit [1:0]  resp;
     bit        check_data;
     bit [31:0] value;
-    bit        either;
-    bit [31:0] other;
+    int        other_count;
+    bit [31:0] other [8];
   } read_expect_t;
+
+  // A write to a register that a read may or may not see: the value before
+  // it, and its place in the order of writes.
+  typedef struct {
+    int        index;
+    int        number;
+    bit [31:0] old_value;
+  } write_record_t;
 
   address_item_t aw_queue[$];
   data_item_t    w_queue[$];
@@ -313,8 +326,9 @@ module decode_cluster_tb;
   int            aw_edge, w_edge, ar_edge;
   bit [31:0]     shadow_enable;
   bit [31:0]     shadow_start [THREADS];
-  int            last_write_edge [34];
-  bit [31:0]     last_write_old [34];
+  write_record_t unanswered_writes[$];
+  int            writes_arrived;          // write pairs complete, in order
+  int            writes_answered;         // write responses raised on the pins
   logic          previous_bvalid, previous_bready, previous_rvalid, previous_rready;
   logic [1:0]    previous_bresp, previous_rresp;
   logic [31:0]   previous_rdata;
@@ -355,9 +369,14 @@ module decode_cluster_tb;
 
   // CORE DRIVER
   // Every core input changes on the falling edge, half a cycle before the
-  // rising edge that samples it.
+  // rising edge that samples it. The AXI driver runs from here too, after
+  // the core driver, because both draw from one generator and simulators
+  // order two processes on one edge differently.
   always @(negedge core_clk) begin
     drive_core();
+    if (!reg_clk) begin
+      drive_axi();
+    end
   end
 
   function automatic void flush_core_side();
@@ -366,6 +385,21 @@ module decode_cluster_tb;
     credit_due.delete();
     fill_pending.delete();
     offering = 1'b0;
+  endfunction
+
+  function automatic void add_restart(int t, bit [27:0] line);
+    if (restart_count[t] == 16) begin
+      drop_restarts(t, 1);
+    end
+    restart_lines[t][restart_count[t]] = line;
+    restart_count[t]++;
+  endfunction
+
+  function automatic void drop_restarts(int t, int count);
+    for (int i = 0; i + count < restart_count[t]; i++) begin
+      restart_lines[t][i] = restart_lines[t][i + count];
+    end
+    restart_count[t] -= count;
   endfunction
 
   function automatic void send_redirect(int thread, bit [30:0] target, bit counted);
@@ -387,8 +421,8 @@ module decode_cluster_tb;
     s.redirect(target);
     last_redirect_cycle[thread] = cycle;
     measuring[thread] = 1'b1;
-    restart_allowed[thread] = 1'b1;
-    restart_cycle[thread] = cycle;
+    add_restart(thread, target[30:3]);
+    redirects_of[thread]++;
     fence_blocked[thread] = 1'b0;
     redirects_sent++;
   endfunction
@@ -567,8 +601,7 @@ module decode_cluster_tb;
       last_live_cycle[t] = -100;
       outstanding_req[t] = 0;
       have_previous[t] = 1'b0;
-      restart_allowed[t] = 1'b1;
-      restart_cycle[t] = cycle;
+      restart_count[t] = 0;
       fence_blocked[t] = 1'b0;
       idle_cycles[t] = 0;
       start_unconfirmed[t] = 1'b1;
@@ -629,7 +662,7 @@ module decode_cluster_tb;
     end
 
     // Selection rules
-    if (selected - 1 >= core_high_cycle + 3 && stall_history[(selected - 1) % HISTORY][t]) begin
+    if (selected - 1 >= core_high_cycle + 1 + core_lag && stall_history[(selected - 1) % HISTORY][t]) begin
       fail($sformatf("thread %0d selected in cycle %0d while its stall bit was in the input register%s", t, selected, compare_ops(op, expected)));
     end
     if (stall_since[t] >= 0 && now > stall_since[t]) begin
@@ -686,6 +719,9 @@ module decode_cluster_tb;
     if (op.waits) begin
       owed_t item;
       item.due = now + random_delay(redirect_delay_min, redirect_delay_max);
+      if (fence_redirect_delay > 0 && !op.illegal && op.op_class == CLASS_FENCEI) begin
+        item.due = now + fence_redirect_delay;
+      end
       item.thread = t;
       item.target = exec_target(t, op);
       item.held = hold_owed[t];
@@ -759,15 +795,25 @@ module decode_cluster_tb;
     if (line > highest + 28'd8) begin
       fail($sformatf("thread %0d requested line %07h, more than 8 lines ahead of its pc %08h", t, line, {stream[t].pc, 1'b0}));
     end
-    // A window restart may follow each redirect, start or FENCE.I, and
-    // several may follow a burst of redirects.
-    if (have_previous[t] && line != previous_line[t] + 28'd1 && now > restart_cycle[t] + 64) begin
-      if (restart_allowed[t]) begin
-        restart_allowed[t] = 1'b0;
-      end else begin
-        fail($sformatf("thread %0d requested line %07h after line %07h with no redirect, start or FENCE.I between",
+    // Requests ascend one line at a time, except where the window restarts
+    // at the line of a new PC: a redirect's target or the START address.
+    if (have_previous[t] && line != previous_line[t] + 28'd1) begin
+      int found;
+      found = -1;
+      for (int i = 0; i < restart_count[t]; i++) begin
+        if (restart_lines[t][i] == line) found = i;
+      end
+      if (found < 0 && line != shadow_start[t][31:4]) begin
+        fail($sformatf("thread %0d requested line %07h after line %07h, neither the next line nor the line of a new pc",
                        t, line, previous_line[t]));
       end
+      drop_restarts(t, found + 1);
+    end
+    if (loop_locked[t]) begin
+      if (loop_requested.exists(line_key(t, line))) begin
+        fail($sformatf("thread %0d requested line %07h a second time while it loops in code that fits its window", t, line));
+      end
+      loop_requested[line_key(t, line)] = 1'b1;
     end
     if (fence_blocked[t] && offer_start_cycle > fence_cycle[t]) begin
       fail($sformatf("thread %0d offered a line request in cycle %0d after its FENCE.I reached the pins in cycle %0d",
@@ -802,18 +848,18 @@ module decode_cluster_tb;
     end
 
     // Outputs in reset
-    if (checks_on && now >= core_low_cycle + 3 && (core_high_cycle < core_low_cycle || now <= core_high_cycle + 2)) begin
+    if (checks_on && now >= core_low_cycle + 1 + core_lag && (core_high_cycle < core_low_cycle || now <= core_high_cycle + core_lag)) begin
       if (fill_ready !== 1'b0 || fill_req_valid !== 1'b0 || issue_valid !== 4'b0000) begin
         fail($sformatf("core domain in reset (pin low in cycle %0d) but fill_ready %b fill_req_valid %b issue_valid %b",
                        core_low_cycle, fill_ready, fill_req_valid, issue_valid));
       end
     end
-    if (checks_on && core_resets > 0 && now == core_high_cycle + 3 && fill_ready !== 1'b1) begin
+    if (checks_on && core_resets > 0 && now == core_high_cycle + 1 + core_lag && fill_ready !== 1'b1) begin
       fail($sformatf("fill_ready did not rise on the first edge after the core reset ended (pin high in cycle %0d)", core_high_cycle));
     end
 
     if (core_quiet) begin
-      if (core_high_cycle > core_low_cycle && now == core_high_cycle + 2) begin
+      if (core_high_cycle > core_low_cycle && now == core_high_cycle + core_lag) begin
         reset_core_model();
         core_quiet = 1'b0;
       end
@@ -918,11 +964,6 @@ module decode_cluster_tb;
 
   // AXI DRIVER
   // AXI inputs change on the falling core edge just before a rising reg_clk edge.
-  always @(negedge core_clk) begin
-    if (!reg_clk) begin
-      drive_axi();
-    end
-  end
 
   function automatic void flush_axi();
     aw_queue.delete();
@@ -1004,8 +1045,7 @@ module decode_cluster_tb;
         pre_start_pc[t] = stream[t].pc;
         start_unconfirmed[t] = 1'b1;
         stream[t].enable_rise(shadow_start[t][31:1]);
-        restart_allowed[t] = 1'b1;
-        restart_cycle[t] = cycle;
+        add_restart(t, shadow_start[t][31:4]);
         idle_cycles[t] = 0;
       end else if (previous_value[t] && !next_value[t]) begin
         stream[t].enable_fall();
@@ -1021,6 +1061,7 @@ module decode_cluster_tb;
     bit [31:0] next_value;
     index = register_index(addr);
     axi_writes++;
+    writes_arrived++;
     if (index < 0 || index == 1 || index == 2) begin
       b_expected.push_back(RESP_SLVERR);
       return;
@@ -1038,18 +1079,17 @@ module decode_cluster_tb;
       shadow_enable = next_value;
       apply_enable(previous_value, next_value);
     end
-    last_write_edge[index] = edge_index;
-    last_write_old[index] = previous_value;
+    unanswered_writes.push_back('{index: index, number: writes_arrived - 1, old_value: previous_value});
   endfunction
 
-  function automatic read_expect_t expect_read(bit [11:0] addr, int edge_index);
+  function automatic read_expect_t expect_read(bit [11:0] addr, int edge_index, int answered);
     read_expect_t expectation;
     int           index;
     index = register_index(addr);
     expectation.addr = addr;
     expectation.edge_index = edge_index;
     expectation.check_data = 1'b1;
-    expectation.either = 1'b0;
+    expectation.other_count = 0;
     expectation.resp = RESP_OKAY;
     if (index < 0) begin
       expectation.resp = RESP_SLVERR;
@@ -1057,10 +1097,19 @@ module decode_cluster_tb;
     end else if (index == 1 || index == 2) begin
       expectation.check_data = 1'b0;
     end else begin
+      // Writes that arrived on an earlier edge are in the shadow value. A
+      // read may still see the value before one of them until its write
+      // response has been raised, and writes take effect in order.
       expectation.value = shadow_value(index);
-      if (last_write_edge[index] < edge_index && last_write_edge[index] >= edge_index - 3) begin
-        expectation.either = 1'b1;
-        expectation.other = last_write_old[index];
+      while (unanswered_writes.size() > 0 && unanswered_writes[0].number < answered) begin
+        void'(unanswered_writes.pop_front());
+      end
+      foreach (unanswered_writes[i]) begin
+        if (unanswered_writes[i].index == index) begin
+          if (expectation.other_count == 8) fail("more than eight unanswered writes to one register");
+          expectation.other[expectation.other_count] = unanswered_writes[i].old_value;
+          expectation.other_count++;
+        end
       end
     end
     axi_reads++;
@@ -1097,9 +1146,9 @@ module decode_cluster_tb;
         for (int t = 0; t < THREADS; t++) begin
           shadow_start[t] = 32'h0;
         end
-        for (int i = 0; i < 34; i++) begin
-          last_write_edge[i] = -100;
-        end
+        unanswered_writes.delete();
+        writes_arrived = 0;
+        writes_answered = 0;
         previous_bvalid = 1'b0;
         previous_rvalid = 1'b0;
         reg_quiet = 1'b0;
@@ -1124,6 +1173,7 @@ module decode_cluster_tb;
 
     // Responses
     if (axi_bvalid && axi_bready) begin
+      writes_answered++;
       if (b_expected.size() == 0) begin
         fail("write response with no write outstanding");
       end
@@ -1141,13 +1191,19 @@ module decode_cluster_tb;
       if (axi_rresp !== expectation.resp) begin
         fail($sformatf("read response %b, expected %b", axi_rresp, expectation.resp));
       end
-      if (expectation.check_data && axi_rdata !== expectation.value &&
-          !(expectation.either && axi_rdata === expectation.other)) begin
-        fail($sformatf("read of %03h taken in reg cycle %0d returned %08h, expected %08h%s (last write to it arrived in reg cycle %0d, value now %08h)",
-                       expectation.addr, expectation.edge_index, axi_rdata, expectation.value,
-                       expectation.either ? $sformatf(" or %08h", expectation.other) : "",
-                       register_index(expectation.addr) >= 0 ? last_write_edge[register_index(expectation.addr)] : -1,
-                       register_index(expectation.addr) >= 0 ? shadow_value(register_index(expectation.addr)) : 0));
+      if (expectation.check_data && axi_rdata !== expectation.value) begin
+        string allowed;
+        bit    matched;
+        allowed = "";
+        matched = 1'b0;
+        for (int i = 0; i < expectation.other_count; i++) begin
+          allowed = {allowed, $sformatf(" or %08h", expectation.other[i])};
+          matched |= (axi_rdata === expectation.other[i]);
+        end
+        if (!matched) begin
+          fail($sformatf("read of %03h taken in reg cycle %0d returned %08h, expected %08h%s",
+                         expectation.addr, expectation.edge_index, axi_rdata, expectation.value, allowed));
+        end
       end
       result.data = axi_rdata;
       result.resp = axi_rresp;
@@ -1159,7 +1215,9 @@ module decode_cluster_tb;
     if (axi_awvalid && axi_awready && trace_axi) $display("reg cycle %0d: AW %03h taken", now, axi_awaddr);
     if (axi_wvalid && axi_wready && trace_axi) $display("reg cycle %0d: W %08h %b taken", now, axi_wdata, axi_wstrb);
     if (axi_arvalid && axi_arready) begin
-      r_expected.push_back(expect_read(axi_araddr, now));
+      // A write response high on this edge has been raised, so a read
+      // taken on it must see that write.
+      r_expected.push_back(expect_read(axi_araddr, now, writes_answered + int'(axi_bvalid && !axi_bready)));
       ar_taken = 1'b1;
       ar_edge = now;
     end
@@ -1778,6 +1836,75 @@ module decode_cluster_tb;
     target_mode[t] = TARGET_PROGRAM;
   endtask
 
+  // A line reaches the fill check while a redirect of its thread is in the
+  // input register. Line H = A+2 was requested in an old window and line
+  // L = A+18, in the same bank slot, in the current one. L is written, then
+  // a redirect moves the window to A and a second one to L in the next
+  // cycle, while H is checked. H must be checked against the window of the
+  // second redirect and dropped, or it overwrites L, which that redirect
+  // marked valid.
+  task automatic fill_hold_sweep(int t, int first_offset, int last_offset);
+    bit [31:0] base;
+    bit [27:0] line_h;
+    bit [27:0] line_l;
+    int        guard;
+    int        held;
+    int        now;
+
+    for (int offset = first_offset; offset <= last_offset; offset++) begin
+      base = 32'h0600_0000 + 32'(t) * 32'h1000 + 32'(offset - first_offset) * 32'h400;
+      line_h = 28'(base[31:4] + 2);
+      line_l = 28'(base[31:4] + 18);
+      set_region(t, base, 32 * 16);
+      write_straight(image, base, 28, 50);
+      image.write_word(base + 28, encode_jump(base + 28, base + 17 * 16, 5'd0));
+      write_straight(image, base + 32, 14 * 16, 50);
+      write_straight(image, base + 17 * 16, 12, 50);
+      image.write_word(base + 17 * 16 + 12, encode_jump(base + 17 * 16 + 12, base, 5'd0));
+      write_straight(image, base + 18 * 16, 14 * 16 - 4, 50);
+      image.write_word(base + 32 * 16 - 4, encode_jump(base + 32 * 16 - 4, base + 18 * 16, 5'd0));
+      target_mode[t] = TARGET_PROGRAM;
+      hold_line[line_key(t, line_h)] = 1'b1;
+      hold_line[line_key(t, line_l)] = 1'b1;
+      slow_line_delay[line_key(t, line_l)] = 80;
+      hold_owed[t] = 1'b1;
+      start_threads(32'h1 << t);
+
+      // Waiting at the jump of A+1, then at the jump of A+17
+      wait_waiting(t);
+      release_owed(t, 1'b0, 0);
+      guard = 0;
+      forever begin
+        @(cycle_done);
+        held = 0;
+        foreach (fill_pending[j]) begin
+          if (fill_pending[j].held && fill_pending[j].thread == t) held++;
+        end
+        if (held == 2 && stream[t].waiting && owed_count(t) == 1 && outstanding_req[t] == 2 && !offering) break;
+        guard++;
+        if (guard > 1500) fail($sformatf("thread %0d: fill hold set-up did not settle", t));
+      end
+      hold_owed[t] = 1'b0;
+      owed_queue = owed_queue.find(item) with (item.thread != t);
+
+      // L now, H in the next cycle, and the two redirects
+      now = cycle;
+      foreach (fill_pending[j]) begin
+        if (fill_pending[j].held && fill_pending[j].thread == t) begin
+          fill_pending[j].held = 1'b0;
+          fill_pending[j].due = (fill_pending[j].line == line_l) ? now : now + 1;
+        end
+      end
+      schedule_trap(now + offset, t, 31'(base >> 1));
+      schedule_trap(now + offset + 1, t, 31'((base + 18 * 16) >> 1));
+      wait_cycles(offset + 150);
+      stop_threads(32'h1 << t);
+      wait_cycles(30);
+      drain(600);
+      slow_line_delay.delete();
+    end
+  endtask
+
   // FENCE.I with lines outstanding: lines requested before it hold old code.
   int fences_with_outstanding;
 
@@ -1863,6 +1990,7 @@ module decode_cluster_tb;
     join
     fill_delay_min = 2;
     fill_delay_max = 5;
+    fill_hold_sweep(9, 0, 3);
     fence_phase(6, 4);
     if (fences_with_outstanding == 0) fail("no FENCE.I was reached with a line request outstanding");
     reenable_phase(7, 3);
@@ -2049,6 +2177,17 @@ module decode_cluster_tb;
     end
     wait_writes(48);
     b_results.delete();
+
+    // Every START register with each byte lane left out in turn
+    for (int lane = 0; lane < 4; lane++) begin
+      for (int t = 0; t < THREADS; t++) queue_write(12'h080 + 12'(4 * t), random32(), 4'hf ^ (4'h1 << lane));
+      wait_writes(THREADS);
+      b_results.delete();
+      r_results.delete();
+      for (int t = 0; t < THREADS; t++) queue_read(12'h080 + 12'(4 * t));
+      wait_reads(THREADS);
+      r_results.delete();
+    end
     for (int i = 0; i < 8; i++) begin
       reg_write(12'h000, random32(), 4'(random32()));
       check_register(12'h000, shadow_enable, "ENABLE after a write with strobes");
@@ -2140,6 +2279,38 @@ module decode_cluster_tb;
       r_results.delete();
     end
 
+    // Reads behind a write with bready held low, so that its response waits.
+    // The first read, taken 0 to 5 cycles after the write is offered, may
+    // return either value. The second is taken after the response rose and
+    // must return the new one.
+    for (int i = 0; i < 6; i++) begin
+      bit [31:0] value;
+      int        guard;
+      value = random32() & ~32'h1;
+      wait_cycles(6);
+      b_results.delete();
+      r_results.delete();
+      bready_percent = 0;
+      queue_write(12'h09c, value);
+      queue_read(12'h09c, i);
+      guard = 0;
+      while (axi_bvalid !== 1'b1) begin
+        @(reg_cycle_done);
+        guard++;
+        if (guard > 40) fail("write response did not rise with bready low");
+      end
+      queue_read(12'h09c);
+      repeat (6) @(reg_cycle_done);
+      bready_percent = 100;
+      wait_writes(1);
+      wait_reads(2);
+      if (r_results[1].data !== value) begin
+        fail($sformatf("read of START[7] taken after the write response rose returned %08h, expected %08h", r_results[1].data, value));
+      end
+      b_results.delete();
+      r_results.delete();
+    end
+
     $display("registers: %0d writes, %0d reads", axi_writes, axi_reads);
   endtask
 
@@ -2163,6 +2334,212 @@ module decode_cluster_tb;
     for (int c = 0; c < 16; c++) begin
       if (class_seen[c] == 0) fail($sformatf("decode run never issued class %s", class_name(4'(c))));
     end
+  endtask
+
+  // EVERY THREAD
+  // Each thread's own window, request and FENCE.I logic, exercised on all
+  // 32 threads at once.
+
+  // A loop of three to six lines ends in a jump back to its start. Its
+  // target lies in the requested part of the window, so no line is
+  // requested twice.
+  task automatic loop_phase();
+    bit [31:0] base;
+    for (int t = 0; t < THREADS; t++) begin
+      base = 32'h0700_0000 + 32'(t) * 32'h1000 + 32'(random_below(16)) * 32'h10;
+      set_region(t, base, 16 * random_range(3, 6));
+      write_straight(image, base, int'(region_end[t] - region_start[t]) * 2 - 4, 50);
+      image.write_word({region_end[t], 1'b0} - 4, encode_jump({region_end[t], 1'b0} - 4, base, 5'd0));
+      target_mode[t] = TARGET_PROGRAM;
+      loop_locked[t] = 1'b1;
+    end
+    start_threads(32'hffff_ffff);
+    wait_cycles(1200);
+    for (int t = 0; t < THREADS; t++) begin
+      if (redirects_of[t] < 4) fail($sformatf("thread %0d ran its loop only %0d times", t, redirects_of[t]));
+      loop_locked[t] = 1'b0;
+    end
+  endtask
+
+  // Straight code for every thread, traps to random places in it, and
+  // slow lines, so that windows advance, restart and fill up.
+  task automatic straight_phase();
+    bit [31:0] base;
+    int        t;
+    for (t = 0; t < THREADS; t++) begin
+      base = 32'h0708_0000 + 32'(t) * 32'h1000;
+      set_region(t, base, 2048);
+      region_starts[t].delete();
+      for (int k = 0; k < 255; k++) begin
+        write_straight(image, base + 8 * k, 8, 50);
+        region_starts[t].push_back(region_start[t] + 31'(4 * k));
+      end
+      write_straight(image, base + 2040, 4, 50);
+      image.write_word(base + 2044, encode_jump(base + 2044, base, 5'd0));
+      schedule_trap(cycle + 1 + t, t, region_start[t]);
+    end
+    wait_cycles(THREADS + 600);
+    fill_delay_min = 4;
+    fill_delay_max = 60;
+    for (int i = 0; i < 120; i++) begin
+      wait_cycles(random_range(1, 6));
+      t = random_below(THREADS);
+      schedule_trap(cycle + 1, t, random_region_start(t));
+    end
+    fill_delay_min = 2;
+    fill_delay_max = 8;
+    wait_cycles(300);
+  endtask
+
+  // A trap in the cycle after a live operation catches the next one,
+  // selected but not issued. Traps are placed where that operation ends
+  // its line, so its write-back would also advance the window.
+  task automatic line_end_traps();
+    int        count [THREADS];
+    int        done;
+    int        t;
+    bit [30:0] next_end;
+    for (t = 0; t < THREADS; t++) count[t] = 0;
+    done = 0;
+    for (int i = 0; i < 1500 && done < THREADS; i++) begin
+      @(cycle_done);
+      for (int k = 0; k < THREADS; k++) begin
+        t = (i + k) % THREADS;
+        if (count[t] >= 2 || last_live_cycle[t] != cycle - 1 || stream[t].waiting || owed_count(t) > 0) continue;
+        next_end = stream[t].pc + 31'(stream[t].length(image));
+        if (next_end[2:0] != 3'd0 || stream[t].predict(image).waits) continue;
+        schedule_trap(cycle + 1, t, random_region_start(t));
+        count[t]++;
+        if (count[t] == 2) done++;
+        break;
+      end
+    end
+    for (t = 0; t < THREADS; t++) begin
+      if (count[t] == 0) fail($sformatf("thread %0d took no trap at the end of a line", t));
+    end
+  endtask
+
+  // Every thread is sent to a line of each slot in turn, alternating
+  // between two regions, so that the line is never buffered and the slot
+  // holds the other region's code.
+  task automatic miss_sweep();
+    bit [31:0] base [2];
+    int        seen [THREADS];
+    int        waiting_for;
+    int        guard;
+    for (int t = 0; t < THREADS; t++) begin
+      for (int r = 0; r < 2; r++) begin
+        base[r] = 32'h0730_0000 + 32'(t) * 32'h1000 + 32'(r) * 32'h800;
+        write_straight(image, base[r], 16 * 16 + 64, 50);
+      end
+      target_mode[t] = TARGET_SEQUENTIAL;
+      region_start[t] = base[0][31:1];
+      region_end[t] = 31'((base[1] + 32'h800) >> 1);
+    end
+    for (int slot = 0; slot < 16; slot++) begin
+      for (int t = 0; t < THREADS; t++) begin
+        schedule_trap(cycle + 1 + t, t, 31'((32'h0730_0000 + 32'(t) * 32'h1000 + 32'(slot % 2) * 32'h800 + 32'(slot) * 16) >> 1));
+      end
+      wait_cycles(THREADS + 1);
+      for (int t = 0; t < THREADS; t++) seen[t] = live_ops[t];
+      guard = 0;
+      do begin
+        @(cycle_done);
+        waiting_for = 0;
+        for (int t = 0; t < THREADS; t++) begin
+          if (live_ops[t] == seen[t]) waiting_for++;
+        end
+        guard++;
+        if (guard > 400) fail($sformatf("%0d threads issued nothing after their miss to slot %0d", waiting_for, slot));
+      end while (waiting_for > 0);
+    end
+  endtask
+
+  // Half the threads run loops full of FENCE.I, whose redirects come late,
+  // so that each thread has its lines back before its redirect, while the
+  // other half run straight code; then the halves swap.
+  task automatic fence_phase_all();
+    bit [31:0] base;
+    bit [31:0] address;
+    for (int half = 0; half < 2; half++) begin
+      for (int t = half; t < THREADS; t += 2) begin
+        base = 32'h0710_0000 + 32'(t) * 32'h1000;
+        set_region(t, base, 192);
+        address = base;
+        while (address < base + 188) begin
+          if (address != base && random_below(6) == 0) begin
+            image.write_word(address, encode_i(12'(random32()), 5'(random32()), 3'b001, 5'(random32()), OPCODE_FENCE));
+            address += 4;
+          end else begin
+            write_straight(image, address, 2, 0);
+            address += 2;
+          end
+        end
+        image.write_word(base + 188, encode_jump(base + 188, base, 5'd0));
+        target_mode[t] = TARGET_PROGRAM;
+        schedule_trap(cycle + 1 + t, t, base[31:1]);
+      end
+      for (int t = 1 - half; t < THREADS; t += 2) begin
+        set_region(t, 32'h0708_0000 + 32'(t) * 32'h1000, 2048);
+        target_mode[t] = TARGET_PROGRAM;
+        schedule_trap(cycle + 1 + t, t, region_start[t]);
+      end
+      fence_redirect_delay = 250;
+      wait_cycles(THREADS + 900);
+      fence_redirect_delay = 0;
+    end
+  endtask
+
+  // A jump at the end of line 6 waits while lines 7 to 15 are requested,
+  // which fills the window, and then goes to the last halfword of line 15.
+  // That slides the window up one line. The 32-bit instruction there ends
+  // in line 16, whose slot held the old base line. The window base lies at
+  // slot t of its thread.
+  task automatic slide_phase();
+    bit [31:0] base;
+    for (int t = 0; t < 16; t++) begin
+      base = 32'h0720_0000 + 32'(t) * 32'h1000 + 32'(t) * 32'h10;
+      set_region(t, base, 24 * 16);
+      write_straight(image, base, 6 * 16 + 12, 50);
+      image.write_word(base + 6 * 16 + 12, encode_jump(base + 6 * 16 + 12, base + 15 * 16 + 14, 5'd0));
+      write_straight(image, base + 7 * 16, 8 * 16 + 14, 50);
+      image.write_word(base + 15 * 16 + 14, random_plain32());
+      write_straight(image, base + 16 * 16 + 2, 6 * 16 + 10, 50);
+      image.write_word(base + 22 * 16 + 12, encode_jump(base + 22 * 16 + 12, base + 16 * 16 + 2, 5'd0));
+      target_mode[t] = TARGET_PROGRAM;
+      start_address[t] = base;
+    end
+    stop_threads(32'hffff_ffff);
+    wait_cycles(40);
+    drain(800);
+    redirect_delay_min = 400;
+    redirect_delay_max = 400;
+    start_threads(32'h0000_ffff);
+    wait_cycles(800);
+    redirect_delay_min = 2;
+    redirect_delay_max = 2;
+    for (int t = 0; t < 16; t++) begin
+      if (stream[t].pc[30:3] < 28'(start_address[t][31:4] + 16)) begin
+        fail($sformatf("thread %0d did not run past the slid window (pc %08h)", t, {stream[t].pc, 1'b0}));
+      end
+    end
+  endtask
+
+  task automatic test_threads();
+    fill_delay_min = 2;
+    fill_delay_max = 8;
+    credit_delay_min = 2;
+    credit_delay_max = 4;
+    loop_phase();
+    straight_phase();
+    line_end_traps();
+    miss_sweep();
+    fence_phase_all();
+    slide_phase();
+    stop_threads(32'hffff_ffff);
+    wait_cycles(40);
+    drain(800);
+    $display("threads: %0d live operations, %0d FENCE.I, %0d dead operations", live_total, fences_done, dead_total);
   endtask
 
   // RESETS
@@ -2238,6 +2615,21 @@ module decode_cluster_tb;
     wait_cycles(40);
     drain(600);
     check_credits_register("after the core resets");
+
+    // In test mode the reset pin reaches the core logic directly, with no
+    // synchronizer delay, and the threads run again after it.
+    test_mode = 1'b1;
+    core_lag = 0;
+    core_reset_pulse(4);
+    wait_cycles(4);
+    start_threads(thread_mask(0, 4));
+    wait_cycles(200);
+    stop_threads(32'hffff_ffff);
+    wait_cycles(40);
+    drain(600);
+    check_credits_register("after a reset in test mode");
+    test_mode = 1'b0;
+    core_lag = 2;
   endtask
 
   task automatic test_reg_reset();
@@ -2322,7 +2714,6 @@ module decode_cluster_tb;
       region_start[t] = 31'h0;
       region_end[t] = 31'h0;
     end
-    for (int i = 0; i < 34; i++) last_write_edge[i] = -100;
     stall_level = 32'h0;
     max_cycles = 16000;
 
@@ -2348,6 +2739,7 @@ module decode_cluster_tb;
       "decode":     test_decode();
       "core_reset": test_core_reset();
       "reg_reset":  test_reg_reset();
+      "threads":    test_threads();
       default:      fail({"unknown test ", test_name});
     endcase
 
