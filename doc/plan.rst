@@ -257,8 +257,11 @@ Data flows from west to east, and the regions follow it:
   about 18 um, which holds the bank address muxes, the write-data registers
   and the first level of the read crossbar. The first level joins banks 2j
   and 2j+1, so even banks sit in the west column and odd banks in the east,
-  pair 0 at the north. The stack is 86.4 um tall and centred, which leaves
-  about 8 um above and below it.
+  pair 0 at the north. The banks of a column stand 0.48 um (ten M4 tracks)
+  apart, because the lowest read pin lies 48 nm above the macro edge and its
+  access wire breaks the wide-metal spacing to an abutted bank. The stack is
+  then 87.84 um tall and centred, which leaves about 8 um above and below
+  it.
 - Middle: thread select against the channel, with the thread table around it.
 - Decode slots 0 to 3 from north to south, east of the thread table.
 - East strip: issue output registers and return input registers.
