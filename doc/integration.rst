@@ -1,0 +1,277 @@
+Decode cluster integration notes
+================================
+
+The decode cluster ``decode_cluster`` is delivered as a hard block of
+158.004 x 105.3 um, routed on M1 to M7 of ASAP7 with nothing above M7. The
+fill channels enter on the west edge, issue and the return bus on the east
+edge, and the AXI4-Lite port, clocks, resets and scan on the south edge. The
+chip places one copy in each packet-engine cluster, between the instruction
+memory fabric on the west and the execution cluster on the east. These notes
+give what the chip must provide around the block. The ports and their
+behaviour are specified in the Decode cluster interface note, and the
+floorplan, clocking and power grid in the Brassica-DEC decode cluster plan.
+
+Clocks
+------
+
+``core_clk`` runs at 900 MHz (1.111 ns) and ``reg_clk`` at 450 MHz
+(2.222 ns). ``reg_clk`` is divided from ``core_clk`` outside the block, and
+its rising edge must reach its pin within 20 ps of the coincident rising
+edge of ``core_clk`` at its pin, at every corner. The block times its paths
+between the two clocks as ordinary one-period paths, and that 20 ps is
+already inside their uncertainty (50 ps for setup, 28 ps for hold).
+
+The block matches its own two trees, so the chip aligns the pins and must
+not skew one pin to make up for the insertion delays below. The chip tree
+uses the insertion delays to place the block's registers against those of
+its neighbours.
+
+The table gives the insertion delays from each pin to its registers for the
+rising edge, at an input transition of 20 ps and with the block's 5%
+derates. The Liberty views hold them as ``min_clock_tree_path`` and
+``max_clock_tree_path`` tables over the input transition. The mean arrival,
+taken with an ideal edge at the pin, is the reference of the port budgets
+below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - ``core_clk`` min
+     - ``core_clk`` max
+     - ``core_clk`` mean
+     - ``reg_clk`` min
+     - ``reg_clk`` max
+     - ``reg_clk`` mean
+   * - SS
+     - 166.3 ps
+     - 213.5 ps
+     - 179.9 ps
+     - 155.8 ps
+     - 192.5 ps
+     - 169.1 ps
+   * - TT
+     - 123.0 ps
+     - 156.6 ps
+     - 132.4 ps
+     - 117.4 ps
+     - 143.7 ps
+     - 125.7 ps
+   * - FF
+     - 97.3 ps
+     - 126.9 ps
+     - 106.3 ps
+     - 93.8 ps
+     - 116.7 ps
+     - 101.1 ps
+
+These figures come from the final database of the current layout, and they
+move with every new layout. Take them from the views that are handed over
+with the layout, never from this table.
+
+Resets
+------
+
+``core_rst_n`` and ``reg_rst_n`` are active low and asynchronous to both
+clocks. Each enters a two-flop synchronizer in its own domain, so assertion
+and release are both synchronous to the block's clock.
+
+- Each reset must be held low for at least four rising edges of its own
+  clock, with that clock running.
+- The execution cluster and the instruction memory fabric must be reset
+  together with the core domain, so that no credit, redirect or line from
+  before the reset arrives after it. A line requested before the reset
+  could otherwise be written into a window of the restarted thread.
+- A register reset alone stops the running threads as a falling enable
+  does. The core domain goes on, so operations already selected still
+  issue, and redirects and credits are still counted.
+
+The constraints bound each reset pin to 555 ps from the pin to the first
+synchronizer stage, counted without the clock tree, with no hold check.
+
+Execution cluster and fabric
+----------------------------
+
+The block has no ready on its issue port. The execution cluster is held to
+the rules of the Decode cluster interface note, section Execution cluster
+obligations:
+
+- Credits. After reset the block holds 32 credits and the execution cluster
+  holds none. It returns each credit exactly once on ``credit_return``
+  (0 to 4 a cycle), after it has taken the operation. Four operations a
+  cycle are sustained when each credit returns two cycles after its
+  operation reaches the issue pins.
+- Path count. It keeps a three-bit path count for each thread, zero after
+  reset, and adds one (modulo 8) for every redirect that it sends for that
+  thread. An operation whose ``path`` field differs from the count is dead.
+  It is dropped, nothing of it is executed, and no redirect is sent for it.
+- Redirects. For every live operation with ``wait`` = 1 it sends exactly
+  one redirect for that thread, taken or not, and at most one redirect a
+  cycle over all threads. A redirect for a trap or an interrupt may be sent
+  at any time.
+- Stall. A stall bit that is high on the pins in cycle c stops selection of
+  its thread from cycle c+1. Once the bit is raised, the execution cluster
+  must still take one more live operation of that thread, which the block
+  may already have selected.
+
+The instruction memory fabric returns exactly one line for each request, in
+any order, and sends no line that was not requested.
+
+Port timing
+-----------
+
+Every budget is an external delay counted from the mean clock arrival at
+the block's registers of the port's clock (the mean column above). An input
+budget is the time after that edge at which the input is valid at the pin.
+An output budget is the time that the chip needs after the pin. Every
+minimum delay is 0 ps from the same edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - input
+     - output
+   * - ``fill_*`` (both channels, west)
+     - ``core_clk``
+     - 610 ps
+     - 610 ps
+   * - ``stall_mask``, ``redirect_*``, ``credit_return`` (east)
+     - ``core_clk``
+     - 445 ps
+     -
+   * - ``issue_valid``, ``issue_op`` (east)
+     - ``core_clk``
+     -
+     - 390 ps
+   * - ``axi_*`` (south)
+     - ``reg_clk``
+     - 1.1 ns
+     - 1.1 ns
+   * - ``scan_in``, ``scan_out``
+     - domain of the chain
+     - 20% of the period
+     - 20% of the period
+
+The block was closed with every input, the clock pins included, driven by
+``BUFx4_ASAP7_75t_R`` and every output loaded with 4 fF, which is a short
+wire and the input register of a neighbouring block. A stronger load or a
+weaker driver must be timed by the chip. The Liberty views were written
+without the driver, so the chip times its own driving cells and wires once.
+
+Note that the Liberty views carry the block's derates inside their setup
+and hold arcs, while their clock-to-output arcs take the chip's own derate
+like any cell. The chip must therefore apply its 5% cell derate to the
+block as well.
+
+Hold at the input pins is tight at FF. The hold arcs of the FF view are the
+requirement, and the chip adds delay on its side where its path is shorter.
+
+Power
+-----
+
+The supply pins are the M7 straps, which run north to south over the whole
+core height. They are 0.288 um wide at a pitch of 6.144 um for each net. The
+first VDD strap has its left edge at x = 0.96 um and the first VSS strap at
+x = 4.032 um, which gives 26 VDD and 25 VSS straps. The pitch is counted
+from the block origin on the M7 tracks, so the chip's M7 straps land on
+them when the block is placed on the chip's strap grid.
+
+The specification holds the static IR drop within 3% on VDD and on VSS,
+with 3.5 mW in each SRAM. That 3% is the block's own budget, measured from
+its M7 straps. The drop of the chip grid down to the straps adds to it, so
+the chip's limit must be shared between the levels. The block's measured
+drop is not yet available.
+
+Floorplan
+---------
+
+- The north-east 25 x 25 um (x from 133.004 um, y from 80.3 um) is kept for
+  the process and thermal monitor. The block has no cells there and no
+  wiring on M1 to M3. Its M4 to M7 wiring and straps cross the corner. No
+  pin lies on the 25 um of either edge beside it.
+- The abstract blocks every layer over the whole outline, except M1 to M3
+  and the implant layers in the monitor corner. The chip has no free layer
+  over the block.
+- Pins are on M4 on the west edge (198), M4 and M6 alternating on the east
+  edge (476, in the 78 um below the monitor corner) and M5 on the south
+  edge (134).
+
+Scan
+----
+
+The block has 11 scan chains. Chains 0 to 8 are on ``core_clk`` (641
+flops, 640 in chain 8) and chains 9 and 10 on ``reg_clk`` (624 flops each).
+The scan flops have an inverting output, so a bit shifted through a chain
+of odd length comes out inverted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``test_mode``
+     - ``scan_en``
+     - clocks
+   * - functional
+     - 0
+     - 0
+     - 900 MHz and 450 MHz
+   * - scan shift
+     - 1
+     - 1
+     - both at 100 MHz
+
+``scan_en`` must be 0 whenever ``test_mode`` is 0. In test mode the reset
+pins act directly on every flop of their domain, in place of the
+synchronizers, and the tester holds them still while shifting.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views from the final routed database into
+``build/handoff``. Each corner is written in a session of its own, because
+a view written with several corners loaded takes the slow clock-to-output
+at every corner and hides hold at the chip.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - ``decode_cluster.lef``
+     - abstract with every signal pin, and VDD and VSS as the M7 straps
+   * - ``decode_cluster.v``
+     - final netlist
+   * - ``decode_cluster_ss.lib``, ``_tt.lib``, ``_ff.lib``
+     - timing views, propagated clocks, no port driver
+   * - ``decode_cluster_ss.spef``, ``_tt.spef``, ``_ff.spef``
+     - parasitics of every connected net
+   * - ``decode_cluster.sdc``
+     - functional constraints, without the port driver
+
+ASAP7 ships one set of extraction rules, so the three parasitics files hold
+the same wires, and the corners differ only in their cells. The constraints
+name registers inside the block as the reference of the port budgets, and
+serve timing with the netlist and parasitics. A chip that times the block
+through its Liberty views needs only their clocks.
+
+Each run checks its views and stops on the first fault:
+
+- the parasitics cover every net with a driver and a load;
+- the Liberty view has every port, and both clock pins are clocks with
+  their insertion delays;
+- the abstract has every port and both supplies as M7 straps at one pitch,
+  and nothing of the block lies in the monitor corner on M1 to M3;
+- the netlist declares every port, and the constraints set no driving cell;
+- the abstract and the Liberty view are placed as one block in a small top,
+  and 14 ports (inputs and outputs of every interface, setup and hold) are
+  timed through them. Input slacks and output arrivals must agree with the
+  flat timing of the netlist and parasitics within 10 ps.
+
+On the current layout every check passed at all three corners. The largest
+difference was 6.9 ps (``fill_valid`` setup at SS, the view being the
+pessimistic side), and every other was within 4.5 ps.
+
+The SRAM has a typical view only, so every arc through it is an estimate at
+SS and FF.

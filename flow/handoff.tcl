@@ -1,0 +1,438 @@
+if {![info exists ::env(HANDOFF_CORNER)] || $::env(HANDOFF_CORNER) ni {ss tt ff}} {
+  error "HANDOFF_CORNER must be ss, tt or ff"
+}
+set corner $::env(HANDOFF_CORNER)
+
+# A block view written with several corners loaded takes the slow
+# clock-to-output at every corner, which hides hold at the top. Each session
+# therefore loads its own corner alone.
+set corners [list $corner]
+source [file join [file dirname [info script]] setup.tcl]
+set ::clock_tree_built 1
+
+set step [env_or HANDOFF_STEP views]
+set handoff [file normalize [env_or HANDOFF_DIR build/handoff]]
+set work $handoff/work
+set reports $handoff/reports
+file mkdir $handoff $work $reports
+
+set lef_file $handoff/$design.lef
+set lib_file $handoff/${design}_$corner.lib
+set probe_file $work/probes_$corner.txt
+
+# Ports whose paths are timed twice, flat and through the Liberty view
+set probe_ports {
+  fill_valid fill_data[0] fill_req_ready stall_mask[0] redirect_valid credit_return[0]
+  axi_awvalid axi_bready
+  fill_ready fill_req_valid issue_valid[0] issue_op[0] axi_rdata[0] axi_bvalid
+}
+# Flat and model times of one probe may differ by this much (ps)
+set probe_tolerance 10.0
+
+proc report_line {fp text} {
+  puts $fp $text
+  puts $text
+}
+
+# LIBERTY AGAINST FLAT TIMING
+# The abstract and the Liberty view stand as one block in a small top with
+# the probe ports wired out. The clocks are those of the hand-off
+# constraints, propagated from the pins, so the block's insertion delay comes
+# from its own arcs, and the outputs carry the constraints' load. The view's
+# setup and hold arcs already hold the block's derates, and its delay arcs
+# take the global derates of the constraints like any cell at the top. Each
+# input gets the flat arrival at its pin and must show the flat slack, and
+# each output must show the flat arrival.
+if {$step eq "check"} {
+  foreach path [list $lef_file $lib_file $probe_file $work/handoff_top.v $handoff/$design.sdc] {
+    if {![file exists $path]} {
+      error "$path not found: write the views first"
+    }
+  }
+  read_lef $platform_tech_lef
+  read_lef $lef_file
+  read_liberty $lib_file
+
+  set probes {}
+  set fp [open $probe_file]
+  while {[gets $fp line] >= 0} {
+    lappend probes $line
+  }
+  close $fp
+
+  set wrapper $work/handoff_top.v
+  read_verilog $wrapper
+  link_design handoff_top
+
+  set fp [open $handoff/$design.sdc]
+  foreach line [split [read $fp] "\n"] {
+    if {[regexp {^(create_clock|set_clock_uncertainty|set_propagated_clock)\M} $line]} {
+      eval $line
+    } elseif {[regexp {^set_timing_derate -(early|late) [\d.]+$} $line]} {
+      eval $line
+    } elseif {[regexp {^set_load .*\[get_ports \{([^\}]+)\}\]$} $line -> name] && [get_ports -quiet $name] ne {}} {
+      eval $line
+    }
+  }
+  close $fp
+
+  foreach probe $probes {
+    lassign $probe name direction side clock slack start_arrival end_arrival
+    set port [get_ports $name]
+    if {$direction eq "input"} {
+      set_input_delay -$side -clock $clock $start_arrival $port
+    } else {
+      set_output_delay -$side -clock $clock 0 $port
+    }
+  }
+
+  set fp [open $reports/check_$corner.rpt w]
+  report_line $fp "corner $corner tolerance_ps $probe_tolerance"
+  set faults 0
+  foreach probe $probes {
+    lassign $probe name direction side clock flat_slack start_arrival flat_arrival
+    set port [get_ports $name]
+    set paths [find_timing_paths -path_delay $side [expr {$direction eq "input" ? "-from" : "-to"}] $port]
+    if {$paths eq {}} {
+      report_line $fp "$name $side no path through the Liberty view"
+      incr faults
+      continue
+    }
+    set path [lindex $paths 0]
+    if {$direction eq "input"} {
+      set kind slack
+      set flat $flat_slack
+      set model [get_property $path slack]
+    } else {
+      set kind arrival
+      set flat $flat_arrival
+      set model [get_property [lindex [get_property $path points] end] arrival]
+    }
+    set difference [expr {$model - $flat}]
+    set verdict [expr {abs($difference) <= $probe_tolerance ? "ok" : "FAIL"}]
+    if {$verdict ne "ok"} {
+      incr faults
+    }
+    report_line $fp [format "%-16s %-6s %s %-8s flat %8.1f liberty %8.1f difference %6.1f %s" \
+      $name $direction $side $kind $flat $model $difference $verdict]
+  }
+  close $fp
+  if {$faults > 0} {
+    error "$faults probe paths differ between the Liberty view and flat timing"
+  }
+  puts "Liberty view of $corner agrees with flat timing on [llength $probes] probe paths"
+  exit
+}
+if {$step ne "views"} {
+  error "HANDOFF_STEP must be views or check"
+}
+
+# CONSTRAINTS WITHOUT THE PORT DRIVER
+# write_timing_model counts the driver of the clock port into every arc, and
+# the top drives the pins with its own cells. The functional constraints are
+# read with every set_driving_cell line taken out, and the files they source
+# from constraints/ are copied in with them.
+proc constraints_without_driver {path} {
+  set text ""
+  set fp [open $path]
+  foreach line [split [read $fp] "\n"] {
+    if {[regexp {^\s*set_driving_cell\M} $line]} {
+      continue
+    }
+    if {[regexp {^\s*source\s+(constraints/\S+)\s*$} $line -> inner]} {
+      append text [constraints_without_driver $inner]
+      continue
+    }
+    append text $line "\n"
+  }
+  close $fp
+  return $text
+}
+
+set model_sdc $work/func_${corner}_no_driver.sdc
+set fp [open $model_sdc w]
+puts -nonewline $fp [constraints_without_driver $sdc_func]
+close $fp
+set sdc_func $model_sdc
+
+load_stage 6_final
+set block [current_block]
+set fp [open $reports/handoff_$corner.rpt w]
+report_line $fp "corner $corner"
+
+# PARASITICS
+# ASAP7 ships one set of extraction rules, so the three corners share the
+# same wires and differ in their cells.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+set spef_file $handoff/${design}_$corner.spef
+write_spef $spef_file
+read_spef $spef_file
+
+set signal_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
+    lappend signal_nets [string map {\\ {}} [$net getName]]
+  }
+}
+
+set names {}
+set spef_nets {}
+set spef [open $spef_file]
+while {[gets $spef line] >= 0} {
+  if {[regexp {^\*(\d+) (\S+)$} $line -> index name]} {
+    dict set names $index [string map {\\ {}} $name]
+  } elseif {[regexp {^\*D_NET \*(\d+) } $line -> index]} {
+    dict set spef_nets [dict get $names $index] 1
+  }
+}
+close $spef
+set missing {}
+foreach name $signal_nets {
+  if {![dict exists $spef_nets $name]} {
+    lappend missing $name
+  }
+}
+report_line $fp "spef_nets [dict size $spef_nets] connected_nets [llength $signal_nets] missing [llength $missing]"
+if {$missing ne {}} {
+  error "[llength $missing] connected nets have no parasitics, first [lrange $missing 0 9]"
+}
+
+# FLAT TIMING
+report_line $fp [format "setup_wns %.1f hold_wns %.1f" [worst_slack -max] [worst_slack -min]]
+foreach clock {core_clk reg_clk} {
+  report_line $fp [format "mean_register_arrival %s %.1f" $clock [mean_clock_arrival $clock]]
+}
+
+# Each probe keeps its slack (inputs) or arrival (outputs) and the arrival
+# at the input pin, late and early, for the check against the Liberty view.
+set probes [open $probe_file w]
+foreach name $probe_ports {
+  set port [get_ports $name]
+  set direction [get_property $port direction]
+  foreach side {max min} {
+    set paths [find_timing_paths -path_delay $side [expr {$direction eq "input" ? "-from" : "-to"}] $port]
+    if {$paths eq {}} {
+      error "no $side path at port $name"
+    }
+    set path [lindex $paths 0]
+    set points [get_property $path points]
+    set clock [get_full_name [get_property $path [expr {$direction eq "input" ? "endpoint_clock" : "startpoint_clock"}]]]
+    puts $probes [list $name $direction $side $clock [get_property $path slack] \
+      [get_property [lindex $points 0] arrival] [get_property [lindex $points end] arrival]]
+  }
+}
+close $probes
+
+# The top for that check wires out the whole bus of each probe port
+set probe_buses [lsort -unique [concat core_clk reg_clk [lmap name $probe_ports {regsub {\[\d+\]$} $name {}}]]]
+set buses {}
+foreach bterm [$block getBTerms] {
+  if {![regexp {^(\w+)(?:\[(\d+)\])?$} [$bterm getName] -> base bit] || $base ni $probe_buses} {
+    continue
+  }
+  set direction [expr {[$bterm getIoType] eq "INPUT" ? "input" : "output"}]
+  set msb [expr {$bit eq "" ? -1 : $bit}]
+  if {[dict exists $buses $base]} {
+    set msb [expr {max($msb, [lindex [dict get $buses $base] 1])}]
+  }
+  dict set buses $base [list $direction $msb]
+}
+set top [open $work/handoff_top.v w]
+puts $top "module handoff_top ([join [dict keys $buses] {, }]);"
+dict for {base entry} $buses {
+  lassign $entry direction msb
+  puts $top [expr {$msb < 0 ? "  $direction $base;" : "  $direction \[$msb:0\] $base;"}]
+}
+puts $top "  $design block ([join [lmap base [dict keys $buses] {format {.%s(%s)} $base $base}] {, }]);"
+puts $top "endmodule"
+close $top
+
+# TIMING MODEL
+write_timing_model -library_name ${design}_$corner -cell_name $design $lib_file
+
+set lib [open $lib_file]
+set lib_text [read $lib]
+close $lib
+set bad {}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  if {[string first "pin(\"$name\")" $lib_text] < 0} {
+    lappend bad $name
+  }
+}
+if {$bad ne {}} {
+  error "the Liberty view lacks [llength $bad] ports, first [lrange $bad 0 9]"
+}
+report_line $fp "liberty_ports [llength [regexp -all -inline {\n    pin\("} $lib_text]]"
+
+# Insertion delay of each clock pin, at the rising edge, read from the
+# table at the transition given below
+set pin_transition 20.0
+proc table_value {lib_text template values at} {
+  regexp "lu_table_template\\($template\\) \{\[^\}\]*index_1\\(\"(\[^\"\]+)\"\\)" $lib_text -> index
+  set index [split $index ,]
+  set values [split $values ,]
+  for {set i 1} {$i < [llength $index]} {incr i} {
+    if {$at <= [lindex $index $i] || $i == [llength $index] - 1} {
+      break
+    }
+  }
+  lassign [lrange $index [expr {$i - 1}] $i] x0 x1
+  lassign [lrange $values [expr {$i - 1}] $i] y0 y1
+  return [expr {$y0 + ($y1 - $y0) * ($at - $x0) / ($x1 - $x0)}]
+}
+
+foreach clock {core_clk reg_clk} {
+  set start [string first "pin(\"$clock\")" $lib_text]
+  set end [string first "\n    pin(" $lib_text [expr {$start + 1}]]
+  set pin_text [string range $lib_text $start $end]
+  if {![regexp {clock : true;} $pin_text]} {
+    error "$clock is not a clock pin in the Liberty view"
+  }
+  set delays {}
+  foreach type {min_clock_tree_path max_clock_tree_path} {
+    if {![regexp "timing_type : $type;\\s*cell_rise\\((\\w+)\\) \{\\s*values\\(\"(\[^\"\]+)\"\\)" $pin_text -> template values]} {
+      error "$clock has no $type in the Liberty view"
+    }
+    lappend delays [format %.1f [table_value $lib_text $template $values $pin_transition]]
+  }
+  report_line $fp "insertion_delay $clock min [lindex $delays 0] max [lindex $delays 1] at_transition $pin_transition"
+}
+
+# CORNER-FREE VIEWS
+# The netlist, the abstract and the constraints do not change with the
+# corner. They are written in the SS session, where setup is closed.
+if {$corner eq "ss"} {
+  write_verilog $handoff/$design.v
+  write_sdc -digits 3 $handoff/$design.sdc
+  set sdc [open $handoff/$design.sdc]
+  set sdc_text [read $sdc]
+  close $sdc
+  if {[regexp {\nset_driving_cell\M} $sdc_text]} {
+    error "the hand-off constraints still set a driving cell"
+  }
+
+  set netlist_file [open $handoff/$design.v]
+  set netlist_text [read $netlist_file]
+  close $netlist_file
+  set bad {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    regsub {\[\d+\]$} [$bterm getName] {} base
+    if {![regexp "\n\\s*(input|output)\\s+(\\\[\\d+:\\d+\\\]\\s+)?$base;" $netlist_text]} {
+      lappend bad $base
+    }
+  }
+  if {$bad ne {}} {
+    error "the netlist declares no port [lsort -unique $bad]"
+  }
+
+  # ABSTRACT
+  # Every layer in use is blocked over the whole outline, and the supply
+  # pins are the M7 straps.
+  write_abstract_lef -bloat_occupied_layers $lef_file
+
+  # The monitor corner is a placement blockage with M1 to M3 blocked. Those
+  # layers and the implants are opened there in the abstract, so that the
+  # monitor can be placed and wired at the top. The block's own M4 to M7
+  # stay blocked over it.
+  set die [$block getDieArea]
+  set keepout {}
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if {[$box xMax] == [$die xMax] && [$box yMax] == [$die yMax]} {
+      set keepout $box
+    }
+  }
+  if {$keepout eq {}} {
+    error "no placement blockage at the north-east corner"
+  }
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[$box xMax] > [$keepout xMin] && [$box yMax] > [$keepout yMin]} {
+      error "[$inst getName] lies in the monitor keep-out"
+    }
+  }
+  foreach net {VDD VSS} {
+    foreach swire [[$block findNet $net] getSWires] {
+      foreach wire [$swire getWires] {
+        if {[$wire isVia] || [[$wire getTechLayer] getName] ni {M1 M2 M3}} {
+          continue
+        }
+        if {[$wire xMax] > [$keepout xMin] && [$wire yMax] > [$keepout yMin]} {
+          error "$net has an [[$wire getTechLayer] getName] shape in the monitor keep-out"
+        }
+      }
+    }
+  }
+
+  set width [format %g [um [$die xMax]]]
+  set height [format %g [um [$die yMax]]]
+  set kx [format %g [um [$keepout xMin]]]
+  set ky [format %g [um [$keepout yMin]]]
+  set lef [open $lef_file]
+  set lef_text [read $lef]
+  close $lef
+  set opened 0
+  set in_obs 0
+  set layer ""
+  set lines {}
+  foreach line [split $lef_text "\n"] {
+    if {[regexp {^\s*OBS\s*$} $line]} {
+      set in_obs 1
+    } elseif {$in_obs && [regexp {^\s*LAYER (\S+) ;} $line -> layer]} {
+    } elseif {$in_obs && $layer ni {M4 M5 M6 M7} && [regexp {^(\s*)RECT\s+0 0 (\S+) (\S+) ;} $line -> indent x y]} {
+      if {$x != $width || $y != $height} {
+        error "$layer obstruction in the abstract is not the outline: $line"
+      }
+      lappend lines "${indent}RECT  0 0 $width $ky ;" "${indent}RECT  0 $ky $kx $height ;"
+      incr opened
+      continue
+    } elseif {$in_obs && [regexp {^\s*END\s*$} $line]} {
+      set in_obs 0
+    }
+    lappend lines $line
+  }
+  if {$opened == 0} {
+    error "no obstruction of the abstract was opened at the monitor corner"
+  }
+  set lef [open $lef_file w]
+  puts -nonewline $lef [join $lines "\n"]
+  close $lef
+  report_line $fp "lef_monitor_keepout $kx $ky $width $height opened_layers $opened"
+
+  # Every signal port is a pin, and both supplies are M7 straps at one pitch
+  set lef_text [join $lines "\n"]
+  set bad {}
+  foreach bterm [$block getBTerms] {
+    if {![regexp "\n  PIN [regsub -all {[][]} [$bterm getName] {\\\0}]\n" $lef_text]} {
+      lappend bad [$bterm getName]
+    }
+  }
+  if {$bad ne {}} {
+    error "the abstract lacks [llength $bad] pins, first [lrange $bad 0 9]"
+  }
+  foreach {net use} {VDD POWER VSS GROUND} {
+    if {![regexp "\n  PIN $net\n\\s+DIRECTION INOUT ;\n\\s+USE $use ;\n\\s+PORT\n\\s+LAYER M7 ;\n((?:\\s+RECT\[^\n\]*\n)+)\\s+END\n" $lef_text -> rects]} {
+      error "$net is not a pin of M7 straps in the abstract"
+    }
+    set xs [lsort -real [lmap {- x0 y0 x1 y1} [regexp -all -inline {RECT\s+(\S+) (\S+) (\S+) (\S+)} $rects] {set x0}]]
+    set pitches [lsort -unique [lmap a [lrange $xs 0 end-1] b [lrange $xs 1 end] {format %.3f [expr {$b - $a}]}]]
+    if {[llength $pitches] != 1} {
+      error "$net straps in the abstract are not at one pitch: $pitches"
+    }
+    report_line $fp "lef_pin $net straps [llength $xs] pitch_um $pitches first_x_um [lindex $xs 0]"
+  }
+  report_line $fp "lef_pins [llength [regexp -all -inline {\n  PIN } $lef_text]] ports [llength [$block getBTerms]]"
+}
+
+close $fp
+puts "hand-off views of $corner written to $handoff"
