@@ -17,11 +17,11 @@ LOG_DIR = build/logs
 EQUIV_DIR = build/eq
 
 NETLIST = $(SYNTH_DIR)/$(TOP).v
+PYTHON_EXE ?= python3
 PLATFORM = $(PLATFORM_DIR)/platform.tcl
 
-# The bench checks of CI. Mutants join them once the bench passes:
-# make ci BENCH_CHECKS=lock,design,bench,mutants
-BENCH_CHECKS ?= lock,design,bench
+# The bench checks of CI, with coverage and mutants now that the bench passes.
+BENCH_CHECKS ?= lock,design,bench,coverage,mutants
 
 # STAGES
 # A stage runs again only when the content of one of its inputs changes,
@@ -48,8 +48,8 @@ FLOW_ENV = DESIGN=$(TOP) PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(FLOW_DIR) \
     ROUTE_THREADS=$(PNR_ROUTE_THREADS)
 FLOW_COMMON = flow/setup.tcl $(PLATFORM) $(SDC) $(PNR_TOOL_FILES)
 
-.PHONY: ci synth platform floorplan place cts route final gds equiv early check-floorplan check-flow \
-    bench signoff model clean
+.PHONY: ci synth platform floorplan place cts route final gds power equiv early check-floorplan check-flow \
+    scan-shift reset-known check-own-cases check-own handoff bench signoff model clean
 
 # SYNTHESIS
 synth:
@@ -113,6 +113,13 @@ gds: final
 	        PICTURE_FILE=$(PICTURE) PICTURE_ROUTING=1 openroad -exit -no_splash scripts/layout_picture.tcl \
 	        > $(LOG_DIR)/6_picture.log 2>&1,$(LOG_DIR)/6_picture.log)
 
+# POWER AND STATIC DROP
+# An estimate on the final database from a set input activity, with each
+# SRAM at the power that the limits give it. The drop must stay within 3%.
+power: final
+	$(call stage,$(FLOW_DIR)/reports/ir.rpt,$(FLOW_DIR)/6_final.odb flow/power.tcl $(FLOW_COMMON), \
+	    $(FLOW_ENV) $(call pnr_run,flow/power.tcl,$(LOG_DIR)/7_power.log),$(LOG_DIR)/7_power.log)
+
 # EQUIVALENCE
 # The last netlist of the flow against the RTL.
 equiv: place
@@ -139,9 +146,49 @@ check-flow: place
 bench:
 	signoff run $(CONFIG) --only $(BENCH_CHECKS) --out build/signoff_bench
 
+# OWN CHECKS
+# The scan shift and reset simulations, and the checks of the targets that
+# the sign-off command does not measure. Each must first fail on its bad
+# inputs in tests/cases.
+SCAN_NETLIST ?= $(FLOW_DIR)/3_place.v
+
+scan-shift: equiv
+	bash tools/scan_shift.sh $(SCAN_NETLIST) $(FLOW_DIR)/reports/scan_chains.list
+
+reset-known: synth
+	bash tools/reset_known.sh $(NETLIST)
+
+check-own-cases:
+	bash tests/cases/own_checks_bad_inputs.sh scan reset
+
+check-own: gds check-own-cases
+	python3 scripts/check_vt_share.py $(FLOW_DIR)/6_final.def
+	python3 scripts/check_straps.py $(FLOW_DIR)/6_final.def
+	$(PYTHON_EXE) scripts/check_gds_layers.py $(GDS)
+
+# HAND-OFF VIEWS
+# One session a corner writes that corner's parasitics and Liberty view, and
+# the SS session also the abstract, netlist and constraints. A second
+# session then times each Liberty view against the flat figures of the first.
+HANDOFF_DIR = build/handoff
+HANDOFF_CORNERS = ss tt ff
+
+handoff: final
+	@mkdir -p $(HANDOFF_DIR) $(LOG_DIR)
+	@for corner in $(HANDOFF_CORNERS); do \
+	    for step in views check; do \
+	        log=$(LOG_DIR)/7_handoff_$${corner}_$$step.log; \
+	        echo "handoff $$corner $$step: log in $$log"; \
+	        HANDOFF_CORNER=$$corner HANDOFF_STEP=$$step HANDOFF_DIR=$(HANDOFF_DIR) $(FLOW_ENV) \
+	            $(call pnr_run,flow/handoff.tcl,$$log) || { tail -n 40 $$log; echo "handoff $$corner $$step: FAILED"; exit 1; }; \
+	    done; \
+	done
+	@cat $(HANDOFF_DIR)/reports/handoff_*.rpt
+
 # CI
 # Every step runs, so that one failure does not hide the others.
-CI_STEPS = bench synth platform floorplan place equiv early check-floorplan check-flow
+CI_STEPS = bench synth platform floorplan place equiv early check-floorplan check-flow \
+    reset-known scan-shift check-own-cases
 
 ci:
 	@passed=0; failed=0; failures=""; \
@@ -159,12 +206,15 @@ ci:
 
 # SIGN-OFF
 # Every stage from synthesis to GDS, each redone only where its inputs
-# changed, then the full sign-off in both modes. It takes about 20 minutes
+# changed, then the full sign-off in both modes and the project's own
+# checks, the static drop estimate and the hand-off views. It takes about 35 minutes
 # and 30 GB, so run one at a time.
 SIGNOFF_CORES = 6
 
 signoff: gds
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --out build/signoff_full
+	$(MAKE) --no-print-directory check-floorplan reset-known check-own power handoff
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(FLOW_DIR)/6_final.v
 
 model:
 	@echo "model: nothing in this design is model-checked"

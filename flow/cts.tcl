@@ -230,7 +230,7 @@ estimate_parasitics -placement
 # input delay, so its own paths stay untimed.
 set test_ports [get_ports scan_en]
 unset_case_analysis $test_ports
-repair_timing -setup -hold -hold_margin 0 -max_buffer_percent 20 -warn_on_max_buffer_count
+repair_timing -setup -hold -hold_margin $hold_margin -max_buffer_percent 20 -warn_on_max_buffer_count
 set_case_analysis 0 $test_ports
 detailed_placement
 estimate_parasitics -placement
@@ -240,6 +240,7 @@ check_placement -verbose
 check_macros
 check_supplies
 check_constraints
+check_port_buffers
 
 # REPORTS
 set rpt $reports/cts.rpt

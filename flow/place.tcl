@@ -14,6 +14,11 @@ source [file join [file dirname [info script]] scan_stitch.tcl]
 check_constraints
 global_placement -incremental -density $density
 
+# PORT BUFFERS
+# Each buffer is inserted at its pin. test_mode and scan_en are left out under
+# their case analysis, which is right because every mode holds them constant.
+buffer_ports -inputs -outputs
+
 # REPAIR AND LEGALIZE
 # The functional constraints hold scan_en and test_mode at 0, and repair
 # leaves nets under case analysis alone. The case is lifted for repair_design
@@ -25,11 +30,13 @@ repair_design
 set_case_analysis 0 $test_ports
 detailed_placement
 estimate_parasitics -placement
+keep_port_buffers
 
 # CHECKS
 check_placement -verbose
 check_macros
 check_supplies
+check_port_buffers
 
 # REPORTS
 set cells 0

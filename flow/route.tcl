@@ -44,7 +44,7 @@ report_checks -path_delay max -corner ss -group_path_count 10 -sort_by_slack -fi
 # seconds here and reports the overflow that an incremental route does not.
 set test_ports [get_ports scan_en]
 unset_case_analysis $test_ports
-repair_timing -setup -hold -hold_margin 0 -max_buffer_percent 20 -warn_on_max_buffer_count
+repair_timing -setup -hold -hold_margin $hold_margin -max_buffer_percent 20 -warn_on_max_buffer_count
 set_case_analysis 0 $test_ports
 detailed_placement
 tee -variable ::route_log {global_route -congestion_report_file $reports/congestion.rpt -verbose}
@@ -75,7 +75,7 @@ if {$antennas > 0} {
 }
 
 # DETAILED ROUTE
-set_thread_count [env_or ROUTE_THREADS 8]
+set_thread_count [env_or ROUTE_THREADS 4]
 detailed_route -output_drc $reports/route_drc.rpt -verbose 1
 set violations [detailed_route_num_drvs]
 set_thread_count $threads
@@ -90,6 +90,7 @@ report_wire_length -summary -detailed_route >> $reports/route.rpt
 
 check_placement -verbose
 check_supplies
+check_port_buffers
 save_stage 5_route
 if {$violations > 0 || $antennas_routed > 0} {
   error "$violations router violations and $antennas_routed antenna violations left"

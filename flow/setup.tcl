@@ -5,7 +5,7 @@
 #   NETLIST       synthesized netlist (build/synth/decode_cluster.v)
 #   SDC_FUNC      functional constraints (constraints/func.sdc)
 #   THREADS       worker threads (4)
-#   ROUTE_THREADS detailed routing threads (8)
+#   ROUTE_THREADS detailed routing threads (4)
 
 proc env_or {name default} {
   if {[info exists ::env($name)] && $::env($name) ne ""} {
@@ -53,6 +53,13 @@ if {[llength $corners] > 1} {
 # Scan flops stay out of repair, DFFHQx4 has no scan twin, and RVT is read
 # only for the port drivers of the constraints.
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQN* *_ASAP7_75t_R}
+
+# HOLD MARGIN
+# Repair after the tree and on global routes aims 5 ps past hold, in ps as the
+# libraries give time. With no margin the first routed layout lost 3.5 ps of
+# hold at FF between global route and extraction (+2.4 to -1.1 ps) and missed
+# sign-off by 0.06 ps on one port path.
+set hold_margin 5.0
 
 # LOADING
 proc load_netlist {} {
@@ -314,6 +321,62 @@ proc check_supplies {{floorplanning 0}} {
     }
   }
   puts "supplies: every supply pin on its net, VDD and VSS grids connected"
+}
+
+# PORT BUFFERS
+# Every port that switches must meet buffers alone: an input drives only
+# buffers, and an output net holds nothing but its driving buffer. The clocks
+# go to their trees, and the test pins are constant in every mode.
+set unbuffered_ports {core_clk reg_clk test_mode scan_en}
+
+# Ports that switch, each with the cells on its net
+proc port_cells {} {
+  set ports {}
+  foreach bterm [[current_block] getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getSigType] in {POWER GROUND} || [$bterm getName] in $::unbuffered_ports || $net eq "NULL"} {
+      continue
+    }
+    set insts [lmap iterm [$net getITerms] {$iterm getInst}]
+    if {$insts eq {} || ([llength $insts] == 1 && [string match TIE* [[[lindex $insts 0] getMaster] getName]])} {
+      continue
+    }
+    lappend ports $bterm $insts
+  }
+  return $ports
+}
+
+# Timing repair takes out buffers that gain it no slack, port buffers among
+# them, so these are marked dont_touch once placement has sized them.
+proc keep_port_buffers {} {
+  set kept 0
+  foreach {bterm insts} [port_cells] {
+    foreach inst $insts {
+      if {[string match BUF* [[$inst getMaster] getName]]} {
+        $inst setDoNotTouch 1
+        incr kept
+      }
+    }
+  }
+  puts "port buffers: $kept kept from repair"
+}
+
+proc check_port_buffers {} {
+  set faults {}
+  set buffered 0
+  foreach {bterm insts} [port_cells] {
+    set cells [lmap inst $insts {[$inst getMaster] getName}]
+    set bare [lsearch -all -inline -not -glob $cells BUF*]
+    if {$bare ne {} || ([$bterm getIoType] eq "OUTPUT" && [llength $cells] != 1)} {
+      lappend faults "[$bterm getName] meets [lsort -unique $cells]"
+    } else {
+      incr buffered
+    }
+  }
+  if {$faults ne {}} {
+    error "[llength $faults] ports meet more than a buffer:\n[join [lrange $faults 0 19] \n]"
+  }
+  puts "port buffers: $buffered ports meet buffers alone"
 }
 
 # Worst and total negative slack of setup and hold at each corner
