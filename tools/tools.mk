@@ -12,7 +12,7 @@ synth_summary = grep -h "FLOW-040" $(1) || true
 # PLACE AND ROUTE
 PNR = laypnr
 PNR_THREADS = 4
-PNR_ROUTE_THREADS = 8
+PNR_ROUTE_THREADS = 4
 PNR_TOOL_FILES = tools/tools.mk
 
 # pnr_run: script, log
