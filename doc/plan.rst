@@ -249,6 +249,11 @@ synthesis replaces the cell area. At commit bc9a8cc the netlist holds
 inside a die of 158.00 x 105.30 um (1.08 um margin, 1.501:1). The outline is
 frozen at RTL freeze.
 
+RTL freeze is declared at commit b00a704, the last change of the RTL, with a
+die of 158.004 x 105.300 um (core 155.844 x 103.140 um inside a 1.08 um
+margin) at 52.01% starting utilization. Later RTL changes need a reason from
+a report, a review or a failing test.
+
 Data flows from west to east, and the regions follow it:
 
 - West strip: fill staging and the request arbiter, next to the fill pins.

@@ -25,7 +25,7 @@ Layout
    * - detailed route
      - 0 router violations, 478 mm of wire, 611,749 vias
    * - final, extracted in the flow
-     - 48,107 cells, 9,777 um2, 61%; setup SS +93.6 ps, FF +277.1 ps; hold
+     - 48,107 cells, 9,777 um2 with the macros, 61%; setup SS +93.6 ps, FF +277.1 ps; hold
        SS +11.3 ps, FF -1.1 ps
 
 Mean clock latency was matched between the two clocks within 15 ps:

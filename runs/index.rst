@@ -12,7 +12,7 @@ Runs
      - hold (ps)
      - overflow
      - DRC
-     - cell area (um2)
+     - cell area (um2, no macros)
    * - `01 <01_trial_placement.rst>`_
      - 5cc5caa
      - placement
@@ -48,7 +48,17 @@ Runs
      - -1.1 (FF)
      - 0
      - 0 router; sign-off DRC unfinished
-     - 9,777
+     - 6,888
+   * - `05 <05_port_buffers_and_hold.rst>`_
+     - 0c46739
+     - full sign-off, OPEN (record only)
+     - +81.3
+     - 0
+     - +2.4 (FF)
+     - 0
+     - 0 router, 0 counted at sign-off
+     - 6,936
 
 Slack is setup at SS in ``func``, with ideal clocks before the clock tree
-(runs 01 to 03) and extracted in the flow after routing (run 04).
+(runs 01 to 03), extracted in the flow after routing (run 04) and from the
+sign-off command (run 05).
