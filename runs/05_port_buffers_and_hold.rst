@@ -70,7 +70,7 @@ Before and after
      - 62.5 mW / 0.93% on VDD, 0.91% on VSS
    * - verdict
      - FAIL, stopped
-     - OPEN: only ``record`` open (no row in ``runs/signoff.csv`` yet)
+     - OPEN with only ``record`` open, then PASS with ``--record``
 
 Mean clock arrival at the registers was 212, 154 and 122 ps for
 ``core_clk`` and 209, 150 and 117 ps for ``reg_clk`` at SS, TT and FF.
@@ -78,6 +78,11 @@ Mean clock arrival at the registers was 212, 154 and 122 ps for
 The verdict line of the run::
 
     SIGNOFF OPEN decode_cluster (not signed off): 28 passed; open: record
+
+A second full run on the same layout and bench with ``--record`` (32 minutes
+52 seconds) wrote ``runs/signoff.csv`` and ended::
+
+    SIGNOFF PASS decode_cluster: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 Not run on this layout: ``make ci`` as a whole (it ran on the same commit in a
 clean checkout, see the README), and a bad input for the port buffer check.

@@ -51,7 +51,7 @@ Runs
      - 6,888
    * - `05 <05_port_buffers_and_hold.rst>`_
      - 0c46739
-     - full sign-off, OPEN (record only)
+     - full sign-off, PASS (with ``--record``)
      - +81.3
      - 0
      - +2.4 (FF)
