@@ -63,3 +63,9 @@ min = 3.8
 [[goal]]
 figure = "bench_redirect_cycles"
 max = 7
+
+# Outline frozen at RTL freeze: 158.004 x 105.300 um, 1.5:1 at 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 16637.0
+max = 16638.5
