@@ -166,7 +166,44 @@ proc output_net {inst} {
   return $net
 }
 
-# The RTL ties scan_out low: the tie cell and its net go
+# The RTL ties scan_out low, and synthesis drives each port from the tie
+# cell through a buffer of its own. Once the port is taken off, every cell
+# left without a load is removed, back to the tie cell.
+proc remove_unloaded {net} {
+  if {[llength [$net getBTerms]] > 0} {
+    return
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      return
+    }
+  }
+  set drivers [lmap iterm [$net getITerms] {$iterm getInst}]
+  odb::dbNet_destroy $net
+  foreach inst $drivers {
+    set inputs {}
+    set other_outputs 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] eq "NULL" || [$iterm getSigType] in {POWER GROUND}} {
+        continue
+      }
+      if {[$iterm isInputSignal]} {
+        lappend inputs [$iterm getNet]
+      } elseif {[$iterm isOutputSignal]} {
+        incr other_outputs
+      }
+    }
+    if {$other_outputs > 0} {
+      continue
+    }
+    puts "removed [$inst getName] ([[$inst getMaster] getName]), which drove only a scan output"
+    odb::dbInst_destroy $inst
+    foreach input $inputs {
+      remove_unloaded $input
+    }
+  }
+}
+
 proc free_output_port {name} {
   set bterm [[current_block] findBTerm $name]
   set net [$bterm getNet]
@@ -174,23 +211,7 @@ proc free_output_port {name} {
     return
   }
   $bterm disconnect
-  if {[llength [$net getBTerms]] == 0} {
-    set loads 0
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal]} {
-        incr loads
-      }
-    }
-    if {$loads == 0} {
-      foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {[string match TIE* [[$inst getMaster] getName]]} {
-          odb::dbInst_destroy $inst
-        }
-      }
-      odb::dbNet_destroy $net
-    }
-  }
+  remove_unloaded $net
 }
 
 set fp [open $reports/scan_chains.rpt w]
