@@ -49,6 +49,7 @@ fi
 expect_failure missing_port "port .fill_spare_valid. not found" tests/cases/func_missing_port.sdc sdc
 expect_failure open_output "check_setup is not clean" tests/cases/func_open_output.sdc sdc
 expect_failure macro_overlap "illegal macros" constraints/func.sdc macro
+expect_failure port_buffer "ports meet more than a buffer" constraints/func.sdc port_buffer
 expect_failure stray_supply "unconnected supply pins" constraints/func.sdc supply
 
 echo "$passed passed, $failed failed"

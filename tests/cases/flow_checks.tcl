@@ -13,6 +13,17 @@ switch $env(FLOW_CASE) {
     $inst setLocation $x [expr {$y + [dbu 10.0]}]
     check_macros
   }
+  port_buffer {
+    load_stage 3_place
+    set block [current_block]
+    set bterm [$block findBTerm issue_valid\[0\]]
+    set buffer [[lindex [[$bterm getNet] getITerms] 0] getInst]
+    set inner [[$buffer findITerm A] getNet]
+    $bterm disconnect
+    $bterm connect $inner
+    puts "issue_valid\[0\] moved from [$buffer getName] to net [$inner getName]"
+    check_port_buffers
+  }
   supply {
     load_stage 3_place
     set block [current_block]
