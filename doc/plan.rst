@@ -67,7 +67,7 @@ against the plan's estimate of 38,000. The read crossbar was merged into the
 top level. Placement at commit bc9a8cc added 3,500 cells (scan, port and
 repair buffers) to 43,172, and the clock tree, timing repair and hold buffers
 come on top. ``THREADS`` stays at 32, the largest count allowed, because that
-is the nearest to the mission's estimate of 50,000 placed cells.
+is the nearest to the specified size of about 50,000 placed standard cells.
 
 .. list-table::
    :header-rows: 1
