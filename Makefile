@@ -49,7 +49,7 @@ FLOW_ENV = DESIGN=$(TOP) PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(FLOW_DIR) \
 FLOW_COMMON = flow/setup.tcl $(PLATFORM) $(SDC) $(PNR_TOOL_FILES)
 
 .PHONY: ci synth platform floorplan place cts route final gds power equiv early check-floorplan check-flow \
-    scan-shift reset-known check-own-cases check-own handoff bench signoff model clean
+    scan-shift reset-known check-own-cases check-own handoff bench signoff clean
 
 # SYNTHESIS
 synth:
@@ -101,16 +101,16 @@ final: route
 # KLayout merges the cell layouts into the routed DEF. The SRAM has no
 # layout and stays an empty cell.
 GDS = $(FLOW_DIR)/6_final.gds
-PICTURE = $(FLOW_DIR)/final.png
+PICTURE = $(FLOW_DIR)/floorplan.png
 
 gds: final
 	$(call stage,$(GDS),$(FLOW_DIR)/6_final.def scripts/stream_gds.py $(PLATFORM), \
 	    klayout -zz -r scripts/stream_gds.py -rd design=$(FLOW_DIR)/6_final.def -rd out=$(GDS) \
 	        -rd tech=$(PLATFORM_DIR)/asap7_m7.lyt -rd gds="$$(cat $(PLATFORM_DIR)/cell_gds.list)" \
 	        -rd empty='fakeram7_.*' > $(LOG_DIR)/6_gds.log 2>&1,$(LOG_DIR)/6_gds.log)
-	$(call stage,$(PICTURE),$(FLOW_DIR)/6_final.def scripts/layout_picture.tcl, \
-	    QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(FLOW_DIR)/6_final.def \
-	        PICTURE_FILE=$(PICTURE) PICTURE_ROUTING=1 openroad -exit -no_splash scripts/layout_picture.tcl \
+	$(call stage,$(PICTURE),$(FLOW_DIR)/6_final.def scripts/floorplan_picture.py, \
+	    QT_QPA_PLATFORM=offscreen klayout -zz -r scripts/floorplan_picture.py -rd def=$(FLOW_DIR)/6_final.def \
+	        -rd lefs="$$(cat $(PLATFORM_DIR)/cell_lef.list $(PLATFORM_DIR)/macro_lef.list)" -rd out=$(PICTURE) \
 	        > $(LOG_DIR)/6_picture.log 2>&1,$(LOG_DIR)/6_picture.log)
 
 # POWER AND STATIC DROP
@@ -215,9 +215,6 @@ signoff: gds
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --out build/signoff_full
 	$(MAKE) --no-print-directory check-floorplan reset-known check-own power handoff
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(FLOW_DIR)/6_final.v
-
-model:
-	@echo "model: nothing in this design is model-checked"
 
 clean:
 	rm -rf $(SYNTH_DIR) $(PLATFORM_DIR) $(FLOW_DIR) $(LOG_DIR) $(EQUIV_DIR) build/signoff_*
