@@ -49,7 +49,8 @@ FLOW_ENV = DESIGN=$(TOP) PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(FLOW_DIR) \
 FLOW_COMMON = flow/setup.tcl $(PLATFORM) $(SDC) $(PNR_TOOL_FILES)
 
 .PHONY: ci synth platform floorplan place cts route final gds power equiv early check-floorplan check-flow \
-    scan-shift reset-known check-own-cases check-own handoff bench signoff clean
+    scan-shift reset-known check-own-cases check-own handoff bench signoff release signoff-run \
+    scan-shift-final cell-report timing-excerpts clean
 
 # SYNTHESIS
 synth:
@@ -207,14 +208,59 @@ ci:
 # SIGN-OFF
 # Every stage from synthesis to GDS, each redone only where its inputs
 # changed, then the full sign-off in both modes and the project's own
-# checks, the static drop estimate and the hand-off views. It takes about 35 minutes
-# and 30 GB, so run one at a time.
+# checks, reports and hand-off views. Every step runs, so that one failure
+# does not hide the others. It takes about 45 minutes and 30 GB, so run one
+# at a time. make release adds the sign-off command's release bars.
 SIGNOFF_CORES = 6
+SIGNOFF_DIR = build/signoff_full
+SIGNOFF_FLAGS =
+SIGNOFF_STEPS = signoff-run check-floorplan reset-known check-own power cell-report \
+    timing-excerpts scan-shift-final handoff
 
 signoff: gds
-	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --out build/signoff_full
-	$(MAKE) --no-print-directory check-floorplan reset-known check-own power handoff
+	@passed=0; failed=0; failures=""; \
+	for step in $(SIGNOFF_STEPS); do \
+	    echo "=== $$step"; \
+	    if $(MAKE) --no-print-directory $$step; then \
+	        passed=$$((passed + 1)); \
+	    else \
+	        failed=$$((failed + 1)); failures="$$failures $$step"; \
+	    fi; \
+	done; \
+	if [ $$failed -gt 0 ]; then echo "failed:$$failures"; fi; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+release:
+	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release
+
+signoff-run:
+	signoff run $(CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)
+
+scan-shift-final: final
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(FLOW_DIR)/6_final.v
+
+# REPORTS
+# Cells without a load and the hold buffers by the path that each repairs,
+# on the final database.
+cell-report: final
+	$(FLOW_ENV) $(call pnr_run,flow/cell_report.tcl,$(LOG_DIR)/7_cell_report.log) || \
+	    { tail -n 20 $(LOG_DIR)/7_cell_report.log; exit 1; }
+	@cat $(FLOW_DIR)/reports/dead_cells.rpt $(FLOW_DIR)/reports/hold_buffers.rpt
+
+# The worst path of each class in func, setup at SS and hold at FF, on the
+# sign-off run's database and parasitics, one corner a session.
+timing-excerpts:
+	@for run in "ss max SS" "ff min FF"; do \
+	    set -- $$run; \
+	    log=$(LOG_DIR)/7_timing_$$1.log; \
+	    EXCERPT_LIBS=$(PLATFORM_DIR)/lib_$$1.list EXCERPT_ODB=$(SIGNOFF_DIR)/layout/final.odb \
+	    EXCERPT_SPEF=$(SIGNOFF_DIR)/parasitics/$$3.spef EXCERPT_SDC=constraints/func.sdc EXCERPT_SIDE=$$2 \
+	    EXCERPT_FACTS=$(SIGNOFF_DIR)/timing/func/$$3/sta.tsv EXCERPT_OUT=$(FLOW_DIR)/reports/timing_func_$$1.rpt \
+	        openroad -exit -no_splash -threads $(PNR_THREADS) scripts/timing_excerpts.tcl > $$log 2>&1 || \
+	        { tail -n 20 $$log; exit 1; }; \
+	    sed -n '1,/^$$/p' $(FLOW_DIR)/reports/timing_func_$$1.rpt; \
+	done
 
 clean:
 	rm -rf $(SYNTH_DIR) $(PLATFORM_DIR) $(FLOW_DIR) $(LOG_DIR) $(EQUIV_DIR) build/signoff_*
