@@ -84,7 +84,7 @@ place: floorplan
 
 # CLOCK TREE
 cts: place
-	$(call stage,$(FLOW_DIR)/4_cts.odb,$(FLOW_DIR)/3_place.odb flow/cts.tcl $(FLOW_COMMON), \
+	$(call stage,$(FLOW_DIR)/4_cts.odb,$(FLOW_DIR)/3_place.odb flow/cts.tcl flow/scan_restitch.tcl $(FLOW_COMMON), \
 	    $(FLOW_ENV) $(call pnr_run,flow/cts.tcl,$(LOG_DIR)/4_cts.log),$(LOG_DIR)/4_cts.log)
 
 # ROUTING
@@ -153,8 +153,12 @@ bench:
 # inputs in tests/cases.
 SCAN_NETLIST ?= $(FLOW_DIR)/3_place.v
 
+# The clock tree stage reorders the chains and lists them again in
+# scan_chains_cts.list, which goes with the netlists from then on.
+SCAN_CHAINS ?= $(FLOW_DIR)/reports/scan_chains.list
+
 scan-shift: equiv
-	bash tools/scan_shift.sh $(SCAN_NETLIST) $(FLOW_DIR)/reports/scan_chains.list
+	bash tools/scan_shift.sh $(SCAN_NETLIST) $(SCAN_CHAINS)
 
 reset-known: synth
 	bash tools/reset_known.sh $(NETLIST)
@@ -238,7 +242,8 @@ signoff-run:
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)
 
 scan-shift-final: final
-	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(FLOW_DIR)/6_final.v
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(FLOW_DIR)/6_final.v \
+	    SCAN_CHAINS=$(FLOW_DIR)/reports/scan_chains_cts.list
 
 # REPORTS
 # Cells without a load and the hold buffers by the path that each repairs,

@@ -224,6 +224,9 @@ set ::clock_tree_built 1
 load_constraints
 estimate_parasitics -placement
 
+# SCAN CHAINS BY THE TREE
+source [file join [file dirname [info script]] scan_restitch.tcl]
+
 # TIMING REPAIR
 # Setup at SS and hold at FF in one session. The scan enable is freed for
 # repair so that the shift paths into SI get hold buffers too; it has no

@@ -1,0 +1,225 @@
+set block [current_block]
+
+# CHAINS AS STITCHED
+# Each chain is traced from its scan input through the flops, and must end
+# on the flop whose output buffers lead to its scan output.
+proc scan_load {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[[$iterm getMTerm] getName] eq "SI" && [string match SDF* [[$inst getMaster] getName]]} {
+      lappend loads $inst
+    }
+  }
+  if {[llength $loads] > 1} {
+    error "net [$net getName] feeds [llength $loads] scan inputs"
+  }
+  return [lindex $loads 0]
+}
+
+proc location {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+set scan_ports [llength [lsearch -all -glob [lmap bterm [$block getBTerms] {$bterm getName}] {scan_in\[*\]}]]
+set chains {}
+for {set chain 0} {$chain < $scan_ports} {incr chain} {
+  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  for {set depth 0} {[scan_load $net] eq "" && $depth < 4} {incr depth} {
+    set loads [$net getITerms]
+    set buffer [lindex $loads 0]
+    if {[llength $loads] != 1 || ![string match BUF* [[[$buffer getInst] getMaster] getName]]} {
+      error "scan_in\[$chain\] does not reach a scan flop through buffers"
+    }
+    set net [[[$buffer getInst] findITerm Y] getNet]
+  }
+  set head $net
+  set members {}
+  set seen {}
+  while {[set inst [scan_load $net]] ne ""} {
+    if {[dict exists $seen $inst]} {
+      error "chain $chain loops at [$inst getName]"
+    }
+    dict set seen $inst 1
+    lappend members $inst
+    set net [[$inst findITerm QN] getNet]
+  }
+  if {$members eq {}} {
+    error "chain $chain has no scan flops"
+  }
+  set tail [lindex $members end]
+  set net [[$block findBTerm "scan_out\[$chain\]"] getNet]
+  for {set depth 0} {$depth < 4} {incr depth} {
+    set driver [driver_of $net]
+    if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
+      break
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  if {$driver ne $tail} {
+    error "chain $chain does not end at the buffers of scan_out\[$chain\]"
+  }
+  dict set chains $chain [list $head $tail $members]
+}
+
+# CLOCK LEAVES
+# A flop belongs to the cell that drives its clock pin, and that cell to the
+# one that drives its own clock input.
+proc clock_input {inst} {
+  foreach name {A CLK} {
+    set iterm [$inst findITerm $name]
+    if {$iterm ne "NULL"} {
+      return $iterm
+    }
+  }
+  error "[$inst getName] has no clock input"
+}
+
+set leaf_of {}
+set parent_of {}
+dict for {chain entry} $chains {
+  foreach inst [lindex $entry 2] {
+    set leaf [driver_of [[$inst findITerm CLK] getNet]]
+    if {$leaf eq "NULL"} {
+      error "[$inst getName] has no clock driver"
+    }
+    dict set leaf_of $inst $leaf
+    if {![dict exists $parent_of $leaf]} {
+      set net [[clock_input $leaf] getNet]
+      dict set parent_of $leaf [expr {$net eq "NULL" ? "NULL" : [driver_of $net]}]
+    }
+  }
+}
+
+# ORDER BY THE TREE
+# Nearest neighbour, with a cost added to a hop that leaves the leaf and a
+# larger one to a hop that also leaves the parent. After the stitch by
+# location, hops within a leaf took no hold buffers, hops to a sibling leaf
+# 0.02 each and hops under another parent 0.3 to 0.8 each. With 10 um on the
+# parent each buffer saved costs 8 um of scan wire or less, and a higher
+# figure costs over 20 um a buffer.
+set leaf_penalty [dbu 1.0]
+set parent_penalty [dbu 10.0]
+
+proc walk {start members} {
+  global leaf_of parent_of leaf_penalty parent_penalty
+  set left {}
+  foreach inst $members {
+    set leaf [dict get $leaf_of $inst]
+    lappend left [list $inst {*}[location $inst] $leaf [dict get $parent_of $leaf]]
+  }
+  lassign $start x y
+  set leaf ""
+  set parent ""
+  set order {}
+  while {$left ne {}} {
+    set best 0
+    set best_cost ""
+    set index 0
+    foreach entry $left {
+      lassign $entry inst cx cy cleaf cparent
+      set cost [expr {abs($cx - $x) + abs($cy - $y)}]
+      if {$leaf ne "" && $cleaf ne $leaf} {
+        incr cost $leaf_penalty
+        if {$cparent ne $parent} {
+          incr cost $parent_penalty
+        }
+      }
+      if {$best_cost eq "" || $cost < $best_cost} {
+        set best $index
+        set best_cost $cost
+      }
+      incr index
+    }
+    lassign [lindex $left $best] inst x y leaf parent
+    lappend order $inst
+    set left [lreplace $left $best $best]
+  }
+  return $order
+}
+
+# The walk runs back from the last flop, which keeps its place and the
+# buffers that lead from it to the scan output. The scan input buffer then
+# drives whichever flop the walk ends on.
+set orders {}
+dict for {chain entry} $chains {
+  lassign $entry head tail members
+  set order [lreverse [walk [location $tail] $members]]
+  if {[lindex $order end] ne $tail || [lsort $order] ne [lsort $members]} {
+    error "chain $chain changed its members or its last flop"
+  }
+  if {[regexp {u_(core|reg)_reset[./]first_stage} [$tail getName]]} {
+    error "chain $chain ends on a synchronizer's first stage"
+  }
+  dict set orders $chain $order
+}
+
+# WIRE AND LEAF FIGURES
+# Wire runs from the scan input buffer to the last flop, centre to centre.
+proc chain_figures {head order} {
+  global leaf_of parent_of
+  set wire 0
+  set same_leaf 0
+  set siblings 0
+  lassign [location [driver_of $head]] x y
+  set previous ""
+  foreach inst $order {
+    lassign [location $inst] next_x next_y
+    incr wire [expr {abs($next_x - $x) + abs($next_y - $y)}]
+    if {$previous ne ""} {
+      set leaf [dict get $leaf_of $inst]
+      set previous_leaf [dict get $leaf_of $previous]
+      if {$leaf eq $previous_leaf} {
+        incr same_leaf
+      } elseif {[dict get $parent_of $leaf] eq [dict get $parent_of $previous_leaf]} {
+        incr siblings
+      }
+    }
+    lassign [list $next_x $next_y $inst] x y previous
+  }
+  return [list $same_leaf $siblings $wire]
+}
+
+# RESTITCH
+dict for {chain entry} $chains {
+  lassign $entry head tail members
+  set order [dict get $orders $chain]
+  foreach inst $order {
+    [$inst findITerm SI] disconnect
+  }
+  set previous $head
+  foreach inst $order {
+    [$inst findITerm SI] connect $previous
+    set previous [[$inst findITerm QN] getNet]
+  }
+}
+
+# REPORTS
+set fp [open $reports/scan_restitch.rpt w]
+set list_file [open $reports/scan_chains_cts.list w]
+set columns {flops hops same_leaf_before same_leaf_after sibling_before sibling_after wire_um_before wire_um_after}
+puts $fp [format "%-6s %6s %6s %16s %15s %14s %13s %14s %13s" chain {*}$columns]
+set line "%-6s %6d %6d %16d %15d %14d %13d %14.1f %13.1f"
+set totals [lrepeat 8 0]
+dict for {chain entry} $chains {
+  lassign $entry head tail members
+  set order [dict get $orders $chain]
+  lassign [chain_figures $head $members] leaf_before sibling_before wire_before
+  lassign [chain_figures $head $order] leaf_after sibling_after wire_after
+  set row [list [llength $order] [expr {[llength $order] - 1}] $leaf_before $leaf_after \
+    $sibling_before $sibling_after [um $wire_before] [um $wire_after]]
+  puts $fp [format $line $chain {*}$row]
+  set totals [lmap total $totals value $row {expr {$total + $value}}]
+  foreach inst $order {
+    puts $list_file "$chain [$inst getName]"
+  }
+}
+puts $fp [format $line total {*}$totals]
+puts $fp "clock_leaves [llength [lsort -unique [dict values $leaf_of]]]"
+puts $fp "penalty_um leaf [um $leaf_penalty] parent [um $parent_penalty]"
+close $list_file
+close $fp
+puts [exec cat $reports/scan_restitch.rpt]
+
+estimate_parasitics -placement
