@@ -49,7 +49,7 @@ FLOW_ENV = DESIGN=$(TOP) PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(FLOW_DIR) \
 FLOW_COMMON = flow/setup.tcl $(PLATFORM) $(SDC) $(PNR_TOOL_FILES)
 
 .PHONY: ci synth platform floorplan place cts route final gds power equiv early check-floorplan check-flow \
-    scan-shift reset-known check-own-cases check-own handoff bench signoff release signoff-run \
+    scan-shift reset-known check-own-cases check-own handoff check-handoff-cases bench signoff release signoff-run \
     scan-shift-final cell-report timing-excerpts clean
 
 # SYNTHESIS
@@ -173,22 +173,46 @@ check-own: gds check-own-cases
 
 # HAND-OFF VIEWS
 # One session a corner writes that corner's parasitics and Liberty view, and
-# the SS session also the abstract, netlist and constraints. A second
-# session then times each Liberty view against the flat figures of the first.
+# the SS session also the netlists and the abstract. One session a mode times
+# the final database as the final stage does and writes the mode's
+# constraints. Every view is then checked, the timed ones in sessions of
+# their own.
 HANDOFF_DIR = build/handoff
 HANDOFF_CORNERS = ss tt ff
+HANDOFF_MODES = func shift
+HANDOFF_TIMED_CORNERS = ss ff
 
-handoff: final
-	@mkdir -p $(HANDOFF_DIR) $(LOG_DIR)
-	@for corner in $(HANDOFF_CORNERS); do \
-	    for step in views check; do \
-	        log=$(LOG_DIR)/7_handoff_$${corner}_$$step.log; \
-	        echo "handoff $$corner $$step: log in $$log"; \
-	        HANDOFF_CORNER=$$corner HANDOFF_STEP=$$step HANDOFF_DIR=$(HANDOFF_DIR) $(FLOW_ENV) \
-	            $(call pnr_run,flow/handoff.tcl,$$log) || { tail -n 40 $$log; echo "handoff $$corner $$step: FAILED"; exit 1; }; \
+# handoff_step: step, corner, mode, log name
+handoff_step = log=$(LOG_DIR)/7_handoff_$(4).log; echo "handoff $(4): log in $$log"; \
+    HANDOFF_STEP=$(1) HANDOFF_CORNER=$(2) HANDOFF_MODE=$(3) HANDOFF_DIR=$(HANDOFF_DIR) $(FLOW_ENV) \
+        $(call pnr_run,flow/handoff.tcl,$$log) || { tail -n 40 $$log; echo "handoff $(4): FAILED"; exit 1; }
+
+handoff: gds
+	@mkdir -p $(HANDOFF_DIR)/reports $(LOG_DIR)
+	@rm -f $(HANDOFF_DIR)/reports/*.rpt
+	@for corner in $(HANDOFF_CORNERS); do $(call handoff_step,views,$$corner,,views_$$corner); done
+	@for mode in $(HANDOFF_MODES); do $(call handoff_step,timing,,$$mode,timing_$$mode); done
+	cp $(GDS) $(HANDOFF_DIR)/$(TOP).gds
+	$(PYTHON_EXE) scripts/check_gds_layers.py $(HANDOFF_DIR)/$(TOP).gds | tee $(HANDOFF_DIR)/reports/handoff_gds.rpt
+	python3 scripts/check_netlists.py --def $(FLOW_DIR)/6_final.def \
+	    --lef $$(cat $(PLATFORM_DIR)/cell_lef.list $(PLATFORM_DIR)/macro_lef.list) \
+	    --timing $(HANDOFF_DIR)/$(TOP).v --lvs $(HANDOFF_DIR)/$(TOP)_lvs.v | tee $(HANDOFF_DIR)/reports/handoff_netlists.rpt
+	$(PYTHON_EXE) scripts/check_abstract.py --lef $(HANDOFF_DIR)/$(TOP).lef --def $(FLOW_DIR)/6_final.def \
+	    --gds $(HANDOFF_DIR)/$(TOP).gds --tech-lef $(PLATFORM_DIR)/lef/asap7_tech_1x_m7.lef \
+	    --map $(PLATFORM_DIR)/layers.map | tee $(HANDOFF_DIR)/reports/handoff_abstract.rpt
+	@for corner in $(HANDOFF_CORNERS); do $(call handoff_step,liberty,$$corner,,liberty_$$corner); done
+	@for mode in $(HANDOFF_MODES); do \
+	    for corner in $(HANDOFF_TIMED_CORNERS); do \
+	        $(call handoff_step,constraints,$$corner,$$mode,constraints_$${mode}_$$corner); \
 	    done; \
 	done
 	@cat $(HANDOFF_DIR)/reports/handoff_*.rpt
+
+# Each hand-off check must fail on its bad inputs in tests/cases. Run after
+# make handoff, since the cases are made from its views.
+check-handoff-cases:
+	PNR_RUN="$(PNR) -exit -no_splash -threads $(PNR_THREADS)" $(FLOW_ENV) HANDOFF_DIR=$(HANDOFF_DIR) \
+	    bash tests/cases/handoff_bad_inputs.sh
 
 # CI
 # Every step runs, so that one failure does not hide the others.
@@ -219,7 +243,7 @@ SIGNOFF_CORES = 6
 SIGNOFF_DIR = build/signoff_full
 SIGNOFF_FLAGS =
 SIGNOFF_STEPS = signoff-run check-floorplan reset-known check-own power cell-report \
-    timing-excerpts scan-shift-final handoff
+    timing-excerpts scan-shift-final handoff check-handoff-cases
 
 signoff: gds
 	@passed=0; failed=0; failures=""; \

@@ -229,49 +229,121 @@ synchronizers, and the tester holds them still while shifting.
 Hand-off views
 --------------
 
-``make handoff`` writes the views from the final routed database into
-``build/handoff``. Each corner is written in a session of its own, because
-a view written with several corners loaded takes the slow clock-to-output
-at every corner and hides hold at the chip.
+``make handoff`` writes the views from the final routed database
+(``build/flow/6_final.odb``) into ``build/handoff`` and checks each of them.
+It stops at the first view or check that fails.
 
 .. list-table::
    :header-rows: 1
 
    * - file
      - contents
+     - written by
+   * - ``decode_cluster.gds``
+     - layout, standard cells merged, each SRAM an empty abstract cell,
+       nothing on V7 or above
+     - the GDS stage (``6_final.gds``), copied
    * - ``decode_cluster.lef``
-     - abstract with every signal pin, and VDD and VSS as the M7 straps
+     - abstract: outline, every signal pin on its edge and layer, VDD and
+       VSS as the M7 straps, every layer blocked over the outline except M1
+       to M3 and the implants in the monitor corner
+     - views session at SS
    * - ``decode_cluster.v``
-     - final netlist
+     - netlist for timing and simulation, without filler, taps or supply
+       connections
+     - views session at SS
+   * - ``decode_cluster_lvs.v``
+     - netlist for LVS, with filler and taps, and VDD and VSS connected to
+       every cell
+     - views session at SS
+   * - ``decode_cluster_func.sdc``, ``decode_cluster_shift.sdc``
+     - constraints of each mode as the timer writes them
+     - timing session of each mode, SS and FF
    * - ``decode_cluster_ss.lib``, ``_tt.lib``, ``_ff.lib``
      - timing views, propagated clocks, no port driver
+     - views session of each corner
    * - ``decode_cluster_ss.spef``, ``_tt.spef``, ``_ff.spef``
      - parasitics of every connected net
-   * - ``decode_cluster.sdc``
-     - functional constraints, without the port driver
+     - views session of each corner
 
-ASAP7 ships one set of extraction rules, so the three parasitics files hold
-the same wires, and the corners differ only in their cells. The constraints
-name registers inside the block as the reference of the port budgets, and
-serve timing with the netlist and parasitics. A chip that times the block
-through its Liberty views needs only their clocks.
+Each corner is written in a session of its own, because a view written with
+several corners loaded takes the slow clock-to-output at every corner and
+hides hold at the chip. ASAP7 ships one set of extraction rules, so the three
+parasitics files hold the same wires, and the corners differ only in their
+cells. The Liberty views are written from the functional constraints without
+``set_driving_cell``, so the chip times its own driving cells and wires once.
 
-Each run checks its views and stops on the first fault:
+The constraints of a mode are read on the final database in a session with
+SS and FF loaded, exactly as the final stage times the block, and the timer
+then writes them out. They keep the port driver and load that the block was
+closed with, and the clock of each port budget refers to the register that
+the budget was measured from, so they source nothing and need no procedure
+of the flow. ``set_driving_cell`` is written without its library, so that the
+files serve at every corner. The slacks of that session are the reference
+for the constraints check below.
 
-- the parasitics cover every net with a driver and a load;
-- the Liberty view has every port, and both clock pins are clocks with
-  their insertion delays;
-- the abstract has every port and both supplies as M7 straps at one pitch,
-  and nothing of the block lies in the monitor corner on M1 to M3;
-- the netlist declares every port, and the constraints set no driving cell;
-- the abstract and the Liberty view are placed as one block in a small top,
-  and 14 ports (inputs and outputs of every interface, setup and hold) are
-  timed through them. Input slacks and output arrivals must agree with the
-  flat timing of the netlist and parasitics within 10 ps.
+Checks
+~~~~~~
 
-On the current layout every check passed at all three corners. The largest
-difference was 6.9 ps (``fill_valid`` setup at SS, the view being the
-pessimistic side), and every other was within 4.5 ps.
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - check
+     - tolerance
+   * - constraints
+     - Each mode's file is read with ``decode_cluster.v`` and the parasitics
+       of SS, then of FF, one corner a session, with the platform's
+       libraries and nothing else from the project. It must read without a
+       message, ``check_setup`` must list no
+       unconstrained endpoint but the four unread address bits, and the
+       worst setup and hold slacks must equal the reference.
+     - 5 ps
+   * - constraints
+     - When ``build/signoff_full/report.json`` exists and was made from the
+       same ``6_final.def``, the same slacks are held to the sign-off
+       figures of that mode and corner. The report says which reference was
+       used.
+     - setup 30 ps, hold 5 ps
+   * - Liberty
+     - The abstract and the Liberty view stand as one block in a small top,
+       and 14 ports (inputs and outputs of every interface) are timed
+       through them, setup and hold. Input slacks and output arrivals must
+       agree with the flat timing of the netlist and parasitics at the same
+       corner.
+     - 10 ps
+   * - abstract
+     - Against ``6_final.def`` and the GDS: the same outline (the GDS top
+       cell's box), the same pins with the same shape, edge and layer (the
+       GDS pin labels), the same supply straps, every routing layer blocked,
+       M1 to M3 and the implants open over the monitor corner only, and no
+       layer above M7.
+     - exact
+   * - netlists
+     - Both hold the cells of ``6_final.def`` by master and its pins. The
+       timing netlist holds no filler or tap cell, and every cell of the LVS
+       netlist is connected to VDD and VSS.
+     - exact
+   * - GDS
+     - No shape on V7 or above.
+     - exact
+   * - parasitics
+     - Every net with a driver and a load is in the file.
+     - exact
+
+``make check-handoff-cases`` runs each check on bad inputs made from the
+views of the last ``make handoff`` (``tests/cases/handoff_bad_inputs.sh``)
+and passes only when every check rejects its bad input: a clock period
+changed, an output left without its delay, a ``source`` line, a delay table
+scaled by 1.1, a pin moved to another layer or edge, another outline, the
+monitor corner blocked on M2, an M8 obstruction, a GDS label on the wrong
+layer, a filler in the timing netlist and a tap missing from the LVS
+netlist.
+
+The sign-off command extracts and times with its own tools. On the current
+layout its setup slack at SS was 26 ps above the flow's, so that comparison
+is coarse, and the flow's own timing of the final database is the reference
+that counts.
 
 The SRAM has a typical view only, so every arc through it is an estimate at
 SS and FF.

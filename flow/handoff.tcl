@@ -1,24 +1,43 @@
-if {![info exists ::env(HANDOFF_CORNER)] || $::env(HANDOFF_CORNER) ni {ss tt ff}} {
-  error "HANDOFF_CORNER must be ss, tt or ff"
+set step [expr {[info exists ::env(HANDOFF_STEP)] ? $::env(HANDOFF_STEP) : "views"}]
+if {$step ni {views timing liberty constraints}} {
+  error "HANDOFF_STEP must be views, timing, liberty or constraints"
 }
-set corner $::env(HANDOFF_CORNER)
+if {$step in {timing constraints}} {
+  if {![info exists ::env(HANDOFF_MODE)] || $::env(HANDOFF_MODE) ni {func shift}} {
+    error "HANDOFF_MODE must be func or shift"
+  }
+  set mode $::env(HANDOFF_MODE)
+}
 
-# A block view written with several corners loaded takes the slow
-# clock-to-output at every corner, which hides hold at the top. Each session
-# therefore loads its own corner alone.
-set corners [list $corner]
+# The reference timing of a mode loads SS and FF together, as the final
+# stage does, so that the reference registers of the port budgets are the
+# same. Every other session loads one corner alone: a block view written with
+# several corners loaded takes the slow clock-to-output at every corner,
+# which hides hold at the top.
+if {$step eq "timing"} {
+  set corners {ss ff}
+} else {
+  if {![info exists ::env(HANDOFF_CORNER)] || $::env(HANDOFF_CORNER) ni {ss tt ff}} {
+    error "HANDOFF_CORNER must be ss, tt or ff"
+  }
+  set corner $::env(HANDOFF_CORNER)
+  set corners [list $corner]
+}
 source [file join [file dirname [info script]] setup.tcl]
 set ::clock_tree_built 1
 
-set step [env_or HANDOFF_STEP views]
 set handoff [file normalize [env_or HANDOFF_DIR build/handoff]]
 set work $handoff/work
 set reports $handoff/reports
 file mkdir $handoff $work $reports
 
 set lef_file $handoff/$design.lef
-set lib_file $handoff/${design}_$corner.lib
-set probe_file $work/probes_$corner.txt
+set netlist_file $handoff/$design.v
+if {[info exists corner]} {
+  set lib_file $handoff/${design}_$corner.lib
+  set spef_file $handoff/${design}_$corner.spef
+  set probe_file $work/probes_$corner.txt
+}
 
 # Ports whose paths are timed twice, flat and through the Liberty view
 set probe_ports {
@@ -34,6 +53,11 @@ proc report_line {fp text} {
   puts $text
 }
 
+# check_setup writes one report name in every session
+proc keep_setup_report {name} {
+  file rename -force $::reports/check_setup.rpt $::reports/check_setup_$name.rpt
+}
+
 # LIBERTY AGAINST FLAT TIMING
 # The abstract and the Liberty view stand as one block in a small top with
 # the probe ports wired out. The clocks are those of the hand-off
@@ -43,8 +67,9 @@ proc report_line {fp text} {
 # take the global derates of the constraints like any cell at the top. Each
 # input gets the flat arrival at its pin and must show the flat slack, and
 # each output must show the flat arrival.
-if {$step eq "check"} {
-  foreach path [list $lef_file $lib_file $probe_file $work/handoff_top.v $handoff/$design.sdc] {
+if {$step eq "liberty"} {
+  set sdc_file $handoff/${design}_func.sdc
+  foreach path [list $lef_file $lib_file $probe_file $work/handoff_top.v $sdc_file] {
     if {![file exists $path]} {
       error "$path not found: write the views first"
     }
@@ -64,7 +89,7 @@ if {$step eq "check"} {
   read_verilog $wrapper
   link_design handoff_top
 
-  set fp [open $handoff/$design.sdc]
+  set fp [open $sdc_file]
   foreach line [split [read $fp] "\n"] {
     if {[regexp {^(create_clock|set_clock_uncertainty|set_propagated_clock)\M} $line]} {
       eval $line
@@ -86,8 +111,8 @@ if {$step eq "check"} {
     }
   }
 
-  set fp [open $reports/check_$corner.rpt w]
-  report_line $fp "corner $corner tolerance_ps $probe_tolerance"
+  set fp [open $reports/handoff_liberty_$corner.rpt w]
+  report_line $fp "liberty $corner tolerance_ps $probe_tolerance"
   set faults 0
   foreach probe $probes {
     lassign $probe name direction side clock flat_slack start_arrival flat_arrival
@@ -123,8 +148,147 @@ if {$step eq "check"} {
   puts "Liberty view of $corner agrees with flat timing on [llength $probes] probe paths"
   exit
 }
-if {$step ne "views"} {
-  error "HANDOFF_STEP must be views or check"
+
+# REFERENCE TIMING AND CONSTRAINTS OF A MODE
+# The mode's constraints are read on the final database as the final stage
+# reads the functional ones, and the worst slacks of this session are the
+# reference for the hand-off constraints. The timer then writes the
+# constraints out, with every procedure and variable resolved.
+if {$step eq "timing"} {
+  set sdc_func constraints/$mode.sdc
+  load_stage 6_final
+  keep_setup_report timing_$mode
+  extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+
+  set fp [open $reports/handoff_timing_$mode.rpt w]
+  report_line $fp "timing $mode final database, corners $corners in one session"
+  foreach corner $corners {
+    report_line $fp [format "%s %s setup_wns %.2f hold_wns %.2f" $mode $corner \
+      [worst_slack -max -corner $corner] [worst_slack -min -corner $corner]]
+  }
+
+  set written $work/${design}_${mode}_written.sdc
+  write_sdc -digits 3 $written
+  set sdc [open $written]
+  set sdc_text [read $sdc]
+  close $sdc
+
+  # write_sdc names the SS library in every set_driving_cell, and a session
+  # of another corner has no library of that name. The name is taken out, so
+  # that the driver is found by its cell in whichever corner is loaded.
+  set drivers [regsub -all -line {^(set_driving_cell) -library \S+ } $sdc_text {\1 } sdc_text]
+  if {[regexp -line {^\s*(source|read_sdc)\M.*$} $sdc_text line]} {
+    error "the written constraints read another file: $line"
+  }
+  set sdc_file $handoff/${design}_$mode.sdc
+  set sdc [open $sdc_file w]
+  puts -nonewline $sdc $sdc_text
+  close $sdc
+  report_line $fp "constraints [file tail $sdc_file] lines [llength [split $sdc_text \n]] clocks [llength [all_clocks]] drivers $drivers"
+  close $fp
+  exit
+}
+
+# CONSTRAINTS AGAINST THE REFERENCE
+# The hand-off constraints of a mode are read in a fresh session with the
+# platform's libraries and nothing else from the project, on the hand-off
+# netlist and the parasitics of one corner. They must read without a message,
+# leave no endpoint unconstrained but the known ones, and give the reference
+# slacks of that corner.
+if {$step eq "constraints"} {
+  set sdc_file $handoff/${design}_$mode.sdc
+  set reference_file $reports/handoff_timing_$mode.rpt
+  foreach path [list $sdc_file $netlist_file $spef_file $reference_file] {
+    if {![file exists $path]} {
+      error "$path not found: write the views and the reference timing first"
+    }
+  }
+
+  # Slacks may differ from the reference by this much (ps)
+  set slack_tolerance 5.0
+  # Sign-off extracts and times with its own tools. Its setup slack at SS
+  # was 26 ps above the flow's on this layout, so it is a coarse check.
+  set signoff_tolerance {setup 30.0 hold 5.0}
+  set signoff_report [env_or HANDOFF_SIGNOFF_REPORT build/signoff_full/report.json]
+
+  set fp [open $reference_file]
+  set reference_text [read $fp]
+  close $fp
+  if {![regexp -line "^$mode $corner setup_wns (\\S+) hold_wns (\\S+)$" $reference_text -> reference_setup reference_hold]} {
+    error "$reference_file has no slacks of $mode at $corner"
+  }
+
+  set fp [open $sdc_file]
+  set sdc_text [read $fp]
+  close $fp
+  if {[regexp -line {^\s*(source|read_sdc)\M.*$} $sdc_text line]} {
+    error "$sdc_file reads another file: $line"
+  }
+
+  read_lef $platform_tech_lef
+  foreach lef [concat $platform_cell_lefs $platform_macro_lefs] {
+    read_lef $lef
+  }
+  read_verilog $netlist_file
+  link_design $design
+  set sdc_func $sdc_file
+  load_constraints
+  keep_setup_report ${mode}_$corner
+  read_spef $spef_file
+
+  set fp [open $reports/handoff_constraints_${mode}_$corner.rpt w]
+  report_line $fp "constraints $mode $corner: [file tail $sdc_file], [file tail $netlist_file], [file tail $spef_file]"
+  set faults 0
+  set setup [worst_slack -max]
+  set hold [worst_slack -min]
+  foreach {check slack reference} [list setup $setup $reference_setup hold $hold $reference_hold] {
+    set difference [expr {round(100.0 * ($slack - $reference)) / 100.0}]
+    set verdict [expr {abs($difference) <= $slack_tolerance ? "ok" : "FAIL"}]
+    if {$verdict ne "ok"} {
+      incr faults
+    }
+    report_line $fp [format "%s_wns hand-off %8.2f reference %8.2f difference %6.2f tolerance_ps %.1f %s" \
+      $check $slack $reference $difference $slack_tolerance $verdict]
+  }
+  foreach line [split [string trim [exec cat $reports/check_setup_${mode}_$corner.rpt]] \n] {
+    report_line $fp "check_setup $line"
+  }
+
+  # The sign-off report counts only when it was made from this DEF
+  set def_sum [lindex [exec sha256sum $results/6_final.def] 0]
+  if {![file exists $signoff_report]} {
+    report_line $fp "signoff not compared: $signoff_report absent, reference is the final database alone"
+  } else {
+    set json [exec cat $signoff_report]
+    if {![regexp {"build/flow/6_final.def":\s*"([0-9a-f]+)"} $json -> signoff_sum] || $signoff_sum ne $def_sum} {
+      report_line $fp "signoff not compared: $signoff_report is not of this 6_final.def, reference is the final database alone"
+    } else {
+      report_line $fp "signoff compared: $signoff_report, made from this 6_final.def"
+      set signoff_corner [string toupper $corner]
+      foreach {check slack} [list setup $setup hold $hold] {
+        if {![regexp "\"${check}_slack_${mode}_${signoff_corner}_ns\":\\s*(\[-0-9.eE+\]+)" $json -> signoff_ns]} {
+          report_line $fp "${check}_wns signoff figure ${check}_slack_${mode}_${signoff_corner}_ns missing FAIL"
+          incr faults
+          continue
+        }
+        set signoff_ps [expr {1000.0 * $signoff_ns}]
+        set difference [expr {round(100.0 * ($slack - $signoff_ps)) / 100.0}]
+        set tolerance [dict get $signoff_tolerance $check]
+        set verdict [expr {abs($difference) <= $tolerance ? "ok" : "FAIL"}]
+        if {$verdict ne "ok"} {
+          incr faults
+        }
+        report_line $fp [format "%s_wns hand-off %8.2f signoff %8.2f difference %6.2f tolerance_ps %.1f %s" \
+          $check $slack $signoff_ps $difference $tolerance $verdict]
+      }
+    }
+  }
+  close $fp
+  if {$faults > 0} {
+    error "$faults slacks of the hand-off constraints of $mode at $corner differ from the reference"
+  }
+  puts "hand-off constraints of $mode agree with the reference at $corner"
+  exit
 }
 
 # CONSTRAINTS WITHOUT THE PORT DRIVER
@@ -156,15 +320,15 @@ close $fp
 set sdc_func $model_sdc
 
 load_stage 6_final
+keep_setup_report views_$corner
 set block [current_block]
-set fp [open $reports/handoff_$corner.rpt w]
-report_line $fp "corner $corner"
+set fp [open $reports/handoff_views_$corner.rpt w]
+report_line $fp "views $corner"
 
 # PARASITICS
 # ASAP7 ships one set of extraction rules, so the three corners share the
 # same wires and differ in their cells.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-set spef_file $handoff/${design}_$corner.spef
 write_spef $spef_file
 read_spef $spef_file
 
@@ -201,7 +365,7 @@ if {$missing ne {}} {
 }
 
 # FLAT TIMING
-report_line $fp [format "setup_wns %.1f hold_wns %.1f" [worst_slack -max] [worst_slack -min]]
+report_line $fp [format "flat_without_driver setup_wns %.1f hold_wns %.1f" [worst_slack -max] [worst_slack -min]]
 foreach clock {core_clk reg_clk} {
   report_line $fp [format "mean_register_arrival %s %.1f" $clock [mean_clock_arrival $clock]]
 }
@@ -306,21 +470,27 @@ foreach clock {core_clk reg_clk} {
 }
 
 # CORNER-FREE VIEWS
-# The netlist, the abstract and the constraints do not change with the
-# corner. They are written in the SS session, where setup is closed.
+# The netlists and the abstract do not change with the corner. They are
+# written in the SS session, where setup is closed.
 if {$corner eq "ss"} {
-  write_verilog $handoff/$design.v
-  write_sdc -digits 3 $handoff/$design.sdc
-  set sdc [open $handoff/$design.sdc]
-  set sdc_text [read $sdc]
-  close $sdc
-  if {[regexp {\nset_driving_cell\M} $sdc_text]} {
-    error "the hand-off constraints still set a driving cell"
+  # NETLISTS
+  # The timing netlist leaves out filler, taps and any other cell without
+  # logic. The LVS netlist keeps them and connects every supply pin.
+  set physical_cells {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      set type [$master getType]
+      if {$type in {CORE_SPACER CORE_WELLTAP CORE_ANTENNACELL} || [string match ENDCAP* $type]} {
+        lappend physical_cells [$master getName]
+      }
+    }
   }
+  write_verilog -remove_cells $physical_cells $netlist_file
+  write_verilog -include_pwr_gnd $handoff/${design}_lvs.v
 
-  set netlist_file [open $handoff/$design.v]
-  set netlist_text [read $netlist_file]
-  close $netlist_file
+  set netlist [open $netlist_file]
+  set netlist_text [read $netlist]
+  close $netlist
   set bad {}
   foreach bterm [$block getBTerms] {
     if {[$bterm getSigType] in {POWER GROUND}} {
