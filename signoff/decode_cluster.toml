@@ -54,7 +54,7 @@ reason = "the registers are word aligned and AXI4-Lite address bits [1:0] are ig
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
+reason = "scan flops are swapped in after the floorplan, stitched by location after global placement and reordered by the built clock tree before hold repair"
 
 # RESETS
 [[crossing]]
