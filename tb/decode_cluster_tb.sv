@@ -225,6 +225,9 @@ module decode_cluster_tb;
   int         fence_cycle [THREADS];
   bit         fence_rewrite [THREADS];
   int         fences_done;
+  int         fences_of [THREADS];
+  int         fences_passed [THREADS];  // live operations that directly follow a FENCE.I
+  bit         after_fence [THREADS];
   bit         probe_armed;
   int         probe_first;
   int         probe_last;
@@ -603,6 +606,7 @@ module decode_cluster_tb;
       have_previous[t] = 1'b0;
       restart_count[t] = 0;
       fence_blocked[t] = 1'b0;
+      after_fence[t] = 1'b0;
       idle_cycles[t] = 0;
       start_unconfirmed[t] = 1'b1;
       pre_start_pc[t] = stream[t].pc;
@@ -707,6 +711,8 @@ module decode_cluster_tb;
     last_live_straddle[t] = straddle;
     last_live_fresh[t] = s.fresh;
     last_live_cycle[t] = now;
+    if (after_fence[t]) fences_passed[t]++;
+    after_fence[t] = !op.illegal && op.op_class == CLASS_FENCEI;
     s.take(op);
     start_unconfirmed[t] = 1'b0;
     live_ops[t]++;
@@ -731,6 +737,7 @@ module decode_cluster_tb;
       fence_blocked[t] = 1'b1;
       fence_cycle[t] = now;
       fences_done++;
+      fences_of[t]++;
       if (fence_rewrite[t]) begin
         rewrite_after_fence(t, op);
       end
@@ -1951,6 +1958,95 @@ module decode_cluster_tb;
     redirect_delay_max = 2;
   endtask
 
+  // A jump at the end of line 14 of a 16-line group goes over line 15 to
+  // line 16, and the thread loops in lines 16 to 19. The fabric holds line 15
+  // until then, so it comes in one group below the PC line and must still
+  // be taken into the window.
+  task automatic group_wrap_phase(int t);
+    bit [31:0] group;
+    bit [31:0] base;
+    bit [27:0] skipped;
+    bit        found;
+    int        guard;
+
+    group = 32'h0500_0000 + 32'(t) * 32'h1000;
+    base = group + 32'h80;
+    skipped = 28'(group[31:4] + 15);
+    set_region(t, base, 12 * 16);
+    write_straight(image, base, 6 * 16 + 12, 50);
+    image.write_word(group + 32'hec, encode_jump(group + 32'hec, group + 32'h104, 5'd0));
+    write_straight(image, group + 32'hf0, 16, 50);
+    write_straight(image, group + 32'h100, 4, 0);
+    write_straight(image, group + 32'h104, 3 * 16 + 8, 50);
+    image.write_word(group + 32'h13c, encode_jump(group + 32'h13c, group + 32'h104, 5'd0));
+    target_mode[t] = TARGET_PROGRAM;
+    hold_line[line_key(t, skipped)] = 1'b1;
+    start_threads(32'h1 << t);
+
+    guard = 0;
+    while (stream[t].pc[30:3] < 28'(group[31:4] + 16)) begin
+      @(cycle_done);
+      guard++;
+      if (guard > 1000) fail($sformatf("thread %0d never reached line 16 of its group", t));
+    end
+    wait_live_op(t);
+    wait_live_op(t);
+    found = 1'b0;
+    foreach (fill_pending[j]) begin
+      if (fill_pending[j].held && fill_pending[j].thread == t && fill_pending[j].line == skipped) begin
+        fill_pending[j].held = 1'b0;
+        fill_pending[j].due = cycle;
+        found = 1'b1;
+      end
+    end
+    if (!found) fail($sformatf("thread %0d: line %07h was not held in the fabric", t, skipped));
+    wait_fabric_idle(t, 20);
+    wait_cycles(100);
+    stop_threads(32'h1 << t);
+    wait_cycles(30);
+    drain(600);
+  endtask
+
+  // A trap lands on the edge where a FENCE.I ends: the FENCE.I redirect has
+  // arrived, no line is outstanding and the trap's target lies in the
+  // requested part of the window. The trap follows the FENCE.I redirect by
+  // 0 to 3 cycles, and only compressed code follows the FENCE.I, so every
+  // halfword is an instruction start.
+  task automatic fence_edge_sweep(int t);
+    bit [31:0] base;
+    bit [31:0] fence_at;
+    int        guard;
+
+    for (int gap = 0; gap < 4; gap++) begin
+      base = 32'h0520_0000 + 32'(t) * 32'h1000 + 32'(gap) * 32'h200;
+      fence_at = base + 32;
+      set_region(t, base, 256);
+      write_straight(image, base, 32, 50);
+      image.write_word(fence_at, encode_i(12'h000, 5'd0, 3'b001, 5'd0, OPCODE_FENCE));
+      write_straight(image, fence_at + 4, 216, 100);
+      image.write_word(base + 252, encode_jump(base + 252, base, 5'd0));
+      target_mode[t] = TARGET_PROGRAM;
+      hold_owed[t] = 1'b1;
+      start_threads(32'h1 << t);
+
+      guard = 0;
+      while (!fence_blocked[t]) begin
+        @(cycle_done);
+        guard++;
+        if (guard > 1000) fail($sformatf("thread %0d never reached its FENCE.I", t));
+      end
+      wait_fabric_idle(t, 8);
+      hold_owed[t] = 1'b0;
+      release_owed(t, 1'b0, 0);
+      schedule_trap(cycle + gap, t, 31'((fence_at + 16) >> 1));
+      wait_live_op(t);
+      wait_cycles(100);
+      stop_threads(32'h1 << t);
+      wait_cycles(30);
+      drain(600);
+    end
+  endtask
+
   // Disable and re-enable with lines outstanding, with new code at START.
   task automatic reenable_phase(int t, int repeats);
     bit [31:0] base;
@@ -1993,6 +2089,8 @@ module decode_cluster_tb;
     fill_hold_sweep(9, 0, 3);
     fence_phase(6, 4);
     if (fences_with_outstanding == 0) fail("no FENCE.I was reached with a line request outstanding");
+    group_wrap_phase(10);
+    fence_edge_sweep(11);
     reenable_phase(7, 3);
     wait_cycles(50);
     $display("fills: %0d requests, %0d lines, %0d FENCE.I, %0d live operations", requests_total, lines_total, fences_done, live_total);
@@ -2457,26 +2555,44 @@ module decode_cluster_tb;
 
   // Half the threads run loops full of FENCE.I, whose redirects come late,
   // so that each thread has its lines back before its redirect, while the
-  // other half run straight code; then the halves swap.
+  // other half run straight code; then the halves swap. Every thread must
+  // issue again after a FENCE.I before its half ends, as the restart in the
+  // next phase would release a thread whose FENCE.I never ends. Redirects
+  // owed from before the trap also go to the loop start, or they could take
+  // the thread out of its loop.
   task automatic fence_phase_all();
     bit [31:0] base;
     bit [31:0] address;
+    bit        placed;
+    int        passed [THREADS];
+    int        stuck;
+    int        guard;
     for (int half = 0; half < 2; half++) begin
       for (int t = half; t < THREADS; t += 2) begin
         base = 32'h0710_0000 + 32'(t) * 32'h1000;
         set_region(t, base, 192);
         address = base;
+        placed = 1'b0;
         while (address < base + 188) begin
           if (address != base && random_below(6) == 0) begin
             image.write_word(address, encode_i(12'(random32()), 5'(random32()), 3'b001, 5'(random32()), OPCODE_FENCE));
+            placed = 1'b1;
             address += 4;
           end else begin
             write_straight(image, address, 2, 0);
             address += 2;
           end
         end
+        if (!placed) begin
+          image.write_word(base + 16, encode_i(12'h000, 5'd0, 3'b001, 5'd0, OPCODE_FENCE));
+        end
         image.write_word(base + 188, encode_jump(base + 188, base, 5'd0));
-        target_mode[t] = TARGET_PROGRAM;
+        target_mode[t] = TARGET_RANDOM_START;
+        region_starts[t].delete();
+        foreach (owed_queue[i]) begin
+          if (owed_queue[i].thread == t) owed_queue[i].target = base[31:1];
+        end
+        passed[t] = fences_passed[t];
         schedule_trap(cycle + 1 + t, t, base[31:1]);
       end
       for (int t = 1 - half; t < THREADS; t += 2) begin
@@ -2485,7 +2601,25 @@ module decode_cluster_tb;
         schedule_trap(cycle + 1 + t, t, region_start[t]);
       end
       fence_redirect_delay = 250;
-      wait_cycles(THREADS + 900);
+      wait_cycles(THREADS + 1);
+      for (int t = half; t < THREADS; t += 2) target_mode[t] = TARGET_PROGRAM;
+      wait_cycles(899);
+
+      // Past a FENCE.I on every thread of the half
+      guard = 0;
+      forever begin
+        stuck = -1;
+        for (int t = half; t < THREADS; t += 2) begin
+          if (fences_passed[t] == passed[t]) stuck = t;
+        end
+        if (stuck < 0) break;
+        guard++;
+        if (guard > 600) begin
+          fail($sformatf("thread %0d issued nothing after its FENCE.I (%0d FENCE.I taken, pc %08h)",
+                         stuck, fences_of[stuck], {stream[stuck].pc, 1'b0}));
+        end
+        @(cycle_done);
+      end
       fence_redirect_delay = 0;
     end
   endtask
@@ -2559,6 +2693,68 @@ module decode_cluster_tb;
     reg_reset_level = 1'b1;
   endtask
 
+  // Thread 25 runs straight 32-bit code until its window holds lines behind
+  // its PC, and then the core alone is reset. A redirect into the lines
+  // behind the old PC follows the end of the reset by 3 to 6 cycles. With
+  // the thread enabled, START has moved to that target, so the result does
+  // not depend on whether the start has taken place yet. With the thread
+  // disabled, the target is taken as PC and a later enable starts the
+  // thread at START elsewhere.
+  task automatic reset_window_sweep();
+    int        t;
+    bit [31:0] old_base;
+    bit [31:0] new_base;
+    bit [30:0] target;
+    int        release_cycle;
+    int        guard;
+
+    t = 25;
+    for (int variant = 0; variant < 2; variant++) begin
+      for (int delay = 3; delay <= 6; delay++) begin
+        old_base = 32'h0013_0000 + 32'(variant) * 32'h8000 + 32'(delay) * 32'h1000;
+        new_base = old_base + 32'h800;
+        set_region(t, old_base, 1024);
+        write_straight(image, old_base, 1020, 0);
+        image.write_word(old_base + 1020, encode_jump(old_base + 1020, old_base, 5'd0));
+        write_straight(image, new_base, 1020, 50);
+        image.write_word(new_base + 1020, encode_jump(new_base + 1020, new_base, 5'd0));
+        target_mode[t] = TARGET_PROGRAM;
+        start_threads(32'h1 << t);
+
+        guard = 0;
+        while (stream[t].pc[30:3] < 28'(old_base[31:4] + 12)) begin
+          @(cycle_done);
+          guard++;
+          if (guard > 1000) fail($sformatf("thread %0d did not run 12 lines into its code", t));
+        end
+        target = 31'({stream[t].pc[30:3] - 28'd3, 3'd0});
+        if (variant == 0) begin
+          start_address[t] = {target, 1'b0};
+          program_starts(32'h1 << t);
+        end else begin
+          stop_threads(32'h1 << t);
+          wait_cycles(20);
+          start_address[t] = new_base;
+          program_starts(32'h1 << t);
+        end
+
+        core_reset_pulse(4);
+        release_cycle = core_high_cycle;
+        schedule_trap(release_cycle + delay, t, target);
+        while (cycle <= release_cycle + delay) @(cycle_done);
+        if (variant == 1) begin
+          wait_cycles(10);
+          start_threads(32'h1 << t);
+        end
+        wait_live_op(t);
+        wait_cycles(60);
+        stop_threads(32'h1 << t);
+        wait_cycles(30);
+        drain(600);
+      end
+    end
+  endtask
+
   task automatic test_core_reset();
     int        release_cycle;
     bit [31:0] enabled;
@@ -2615,6 +2811,7 @@ module decode_cluster_tb;
     wait_cycles(40);
     drain(600);
     check_credits_register("after the core resets");
+    reset_window_sweep();
 
     // In test mode the reset pin reaches the core logic directly, with no
     // synchronizer delay, and the threads run again after it.
