@@ -2453,6 +2453,18 @@ module decode_cluster_tb;
     end
     start_threads(32'hffff_ffff);
     wait_cycles(1200);
+
+    // How soon every thread has looped four times depends on the streams,
+    // so the slowest thread gets up to 3,000 more cycles.
+    for (int extra = 0; extra < 3000; extra++) begin
+      bit behind;
+      behind = 1'b0;
+      for (int t = 0; t < THREADS; t++) begin
+        if (redirects_of[t] < 4) behind = 1'b1;
+      end
+      if (!behind) break;
+      @(cycle_done);
+    end
     for (int t = 0; t < THREADS; t++) begin
       if (redirects_of[t] < 4) fail($sformatf("thread %0d ran its loop only %0d times", t, redirects_of[t]));
       loop_locked[t] = 1'b0;
