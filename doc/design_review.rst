@@ -24,7 +24,8 @@ test or run that covers it. Bench runs are named by their ``+test`` plusarg.
        cycles. The pool is 32 credits, enough for r = 2, and returned credits
        are spent in the cycle after they arrive.
      - ``workload`` (FIGURE ops_per_cycle, credits returned at r = 2) and
-       ``credits`` (pool empty, late returns, never exceeded)
+       ``credits`` (pool empty, late returns, never exceeded),
+       fault ``credit_pool_halved``
    * - R2
      - A redirect to a 32-bit instruction that straddles two words needs a
        second read five or more cycles later, so the operation arrives in
@@ -34,7 +35,8 @@ test or run that covers it. Bench runs are named by their ``+test`` plusarg.
        back-to-back reads. The operation arrives in cycle 7. The hit check
        covers both lines.
      - ``redirect`` (every halfword offset, 16- and 32-bit, word and line
-       ends, FIGURE redirect_cycles asserted at most 7)
+       ends, FIGURE redirect_cycles asserted at most 7),
+       fault ``straddle_second_read_dropped``
    * - R3
      - A registered ready on a channel on which the block sends repeats or
        drops a transfer (``axi_bready``, ``axi_rready``, ``fill_req_ready``).
@@ -43,7 +45,7 @@ test or run that covers it. Bench runs are named by their ``+test`` plusarg.
        directly. Receiving channels keep a pin register and a two-entry skid
        buffer behind a registered ready.
      - ``handshake`` (ready held high and random on every channel, one
-       transfer per handshake)
+       transfer per handshake), fault ``request_ready_registered``
    * - R4
      - A trap redirect and the write-back of an older operation of the same
        thread land on one edge, so the thread resumes on the old path or
@@ -54,7 +56,8 @@ test or run that covers it. Bench runs are named by their ``+test`` plusarg.
        selection while in the input register. A start waits for an owed
        redirect.
      - ``traps`` (a trap redirect against an operation in each stage, branch
-       and plain, a late redirect after a restart)
+       and plain, a late redirect after a restart),
+       fault ``writeback_path_ignored``
    * - R5
      - A line checked only when accepted can be written after a redirect moved
        the window, and a line requested before FENCE.I or a restart can bring
@@ -64,14 +67,16 @@ test or run that covers it. Bench runs are named by their ``+test`` plusarg.
        counts outstanding requests. FENCE.I and a start empty the window only
        when the count is zero. The fabric is reset with the core domain.
      - ``fills`` (out-of-order returns, window moved while lines are staged or
-       in flight, FENCE.I and restart with requests outstanding)
+       in flight, FENCE.I and restart with requests outstanding),
+       fault ``fence_start_not_quiet``
    * - R6
      - The stall mask was read one cycle late, so two operations of a stalled
        thread could reach the pins after the stall bit.
      - medium
      - Selection reads the stall mask straight from the input register. At
        most one operation follows a stall.
-     - ``stall`` (stall bits in every phase of a selection)
+     - ``stall`` (stall bits in every phase of a selection),
+       fault ``stall_read_late``
    * - R7
      - Eight core chains and two register chains cannot be balanced within
        10%.
@@ -85,7 +90,7 @@ test or run that covers it. Bench runs are named by their ``+test`` plusarg.
      - medium
      - Selection drives the SRAM pins directly. The channel holds only the
        address muxes and write-data registers.
-     - ``redirect``
+     - ``redirect``, fault ``bank_address_registered``
    * - S1
      - A redirect in the input register during the second cycle of a fill
        write moves the window on the same edge as fill completion, so an old
@@ -94,7 +99,7 @@ test or run that covers it. Bench runs are named by their ``+test`` plusarg.
      - The valid bit is set only when the line lies in the window as it stands
        after that edge. A redirect, window advance, start or end of a FENCE.I
        on the same edge wins.
-     - ``fills``
+     - ``fills``, fault ``fill_window_before_redirect``
    * - S2
      - After FENCE.I, the redirect releases the thread while a request from
        before the fence is outstanding, or the window is emptied before the
@@ -103,7 +108,7 @@ test or run that covers it. Bench runs are named by their ``+test`` plusarg.
      - From the decode of FENCE.I the thread makes no request and is not
        selected. Once its redirect has arrived and no request is outstanding,
        the window is emptied at the redirect's target and the thread runs.
-     - ``fills``
+     - ``fills``, fault ``fence_thread_selected``
    * - S3
      - A thread restarted while it owes a redirect keeps its path bit while
        the execution cluster toggles its own, so every later operation is
@@ -111,14 +116,14 @@ test or run that covers it. Bench runs are named by their ``+test`` plusarg.
      - high
      - Every redirect advances the path count, in every state. During a start
        pending only its target is discarded.
-     - ``traps``
+     - ``traps``, fault ``path_frozen_in_start``
    * - S4
      - Two trap redirects close together return a one-bit path to its old
        value, so an abandoned operation looks live.
      - high
      - The path is a three-bit count. Fewer than eight redirects can arrive
        while one operation is between selection and issue.
-     - ``traps`` (two close redirects)
+     - ``traps`` (two close redirects), fault ``path_one_bit``
    * - S5
      - Sign-off assumes both clocks aligned at the pins, but an integrator
        balancing insertion delays moves one pin against the other, and the

@@ -71,3 +71,56 @@ reason = "test mode takes the reset pins straight to every flop of their domain,
 
 [power]
 workload = "test=workload"
+
+# FAULTS
+[[fault]]
+patch = "tests/faults/fill_hold_removed.patch"
+fails = "bench:run/test=fills"
+
+[[fault]]
+patch = "tests/faults/late_register_read.patch"
+fails = "bench:run/test=registers"
+
+[[fault]]
+patch = "tests/faults/credit_pool_halved.patch"           # R1
+fails = "bench:run/test=credits"
+
+[[fault]]
+patch = "tests/faults/straddle_second_read_dropped.patch" # R2
+fails = "bench:run/test=redirect"
+
+[[fault]]
+patch = "tests/faults/request_ready_registered.patch"     # R3
+fails = "bench:run/test=handshake"
+
+[[fault]]
+patch = "tests/faults/writeback_path_ignored.patch"       # R4
+fails = "bench:run/test=traps"
+
+[[fault]]
+patch = "tests/faults/fence_start_not_quiet.patch"        # R5
+fails = "bench:run/test=fills"
+
+[[fault]]
+patch = "tests/faults/stall_read_late.patch"              # R6
+fails = "bench:run/test=stall"
+
+[[fault]]
+patch = "tests/faults/bank_address_registered.patch"      # R8
+fails = "bench:run/test=redirect"
+
+[[fault]]
+patch = "tests/faults/fill_window_before_redirect.patch"  # S1
+fails = "bench:run/test=fills"
+
+[[fault]]
+patch = "tests/faults/fence_thread_selected.patch"        # S2
+fails = "bench:run/test=fills"
+
+[[fault]]
+patch = "tests/faults/path_frozen_in_start.patch"         # S3
+fails = "bench:run/test=traps"
+
+[[fault]]
+patch = "tests/faults/path_one_bit.patch"                 # S4
+fails = "bench:run/test=traps"
