@@ -137,6 +137,7 @@ proc pin_object {is_port name} {
 
 # REPORT
 set out [open $::env(EXCERPT_OUT) w]
+puts $out "# written by make timing-excerpts (scripts/timing_excerpts.tcl) from $::env(EXCERPT_ODB)"
 puts $out "# [file tail $::env(EXCERPT_SDC)], [expr {$side eq "max" ? "setup" : "hold"}], $count endpoints, slack in ps"
 puts $out [format "%-32s %9s %9s  %s" class slack sign-off endpoint]
 set classes [lsort [dict keys $worst]]
