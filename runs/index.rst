@@ -58,7 +58,16 @@ Runs
      - 0
      - 0 router, 0 counted at sign-off
      - 6,936
+   * - `06 <06_scan_order_by_tree.rst>`_
+     - 79a5885
+     - full sign-off, PASS (with ``--record``)
+     - +82.5
+     - 0
+     - +3.5 (FF)
+     - 0
+     - 0 router, 0 counted at sign-off
+     - 6,764
 
 Slack is setup at SS in ``func``, with ideal clocks before the clock tree
 (runs 01 to 03), extracted in the flow after routing (run 04) and from the
-sign-off command (run 05).
+sign-off command (runs 05 and 06).
