@@ -808,7 +808,7 @@ module decode_cluster_tb;
       int found;
       found = -1;
       for (int i = 0; i < restart_count[t]; i++) begin
-        if (restart_lines[t][i] == line) found = i;
+        if (found < 0 && restart_lines[t][i] == line) found = i;
       end
       if (found < 0 && line != shadow_start[t][31:4]) begin
         fail($sformatf("thread %0d requested line %07h after line %07h, neither the next line nor the line of a new pc",
@@ -838,6 +838,7 @@ module decode_cluster_tb;
     operation_t op;
     int         t;
     fill_t      item;
+    bit [31:0]  fabric_late;
 
     now = cycle;
     stall_history[now % HISTORY] = stall_mask;
@@ -948,13 +949,24 @@ module decode_cluster_tb;
     end
 
     // Progress
+    // A thread whose PC line the fabric holds past its due cycle, while the
+    // block is ready for lines, is not counted idle in that cycle. Under a
+    // trap storm the fill channel is the bottleneck, so that line can come
+    // later than the next trap, over and over.
+    fabric_late = 32'h0;
+    if (fill_ready) begin
+      foreach (fill_pending[j]) begin
+        t = fill_pending[j].thread;
+        if (fill_pending[j].due < now && fill_pending[j].line == stream[t].pc[30:3]) fabric_late[t] = 1'b1;
+      end
+    end
     for (int i = 0; i < THREADS; i++) begin
       for (int j = 7; j > 0; j--) begin
         pc_ring[i][j] = pc_ring[i][j - 1];
       end
       pc_ring[i][0] = stream[i].pc;
       if (stream[i].enabled && !stream[i].waiting && !stall_mask[i] && !liveness_off) begin
-        idle_cycles[i]++;
+        if (!fabric_late[i]) idle_cycles[i]++;
         if (idle_cycles[i] > 600) begin
           fail($sformatf("thread %0d issued nothing for 600 cycles while enabled and not waiting (pc %08h)",
                          i, {stream[i].pc, 1'b0}));
@@ -1599,6 +1611,29 @@ module decode_cluster_tb;
     return image.decode_at(s.pc + 31'(s.length(image)));
   endfunction
 
+  // A block start from which the trap phase's search succeeds at once.
+  function automatic bit [30:0] approach_start(int t, int d, bit branch_kind);
+    bit [30:0]  found[$];
+    bit [30:0]  pc;
+    operation_t op [3];
+    bit         good;
+    foreach (region_starts[t][i]) begin
+      pc = region_starts[t][i];
+      for (int j = 0; j < 3; j++) begin
+        op[j] = image.decode_at(pc);
+        pc = pc + (is_compressed(image.read_half(pc)) ? 31'd1 : 31'd2);
+      end
+      if (d < 3) begin
+        good = branch_kind ? (op[1].op_class == CLASS_BRANCH && !op[1].illegal) : !op[1].waits;
+      end else begin
+        good = !op[1].waits && (branch_kind ? (op[2].op_class == CLASS_BRANCH && !op[2].illegal) : !op[2].waits);
+      end
+      if (!op[0].waits && good) found.push_back(region_starts[t][i]);
+    end
+    if (found.size() == 0) return random_region_start(t);
+    return found[random_below(found.size())];
+  endfunction
+
   task automatic trap_phases();
     int        t;
     int        d;
@@ -1608,6 +1643,7 @@ module decode_cluster_tb;
     operation_t next_op;
     operation_t later_op;
     int        guard;
+    int        misses;
 
     t = 2;
     setup_loop(t, 32'h0003_0000, 112, 3, 6, 50, 0);
@@ -1627,6 +1663,7 @@ module decode_cluster_tb;
         for (int k = 0; k < 2; k++) begin
           branch_kind = (k == 1);
           guard = 0;
+          misses = 0;
           forever begin
             @(cycle_done);
             guard++;
@@ -1641,6 +1678,16 @@ module decode_cluster_tb;
                      (branch_kind ? (later_op.op_class == CLASS_BRANCH && !later_op.illegal) : !later_op.waits);
             end
             if (good) break;
+
+            // Taken and fall-through targets can close a loop in which every
+            // branch follows a wait operation, so after many misses a trap
+            // moves the thread to a block start that leads to a fit.
+            misses++;
+            if (misses == 100) begin
+              schedule_trap(cycle + 1, t, approach_start(t, d, branch_kind));
+              wait_cycles(2);
+              misses = 0;
+            end
           end
           schedule_trap(cycle + d, t, random_region_start(t));
           wait_cycles(d + 12);
@@ -1672,8 +1719,12 @@ module decode_cluster_tb;
     elsewhere = 31'h0004_0000 >> 1;
     for (int variant = 0; variant < 3; variant++) begin
       hold_owed[t] = 1'b1;
+      // A wait operation issued before the hold still gets its redirect, so
+      // the phase waits for that one to go and holds the next.
+      while (stream[t].waiting) @(cycle_done);
       wait_waiting(t);
       wait_cycles(4);
+      if (owed_count(t) != 1) fail("late redirect phase has no held redirect");
       stop_threads(32'h1 << t);
       wait_cycles(30);
       if (variant == 1) begin
