@@ -305,9 +305,16 @@ every chain is within 10% of L. The trial netlist has 5,768 core flops and
 1,248 register flops. Nine core chains of 641 and two register chains of 624
 are within 2.2% of one length, while the planned ten and two would be 6.7%
 apart and leave little room for later changes. The port list therefore carries
-11 chains, 9 on the core clock and 2 on the register clock. Clock gates with a test enable driven by
-``scan_en`` sit on the thread table entries, the start-address registers and
-the pipeline stages.
+11 chains, 9 on the core clock and 2 on the register clock. Clock gates with a
+test enable driven by ``scan_en`` sit on the thread table entries, the
+start-address registers and the pipeline stages.
+
+Chains are stitched by location after global placement, which fixes each
+chain's members and ends. Once the clock tree is built, each chain is walked
+again in the order of the tree, so that consecutive flops share a leaf
+buffer where they can. A hop between two leaves sees the early and late
+derates of both branches, and in the first layouts almost half the hold
+buffers sat on such hops (run 06).
 
 Vt and cells
 ------------
