@@ -97,7 +97,7 @@ Before and after
      - 63.81 mW
    * - static drop, VDD / VSS
      - 0.93% / 0.91%
-     - 0.93% / 0.86%
+     - 0.93% / 0.91%
    * - routed wire
      - 479.9 mm
      - 484.9 mm
