@@ -35,8 +35,9 @@ test or run that covers it. Bench runs are named by their ``+test`` plusarg.
        back-to-back reads. The operation arrives in cycle 7. The hit check
        covers both lines.
      - ``redirect`` (every halfword offset, 16- and 32-bit, word and line
-       ends, FIGURE redirect_cycles asserted at most 7),
-       fault ``straddle_second_read_dropped``
+       ends, FIGURE redirect_cycles asserted at most 7, a line end target
+       whose next line comes late), faults ``straddle_second_read_dropped``
+       and ``straddle_hit_one_line``
    * - R3
      - A registered ready on a channel on which the block sends repeats or
        drops a transfer (``axi_bready``, ``axi_rready``, ``fill_req_ready``).
@@ -108,7 +109,9 @@ test or run that covers it. Bench runs are named by their ``+test`` plusarg.
      - From the decode of FENCE.I the thread makes no request and is not
        selected. Once its redirect has arrived and no request is outstanding,
        the window is emptied at the redirect's target and the thread runs.
-     - ``fills``, fault ``fence_thread_selected``
+     - ``fills`` (FENCE.I with lines outstanding, and in the last word of a
+       line with its redirect late), faults ``fence_thread_selected``,
+       ``fence_end_before_redirect`` and ``fence_requests_kept``
    * - S3
      - A thread restarted while it owes a redirect keeps its path bit while
        the execution cluster toggles its own, so every later operation is
@@ -123,7 +126,9 @@ test or run that covers it. Bench runs are named by their ``+test`` plusarg.
      - high
      - The path is a three-bit count. Fewer than eight redirects can arrive
        while one operation is between selection and issue.
-     - ``traps`` (two close redirects), fault ``path_one_bit``
+     - ``traps`` (two close redirects, including pairs one cycle apart, or
+       two for a straddling instruction, just after a selection), faults
+       ``path_one_bit`` and ``path_low_bit_compare``
    * - S5
      - Sign-off assumes both clocks aligned at the pins, but an integrator
        balancing insertion delays moves one pin against the other, and the

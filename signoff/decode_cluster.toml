@@ -90,6 +90,10 @@ patch = "tests/faults/straddle_second_read_dropped.patch" # R2
 fails = "bench:run/test=redirect"
 
 [[fault]]
+patch = "tests/faults/straddle_hit_one_line.patch"        # R2
+fails = "bench:run/test=redirect"
+
+[[fault]]
 patch = "tests/faults/request_ready_registered.patch"     # R3
 fails = "bench:run/test=handshake"
 
@@ -118,9 +122,21 @@ patch = "tests/faults/fence_thread_selected.patch"        # S2
 fails = "bench:run/test=fills"
 
 [[fault]]
+patch = "tests/faults/fence_end_before_redirect.patch"    # S2
+fails = "bench:run/test=fills"
+
+[[fault]]
+patch = "tests/faults/fence_requests_kept.patch"          # S2
+fails = "bench:run/test=fills"
+
+[[fault]]
 patch = "tests/faults/path_frozen_in_start.patch"         # S3
 fails = "bench:run/test=traps"
 
 [[fault]]
 patch = "tests/faults/path_one_bit.patch"                 # S4
+fails = "bench:run/test=traps"
+
+[[fault]]
+patch = "tests/faults/path_low_bit_compare.patch"         # S4
 fails = "bench:run/test=traps"

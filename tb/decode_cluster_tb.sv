@@ -210,6 +210,7 @@ module decode_cluster_tb;
   int         live_ops [THREADS];
   int         live_total;
   int         dead_total;
+  int         stale_writebacks;         // dead operations written back two paths late
   int         redirects_sent;
   int         traps_sent;
   int         stall_since [THREADS];
@@ -262,6 +263,7 @@ module decode_cluster_tb;
   int         redirects_of [THREADS];
   int         slow_line_delay [bit [32:0]];
   bit         hold_line [bit [32:0]];
+  int         line_written [bit [32:0]];  // cycle of the last fill of each line
   logic       previous_req_valid;
   logic       previous_req_ready;
   logic [4:0] previous_req_thread;
@@ -776,6 +778,9 @@ module decode_cluster_tb;
     if (op != expected) begin
       fail($sformatf("dead operation differs from the one the thread had in flight%s", compare_ops(op, expected)));
     end
+    if (stream[t].path == op.path + 3'd2 && now >= kills[t][3'(op.path + 3'd1)].cycle + 3) begin
+      stale_writebacks++;
+    end
     if (probe_armed) begin
       if (probe_first < 0) probe_first = now - 4 - int'(straddle);
       probe_last = now - 4 - int'(straddle);
@@ -944,6 +949,7 @@ module decode_cluster_tb;
     if (fill_valid && fill_ready) begin
       if (offer.thread == trace_thread) $display("cycle %0d: line t%0d %07h written to the fill port", now, offer.thread, offer.line);
       outstanding_req[offer.thread]--;
+      line_written[line_key(offer.thread, offer.line)] = now;
       lines_total++;
       offering = 1'b0;
     end
@@ -1602,6 +1608,55 @@ module decode_cluster_tb;
     exact_latency[t] = 1'b0;
     exact_gap[t] = 1'b0;
     target_mode[t] = TARGET_PROGRAM;
+    straddle_late_line(t);
+  endtask
+
+  // A 32-bit instruction in the last halfword of line 1 needs line 2 as
+  // well, which the fabric returns late. Even trials redirect there from
+  // elsewhere, which moves the window, and odd trials jump there from
+  // line 0, which keeps it. The instruction must wait for line 2 and not
+  // read the stale line in its slot.
+  task automatic straddle_late_line(int t);
+    bit [31:0] base;
+    bit [30:0] target;
+    bit [27:0] late_line;
+    int        ready;
+    int        guard;
+
+    for (int trial = 0; trial < 4; trial++) begin
+      base = 32'h0002_4000 + 32'(trial) * 32'h400;
+      target = 31'((base + 30) >> 1);
+      late_line = 28'(base[31:4] + 2);
+      write_straight(image, base, 12, 50);
+      image.write_word(base + 12, encode_jump(base + 12, base + 30, 5'd0));
+      write_straight(image, base + 16, 14, 50);
+      image.write_word(base + 30, random_plain32());
+      write_straight(image, base + 34, 58, 50);
+      image.write_word(base + 92, encode_jump(base + 92, base, 5'd0));
+      slow_line_delay[line_key(t, late_line)] = 90 + 10 * trial;
+      set_region(t, base, 96);
+      region_starts[t].delete();
+      target_list[t].delete();
+      if (trial % 2 == 1) target_list[t].push_back(base[31:1]);
+      target_list[t].push_back(target);
+      target_mode[t] = TARGET_LIST;
+
+      guard = 0;
+      while (!(stream[t].fresh && stream[t].pc == target)) begin
+        @(cycle_done);
+        guard++;
+        if (guard > 800) fail($sformatf("thread %0d was not redirected to %08h", t, {target, 1'b0}));
+      end
+      wait_live_op(t);
+      ready = last_redirect_cycle[t];
+      if (line_written[line_key(t, 28'(late_line - 1))] > ready) ready = line_written[line_key(t, 28'(late_line - 1))];
+      if (!line_written.exists(line_key(t, late_line)) || line_written[line_key(t, late_line)] < ready + 8) begin
+        fail($sformatf("line %07h was not late for the redirect to %08h", late_line, {target, 1'b0}));
+      end
+      slow_line_delay.delete();
+      wait_cycles(20);
+    end
+    target_mode[t] = TARGET_PROGRAM;
   endtask
 
   // TRAP REDIRECTS
@@ -1773,11 +1828,97 @@ module decode_cluster_tb;
     end
   endtask
 
+  task automatic back_in_loop(int t, bit [31:0] base);
+    int guard;
+    guard = 0;
+    while (stream[t].waiting || owed_count(t) > 0 || stream[t].pc[30:6] != base[31:7]) begin
+      @(cycle_done);
+      guard++;
+      if (guard > 1000) fail($sformatf("thread %0d did not come back to its loop", t));
+    end
+    wait_fabric_idle(t, 8);
+  endtask
+
+  // Two traps one cycle apart, or two for a straddling instruction, catch
+  // the operation selected in the cycle of the first. Its write-back comes
+  // after both, with a path count two ahead of its own, and must be
+  // ignored. The second trap goes to a line that is not buffered, so that
+  // no operation of the new path is selected before that write-back and
+  // hides it. Every 32-bit instruction of the loop starts at an odd
+  // halfword, so a target at halfword 3 or 7 straddles.
+  task automatic trap_pair_phase();
+    int        t;
+    bit [31:0] base;
+    bit [31:0] far;
+    int        seen;
+    int        guard;
+
+    t = 2;
+    stop_threads(32'hffff_ffff);
+    wait_cycles(40);
+    drain(800);
+    base = 32'h0003_4000;
+    far = base + 32'h800;
+    set_region(t, base, 128);
+    region_starts[t].delete();
+    image.write_half(base, random_plain16());
+    for (int offset = 2; offset < 122; offset += 4) begin
+      image.write_word(base + 32'(offset), random_plain32());
+    end
+    image.write_half(base + 122, random_plain16());
+    image.write_word(base + 124, encode_jump(base + 124, base, 5'd0));
+    write_straight(image, far, 28, 50);
+    image.write_word(far + 28, encode_jump(far + 28, base, 5'd0));
+    target_mode[t] = TARGET_PROGRAM;
+    redirect_delay_min = 3;
+    redirect_delay_max = 3;
+    fill_delay_min = 2;
+    fill_delay_max = 5;
+    start_threads(32'h1 << t);
+
+    // Plain operations, traps one cycle apart
+    seen = stale_writebacks;
+    for (int first = 2; first <= 5; first++) begin
+      back_in_loop(t, base);
+      guard = 0;
+      forever begin
+        @(cycle_done);
+        guard++;
+        if (guard > 1000) fail("trap pair phase found no run of plain operations");
+        if (last_live_cycle[t] != cycle - 1 || stream[t].waiting || owed_count(t) > 0) continue;
+        if (!stream[t].predict(image).waits && !op_after_next(t).waits) break;
+      end
+      schedule_trap(cycle + first, t, 31'((base + 32'h40) >> 1));
+      schedule_trap(cycle + first + 1, t, far[31:1]);
+      wait_cycles(first + 2);
+    end
+    if (stale_writebacks == seen) fail("no operation outlived two traps one cycle apart");
+
+    // Straddling operations, traps one or two cycles apart
+    for (int gap = 1; gap <= 2; gap++) begin
+      seen = stale_writebacks;
+      for (int first = 1; first <= 3; first++) begin
+        back_in_loop(t, base);
+        while (stream[t].waiting || owed_count(t) > 0) @(cycle_done);
+        schedule_trap(cycle + 1, t, 31'((base + 32'(6 + 8 * (first % 2))) >> 1));
+        schedule_trap(cycle + 1 + first, t, 31'((base + 32'h40) >> 1));
+        schedule_trap(cycle + 1 + first + gap, t, far[31:1]);
+        wait_cycles(first + gap + 2);
+      end
+      if (stale_writebacks == seen) fail($sformatf("no straddling operation outlived two traps %0d cycles apart", gap));
+    end
+    wait_cycles(60);
+    stop_threads(32'h1 << t);
+    wait_cycles(40);
+    drain(800);
+  endtask
+
   task automatic test_traps();
     trap_phases();
     late_redirect_phases();
     trap_storm();
     wait_cycles(100);
+    trap_pair_phase();
     $display("traps: %0d traps, %0d dead operations, %0d live", traps_sent, dead_total, live_total);
     if (dead_total < 20) fail("traps left too few operations in flight to check");
   endtask
@@ -2125,6 +2266,50 @@ module decode_cluster_tb;
     fill_delay_max = 12;
   endtask
 
+  // FENCE.I in the last word of a line, in straight code with a full
+  // window. Its write-back moves PC to the next line, which leaves room for
+  // one more request, and its redirect comes late, after every line it
+  // waits for has been written. No request may follow the FENCE.I until
+  // that redirect.
+  task automatic fence_room_phase(int t);
+    bit [31:0] base;
+    bit [31:0] fence_at;
+    bit [27:0] fence_line;
+    int        guard;
+
+    for (int r = 0; r < 2; r++) begin
+      base = 32'h0540_0000 + 32'(t) * 32'h1000 + 32'(r) * 32'h400;
+      fence_at = base + 32'(16 * (10 + r) + 12);
+      fence_line = fence_at[31:4];
+      set_region(t, base, 256);
+      region_starts[t].delete();
+      write_straight(image, base, int'(fence_at - base), 50);
+      image.write_word(fence_at, encode_i(12'h000, 5'd0, 3'b001, 5'd0, OPCODE_FENCE));
+      write_straight(image, fence_at + 4, int'(base + 252 - fence_at - 4), 50);
+      image.write_word(base + 252, encode_jump(base + 252, base, 5'd0));
+      target_mode[t] = TARGET_PROGRAM;
+      fence_redirect_delay = 60;
+      start_threads(32'h1 << t);
+
+      guard = 0;
+      while (!fence_blocked[t]) begin
+        @(cycle_done);
+        guard++;
+        if (guard > 1000) fail($sformatf("thread %0d never reached its FENCE.I", t));
+      end
+      if (previous_line[t] > fence_line + 28'd8) begin
+        fail($sformatf("thread %0d had requested up to line %07h, so its FENCE.I at %08h left no room for a request",
+                       t, previous_line[t], fence_at));
+      end
+      wait_live_op(t);
+      fence_redirect_delay = 0;
+      wait_cycles(60);
+      stop_threads(32'h1 << t);
+      wait_cycles(30);
+      drain(600);
+    end
+  endtask
+
   task automatic test_fills();
     fill_storm();
     fill_delay_min = 2;
@@ -2143,6 +2328,7 @@ module decode_cluster_tb;
     group_wrap_phase(10);
     fence_edge_sweep(11);
     reenable_phase(7, 3);
+    fence_room_phase(14);
     wait_cycles(50);
     $display("fills: %0d requests, %0d lines, %0d FENCE.I, %0d live operations", requests_total, lines_total, fences_done, live_total);
   endtask
