@@ -44,29 +44,29 @@ below.
      - ``reg_clk`` max
      - ``reg_clk`` mean
    * - SS
-     - 166.3 ps
-     - 213.5 ps
-     - 179.9 ps
-     - 155.8 ps
-     - 192.5 ps
-     - 169.1 ps
+     - 163.3 ps
+     - 215.8 ps
+     - 180.1 ps
+     - 157.1 ps
+     - 194.8 ps
+     - 170.4 ps
    * - TT
-     - 123.0 ps
-     - 156.6 ps
-     - 132.4 ps
-     - 117.4 ps
-     - 143.7 ps
-     - 125.7 ps
-   * - FF
-     - 97.3 ps
-     - 126.9 ps
-     - 106.3 ps
-     - 93.8 ps
+     - 121.6 ps
+     - 161.2 ps
+     - 132.9 ps
      - 116.7 ps
-     - 101.1 ps
+     - 146.6 ps
+     - 126.4 ps
+   * - FF
+     - 97.4 ps
+     - 130.6 ps
+     - 106.9 ps
+     - 92.7 ps
+     - 118.7 ps
+     - 101.3 ps
 
-These figures come from the final database of the current layout, and they
-move with every new layout. Take them from the views that are handed over
+These figures come from the views of release run 07 (commit 734e3c6), and
+they move with every new layout. Take them from the views that are handed over
 with the layout, never from this table.
 
 Resets
@@ -181,8 +181,15 @@ them when the block is placed on the chip's strap grid.
 The specification holds the static IR drop within 3% on VDD and on VSS,
 with 3.5 mW in each SRAM. That 3% is the block's own budget, measured from
 its M7 straps. The drop of the chip grid down to the straps adds to it, so
-the chip's limit must be shared between the levels. The block's measured
-drop is not yet available.
+the chip's limit must be shared between the levels.
+
+The sign-off analysis feeds each net over all its M7 straps and loads every
+cell with its power on the simulated workload at TT, 62.4 mW in all. Each
+SRAM carries its Liberty power at that activity (2.6 mW) plus the 3.5 mW of
+the specification, 6.1 mW. The worst drop was 6.5 mV (0.93%) on VDD and
+6.4 mV (0.91%) on VSS, both beside an SRAM (release run 07). The block therefore
+takes under a third of its 3% budget, and the chip grid must deliver the
+straps within the rest of the chip's limit.
 
 Floorplan
 ---------
@@ -204,7 +211,10 @@ Scan
 The block has 11 scan chains. Chains 0 to 8 are on ``core_clk`` (641
 flops, 640 in chain 8) and chains 9 and 10 on ``reg_clk`` (624 flops each).
 The scan flops have an inverting output, so a bit shifted through a chain
-of odd length comes out inverted.
+of odd length comes out inverted. The flops of each chain follow the clock
+tree, and their order in the final netlist is written to
+``build/flow/reports/scan_chains_cts.list``, which test pattern generation
+needs with the netlist.
 
 .. list-table::
    :header-rows: 1
@@ -340,10 +350,16 @@ monitor corner blocked on M2, an M8 obstruction, a GDS label on the wrong
 layer, a filler in the timing netlist and a tap missing from the LVS
 netlist.
 
-The sign-off command extracts and times with its own tools. On the current
-layout its setup slack at SS was 26 ps above the flow's, so that comparison
-is coarse, and the flow's own timing of the final database is the reference
-that counts.
+The sign-off command extracts and times with its own tools. In release run
+07 its setup slack at SS was 26.3 ps above the flow's (82.5 against
+56.2 ps), so that comparison is coarse, and the flow's own timing of the
+final database is the reference that counts. Every other difference was
+within 13 ps for setup and 0.7 ps for hold. In the same run the Liberty
+views agreed with flat timing within 0.2 ps at every probe path and corner,
+and the abstract, the netlists and the GDS passed their checks with 808
+signal pins on each side. All 16 bad inputs were rejected.
 
-The SRAM has a typical view only, so every arc through it is an estimate at
-SS and FF.
+The SRAM has a typical view only. Every arc through it at SS and FF, the
+insertion delay and hold of its pins, and its share of power and drop are
+therefore estimates, taken from the typical view with a 10% derate (timing)
+or with the specified 3.5 mW added (power).
