@@ -67,7 +67,16 @@ Runs
      - 0
      - 0 router, 0 counted at sign-off
      - 6,764
+   * - `07 <07_release_1_0.rst>`_
+     - 734e3c6
+     - clean checkout, full sign-off with release bars, PASS
+     - +82.5
+     - 0
+     - +3.5 (FF)
+     - 0
+     - 0 router, 0 counted at sign-off
+     - 6,764
 
 Slack is setup at SS in ``func``, with ideal clocks before the clock tree
 (runs 01 to 03), extracted in the flow after routing (run 04) and from the
-sign-off command (runs 05 and 06).
+sign-off command (runs 05 to 07).
