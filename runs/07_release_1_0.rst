@@ -144,10 +144,17 @@ Bench limits
   specification forbids only making one. A request picked before the
   FENCE.I and held in the two-entry queue by a low ``fill_req_ready`` would
   break that check on a correct design. No run has met it.
-- The simulator and Verilator draw different random runs from one seed.
-  The traps run passes seeds 1 to 12 in Verilator. In the simulator, seed
-  33 of the traps run finds no reachable branch and fails the bench's own
-  set-up. The other runs were tried only with their default seeds.
+- After the run, the bench of commit 734e3c6 was run in Verilator with
+  seeds 1 to 12 in place of its default seeds. Every run passes seeds 1 to
+  10. The handshake run fails with seed 11 ("thread 22 requested line
+  0009592, more than 8 lines ahead of its pc 00095800", cycle 1279) and
+  seed 12 ("thread 30 issued nothing for 600 cycles while enabled and not
+  waiting", cycle 1461). Their cause is not yet traced, and they stand as
+  failing cases. The handshake run is the only one that holds every ready
+  low at random.
+- The simulator and Verilator draw different random runs from one seed. In
+  the simulator, seed 33 of the traps run finds no reachable branch and
+  fails the bench's own set-up.
 
 What was not run
 ----------------
