@@ -380,8 +380,12 @@ module thread_table #(
                     ahead_next = 5'd0;
                     valid_next = fill_set;
                 end else if (line_advance) begin
+                    // A line that arrived for the window before it was
+                    // requested can take the PC past the requested lines.
+                    // The count then stays at zero, so the PC line is
+                    // requested next.
                     behind_next = base_advance ? behind : behind + 4'd1;
-                    ahead_next = ahead - 5'd1;
+                    ahead_next = (ahead == 5'd0) ? 5'd0 : ahead - 5'd1;
                     valid_next = valid_advanced | fill_set;
                 end else begin
                     behind_next = behind;
