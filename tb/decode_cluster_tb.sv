@@ -204,7 +204,7 @@ module decode_cluster_tb;
   int         disable_deadline [THREADS];
   bit         start_unconfirmed [THREADS];
   bit [30:0]  pre_start_pc [THREADS];
-  bit [30:0]  pc_ring [THREADS][8];
+  bit [30:0]  pc_ring [THREADS][HISTORY];
   int         idle_cycles [THREADS];
   bit         liveness_off;
   int         live_ops [THREADS];
@@ -266,6 +266,8 @@ module decode_cluster_tb;
   int         line_written [bit [32:0]];  // cycle of the last fill of each line
   logic       previous_req_valid;
   logic       previous_req_ready;
+  int         request_taken [3];        // cycles of the last three request transfers, newest first
+  int         request_idle_cycle;       // last cycle with fill_req_valid low
   logic [4:0] previous_req_thread;
   logic [27:0] previous_req_addr;
   int         offer_start_cycle;
@@ -612,7 +614,7 @@ module decode_cluster_tb;
       idle_cycles[t] = 0;
       start_unconfirmed[t] = 1'b1;
       pre_start_pc[t] = stream[t].pc;
-      for (int i = 0; i < 8; i++) begin
+      for (int i = 0; i < HISTORY; i++) begin
         pc_ring[t][i] = stream[t].pc;
       end
     end
@@ -626,6 +628,8 @@ module decode_cluster_tb;
     fill_pending.delete();
     offering = 1'b0;
     previous_req_valid = 1'b0;
+    request_taken = '{-100, -100, -100};
+    request_idle_cycle = cycle;
   endfunction
 
   function automatic void check_known();
@@ -794,9 +798,23 @@ module decode_cluster_tb;
   function automatic void check_request(int t, bit [27:0] line, int now);
     bit [27:0] highest;
     bit [27:0] candidate;
+    int        formed;
+    int        span;
+
+    // Under back-pressure a request can reach the pins long after the PC
+    // that formed it has moved. The block holds at most two older requests
+    // when it forms one, and none while fill_req_valid is low, which bounds
+    // that PC from below. The look-back reaches two cycles further for the
+    // lag of a redirect behind the bench model, and never less than 8.
+    formed = request_taken[2] + 1 > request_idle_cycle ? request_taken[2] + 1 : request_idle_cycle;
+    span = now - formed + 2 > 8 ? now - formed + 2 : 8;
+    if (span > HISTORY) begin
+      fail($sformatf("thread %0d: request formed before the %0d cycles of PC history", t, HISTORY));
+      return;
+    end
 
     highest = 28'((stream[t].pc + 31'd2) >> 3);
-    for (int i = 0; i < 8; i++) begin
+    for (int i = 0; i < span; i++) begin
       candidate = 28'((pc_ring[t][i] + 31'd2) >> 3);
       if (candidate > highest) highest = candidate;
     end
@@ -940,6 +958,14 @@ module decode_cluster_tb;
       end
       last_request_cycle = now;
     end
+    if (fill_req_valid && fill_req_ready) begin
+      request_taken[2] = request_taken[1];
+      request_taken[1] = request_taken[0];
+      request_taken[0] = now;
+    end
+    if (!fill_req_valid) begin
+      request_idle_cycle = now;
+    end
     previous_req_valid = fill_req_valid;
     previous_req_ready = fill_req_ready;
     previous_req_thread = fill_req_thread;
@@ -967,7 +993,7 @@ module decode_cluster_tb;
       end
     end
     for (int i = 0; i < THREADS; i++) begin
-      for (int j = 7; j > 0; j--) begin
+      for (int j = HISTORY - 1; j > 0; j--) begin
         pc_ring[i][j] = pc_ring[i][j - 1];
       end
       pc_ring[i][0] = stream[i].pc;
