@@ -55,11 +55,12 @@ if {[llength $corners] > 1} {
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQN* *_ASAP7_75t_R}
 
 # HOLD MARGIN
-# Repair after the tree and on global routes aims 5 ps past hold, in ps as the
+# Repair after the tree and on global routes aims 8 ps past hold, in ps as the
 # libraries give time. With no margin the first routed layout lost 3.5 ps of
 # hold at FF between global route and extraction (+2.4 to -1.1 ps) and missed
-# sign-off by 0.06 ps on one port path.
-set hold_margin 5.0
+# sign-off by 0.06 ps on one port path. With 5 ps, the layout of the window
+# count fix lost 6.4 ps on a scan input path (+6.0 to -0.4 ps).
+set hold_margin 8.0
 
 # LOADING
 proc load_netlist {} {
