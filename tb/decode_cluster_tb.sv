@@ -834,8 +834,18 @@ module decode_cluster_tb;
         if (found < 0 && restart_lines[t][i] == line) found = i;
       end
       if (found < 0 && line != shadow_start[t][31:4]) begin
-        fail($sformatf("thread %0d requested line %07h after line %07h, neither the next line nor the line of a new pc",
-                       t, line, previous_line[t]));
+        // A line that arrived for the window before it was requested can
+        // take the PC past the requested lines. The thread then requests
+        // the line that holds its PC, further up.
+        bit at_pc;
+        at_pc = line > previous_line[t] && line == 28'(stream[t].pc >> 3);
+        for (int i = 0; i < span; i++) begin
+          if (line > previous_line[t] && line == 28'(pc_ring[t][i] >> 3)) at_pc = 1'b1;
+        end
+        if (!at_pc) begin
+          fail($sformatf("thread %0d requested line %07h after line %07h, neither the next line nor the line of a new pc",
+                         t, line, previous_line[t]));
+        end
       end
       drop_restarts(t, found + 1);
     end
