@@ -252,7 +252,10 @@ frozen at RTL freeze.
 RTL freeze is declared at commit b00a704, the last change of the RTL, with a
 die of 158.004 x 105.300 um (core 155.844 x 103.140 um inside a 1.08 um
 margin) at 52.01% starting utilization. Later RTL changes need a reason from
-a report, a review or a failing test.
+a report, a review or a failing test. One has followed: commit ce00eaf holds
+a thread's count of requested lines at zero when its PC moves past it, after
+the handshake run with seed 12 showed a thread that never requested its PC
+line again (run 08). The outline is unchanged.
 
 Data flows from west to east, and the regions follow it:
 
