@@ -76,6 +76,15 @@ Runs
      - 0
      - 0 router, 0 counted at sign-off
      - 6,764
+   * - `08 <08_window_count_fix.rst>`_
+     - 5d4f6cb (layout), 610173a (sign-off)
+     - full sign-off with ``--record``, FAIL on the outline goal
+     - +81.9 (flow)
+     - 0
+     - +6.2 (FF, flow)
+     - 0
+     - 0 router
+     - not recorded
 
 Slack is setup at SS in ``func``, with ideal clocks before the clock tree
 (runs 01 to 03), extracted in the flow after routing (run 04) and from the
