@@ -112,11 +112,19 @@ the layout stopped at the clock tree stage, in the scan reordering::
 
     Error: cts.tcl, 228 chain 5 does not end at the buffers of scan_out[5]
 
-Its cause is not yet traced, and the change is not landed.
+Placement repair had put a buffer (``load_slew4739``) between the QN of
+``u_return.target_pc[3]`` and the scan input of the next flop of chain 5.
+The reordering traces a chain from its scan input through the QN to SI
+hops and follows no buffer between two flops, so it ended the chain after
+237 of its 641 flops and then found that flop apart from the one that
+drives ``scan_out[5]``. The earlier layouts had no such buffer inside a
+chain. The trace must follow buffers between flops, and the buffer must go
+when the hop is reconnected. Neither is done yet, so the fixed outline is
+not landed.
 
 What was not run
 ----------------
 
 - A sign-off of a layout with the frozen outline and the fixed RTL, and
   with it the new record and the release bars. They are the next steps,
-  after the scan reordering's stop is traced.
+  once the scan reordering follows buffers inside a chain.
