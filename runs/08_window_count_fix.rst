@@ -42,7 +42,8 @@ The run
 
 A clean clone of commit 5d4f6cb with an empty build folder built the layout
 from synthesis to GDS and ran every own step of ``make signoff``. Its
-``make release`` stopped at once with::
+sign-off, asked for the release bars and ``--record`` together, stopped at
+once with::
 
     SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own
 
@@ -51,13 +52,15 @@ The record run then used a clean clone of commit 610173a, whose flow files
 equal those of 5d4f6cb, with a copy of that build folder: every stage read
 its inputs as unchanged. It ran ``make signoff SIGNOFF_FLAGS=--record``.
 
-The sign-off command passed every check of the layout that it had reached
-when this record was written, slack, clocks, electrical, gate-level
-simulation, coverage, mutants, DRC, LVS and static drop among them, and
-failed the locked outline goal::
+The sign-off command passed every other check, the 17 planted faults
+included, and failed the locked outline goal (about 45 minutes at ``-j 6``)::
 
+    SIGNOFF FAIL decode_cluster (not signed off): 28 passed; failed: goals; not applicable: frozen, antenna, rebuilt, levels, record
     FAIL  goals        3 of 4 items passed
             fail die_area_um2/max: 16712 (at most 16638)
+
+The figures it wrote belong to a layout with the wrong outline, so
+``runs/signoff.csv`` keeps those of run 06.
 
 The floorplan script still sized the outline for 52% of the netlist's
 cells and macros, as it did before RTL freeze. The new netlist is 0.5%
