@@ -140,3 +140,7 @@ fails = "bench:run/test=traps"
 [[fault]]
 patch = "tests/faults/path_low_bit_compare.patch"         # S4
 fails = "bench:run/test=traps"
+
+[[fault]]
+patch = "tests/faults/ahead_wraps_past_zero.patch"
+fails = "bench:run/test=fills"

@@ -827,25 +827,24 @@ module decode_cluster_tb;
     end
     // Requests ascend one line at a time, except where the window restarts
     // at the line of a new PC: a redirect's target or the START address.
+    // Lines that arrive unrequested after a restart can also carry the PC
+    // past every requested line, and the next request then skips up to the
+    // PC line.
     if (have_previous[t] && line != previous_line[t] + 28'd1) begin
       int found;
+      bit at_pc;
       found = -1;
       for (int i = 0; i < restart_count[t]; i++) begin
         if (found < 0 && restart_lines[t][i] == line) found = i;
       end
-      if (found < 0 && line != shadow_start[t][31:4]) begin
-        // A line that arrived for the window before it was requested can
-        // take the PC past the requested lines. The thread then requests
-        // the line that holds its PC, further up.
-        bit at_pc;
-        at_pc = line > previous_line[t] && line == 28'(stream[t].pc >> 3);
-        for (int i = 0; i < span; i++) begin
-          if (line > previous_line[t] && line == 28'(pc_ring[t][i] >> 3)) at_pc = 1'b1;
-        end
-        if (!at_pc) begin
-          fail($sformatf("thread %0d requested line %07h after line %07h, neither the next line nor the line of a new pc",
-                         t, line, previous_line[t]));
-        end
+      at_pc = stream[t].pc[30:3] == line;
+      for (int i = 0; i < span; i++) begin
+        if (pc_ring[t][i][30:3] == line) at_pc = 1'b1;
+      end
+      at_pc = at_pc && line > previous_line[t];
+      if (found < 0 && line != shadow_start[t][31:4] && !at_pc) begin
+        fail($sformatf("thread %0d requested line %07h after line %07h, neither the next line nor the line of its pc or a new one",
+                       t, line, previous_line[t]));
       end
       drop_restarts(t, found + 1);
     end
@@ -2346,6 +2345,109 @@ module decode_cluster_tb;
     end
   endtask
 
+  // Lines L and L+1 of an old window arrive after the window restarts at
+  // L with only L requested. The block holds fill requests of another
+  // window with fill_req_ready low, so the thread runs from the last word
+  // of L through L+1 into L+2 without a request pick. It must then request
+  // L+2, its PC line. The thread starts one line below L and issues there
+  // before the first trap, as the bench model keeps a start pending until
+  // the first live operation.
+  task automatic unrequested_run_phase(int t);
+    bit [31:0] base;
+    bit [31:0] far;
+    bit [27:0] line;
+    bit [27:0] far_line;
+    int        held;
+    int        guard;
+
+    base = 32'h0560_0000 + 32'(t) * 32'h1000;
+    far = base + 32'h800;
+    line = 28'(base[31:4] + 1);
+    far_line = far[31:4];
+    set_region(t, base, 256);
+    region_starts[t].delete();
+    write_straight(image, base, 252, 0);
+    image.write_word(base + 252, encode_jump(base + 252, base, 5'd0));
+    write_straight(image, far, 160, 0);
+    target_mode[t] = TARGET_PROGRAM;
+    hold_line[line_key(t, line)] = 1'b1;
+    hold_line[line_key(t, line + 28'd1)] = 1'b1;
+    for (int k = 0; k < 9; k++) hold_line[line_key(t, far_line + 28'(k))] = 1'b1;
+    fill_req_ready_percent = 100;
+    start_threads(32'h1 << t);
+
+    // Old window: L-1 to L+7 requested, L and L+1 held
+    guard = 0;
+    forever begin
+      @(cycle_done);
+      held = 0;
+      foreach (fill_pending[j]) begin
+        if (fill_pending[j].held && fill_pending[j].thread == t) held++;
+      end
+      if (held == 2 && outstanding_req[t] == 2 && previous_line[t] == line + 28'd7 && live_ops[t] > 0 && !fill_req_valid) break;
+      guard++;
+      if (guard > 600) fail($sformatf("thread %0d: old window set-up did not settle", t));
+    end
+
+    // Far window: M to M+6 taken, M+7 and M+8 left in the block
+    fill_req_ready_percent = 0;
+    schedule_trap(cycle + 1, t, far[31:1]);
+    wait_cycles(8);
+    fill_req_ready_percent = 100;
+    guard = 0;
+    while (previous_line[t] != far_line + 28'd6) begin
+      @(cycle_done);
+      guard++;
+      if (guard > 100) fail($sformatf("thread %0d did not request line %07h", t, far_line + 28'd6));
+    end
+    fill_req_ready_percent = 0;
+    wait_cycles(4);
+    if (fill_req_valid !== 1'b1 || fill_req_addr !== far_line + 28'd7) begin
+      fail($sformatf("thread %0d: line %07h is not waiting on the request channel", t, far_line + 28'd7));
+    end
+
+    // Restart at the last word of L, then the held lines
+    schedule_trap(cycle + 1, t, 31'((base + 28) >> 1));
+    wait_cycles(4);
+    foreach (fill_pending[j]) begin
+      if (fill_pending[j].held && fill_pending[j].thread == t) begin
+        fill_pending[j].held = 1'b0;
+        fill_pending[j].due = cycle;
+      end
+    end
+    guard = 0;
+    while (stream[t].pc[30:3] != line + 28'd2) begin
+      @(cycle_done);
+      guard++;
+      if (guard > 100) fail($sformatf("thread %0d did not run through line %07h", t, line + 28'd1));
+    end
+
+    // The PC line must follow the requests left in the block
+    fill_req_ready_percent = 100;
+    guard = 0;
+    while (previous_line[t] != line + 28'd2) begin
+      @(cycle_done);
+      if (previous_line[t] == line + 28'd1) begin
+        fail($sformatf("thread %0d requested line %07h in the new window, so it never ran past its requested lines", t, line + 28'd1));
+      end
+      guard++;
+      if (guard > 100) begin
+        fail($sformatf("thread %0d ran into line %07h past its requested lines and never requested it", t, line + 28'd2));
+      end
+    end
+    foreach (fill_pending[j]) begin
+      if (fill_pending[j].held && fill_pending[j].thread == t) begin
+        fill_pending[j].held = 1'b0;
+        fill_pending[j].due = cycle;
+      end
+    end
+    wait_live_op(t);
+    wait_cycles(100);
+    stop_threads(32'h1 << t);
+    wait_cycles(30);
+    drain(600);
+  endtask
+
   task automatic test_fills();
     fill_storm();
     fill_delay_min = 2;
@@ -2365,6 +2467,7 @@ module decode_cluster_tb;
     fence_edge_sweep(11);
     reenable_phase(7, 3);
     fence_room_phase(14);
+    unrequested_run_phase(12);
     wait_cycles(50);
     $display("fills: %0d requests, %0d lines, %0d FENCE.I, %0d live operations", requests_total, lines_total, fences_done, live_total);
   endtask
