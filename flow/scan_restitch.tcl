@@ -17,11 +17,46 @@ proc scan_load {net} {
   return [lindex $loads 0]
 }
 
+# Placement repair may buffer a flop's output, so that the next scan input
+# hangs behind one or more buffers that may also drive functional loads. The
+# trace goes through such buffers, up to four deep, and keeps them so that
+# those left with no load after the restitch are removed.
+proc next_scan_load {net depth} {
+  set found {}
+  set buffers {}
+  set load [scan_load $net]
+  if {$load ne ""} {
+    lappend found $load
+  }
+  if {$depth < 4} {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} {
+        continue
+      }
+      set output [[$inst findITerm Y] getNet]
+      if {$output eq "NULL"} {
+        continue
+      }
+      lassign [next_scan_load $output [expr {$depth + 1}]] loads below
+      if {$loads ne {}} {
+        lappend found {*}$loads
+        lappend buffers $inst {*}$below
+      }
+    }
+  }
+  if {[llength $found] > 1} {
+    error "net [$net getName] leads to [llength $found] scan inputs"
+  }
+  return [list $found $buffers]
+}
+
 proc location {inst} {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+set chain_buffers {}
 set scan_ports [llength [lsearch -all -glob [lmap bterm [$block getBTerms] {$bterm getName}] {scan_in\[*\]}]]
 set chains {}
 for {set chain 0} {$chain < $scan_ports} {incr chain} {
@@ -37,13 +72,16 @@ for {set chain 0} {$chain < $scan_ports} {incr chain} {
   set head $net
   set members {}
   set seen {}
-  while {[set inst [scan_load $net]] ne ""} {
+  set inst [scan_load $net]
+  while {$inst ne ""} {
     if {[dict exists $seen $inst]} {
       error "chain $chain loops at [$inst getName]"
     }
     dict set seen $inst 1
     lappend members $inst
-    set net [[$inst findITerm QN] getNet]
+    lassign [next_scan_load [[$inst findITerm QN] getNet] 0] found buffers
+    lappend chain_buffers {*}$buffers
+    set inst [lindex $found 0]
   }
   if {$members eq {}} {
     error "chain $chain has no scan flops"
@@ -195,6 +233,49 @@ dict for {chain entry} $chains {
   }
 }
 
+# Buffers that led only to scan inputs now drive nothing. A removed buffer
+# may leave the one before it with no load, so the list is passed over until
+# nothing changes.
+proc unloaded {inst} {
+  set net [[$inst findITerm Y] getNet]
+  if {$net eq "NULL"} {
+    return 1
+  }
+  if {[llength [$net getBTerms]] > 0} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      return 0
+    }
+  }
+  return 1
+}
+set buffer_names [lsort -unique [lmap inst $chain_buffers {$inst getName}]]
+set removed_buffers 0
+set changed 1
+while {$changed} {
+  set changed 0
+  foreach name $buffer_names {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || ![unloaded $inst]} {
+      continue
+    }
+    set net [[$inst findITerm Y] getNet]
+    odb::dbInst_destroy $inst
+    if {$net ne "NULL"} {
+      odb::dbNet_destroy $net
+    }
+    puts "removed $name, which led only to scan inputs"
+    incr removed_buffers
+    set changed 1
+  }
+}
+# The new order moves loads between flop outputs, and a removed buffer
+# leaves its driver with the loads it shared.
+estimate_parasitics -placement
+repair_design
+
 # REPORTS
 set fp [open $reports/scan_restitch.rpt w]
 set list_file [open $reports/scan_chains_cts.list w]
@@ -218,6 +299,7 @@ dict for {chain entry} $chains {
 puts $fp [format $line total {*}$totals]
 puts $fp "clock_leaves [llength [lsort -unique [dict values $leaf_of]]]"
 puts $fp "penalty_um leaf [um $leaf_penalty] parent [um $parent_penalty]"
+puts $fp "chain_buffers [llength $buffer_names] removed $removed_buffers"
 close $list_file
 close $fp
 puts [exec cat $reports/scan_restitch.rpt]
