@@ -24,22 +24,16 @@ if {[llength $macros] != 8} {
 }
 
 # OUTLINE
-# The die is 1.5:1 and the core sits 1.08 um (four rows) inside it. With
-# core height h the core area is (1.5 (h + 2m) - 2m) h, solved for 52% of
-# cells and macros. The height is rounded to an even number of rows and the
-# width then set for 52%, which leaves the die within 0.5% of 1.5:1.
-set utilization 0.52
-set aspect 1.5
+# The die is 1.5:1 and the core sits 1.08 um (four rows) inside it. The
+# outline was sized at RTL freeze (b00a704) for 52% of cells and macros, with
+# the core height rounded to an even number of rows, and is now fixed, so
+# that a later netlist keeps it.
 set margin 1.08
-set row_height 0.27
 set site_width 0.054
-
-set core_target [expr {($cell_area + $macro_area) / $utilization}]
-set core_height [expr {(-$margin + sqrt($margin * $margin + 4 * $aspect * $core_target)) / (2 * $aspect)}]
-set core_height [expr {round($core_height / (2 * $row_height)) * 2 * $row_height}]
-set core_width [expr {round($core_target / $core_height / $site_width) * $site_width}]
-set die_height [expr {$core_height + 2 * $margin}]
-set die_width [expr {$core_width + 2 * $margin}]
+set die_width 158.004
+set die_height 105.300
+set core_width [expr {$die_width - 2 * $margin}]
+set core_height [expr {$die_height - 2 * $margin}]
 
 initialize_floorplan -site $platform_site \
   -die_area [list 0 0 $die_width $die_height] \
