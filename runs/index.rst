@@ -85,7 +85,16 @@ Runs
      - 0
      - 0 router
      - not recorded
+   * - `09 <09_frozen_outline.rst>`_
+     - 0fca2f7
+     - clean checkout, full sign-off with ``--record``, FAIL on a stale pending row only
+     - +103.4
+     - 0
+     - +6.0 (FF)
+     - 0
+     - 0 router, 0 counted at sign-off
+     - 6,855
 
 Slack is setup at SS in ``func``, with ideal clocks before the clock tree
 (runs 01 to 03), extracted in the flow after routing (run 04) and from the
-sign-off command (runs 05 to 07).
+sign-off command (runs 05 to 07 and 09).
