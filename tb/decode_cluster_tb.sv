@@ -232,6 +232,7 @@ module decode_cluster_tb;
   bit         probe_armed;
   int         probe_first;
   int         probe_last;
+  int         probe_cycles[$];          // selection cycle of each operation while armed
 
   // FABRIC
   typedef struct {
@@ -713,6 +714,7 @@ module decode_cluster_tb;
     if (probe_armed) begin
       if (probe_first < 0) probe_first = selected;
       probe_last = selected;
+      probe_cycles.push_back(selected);
     end
     last_live_straddle[t] = straddle;
     last_live_fresh[t] = s.fresh;
@@ -788,6 +790,7 @@ module decode_cluster_tb;
     if (probe_armed) begin
       if (probe_first < 0) probe_first = now - 4 - int'(straddle);
       probe_last = now - 4 - int'(straddle);
+      probe_cycles.push_back(now - 4 - int'(straddle));
     end
     kills[t][op.path].pc = kills[t][op.path].pc + (op.rvc ? 31'd1 : 31'd2);
     kills[t][op.path].fresh = 1'b0;
@@ -2521,6 +2524,9 @@ module decode_cluster_tb;
     int    issued_before;
     int    now;
     int    count;
+    int    returned[$];
+    int    t;
+    int    released;
 
     for (int t = 0; t < THREADS; t++) begin
       setup_loop(t, 32'h0008_0000 + 32'(t) * 32'h400, random_range(160, 224), 6, 12, 50, 0);
@@ -2561,6 +2567,66 @@ module decode_cluster_tb;
                        count, now, probe_first, probe_last, now + 1));
       end
     end
+
+    // One thread let go from a stall, and one credit returned in the cycle
+    // of the release or up to two cycles after it. The thread is ready from
+    // the cycle after the release, so the credit must be spent in the cycle
+    // after it returns. Each bank takes its turn.
+    stall_level = 32'hffff_ffff;
+    for (int round = 0; round < 24; round++) begin
+      t = round / 3 + 8 * random_below(4);
+      wait_cycles(30);
+      probe_cycles.delete();
+      probe_armed = 1'b1;
+      stall_level[t] = 1'b0;
+      released = cycle;
+      wait_cycles(round % 3);
+      credit_release = 1;
+      @(cycle_done);
+      now = cycle - 1;
+      wait_cycles(10);
+      probe_armed = 1'b0;
+      stall_level[t] = 1'b1;
+      if (probe_cycles.size() != 1 || probe_cycles[0] != now + 1) begin
+        fail($sformatf("thread %0d let go from its stall in cycle %0d and a credit returned in cycle %0d: %0d selections, the first in cycle %0d, expected one in cycle %0d",
+                       t, released, now, probe_cycles.size(), probe_cycles.size() > 0 ? probe_cycles[0] : -1, now + 1));
+      end
+    end
+
+    // One credit a cycle, with one thread of each bank let go from a stall
+    // in the cycle of the first credit or up to two cycles before it. The
+    // threads are ready together, and one that a credit did not reach is
+    // still ready for the next, so each credit must be spent by a selection
+    // in the cycle after it returns.
+    stall_level = 32'hffff_ffff;
+    for (int round = 0; round < 6; round++) begin
+      wait_cycles(40);
+      returned.delete();
+      probe_cycles.delete();
+      probe_armed = 1'b1;
+      stall_level = 32'hffff_ff00;
+      wait_cycles(round % 3);
+      for (int k = 0; k < 5; k++) begin
+        credit_release = 1;
+        @(cycle_done);
+        returned.push_back(cycle - 1);
+      end
+      wait_cycles(10);
+      probe_armed = 1'b0;
+      stall_level = 32'hffff_ffff;
+      probe_cycles.sort();
+      if (probe_cycles.size() != returned.size()) begin
+        fail($sformatf("%0d credits returned one a cycle from cycle %0d, %0d operations issued",
+                       returned.size(), returned[0], probe_cycles.size()));
+      end
+      foreach (returned[i]) begin
+        if (probe_cycles[i] != returned[i] + 1) begin
+          fail($sformatf("credits returned one a cycle in cycles %0d to %0d: selection %0d was in cycle %0d, expected %0d",
+                         returned[0], returned[returned.size() - 1], i + 1, probe_cycles[i], returned[i] + 1));
+        end
+      end
+    end
+    stall_level = 32'h0;
     credit_hold = 1'b0;
     liveness_off = 1'b0;
 
@@ -2905,6 +2971,81 @@ module decode_cluster_tb;
     end
   endtask
 
+  // The same traps one cycle earlier, so that the operation that ends the
+  // line is selected before the redirect and writes back after it, dead.
+  // The target is in the next line, and the thread has requested at least
+  // one line beyond it, so the window is kept. The dead write-back must not
+  // move the window, so the next request is still the line after the last
+  // one. The threads take turns in groups of one per bank with the others
+  // stalled, so that the operation is selected four cycles after the one
+  // before it. Each thread then runs on through more lines than its window
+  // holds, so that every slot of the window takes a second line.
+  task automatic kept_line_end_traps();
+    int        count [THREADS];
+    int        sent_cycle [THREADS];
+    bit [2:0]  sent_path [THREADS];
+    bit [27:0] fresh_line [THREADS];
+    bit        finished;
+    int        t;
+    bit [30:0] next_end;
+    bit [30:0] targets[$];
+    for (t = 0; t < THREADS; t++) begin
+      count[t] = 0;
+      sent_cycle[t] = -100;
+    end
+    for (int group = 0; group < THREADS / 8; group++) begin
+      stall_level = ~(32'hff << (8 * group));
+
+      // Kept targets of earlier traps can leave most of a window behind its
+      // PC, with few lines requested ahead, so each window restarts first.
+      for (t = 8 * group; t < 8 * group + 8; t++) begin
+        targets = region_starts[t].find(item) with (item - region_start[t] < 31'd640 &&
+                                                    (item[30:3] + 28'd24 <= stream[t].pc[30:3] ||
+                                                     item[30:3] >= stream[t].pc[30:3] + 28'd24));
+        fresh_line[t] = stream[t].pc[30:3];
+        if (targets.size() > 0) begin
+          fresh_line[t] = targets[random_below(targets.size())][30:3];
+          schedule_trap(cycle + 2 + t % 8, t, {fresh_line[t], 3'd0});
+        end
+      end
+      wait_cycles(24);
+      for (int i = 0; i < 800; i++) begin
+        @(cycle_done);
+
+        // Caught when the operation issued on the old path
+        finished = 1'b1;
+        for (t = 8 * group; t < 8 * group + 8; t++) begin
+          if (sent_cycle[t] == cycle - 8 && kills[t][sent_path[t]].count > 0) count[t]++;
+          if (count[t] < 2 || stream[t].pc[30:3] < fresh_line[t] + 28'd18) finished = 1'b0;
+        end
+        if (finished) break;
+
+        for (int k = 0; k < 8; k++) begin
+          t = 8 * group + (i + k) % 8;
+          if (count[t] >= 2 || last_live_cycle[t] != cycle - 1 || stream[t].waiting || owed_count(t) > 0 ||
+              last_redirect_cycle[t] > cycle - 16) continue;
+          next_end = stream[t].pc + 31'(stream[t].length(image));
+          if (next_end[30:3] == stream[t].pc[30:3] || stream[t].predict(image).waits) continue;
+          targets = region_starts[t].find(item) with (item[30:3] == next_end[30:3] && item[30:3] < previous_line[t] &&
+                                                      item + 31'd8 < region_end[t]);
+          if (targets.size() == 0) continue;
+          sent_path[t] = stream[t].path;
+          sent_cycle[t] = cycle;
+          schedule_trap(cycle, t, targets[random_below(targets.size())]);
+          break;
+        end
+      end
+    end
+    stall_level = 32'h0;
+    for (t = 0; t < THREADS; t++) begin
+      if (count[t] == 0) fail($sformatf("thread %0d had no operation that ended a line selected before a trap", t));
+      if (stream[t].pc[30:3] < fresh_line[t] + 28'd18) begin
+        fail($sformatf("thread %0d did not run 18 lines past line %07h, where its window restarted (pc %08h)",
+                       t, fresh_line[t], {stream[t].pc, 1'b0}));
+      end
+    end
+  endtask
+
   // Every thread is sent to a line of each slot in turn, alternating
   // between two regions, so that the line is never buffered and the slot
   // holds the other region's code.
@@ -3055,6 +3196,7 @@ module decode_cluster_tb;
     loop_phase();
     straight_phase();
     line_end_traps();
+    kept_line_end_traps();
     miss_sweep();
     fence_phase_all();
     slide_phase();
