@@ -24,8 +24,8 @@ test or run that covers it. Bench runs are named by their ``+test`` plusarg.
        cycles. The pool is 32 credits, enough for r = 2, and returned credits
        are spent in the cycle after they arrive.
      - ``workload`` (FIGURE ops_per_cycle, credits returned at r = 2) and
-       ``credits`` (pool empty, late returns, never exceeded),
-       fault ``credit_pool_halved``
+       ``credits`` (pool empty, late returns, never exceeded, each credit
+       spent in the cycle after it returns), fault ``credit_pool_halved``
    * - R2
      - A redirect to a 32-bit instruction that straddles two words needs a
        second read five or more cycles later, so the operation arrives in

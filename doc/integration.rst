@@ -68,7 +68,7 @@ below.
      - 131.8 ps
      - 115.5 ps
 
-These figures come from the views of release run 10 (commit 6005ca7), and
+These figures come from the views of release run 11 (commit 0b47f54), and
 they move with every new layout. Take them from the views that are handed over
 with the layout, never from this table.
 
@@ -190,7 +190,7 @@ The sign-off analysis feeds each net over all its M7 straps and loads every
 cell with its power on the simulated workload at TT, 62.3 mW in all. Each
 SRAM carries its Liberty power at that activity (2.6 mW) plus the 3.5 mW of
 the specification, 6.1 mW. The worst drop was 6.5 mV (0.94%) on VDD and
-6.4 mV (0.91%) on VSS, both beside an SRAM (release run 10). The block therefore
+6.4 mV (0.91%) on VSS, both beside an SRAM (release run 11). The block therefore
 takes under a third of its 3% budget, and the chip grid must deliver the
 straps within the rest of the chip's limit.
 

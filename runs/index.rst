@@ -94,9 +94,18 @@ Runs
      - 0
      - 0 router, 0 counted at sign-off
      - 6,855
-   * - `10 <10_release_1_0.rst>`_
+   * - `10 <10_release_bars.rst>`_
      - 6005ca7
      - clean checkout, full sign-off with release bars, PASS
+     - +103.4
+     - 0
+     - +6.0 (FF)
+     - 0
+     - 0 router, 0 counted at sign-off
+     - 6,855
+   * - `11 <11_release_1_0.rst>`_
+     - 0b47f54
+     - clean checkout, full sign-off with release bars, PASS (release 1.0)
      - +103.4
      - 0
      - +6.0 (FF)
@@ -106,4 +115,4 @@ Runs
 
 Slack is setup at SS in ``func``, with ideal clocks before the clock tree
 (runs 01 to 03), extracted in the flow after routing (run 04) and from the
-sign-off command (runs 05 to 07, 09 and 10).
+sign-off command (runs 05 to 07 and 09 to 11).

@@ -1,14 +1,17 @@
-Run 10: release 1.0 from a clean checkout
+Run 11: release 1.0 from a clean checkout
 =========================================
 
-This is the release run of the fixed RTL. A fresh clone of commit 6005ca7
-with an empty build folder ran ``make release``: synthesis, the seven-layer
+This is the release run of release 1.0. A fresh clone of commit 0b47f54,
+the last change of the RTL, bench or flow, with an empty build folder ran
+``make release``: synthesis, the seven-layer
 set-up and every layout stage to GDS, the full sign-off in both modes at
 every corner with the sign-off command's release bars, compared with the
 record of run 09, and then every own step of ``make signoff``. Nothing was
-reused from an earlier build. The run took 75 minutes in all, with bench
-jobs of four threads beside it: GDS was ready after 7 minutes, the sign-off
-command took 57 minutes at ``-j 6``, and the own steps 11 minutes.
+reused from an earlier build. The run took 64 minutes in all, with CI of the
+same commit beside it for its first 13 minutes: GDS was ready after
+6 minutes, the sign-off command took 49 minutes at ``-j 6``, and the own
+steps 9 minutes. CI of commit 0b47f54 passed all 12 steps in 12 minutes 28
+seconds on a clean clone.
 
 The verdict line::
 
@@ -40,7 +43,7 @@ cell count). Every own step passed:
    * - timing excerpts
      - every class's slack equal to the sign-off slack at its endpoint,
        the paths through the SRAM aside (``10_timing_func_ss.txt``,
-       ``10_timing_func_ff.txt``)
+       ``10_timing_func_ff.txt``, equal in both runs)
    * - scan shift through the 11 chains of the final netlist
      - SCAN SHIFT PASS
    * - hand-off views and their checks
@@ -55,15 +58,16 @@ cell count). Every own step passed:
 Figures
 -------
 
-The final DEF is byte for byte the DEF of run 09, so every layout figure
-equals that run's (see ``09_frozen_outline.rst`` for the figures against
-release run 07). In short:
+Commit 0b47f54 changes only the bench against run 10's commit, and the
+final DEF is byte for byte the DEF of runs 09 and 10, so every layout figure
+equals theirs (see ``09_frozen_outline.rst`` for the figures against release
+run 07). In short:
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - run 10
+     - run 11
    * - setup at SS / TT / FF in ``func``
      - +103.4 / +231.6 / +283.1 ps
    * - hold at SS / TT / FF
@@ -87,10 +91,10 @@ workload's, and the sign-off analysis with the workload's activity gives
 What was not run, and what stays open
 -------------------------------------
 
-- Mutants: 29 of 30 (all) and 18 of 20 (control), above the bars of 85% and
-  70%. Survivors are 18 (thread 30's line advance), 101 (listed with its
-  argument in ``07_release_1_0.rst``) and 102 (a bank rank term of the
-  select grant).
+- Mutants: 30 of 30 (all) and 19 of 20 (control). The survivor is 101,
+  listed with its argument in ``07_release_1_0.rst``. The credits run's
+  new checks catch 102 and the threads run's dead write-back phase catches
+  18 (commit 0b47f54).
 - The 10 mutants that the sign-off command sets aside by rule (a RAM's idle
   pins, unused reads, the order of words, scan mode) were not judged.
 - Equivalence compares with ``scan_en`` held at 0, so the scan outputs are
