@@ -50,7 +50,7 @@ FLOW_COMMON = flow/setup.tcl $(PLATFORM) $(SDC) $(PNR_TOOL_FILES)
 
 .PHONY: ci synth platform floorplan place cts route final gds power equiv early check-floorplan check-flow \
     scan-shift reset-known check-own-cases check-own handoff check-handoff-cases bench signoff release signoff-run \
-    scan-shift-final cell-report timing-excerpts clean
+    scan-shift-final cell-report timing-excerpts regress regress-ci clean
 
 # SYNTHESIS
 synth:
@@ -147,6 +147,21 @@ check-flow: place
 bench:
 	signoff run $(CONFIG) --only $(BENCH_CHECKS) --out build/signoff_bench
 
+# REGRESSION
+# Each bench run over a list of seeds in both simulators, at a pinned job
+# count, each run under a time-out. The table goes to build/regress. The CI
+# slice runs three further seeds in Verilator and then a fault patch, which
+# must make the regression fail.
+REGRESS_JOBS = 12
+REGRESS_FLAGS =
+
+regress:
+	python3 tools/regress.py --jobs $(REGRESS_JOBS) $(REGRESS_FLAGS)
+
+regress-ci:
+	python3 tools/regress.py --jobs $(REGRESS_JOBS) --work build/regress_ci --verilator-seeds 200-202 --simulator-seeds none
+	bash tests/cases/regress_bad_input.sh
+
 # OWN CHECKS
 # The scan shift and reset simulations, and the checks of the targets that
 # the sign-off command does not measure. Each must first fail on its bad
@@ -216,7 +231,7 @@ check-handoff-cases:
 
 # CI
 # Every step runs, so that one failure does not hide the others.
-CI_STEPS = bench synth platform floorplan place equiv early check-floorplan check-flow \
+CI_STEPS = bench regress-ci synth platform floorplan place equiv early check-floorplan check-flow \
     reset-known scan-shift check-own-cases
 
 ci:
