@@ -2451,6 +2451,91 @@ module decode_cluster_tb;
     drain(600);
   endtask
 
+  // A jump at the end of line 1 of a new window goes to line 8, which has
+  // been requested, so the window is kept with eight lines behind the PC.
+  // Line 16 takes the slot of line 0 and comes late, and the thread must
+  // wait for it there, not read line 0 from the slot.
+  task automatic far_kept_jump(int t);
+    bit [31:0] base;
+    bit [31:0] target;
+    bit [27:0] late_line;
+    int        guard;
+
+    base = 32'h0580_0000 + 32'(t) * 32'h1000;
+    target = base + 32'h80;
+    late_line = 28'(base[31:4] + 16);
+    set_region(t, base, 24 * 16);
+    region_starts[t].delete();
+    write_straight(image, base, 28, 50);
+    image.write_word(base + 28, encode_jump(base + 28, target, 5'd0));
+    write_straight(image, base + 32, int'(target - base) - 32, 50);
+    write_straight(image, target, int'(base + 24 * 16 - target) - 4, 50);
+    image.write_word(base + 24 * 16 - 4, encode_jump(base + 24 * 16 - 4, target, 5'd0));
+    slow_line_delay[line_key(t, late_line)] = 250;
+    target_mode[t] = TARGET_PROGRAM;
+    hold_owed[t] = 1'b1;
+    start_threads(32'h1 << t);
+
+    // Window full before the jump is taken
+    wait_waiting(t);
+    wait_fabric_idle(t, 8);
+    hold_owed[t] = 1'b0;
+    release_owed(t, 1'b0, 0);
+
+    guard = 0;
+    while (stream[t].pc[30:3] <= late_line) begin
+      @(cycle_done);
+      guard++;
+      if (guard > 1500) fail($sformatf("thread %0d did not run past line %07h", t, late_line));
+    end
+    slow_line_delay.delete();
+    stop_threads(32'h1 << t);
+    wait_cycles(30);
+    drain(600);
+  endtask
+
+  // A trap to the line just below the base of a new window, two or four
+  // lines into it. That line was never requested, so the window restarts
+  // there and the thread runs on.
+  task automatic below_base_trap(int t);
+    bit [31:0] base;
+    bit [27:0] first_line;
+    int        guard;
+
+    for (int lines_in = 2; lines_in <= 4; lines_in += 2) begin
+      base = 32'h05a0_0000 + 32'(t) * 32'h1000 + 32'(lines_in) * 32'h200;
+      first_line = 28'(base[31:4] + 4);
+      write_straight(image, base, 48, 50);
+      write_straight(image, base + 48, 16, 50);
+      write_straight(image, base + 64, 28 * 16 - 4, 50);
+      image.write_word(base + 32 * 16 - 4, encode_jump(base + 32 * 16 - 4, base, 5'd0));
+      set_region(t, base + 64, 28 * 16);
+      region_starts[t].delete();
+      target_mode[t] = TARGET_PROGRAM;
+      start_threads(32'h1 << t);
+
+      guard = 0;
+      while (start_unconfirmed[t] || stream[t].pc[30:3] != 28'(first_line + lines_in)) begin
+        @(cycle_done);
+        guard++;
+        if (guard > 800) fail($sformatf("thread %0d did not reach line %0d of its window", t, lines_in));
+      end
+      schedule_trap(cycle + 1, t, {28'(first_line - 1), 3'd0});
+      wait_cycles(2);
+      wait_live_op(t);
+      wait_cycles(40);
+      stop_threads(32'h1 << t);
+      wait_cycles(30);
+      drain(600);
+    end
+  endtask
+
+  task automatic window_edge_cases();
+    far_kept_jump(2);
+    below_base_trap(30);
+    fence_phase(3, 1);
+  endtask
+
   task automatic test_fills();
     fill_storm();
     fill_delay_min = 2;
@@ -2471,6 +2556,7 @@ module decode_cluster_tb;
     reenable_phase(7, 3);
     fence_room_phase(14);
     unrequested_run_phase(12);
+    window_edge_cases();
     wait_cycles(50);
     $display("fills: %0d requests, %0d lines, %0d FENCE.I, %0d live operations", requests_total, lines_total, fences_done, live_total);
   endtask
@@ -2520,6 +2606,61 @@ module decode_cluster_tb;
   endtask
 
   // CREDITS
+  // Threads 6 and 14 share bank 6 and wait for credits, which come back one
+  // at a time. Thread 14 is stalled in the cycle before each credit can be
+  // spent, so that the bank sees thread 6 alone in a cycle with no credit.
+  // That cycle must not pass the turn on, or thread 14 takes every credit
+  // and thread 6 never issues. Lines come back within a few cycles, so the
+  // fill writes to the bank fall between the credits.
+  task automatic bank_share_phase();
+    bit [31:0] mask;
+    bit [31:0] base;
+    int        guard;
+
+    mask = 32'h0000_4040;
+    for (int t = 6; t <= 14; t += 8) begin
+      base = 32'h0018_0000 + 32'(t) * 32'h1000;
+      set_region(t, base, 1024);
+      region_starts[t].delete();
+      write_straight(image, base, 1020, 0);
+      image.write_word(base + 1020, encode_jump(base + 1020, base, 5'd0));
+      target_mode[t] = TARGET_PROGRAM;
+    end
+    credit_delay_min = 2;
+    credit_delay_max = 2;
+    fill_delay_min = 2;
+    fill_delay_max = 6;
+    liveness_off = 1'b1;
+    credit_hold = 1'b1;
+    credit_release = 0;
+    start_threads(mask);
+
+    // Pool spent, then both windows full
+    guard = 0;
+    while (issued_total - returned_total < CREDITS) begin
+      @(cycle_done);
+      guard++;
+      if (guard > 400) fail("threads 6 and 14 did not spend the credit pool");
+    end
+    wait_fabric_idle(6, 8);
+    wait_fabric_idle(14, 8);
+    liveness_off = 1'b0;
+
+    for (int round = 0; round < 30; round++) begin
+      wait_cycles(22);
+      stall_level[14] = 1'b1;
+      wait_cycles(1);
+      stall_level[14] = 1'b0;
+      credit_release = 1;
+      wait_cycles(1);
+    end
+
+    credit_hold = 1'b0;
+    stop_threads(mask);
+    wait_cycles(40);
+    drain(600);
+  endtask
+
   task automatic test_credits();
     int    issued_before;
     int    now;
@@ -2639,6 +2780,7 @@ module decode_cluster_tb;
     drain(600);
     check_credits_register("after the pool refilled");
     check_register(12'h008, 32'(CREDITS), "CREDITS when idle");
+    bank_share_phase();
   endtask
 
   // HANDSHAKES
@@ -2696,6 +2838,54 @@ module decode_cluster_tb;
   endtask
 
   // REGISTERS
+  // Distinct START values written from thread 31 down to thread 0 and read
+  // back, so that a write that also reaches a higher register shows.
+  task automatic start_descending();
+    bit [31:0] value;
+    value = random32();
+    b_results.delete();
+    for (int t = THREADS - 1; t >= 0; t--) queue_write(12'h080 + 12'(4 * t), value ^ {26'd0, 5'(t), 1'b0});
+    wait_writes(THREADS);
+    b_results.delete();
+    r_results.delete();
+    for (int t = 0; t < THREADS; t++) queue_read(12'h080 + 12'(4 * t));
+    wait_reads(THREADS);
+    r_results.delete();
+  endtask
+
+  // Thread 29 is disabled while it owes a redirect and enabled again, so
+  // its start waits for that redirect. The redirect goes elsewhere and must
+  // change only the path count, and the thread then starts at START.
+  task automatic owed_restart_phase(int t);
+    bit [31:0] data;
+    bit [1:0]  resp;
+
+    setup_loop(t, 32'h0019_0000 + 32'(t) * 32'h400, 128, 3, 6, 50, 0);
+    redirect_delay_min = 2;
+    redirect_delay_max = 2;
+    start_threads(32'h1 << t);
+    wait_cycles(100);
+    hold_owed[t] = 1'b1;
+    while (stream[t].waiting) @(cycle_done);
+    wait_waiting(t);
+    wait_cycles(4);
+    if (owed_count(t) != 1) fail($sformatf("thread %0d has no held redirect", t));
+    stop_threads(32'h1 << t);
+    wait_cycles(30);
+    start_threads(32'h1 << t);
+    wait_cycles(30);
+    reg_read(12'h004, data, resp);
+    if (data[t]) fail($sformatf("RUNNING bit %0d is set although the thread owes a redirect after its re-enable", t));
+    release_owed(t, 1'b1, 31'(32'h0004_0000 >> 1));
+    hold_owed[t] = 1'b0;
+    wait_live_op(t);
+    wait_cycles(20);
+    check_register(12'h004, expected_running(), "RUNNING after the restart");
+    stop_threads(32'h1 << t);
+    wait_cycles(40);
+    drain(600);
+  endtask
+
   task automatic test_registers();
     bit [31:0] old_value;
     int        count;
@@ -2851,6 +3041,8 @@ module decode_cluster_tb;
       r_results.delete();
     end
 
+    start_descending();
+    owed_restart_phase(29);
     $display("registers: %0d writes, %0d reads", axi_writes, axi_reads);
   endtask
 
