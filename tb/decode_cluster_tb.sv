@@ -250,6 +250,7 @@ module decode_cluster_tb;
   int         fill_delay_max = 12;
   int         fill_gap_percent = 0;
   int         fill_req_ready_percent = 100;
+  bit         fill_req_answer;          // ready only after a cycle with fill_req_valid high
   int         outstanding_req [THREADS];
   int         requests_total;
   int         lines_total;
@@ -506,7 +507,7 @@ module decode_cluster_tb;
       fill_req_ready = 1'b0;
       offering = 1'b0;
     end else begin
-      fill_req_ready = chance(fill_req_ready_percent);
+      fill_req_ready = chance(fill_req_ready_percent) && (previous_req_valid || !fill_req_answer);
       // Out of order, but only among the four lines due longest, so none starves.
       if (!offering && !chance(fill_gap_percent)) begin
         foreach (fill_pending[i]) begin
@@ -2451,6 +2452,72 @@ module decode_cluster_tb;
     drain(600);
   endtask
 
+  // A thread is disabled while lines 4 to 7 of its window wait in the
+  // fabric, its code is rewritten and it is enabled again at the same
+  // START. Those lines hold the old code of lines in the new window and
+  // their new requests come late, so the start must wait until the held
+  // lines are back.
+  task automatic held_restart_phase();
+    int        threads [2] = '{14, 31};
+    int        t;
+    bit [31:0] base;
+    bit [27:0] first_held;
+    int        held;
+    int        guard;
+
+    foreach (threads[i]) begin
+      t = threads[i];
+      base = 32'h0580_0000 + 32'(t) * 32'h1000;
+      first_held = 28'(base[31:4] + 4);
+      set_region(t, base, 256);
+      region_starts[t].delete();
+      write_straight(image, base, 252, 50);
+      image.write_word(base + 252, encode_jump(base + 252, base, 5'd0));
+      target_mode[t] = TARGET_PROGRAM;
+      for (int k = 0; k < 4; k++) hold_line[line_key(t, first_held + 28'(k))] = 1'b1;
+      start_threads(32'h1 << t);
+
+      // Waiting at line 4 with only the held lines outstanding
+      guard = 0;
+      forever begin
+        @(cycle_done);
+        held = 0;
+        foreach (fill_pending[j]) begin
+          if (fill_pending[j].held && fill_pending[j].thread == t) held++;
+        end
+        if (held == 4 && outstanding_req[t] == 4 && stream[t].pc[30:3] >= first_held - 28'd1) break;
+        guard++;
+        if (guard > 600) fail($sformatf("thread %0d: held restart set-up did not settle", t));
+      end
+      wait_cycles(20);
+      stop_threads(32'h1 << t);
+      wait_cycles(30);
+
+      // New code and late lines, then the old lines after the enable
+      write_straight(image, base, 252, 50);
+      image.write_word(base + 252, encode_jump(base + 252, base, 5'd0));
+      for (int k = 0; k < 4; k++) slow_line_delay[line_key(t, first_held + 28'(k))] = 120;
+      update_enable(32'h1 << t, 32'h0);
+      wait_cycles(40);
+      foreach (fill_pending[j]) begin
+        if (fill_pending[j].held && fill_pending[j].thread == t) begin
+          fill_pending[j].held = 1'b0;
+          fill_pending[j].due = cycle;
+        end
+      end
+      guard = 0;
+      while (stream[t].pc[30:3] < first_held + 28'd5) begin
+        @(cycle_done);
+        guard++;
+        if (guard > 600) fail($sformatf("thread %0d did not run past line %07h after its restart", t, first_held + 28'd4));
+      end
+      slow_line_delay.delete();
+      stop_threads(32'h1 << t);
+      wait_cycles(30);
+      drain(600);
+    end
+  endtask
+
   task automatic test_fills();
     fill_storm();
     fill_delay_min = 2;
@@ -2471,6 +2538,7 @@ module decode_cluster_tb;
     reenable_phase(7, 3);
     fence_room_phase(14);
     unrequested_run_phase(12);
+    held_restart_phase();
     wait_cycles(50);
     $display("fills: %0d requests, %0d lines, %0d FENCE.I, %0d live operations", requests_total, lines_total, fences_done, live_total);
   endtask
@@ -2642,6 +2710,35 @@ module decode_cluster_tb;
   endtask
 
   // HANDSHAKES
+  // The fabric raises fill_req_ready only in the cycle after one with
+  // fill_req_valid high, and then at random, so a request that follows an
+  // idle cycle is always offered with ready low. Eight threads run straight
+  // code, which gives requests one at a time, and a transfer often leaves
+  // the request register empty.
+  task automatic answered_ready_phase();
+    bit [31:0] base;
+    for (int t = 0; t < 8; t++) begin
+      base = 32'h000b_0000 + 32'(t) * 32'h1000;
+      set_region(t, base, 2048);
+      region_starts[t].delete();
+      write_straight(image, base, 2044, 50);
+      image.write_word(base + 2044, encode_jump(base + 2044, base, 5'd0));
+      target_mode[t] = TARGET_PROGRAM;
+    end
+    fill_req_answer = 1'b1;
+    fill_req_ready_percent = 60;
+    fill_delay_min = 1;
+    fill_delay_max = 20;
+    start_threads(32'h0000_00ff);
+    for (int t = 0; t < 8; t++) wait_live_op(t);
+    wait_cycles(600);
+    stop_threads(32'h0000_00ff);
+    wait_cycles(40);
+    fill_req_answer = 1'b0;
+    fill_req_ready_percent = 100;
+    drain(800);
+  endtask
+
   task automatic test_handshake();
     for (int t = 0; t < THREADS; t++) begin
       setup_loop(t, 32'h0009_0000 + 32'(t) * 32'h400, random_range(160, 320), 3, 8, 50, 3);
@@ -2691,6 +2788,7 @@ module decode_cluster_tb;
     fill_req_ready_percent = 100;
     fill_gap_percent = 0;
     drain(800);
+    answered_ready_phase();
     $display("handshake: %0d requests (%0d back to back), %0d lines, %0d AXI writes, %0d reads",
              requests_total, back_to_back_requests, lines_total, axi_writes, axi_reads);
   endtask
@@ -3188,6 +3286,42 @@ module decode_cluster_tb;
     end
   endtask
 
+  // The slide of slide_phase on the upper 16 threads, in two rounds with
+  // the window base at slot t + 13 and then t + 14 (mod 16). A slide must
+  // clear the base slot alone.
+  task automatic upper_slide_phase();
+    bit [31:0] base;
+    for (int round = 0; round < 2; round++) begin
+      stop_threads(32'hffff_ffff);
+      wait_cycles(40);
+      drain(800);
+      for (int t = 16; t < THREADS; t++) begin
+        base = 32'h0720_0000 + 32'(t) * 32'h1000 + 32'((t + 13 + round) % 16) * 32'h10;
+        set_region(t, base, 24 * 16);
+        write_straight(image, base, 6 * 16 + 12, 50);
+        image.write_word(base + 6 * 16 + 12, encode_jump(base + 6 * 16 + 12, base + 15 * 16 + 14, 5'd0));
+        write_straight(image, base + 7 * 16, 8 * 16 + 14, 50);
+        image.write_word(base + 15 * 16 + 14, random_plain32());
+        write_straight(image, base + 16 * 16 + 2, 6 * 16 + 10, 50);
+        image.write_word(base + 22 * 16 + 12, encode_jump(base + 22 * 16 + 12, base + 16 * 16 + 2, 5'd0));
+        target_mode[t] = TARGET_PROGRAM;
+        start_address[t] = base;
+      end
+      redirect_delay_min = 400;
+      redirect_delay_max = 400;
+      start_threads(32'hffff_0000);
+      wait_cycles(800);
+      redirect_delay_min = 2;
+      redirect_delay_max = 2;
+      for (int t = 16; t < THREADS; t++) begin
+        if (stream[t].pc[30:3] < 28'(start_address[t][31:4] + 16)) begin
+          fail($sformatf("thread %0d did not run past the slid window with its base at slot %0d (pc %08h)",
+                         t, start_address[t][7:4], {stream[t].pc, 1'b0}));
+        end
+      end
+    end
+  endtask
+
   task automatic test_threads();
     fill_delay_min = 2;
     fill_delay_max = 8;
@@ -3200,6 +3334,7 @@ module decode_cluster_tb;
     miss_sweep();
     fence_phase_all();
     slide_phase();
+    upper_slide_phase();
     stop_threads(32'hffff_ffff);
     wait_cycles(40);
     drain(800);
