@@ -198,6 +198,8 @@ module decode_cluster_tb;
   bit         exact_gap [THREADS];
   int         worst_latency;
   int         latency_count;
+  int         latency_contended;        // first operations after a redirect that met a fill of their bank
+  bit         latency_measured [bit [30:0]];
   int         last_live_cycle [THREADS];
   bit         last_live_straddle [THREADS];
   bit         last_live_fresh [THREADS];
@@ -265,6 +267,7 @@ module decode_cluster_tb;
   int         slow_line_delay [bit [32:0]];
   bit         hold_line [bit [32:0]];
   int         line_written [bit [32:0]];  // cycle of the last fill of each line
+  int         bank_fill_cycle [8] = '{default: -100};  // cycle of the last line taken for each bank
   logic       previous_req_valid;
   logic       previous_req_ready;
   int         request_taken [3];        // cycles of the last three request transfers, newest first
@@ -648,6 +651,14 @@ module decode_cluster_tb;
     end
   endfunction
 
+  // The redirect and straight-code figures hold only without contention for
+  // the bank. The pins do not show when a line is written, so a line for the
+  // thread's bank taken from eight cycles before the reference on counts as
+  // contention: that covers the skid buffer and a one-cycle hold behind it.
+  function automatic bit bank_contended(int t, int since);
+    return bank_fill_cycle[t % 8] >= since - 8;
+  endfunction
+
   function automatic void check_live(operation_t op, int now);
     thread_stream s;
     operation_t   expected;
@@ -689,7 +700,10 @@ module decode_cluster_tb;
         fail($sformatf("thread %0d: first operation of the new path %0d cycles after the redirect, earliest is %0d%s",
                        t, latency, 6 + int'(straddle), compare_ops(op, expected)));
       end
-      if (exact_latency[t]) begin
+      if (exact_latency[t] && bank_contended(t, last_redirect_cycle[t])) begin
+        latency_contended++;
+      end else if (exact_latency[t]) begin
+        latency_measured[s.pc] = 1'b1;
         if (latency != 6 + int'(straddle)) begin
           fail($sformatf("thread %0d: redirect to buffered pc %08h reached the issue pins after %0d cycles, expected %0d%s",
                          t, {s.pc, 1'b0}, latency, 6 + int'(straddle), compare_ops(op, expected)));
@@ -705,7 +719,7 @@ module decode_cluster_tb;
       if (now - last_live_cycle[t] < (last_live_straddle[t] ? 3 : 4)) begin
         fail($sformatf("thread %0d: two live operations %0d cycles apart", t, now - last_live_cycle[t]));
       end
-      if (exact_gap[t] && !last_live_fresh[t] && now - last_live_cycle[t] != 4) begin
+      if (exact_gap[t] && !last_live_fresh[t] && !bank_contended(t, last_live_cycle[t]) && now - last_live_cycle[t] != 4) begin
         fail($sformatf("thread %0d: straight buffered code issued %0d cycles after the previous operation, expected 4",
                        t, now - last_live_cycle[t]));
       end
@@ -988,6 +1002,7 @@ module decode_cluster_tb;
       if (offer.thread == trace_thread) $display("cycle %0d: line t%0d %07h written to the fill port", now, offer.thread, offer.line);
       outstanding_req[offer.thread]--;
       line_written[line_key(offer.thread, offer.line)] = now;
+      bank_fill_cycle[offer.thread % 8] = now;
       lines_total++;
       offering = 1'b0;
     end
@@ -1627,7 +1642,7 @@ module decode_cluster_tb;
         end
       end
     end
-    targets.shuffle();
+    shuffle_targets(targets);
     foreach (targets[i]) target_list[t].push_back(targets[i]);
     target_mode[t] = TARGET_LIST;
     exact_latency[t] = 1'b1;
@@ -1639,14 +1654,50 @@ module decode_cluster_tb;
     wait_waiting(t);
     wait_live_op(t);
     wait_cycles(20);
+    remeasure_targets(t, targets);
     if (latency_count < 32) fail($sformatf("only %0d redirect latencies measured", latency_count));
-    $display("redirect: %0d redirects measured, worst %0d cycles", latency_count, worst_latency);
+    $display("redirect: %0d redirects measured, worst %0d cycles, %0d met a fill of the bank", latency_count, worst_latency,
+             latency_contended);
     $display("FIGURE redirect_cycles %0d", worst_latency);
     if (worst_latency > 7) fail($sformatf("redirect latency %0d exceeds 7 cycles", worst_latency));
     exact_latency[t] = 1'b0;
     exact_gap[t] = 1'b0;
     target_mode[t] = TARGET_PROGRAM;
     straddle_late_line(t);
+  endtask
+
+  // The bench's own generator orders the targets, so that a seed gives the
+  // same run in every simulator and with every simulator seed.
+  function automatic void shuffle_targets(ref bit [30:0] targets[$]);
+    bit [30:0] swap;
+    int        j;
+    for (int i = targets.size() - 1; i > 0; i--) begin
+      j = random_below(i + 1);
+      swap = targets[i];
+      targets[i] = targets[j];
+      targets[j] = swap;
+    end
+  endfunction
+
+  // A target whose first operation met a fill of its bank was not timed, so
+  // it is sent again until every target has been timed, 32 times in all.
+  task automatic remeasure_targets(int t, bit [30:0] targets[$]);
+    bit [30:0] missing[$];
+    for (int round = 0; round < 4; round++) begin
+      missing = targets.find(item) with (!latency_measured.exists(item));
+      if (missing.size() == 0 && latency_count >= 32) return;
+      if (missing.size() == 0) missing = targets;
+      shuffle_targets(missing);
+      foreach (missing[i]) target_list[t].push_back(missing[i]);
+      while (target_list[t].size() > 0) wait_cycles(1);
+      wait_waiting(t);
+      wait_live_op(t);
+      wait_cycles(20);
+    end
+    missing = targets.find(item) with (!latency_measured.exists(item));
+    if (missing.size() > 0) begin
+      fail($sformatf("redirect to %08h met a fill of its bank every time it was sent", {missing[0], 1'b0}));
+    end
   endtask
 
   // A 32-bit instruction in the last halfword of line 1 needs line 2 as
@@ -1704,8 +1755,10 @@ module decode_cluster_tb;
     return image.decode_at(s.pc + 31'(s.length(image)));
   endfunction
 
-  // A block start from which the trap phase's search succeeds at once.
-  function automatic bit [30:0] approach_start(int t, int d, bit branch_kind);
+  typedef bit [30:0] pc_queue_t[$];
+
+  // Instruction starts from which the trap phase's search succeeds at once.
+  function automatic pc_queue_t approach_starts(int t, int d, bit branch_kind);
     bit [30:0]  found[$];
     bit [30:0]  pc;
     operation_t op [3];
@@ -1723,23 +1776,80 @@ module decode_cluster_tb;
       end
       if (!op[0].waits && good) found.push_back(region_starts[t][i]);
     end
+    return found;
+  endfunction
+
+  function automatic bit [30:0] approach_start(int t, int d, bit branch_kind);
+    pc_queue_t found;
+    found = approach_starts(t, d, branch_kind);
     if (found.size() == 0) return random_region_start(t);
     return found[random_below(found.size())];
   endfunction
+
+  // Every search of the trap phase needs an approach in the program: a
+  // branch after one and after two plain operations, among others.
+  function automatic bit trap_loop_complete(int t);
+    for (int d = 0; d < 4; d += 3) begin
+      for (int k = 0; k < 2; k++) begin
+        if (approach_starts(t, d, k == 1).size() == 0) return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  // Waits until the thread has just issued a live operation that fits a
+  // trap d cycles later. Loops of the program can avoid every fit, a jump
+  // to itself among them, so the thread is steered by a trap to an approach
+  // after a few misses, or after a while with no live operation to test.
+  task automatic find_trap_point(int t, int d, bit branch_kind);
+    operation_t next_op;
+    operation_t later_op;
+    bit         good;
+    int         guard;
+    int         misses;
+    int         stuck;
+
+    guard = 0;
+    misses = 0;
+    stuck = 0;
+    forever begin
+      @(cycle_done);
+      guard++;
+      stuck++;
+      if (guard > 3000) fail("trap phase found no suitable operation");
+      if (last_live_cycle[t] == cycle - 1 && !stream[t].waiting && owed_count(t) == 0) begin
+        next_op = stream[t].predict(image);
+        later_op = op_after_next(t);
+        if (d < 3) begin
+          good = branch_kind ? (next_op.op_class == CLASS_BRANCH && !next_op.illegal) : !next_op.waits;
+        end else begin
+          good = !next_op.waits &&
+                 (branch_kind ? (later_op.op_class == CLASS_BRANCH && !later_op.illegal) : !later_op.waits);
+        end
+        if (good) return;
+        misses++;
+      end
+      if ((misses >= 8 || stuck >= 80) && owed_count(t) == 0) begin
+        schedule_trap(cycle + 1, t, approach_start(t, d, branch_kind));
+        wait_cycles(2);
+        misses = 0;
+        stuck = 0;
+      end
+    end
+  endtask
 
   task automatic trap_phases();
     int        t;
     int        d;
     int        now;
     bit        branch_kind;
-    bit        good;
-    operation_t next_op;
-    operation_t later_op;
-    int        guard;
-    int        misses;
 
     t = 2;
-    setup_loop(t, 32'h0003_0000, 112, 3, 6, 50, 0);
+    for (int attempt = 0; attempt < 200; attempt++) begin
+      setup_loop(t, 32'h0003_0000, 112, 3, 6, 50, 0);
+      if (trap_loop_complete(t)) break;
+    end
+    if (!trap_loop_complete(t)) fail("could not build a trap loop with an approach for every search");
     branch_taken_percent = 30;
     redirect_delay_min = 3;
     redirect_delay_max = 3;
@@ -1755,33 +1865,7 @@ module decode_cluster_tb;
       for (d = 0; d < 7; d++) begin
         for (int k = 0; k < 2; k++) begin
           branch_kind = (k == 1);
-          guard = 0;
-          misses = 0;
-          forever begin
-            @(cycle_done);
-            guard++;
-            if (guard > 3000) fail("trap phase found no suitable operation");
-            if (last_live_cycle[t] != cycle - 1 || stream[t].waiting || owed_count(t) > 0) continue;
-            next_op = stream[t].predict(image);
-            later_op = op_after_next(t);
-            if (d < 3) begin
-              good = branch_kind ? (next_op.op_class == CLASS_BRANCH && !next_op.illegal) : !next_op.waits;
-            end else begin
-              good = !next_op.waits &&
-                     (branch_kind ? (later_op.op_class == CLASS_BRANCH && !later_op.illegal) : !later_op.waits);
-            end
-            if (good) break;
-
-            // Taken and fall-through targets can close a loop in which every
-            // branch follows a wait operation, so after many misses a trap
-            // moves the thread to a block start that leads to a fit.
-            misses++;
-            if (misses == 100) begin
-              schedule_trap(cycle + 1, t, approach_start(t, d, branch_kind));
-              wait_cycles(2);
-              misses = 0;
-            end
-          end
+          find_trap_point(t, d, branch_kind);
           schedule_trap(cycle + d, t, random_region_start(t));
           wait_cycles(d + 12);
           wait_fabric_idle(t, 4);
