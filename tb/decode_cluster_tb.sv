@@ -272,6 +272,9 @@ module decode_cluster_tb;
   logic [4:0] previous_req_thread;
   logic [27:0] previous_req_addr;
   int         offer_start_cycle;
+  int         fence_held_requests;      // offered after a FENCE.I reached the pins, formed before its decode
+  bit [27:0]  kept_floor [THREADS];     // highest line requested when a kept trap was sent
+  int         kept_trap_cycle [THREADS] = '{default: -1000};
 
   function automatic bit [32:0] line_key(int thread, bit [27:0] line);
     return {5'(thread), line};
@@ -802,6 +805,7 @@ module decode_cluster_tb;
     bit [27:0] highest;
     bit [27:0] candidate;
     int        formed;
+    int        earliest;
     int        span;
 
     // Under back-pressure a request can reach the pins long after the PC
@@ -857,9 +861,27 @@ module decode_cluster_tb;
       end
       loop_requested[line_key(t, line)] = 1'b1;
     end
+    // FENCE.I stops requests from the cycle after its decode, which is two
+    // cycles before it reaches the pins. A request formed before then can
+    // wait behind a low fill_req_ready and be offered later, so the rule
+    // is applied to the earliest cycle in which the request can have been
+    // formed: after the third transfer before it, and no earlier than the
+    // cycle before fill_req_valid was last low.
+    earliest = request_taken[2] + 1 > request_idle_cycle - 1 ? request_taken[2] + 1 : request_idle_cycle - 1;
+    if (fence_blocked[t] && earliest >= fence_cycle[t] - 1) begin
+      fail($sformatf("thread %0d made a line request after its FENCE.I was decoded: offered in cycle %0d, formed in cycle %0d or later, FENCE.I on the pins in cycle %0d",
+                     t, offer_start_cycle, earliest, fence_cycle[t]));
+    end
     if (fence_blocked[t] && offer_start_cycle > fence_cycle[t]) begin
-      fail($sformatf("thread %0d offered a line request in cycle %0d after its FENCE.I reached the pins in cycle %0d",
-                     t, offer_start_cycle, fence_cycle[t]));
+      fence_held_requests++;
+    end
+
+    // A trap into the requested part of the window keeps the window, so
+    // no line up to the highest one requested is asked for again before
+    // the next redirect.
+    if (last_redirect_cycle[t] == kept_trap_cycle[t] && line <= kept_floor[t]) begin
+      fail($sformatf("thread %0d requested line %07h again after its trap of cycle %0d into the requested part of its window (lines up to %07h requested)",
+                     t, line, kept_trap_cycle[t], kept_floor[t]));
     end
     if (outstanding_req[t] >= 15) begin
       fail($sformatf("thread %0d has a sixteenth line request outstanding", t));
@@ -1109,6 +1131,7 @@ module decode_cluster_tb;
         start_unconfirmed[t] = 1'b1;
         stream[t].enable_rise(shadow_start[t][31:1]);
         add_restart(t, shadow_start[t][31:4]);
+        kept_trap_cycle[t] = -1000;
         idle_cycles[t] = 0;
       end else if (previous_value[t] && !next_value[t]) begin
         stream[t].enable_fall();
@@ -2348,6 +2371,65 @@ module decode_cluster_tb;
     end
   endtask
 
+  // FENCE.I with its redirect late. In the first round it is the second
+  // operation after the start, and fill_req_ready falls once the first line
+  // has been taken, so requests of the burst that follows the start are
+  // still held when the FENCE.I is decoded. It stays low until eight cycles
+  // after the FENCE.I reaches the pins, so they are offered after it and
+  // must be accepted. In the second round the FENCE.I is the last word of
+  // line 6 and fill_req_ready stays high. The line advance of the FENCE.I
+  // itself would then make the thread form a request in the cycle after
+  // the decode, which the request check rejects.
+  task automatic fence_held_request_phase(int t);
+    bit [31:0] base;
+    bit [31:0] fence_at;
+    bit [27:0] fence_line;
+    int        held;
+    int        guard;
+
+    fill_delay_min = 2;
+    fill_delay_max = 5;
+    for (int r = 0; r < 2; r++) begin
+      base = 32'h0580_0000 + 32'(t) * 32'h1000 + 32'(r) * 32'h400;
+      fence_at = base + (r == 0 ? 32'd4 : 32'(16 * 6 + 12));
+      fence_line = fence_at[31:4];
+      set_region(t, base, 256);
+      region_starts[t].delete();
+      image.write_word(base, random_plain32());
+      write_straight(image, base + 4, int'(fence_at - base) - 4, 50);
+      image.write_word(fence_at, encode_i(12'h000, 5'd0, 3'b001, 5'd0, OPCODE_FENCE));
+      write_straight(image, fence_at + 4, int'(base + 252 - fence_at - 4), 50);
+      image.write_word(base + 252, encode_jump(base + 252, base, 5'd0));
+      target_mode[t] = TARGET_PROGRAM;
+      fence_redirect_delay = 60;
+      held = fence_held_requests;
+      start_threads(32'h1 << t);
+
+      guard = 0;
+      while (!fence_blocked[t]) begin
+        if (r == 0 && have_previous[t] && previous_line[t] == base[31:4]) fill_req_ready_percent = 0;
+        @(cycle_done);
+        guard++;
+        if (guard > 1000) fail($sformatf("thread %0d never reached its FENCE.I", t));
+      end
+      if (r == 1 && previous_line[t] > fence_line + 28'd8) begin
+        fail($sformatf("thread %0d had requested up to line %07h, so its FENCE.I at %08h left no room for a request",
+                       t, previous_line[t], fence_at));
+      end
+      wait_cycles(8);
+      fill_req_ready_percent = 100;
+      wait_live_op(t);
+      if (r == 0 && fence_held_requests == held) begin
+        fail($sformatf("no request of thread %0d held by fill_req_ready was offered after its FENCE.I", t));
+      end
+      fence_redirect_delay = 0;
+      wait_cycles(60);
+      stop_threads(32'h1 << t);
+      wait_cycles(30);
+      drain(600);
+    end
+  endtask
+
   // Lines L and L+1 of an old window arrive after the window restarts at
   // L with only L requested. The block holds fill requests of another
   // window with fill_req_ready low, so the thread runs from the last word
@@ -2471,6 +2553,7 @@ module decode_cluster_tb;
     reenable_phase(7, 3);
     fence_room_phase(14);
     unrequested_run_phase(12);
+    fence_held_request_phase(5);
     wait_cycles(50);
     $display("fills: %0d requests, %0d lines, %0d FENCE.I, %0d live operations", requests_total, lines_total, fences_done, live_total);
   endtask
@@ -2642,6 +2725,47 @@ module decode_cluster_tb;
   endtask
 
   // HANDSHAKES
+  // Three reads are taken back to back while rready is low, so the first
+  // one's response waits and the other two stay in the read channel. A
+  // write to the register of the third one arrives behind them and must not
+  // be performed before that read.
+  task automatic reads_ahead_of_write();
+    int        t;
+    int        guard;
+    bit [11:0] address;
+    bit [31:0] old_value;
+
+    t = random_below(THREADS);
+    address = 12'h080 + 12'(4 * t);
+    old_value = shadow_start[t];
+    axi_lock();
+    b_results.delete();
+    r_results.delete();
+    rready_percent = 0;
+    bready_percent = 100;
+    queue_read(12'h008);
+    queue_read(12'h004);
+    queue_read(address);
+    queue_write(address, ~old_value, 4'hf, 6, 6);
+    guard = 0;
+    while (shadow_start[t] == old_value) begin
+      @(reg_cycle_done);
+      guard++;
+      if (guard > 100) fail("write behind the held reads did not arrive");
+    end
+    if (r_expected.size() != 3 || r_results.size() != 0) begin
+      fail($sformatf("write arrived with %0d reads taken and %0d answered, expected 3 and 0",
+                     r_expected.size(), r_results.size()));
+    end
+    repeat (8) @(reg_cycle_done);
+    rready_percent = 100;
+    wait_reads(3);
+    wait_writes(1);
+    b_results.delete();
+    r_results.delete();
+    axi_unlock();
+  endtask
+
   task automatic test_handshake();
     for (int t = 0; t < THREADS; t++) begin
       setup_loop(t, 32'h0009_0000 + 32'(t) * 32'h400, random_range(160, 320), 3, 8, 50, 3);
@@ -2691,6 +2815,7 @@ module decode_cluster_tb;
     fill_req_ready_percent = 100;
     fill_gap_percent = 0;
     drain(800);
+    reads_ahead_of_write();
     $display("handshake: %0d requests (%0d back to back), %0d lines, %0d AXI writes, %0d reads",
              requests_total, back_to_back_requests, lines_total, axi_writes, axi_reads);
   endtask
@@ -2946,40 +3071,70 @@ module decode_cluster_tb;
   // A trap in the cycle after a live operation catches the next one,
   // selected but not issued. Traps are placed where that operation ends
   // its line, so its write-back would also advance the window.
+  //
+  // An owed redirect sent after the first trap of straight_phase can take a
+  // thread back into its loop of loop_phase, where a 32-bit instruction or
+  // the closing jump can span every line end. A thread found outside its
+  // straight code is trapped back into it, where an operation ends at every
+  // line end. Only one trap is scheduled per cycle, because the driver sends
+  // one trap a cycle and drops the rest.
   task automatic line_end_traps();
     int        count [THREADS];
+    int        steer_cycle [THREADS];
+    int        steers;
     int        done;
     int        t;
+    bit        scheduled;
     bit [30:0] next_end;
-    for (t = 0; t < THREADS; t++) count[t] = 0;
+    for (t = 0; t < THREADS; t++) begin
+      count[t] = 0;
+      steer_cycle[t] = -100;
+    end
+    steers = 0;
     done = 0;
-    for (int i = 0; i < 1500 && done < THREADS; i++) begin
+    for (int i = 0; i < 3000 && done < THREADS; i++) begin
       @(cycle_done);
+      scheduled = 1'b0;
       for (int k = 0; k < THREADS; k++) begin
         t = (i + k) % THREADS;
         if (count[t] >= 2 || last_live_cycle[t] != cycle - 1 || stream[t].waiting || owed_count(t) > 0) continue;
         next_end = stream[t].pc + 31'(stream[t].length(image));
         if (next_end[2:0] != 3'd0 || stream[t].predict(image).waits) continue;
         schedule_trap(cycle + 1, t, random_region_start(t));
+        scheduled = 1'b1;
         count[t]++;
         if (count[t] == 2) done++;
         break;
+      end
+
+      // Back into straight code
+      for (int k = 0; k < THREADS && !scheduled; k++) begin
+        t = (i + k) % THREADS;
+        if (count[t] >= 2 || (stream[t].pc >= region_start[t] && stream[t].pc < region_end[t])) continue;
+        if (stream[t].waiting || owed_count(t) > 0 || last_redirect_cycle[t] > cycle - 16 || steer_cycle[t] > cycle - 16) continue;
+        schedule_trap(cycle + 1, t, random_region_start(t));
+        scheduled = 1'b1;
+        steer_cycle[t] = cycle;
+        steers++;
       end
     end
     for (t = 0; t < THREADS; t++) begin
       if (count[t] == 0) fail($sformatf("thread %0d took no trap at the end of a line", t));
     end
+    if (steers > 0) $display("line end traps: %0d traps back into straight code", steers);
   endtask
 
   // The same traps one cycle earlier, so that the operation that ends the
   // line is selected before the redirect and writes back after it, dead.
   // The target is in the next line, and the thread has requested at least
-  // one line beyond it, so the window is kept. The dead write-back must not
-  // move the window, so the next request is still the line after the last
-  // one. The threads take turns in groups of one per bank with the others
-  // stalled, so that the operation is selected four cycles after the one
-  // before it. Each thread then runs on through more lines than its window
-  // holds, so that every slot of the window takes a second line.
+  // one line beyond it, so the window is kept, and no line that was
+  // requested is asked for again before the next redirect. The dead
+  // write-back must not move the window, so the next request is still the
+  // line after the last one. The threads take turns in groups of one per
+  // bank with the others stalled, so that the operation is selected four
+  // cycles after the one before it. Each thread then runs on through more
+  // lines than its window holds, so that every slot of the window takes a
+  // second line.
   task automatic kept_line_end_traps();
     int        count [THREADS];
     int        sent_cycle [THREADS];
@@ -3031,6 +3186,8 @@ module decode_cluster_tb;
           if (targets.size() == 0) continue;
           sent_path[t] = stream[t].path;
           sent_cycle[t] = cycle;
+          kept_floor[t] = previous_line[t];
+          kept_trap_cycle[t] = cycle;
           schedule_trap(cycle, t, targets[random_below(targets.size())]);
           break;
         end
