@@ -40,6 +40,7 @@ module axi_regs #(
     wire [3:0]  write_strobe;
     wire        read_address_valid;
     wire [9:0]  read_address;
+    wire        read_address_more;
     wire        write_fire;
     wire        read_fire;
 
@@ -53,7 +54,8 @@ module axi_regs #(
         .in_data   (axi_awaddr[11:2]),
         .out_valid (write_address_valid),
         .out_ready (write_fire),
-        .out_data  (write_address)
+        .out_data  (write_address),
+        .out_more  ()
     );
 
     rx_channel #(
@@ -66,7 +68,8 @@ module axi_regs #(
         .in_data   ({axi_wstrb, axi_wdata}),
         .out_valid (write_data_valid),
         .out_ready (write_fire),
-        .out_data  ({write_strobe, write_data})
+        .out_data  ({write_strobe, write_data}),
+        .out_more  ()
     );
 
     rx_channel #(
@@ -79,7 +82,8 @@ module axi_regs #(
         .in_data   (axi_araddr[11:2]),
         .out_valid (read_address_valid),
         .out_ready (read_fire),
-        .out_data  (read_address)
+        .out_data  (read_address),
+        .out_more  (read_address_more)
     );
 
     // Address bits [1:0] are ignored, and the credit pool size is fixed by
@@ -93,10 +97,13 @@ module axi_regs #(
     wire read_response_open = ~axi_rvalid | axi_rready;
 
     // A write waits for every read that is already waiting, so a read taken
-    // with or before a write still returns the value before it. A read
-    // performed in the same cycle reads the registers before the edge.
+    // with or before a write still returns the value before it. The read
+    // channel can hold a second read behind the one at its output, and the
+    // write waits for that one too. A read performed in the same cycle reads
+    // the registers before the edge.
     assign read_fire = read_address_valid & read_response_open;
-    assign write_fire = write_address_valid & write_data_valid & write_response_open & (~read_address_valid | read_fire);
+    assign write_fire = write_address_valid & write_data_valid & write_response_open &
+                        (~read_address_valid | (read_fire & ~read_address_more));
 
     // WRITE DECODE
     wire write_hits_enable = (write_address == 10'd0);

@@ -61,7 +61,8 @@ module fill_port (
         .in_data   ({fill_thread, fill_addr, fill_data}),
         .out_valid (head_valid),
         .out_ready (head_take),
-        .out_data  (head_data)
+        .out_data  (head_data),
+        .out_more  ()
     );
 
     wire [4:0]   head_thread = head_data[160:156];

@@ -9,7 +9,8 @@ module rx_channel #(
     input  wire [WIDTH-1:0] in_data,
     output wire             out_valid,
     input  wire             out_ready,
-    output wire [WIDTH-1:0] out_data
+    output wire [WIDTH-1:0] out_data,
+    output wire             out_more
 );
 
     // PIN REGISTER
@@ -45,6 +46,7 @@ module rx_channel #(
 
     assign out_valid = buffered | pin_valid;
     assign out_data = buffered ? entry[head] : pin_data;
+    assign out_more = (count == 2'd2) | (buffered & pin_valid);
 
     always @(posedge clk) begin
         if (push) begin
