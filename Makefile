@@ -23,7 +23,7 @@ NETLIST = $(SYNTH_DIR)/$(TOP).v
 # with the fault patches of the fixes since then applied back. The fixes
 # enter the routed database through the ECO stage, and NETLIST, synthesized
 # from rtl/, is the netlist that the ECO and sign-off follow.
-ECO_FAULTS =
+ECO_FAULTS = tests/faults/write_passes_queued_read.patch
 BASE_DIR = build/base
 BASE_RTL = $(addprefix $(BASE_DIR)/,$(RTL))
 BASE_SYNTH_DIR = build/synth_base

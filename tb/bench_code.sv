@@ -2,7 +2,9 @@ package bench_code;
   import decode_model::*;
 
   // RANDOM NUMBERS
-  // The bench keeps its own generator, so a seed gives the same run in every simulator.
+  // The bench keeps its own generator. Where one argument list draws more
+  // than one number, simulators may draw them in different orders, so one
+  // seed does not always give the same run in Verilator and the simulator.
   bit [31:0] random_state = 32'h2545f491;
 
   function automatic void random_seed(bit [31:0] seed);
