@@ -261,6 +261,7 @@ module decode_cluster_tb;
   bit [27:0]  previous_line [THREADS];
   bit         have_previous [THREADS];
   bit [27:0]  restart_lines [THREADS][16];  // lines at which the window may restart, oldest first
+  int         restart_cycles [THREADS][16]; // cycles of their redirects
   int         restart_count [THREADS];
   bit         loop_locked [THREADS];
   bit         loop_requested [bit [32:0]];
@@ -404,12 +405,14 @@ module decode_cluster_tb;
       drop_restarts(t, 1);
     end
     restart_lines[t][restart_count[t]] = line;
+    restart_cycles[t][restart_count[t]] = cycle;
     restart_count[t]++;
   endfunction
 
   function automatic void drop_restarts(int t, int count);
     for (int i = 0; i + count < restart_count[t]; i++) begin
       restart_lines[t][i] = restart_lines[t][i + count];
+      restart_cycles[t][i] = restart_cycles[t][i + count];
     end
     restart_count[t] -= count;
   endfunction
@@ -813,6 +816,17 @@ module decode_cluster_tb;
     dead_total++;
   endfunction
 
+  // True when every line from first up to last, last excluded, was taken
+  // from the fill channel after the redirect. The pins do not show when a
+  // line is written, so a line taken from eight cycles before the redirect
+  // on counts, as for bank contention.
+  function automatic bit lines_taken_since(int t, bit [27:0] first, bit [27:0] last, int redirect_cycle);
+    for (bit [27:0] line = first; line < last; line++) begin
+      if (!line_written.exists(line_key(t, line)) || line_written[line_key(t, line)] < redirect_cycle - 8) return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
   function automatic void check_request(int t, bit [27:0] line, int now);
     bit [27:0] highest;
     bit [27:0] candidate;
@@ -847,19 +861,27 @@ module decode_cluster_tb;
     // at the line of a new PC: a redirect's target or the START address.
     // Lines that arrive unrequested after a restart can also carry the PC
     // past every requested line, and the next request then skips up to the
-    // PC line.
+    // PC line. After a restart below the old window that line can lie at or
+    // below the last request. A restart empties the window, so the PC can
+    // only have passed lines that came in after its redirect, and that is
+    // what such a request must show.
     if (have_previous[t] && line != previous_line[t] + 28'd1) begin
       int found;
+      int refilled;
       bit at_pc;
       found = -1;
+      refilled = -1;
       for (int i = 0; i < restart_count[t]; i++) begin
         if (found < 0 && restart_lines[t][i] == line) found = i;
+        if (refilled < 0 && line > restart_lines[t][i] && line - restart_lines[t][i] < 28'd16 &&
+            lines_taken_since(t, restart_lines[t][i], line, restart_cycles[t][i])) refilled = i;
       end
       at_pc = stream[t].pc[30:3] == line;
       for (int i = 0; i < span; i++) begin
         if (pc_ring[t][i][30:3] == line) at_pc = 1'b1;
       end
-      at_pc = at_pc && line > previous_line[t];
+      at_pc = at_pc && (line > previous_line[t] || refilled >= 0);
+      if (found < 0 && at_pc) found = refilled;
       if (found < 0 && line != shadow_start[t][31:4] && !at_pc) begin
         fail($sformatf("thread %0d requested line %07h after line %07h, neither the next line nor the line of its pc or a new one",
                        t, line, previous_line[t]));
