@@ -1,15 +1,14 @@
 #!/usr/bin/env python3
-"""Find the logic to change in a routed netlist so that it matches a new one.
+"""Patch a routed netlist so that its logic is that of a new netlist.
 
 Both netlists are simulated on random patterns with registers, macros and
 clock gates cut out (their outputs are shared random inputs, keyed by
 instance name), so a net is known by its signature. Register, macro and
-clock gate inputs and output ports are compared. Where they differ, one net
-of the routed netlist is sought that, given the function of one net of the
-new netlist, makes every endpoint agree. The new net's gates down to nets
-that the routed netlist already has are then copied in, the loads of the old
-net move to the copy, and gates left without a load are removed. The edits
-are written as a Tcl script of database commands.
+clock gate inputs and output ports are compared. Each endpoint that differs,
+or that lies downstream of a new function in the cones of those that do, is
+driven again from a copy of its cone in the new netlist, cut at nets that the
+routed netlist already has. Gates of the routed netlist left without a load
+are removed. The edits are written as a Tcl script of database commands.
 """
 
 import argparse
@@ -397,6 +396,34 @@ def main():
     # Endpoints are register, macro and clock gate inputs, so no loop can form.
     # Constant nets are never matched, since a net held in functional mode
     # (the scan enable) would look like one.
+    # Random patterns seldom reach a condition such as a full address match,
+    # so an endpoint behind one can look unchanged while it is not. Every net
+    # of the new netlist downstream of a function that the routed netlist
+    # lacks, in the cones of the endpoints that differ, is therefore taken
+    # as changed: it is always copied, never matched, and every endpoint that
+    # it reaches is driven again.
+    old_signatures = set()
+    for net in set(old.driver) | set(old.loads):
+        if constant(net) is None:
+            value = old.value(net)
+            old_signatures.add(value)
+            old_signatures.add(value ^ MASK)
+    failing_cones = set()
+    for key in failing:
+        failing_cones |= fresh.fanin(new_points[key])
+    fresh_only = sorted(net for net in failing_cones
+                        if net in fresh.driver and fresh.driver[net][0] not in ("port", "assign")
+                        and cells[new.instances[fresh.driver[net][0]][0]][1][fresh.driver[net][1]] is not None
+                        and fresh.value(net) not in old_signatures)
+    tainted = set()
+    for net in fresh_only:
+        if net not in tainted:
+            tainted.update(fresh.fanout_order(net))
+    suspect = sorted(key for key, net in new_points.items() if net in tainted and key not in failing)
+    report.append(f"new functions {len(fresh_only)}, nets downstream {len(tainted)}, "
+                  f"endpoints taken as changed {len(suspect)}")
+    failing = sorted(set(failing) | set(suspect))
+
     port_nets = set(routed.inputs) | set(routed.outputs)
     by_signature = {}
     for net in sorted(set(old.driver) | set(old.loads)):
@@ -430,11 +457,11 @@ def main():
                 names[current] = ties[level]
                 stack.pop()
                 continue
-            if signature in by_signature:
+            if signature in by_signature and current not in tainted:
                 names[current] = by_signature[signature]
                 stack.pop()
                 continue
-            if signature ^ MASK in by_signature:
+            if signature ^ MASK in by_signature and current not in tainted:
                 source = by_signature[signature ^ MASK]
                 if source not in inverters:
                     inverters[source] = f"{args.prefix}net_{len(gates)}"

@@ -207,15 +207,44 @@ except = [
     "u_regs.u_write_address._064_",
     "u_regs.u_write_address._063_",
     "u_regs.u_write_address._062_",
+    "u_regs.u_enable_gate._02_",
+    "u_regs.g_start[9].u_start_gate._02_",
+    "u_regs.g_start[8].u_start_gate._02_",
+    "u_regs.g_start[7].u_start_gate._02_",
+    "u_regs.g_start[6].u_start_gate._02_",
     "u_regs.g_start[5].u_start_gate._02_",
     "u_regs.g_start[4].u_start_gate._02_",
+    "u_regs.g_start[3].u_start_gate._02_",
+    "u_regs.g_start[31].u_start_gate._02_",
+    "u_regs.g_start[30].u_start_gate._02_",
+    "u_regs.g_start[2].u_start_gate._02_",
+    "u_regs.g_start[29].u_start_gate._02_",
+    "u_regs.g_start[28].u_start_gate._02_",
+    "u_regs.g_start[27].u_start_gate._02_",
+    "u_regs.g_start[26].u_start_gate._02_",
     "u_regs.g_start[25].u_start_gate._02_",
+    "u_regs.g_start[24].u_start_gate._02_",
+    "u_regs.g_start[23].u_start_gate._02_",
+    "u_regs.g_start[22].u_start_gate._02_",
+    "u_regs.g_start[21].u_start_gate._02_",
+    "u_regs.g_start[20].u_start_gate._02_",
+    "rebuffer5088",
+    "u_regs.g_start[1].u_start_gate._02_",
     "u_regs.g_start[19].u_start_gate._02_",
+    "u_regs.g_start[18].u_start_gate._02_",
+    "u_regs.g_start[17].u_start_gate._02_",
     "u_regs.g_start[16].u_start_gate._02_",
+    "u_regs._2154_",
     "u_regs.g_start[15].u_start_gate._02_",
+    "u_regs.g_start[14].u_start_gate._02_",
+    "u_regs.g_start[13].u_start_gate._02_",
     "u_regs.g_start[12].u_start_gate._02_",
     "u_regs.g_start[11].u_start_gate._02_",
+    "rebuffer542",
+    "u_regs.g_start[10].u_start_gate._02_",
     "u_regs._3307_",
+    "u_regs._2169_",
+    "u_regs._2166_",
     "u_regs._3306_",
     "u_regs._3305_",
     "rebuffer1165",
@@ -224,6 +253,11 @@ except = [
     "u_regs._4047_",
     "u_regs._2153_",
     "rebuffer1167",
+    "rebuffer5031",
+    "rebuffer1168",
+    "u_regs._2152_",
+    "u_regs._2151_",
+    "u_regs._2150_",
 ]
 reason = "the write-order fix replaces the write handshake logic of the register block, and its old gates are removed once nothing reads them"
 
