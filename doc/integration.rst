@@ -24,7 +24,7 @@ already inside their uncertainty (50 ps for setup, 28 ps for hold).
 The block matches its own two trees, so the chip aligns the pins and must
 not skew one pin to make up for the insertion delays below. The trees are
 matched at the clock tree stage within 15 ps on placement estimates. After
-routing the mean arrivals below differ by up to 19.6 ps (SS), and the
+routing the mean arrivals below differ by up to 20.5 ps (SS), and the
 block's sign-off times that difference with the propagated trees. The chip tree
 uses the insertion delays to place the block's registers against those of
 its neighbours.
@@ -50,25 +50,25 @@ below.
      - 160.1 ps
      - 235.3 ps
      - 181.4 ps
-     - 189.2 ps
-     - 225.3 ps
-     - 201.0 ps
+     - 190.1 ps
+     - 226.1 ps
+     - 201.9 ps
    * - TT
      - 120.7 ps
      - 171.2 ps
      - 134.0 ps
-     - 140.2 ps
-     - 165.1 ps
-     - 146.4 ps
+     - 140.7 ps
+     - 166.2 ps
+     - 147.1 ps
    * - FF
      - 97.1 ps
      - 136.0 ps
      - 107.9 ps
-     - 111.4 ps
-     - 131.8 ps
-     - 115.5 ps
+     - 111.9 ps
+     - 132.6 ps
+     - 116.0 ps
 
-These figures come from the views of release run 11 (commit 0b47f54), and
+These figures come from the views of release run 14 (commit deef3af), and
 they move with every new layout. Take them from the views that are handed over
 with the layout, never from this table.
 
@@ -190,7 +190,7 @@ The sign-off analysis feeds each net over all its M7 straps and loads every
 cell with its power on the simulated workload at TT, 62.3 mW in all. Each
 SRAM carries its Liberty power at that activity (2.6 mW) plus the 3.5 mW of
 the specification, 6.1 mW. The worst drop was 6.5 mV (0.94%) on VDD and
-6.4 mV (0.91%) on VSS, both beside an SRAM (release run 11). The block therefore
+6.4 mV (0.91%) on VSS, both beside an SRAM (release run 14). The block therefore
 takes under a third of its 3% budget, and the chip grid must deliver the
 straps within the rest of the chip's limit.
 
@@ -353,11 +353,11 @@ monitor corner blocked on M2, an M8 obstruction, a GDS label on the wrong
 layer, a filler in the timing netlist and a tap missing from the LVS
 netlist.
 
-The sign-off command extracts and times with its own tools. In release run
-10 its setup slack at SS was 23.3 ps above the flow's (103.4 against
-80.2 ps), so that comparison is coarse, and the flow's own timing of the
-final database is the reference that counts. Every other difference was
-within 17 ps for setup and 4.2 ps for hold. In the same run the Liberty
+The sign-off command extracts and times with its own tools. In release runs
+10 and 14 its setup slack at SS was 23.3 ps above the flow's (103.4 against
+80.2 and 80.1 ps), so that comparison is coarse, and the flow's own timing of the
+final database is the reference that counts. In run 10 every other
+difference was within 17 ps for setup and 4.2 ps for hold, and the Liberty
 views agreed with flat timing within 0.2 ps at every probe path and corner,
 and the abstract, the netlists and the GDS passed their checks with 808
 signal pins on each side. All 16 bad inputs were rejected.

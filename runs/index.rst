@@ -112,7 +112,34 @@ Runs
      - 0
      - 0 router, 0 counted at sign-off
      - 6,855
+   * - `12 <12_regression.rst>`_
+     - ec81844, c0bc798
+     - seeded regression (3,000 runs each) and four mutant draws, no layout
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not recorded
+   * - `13 <13_release_1_1.rst>`_
+     - becddb4
+     - clean checkout, release 1.0 layout with the write-order fix by ECO, full sign-off with release bars, FAIL on the faults check (a patch's first line)
+     - +103.4
+     - 0
+     - +6.4 (FF)
+     - 0
+     - 0 router, 0 counted at sign-off
+     - 6,854
+   * - `14 <13_release_1_1.rst>`_
+     - deef3af
+     - clean checkout, as run 13, full sign-off with release bars, PASS (release 1.1)
+     - +103.4
+     - 0
+     - +6.4 (FF)
+     - 0
+     - 0 router, 0 counted at sign-off
+     - 6,854
 
 Slack is setup at SS in ``func``, with ideal clocks before the clock tree
 (runs 01 to 03), extracted in the flow after routing (run 04) and from the
-sign-off command (runs 05 to 07 and 09 to 11).
+sign-off command (runs 05 to 07, 09 to 11, 13 and 14).
