@@ -7,16 +7,26 @@ include tools/tools.mk
 TOP = decode_cluster
 CONFIG = signoff/decode_cluster.toml
 LIMITS = signoff/decode_cluster.limits.toml
-RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+DESIGN_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+RTL = $(DESIGN_RTL)
 SDC = constraints/decode_cluster.sdc constraints/func.sdc constraints/shift.sdc
 
 SYNTH_DIR = build/synth
 PLATFORM_DIR = build/platform
 FLOW_DIR = build/flow
 LOG_DIR = build/logs
+VERIF_DIR = build/verif
 EQUIV_DIR = build/eq
 
 NETLIST = $(SYNTH_DIR)/$(TOP).v
+
+# The stages that give the final layout and its GDS. The ECO's own steps
+# name its stages here.
+FINAL_STAGE = final
+GDS_STAGE = gds
+
+# Spare cells that an ECO has taken into use, none in release 1.2
+SPARES_USED =
 
 PYTHON_EXE ?= python3
 PLATFORM = $(PLATFORM_DIR)/platform.tcl
@@ -52,7 +62,8 @@ FLOW_COMMON = flow/setup.tcl $(PLATFORM) $(SDC) $(PNR_TOOL_FILES)
 
 .PHONY: ci reset-known-final synth platform floorplan place cts port-hold route hold-eco final gds power power-groups hold-causes equiv early check-floorplan check-flow \
     scan-shift reset-known check-own-cases check-own views handoff compare-views check-handoff-cases bench \
-    signoff release signoff-run scan-shift-final cell-report timing-excerpts regress regress-ci clean
+    signoff signoff-steps release signoff-run scan-shift-final cell-report timing-excerpts regress regress-ci clean \
+    eco eco-steps eco-sources eco-bench eco-synth eco-layout eco-gds gds-only
 
 # SYNTHESIS
 synth:
@@ -126,7 +137,9 @@ final: hold-eco
 GDS = $(FLOW_DIR)/6_final.gds
 PICTURE = $(FLOW_DIR)/floorplan.png
 
-gds: final
+gds: final gds-only
+
+gds-only:
 	$(call stage,$(GDS),$(FLOW_DIR)/6_final.def scripts/stream_gds.py $(PLATFORM), \
 	    klayout -zz -r scripts/stream_gds.py -rd design=$(FLOW_DIR)/6_final.def -rd out=$(GDS) \
 	        -rd tech=$(PLATFORM_DIR)/asap7_m7.lyt -rd gds="$$(cat $(PLATFORM_DIR)/cell_gds.list)" \
@@ -139,7 +152,7 @@ gds: final
 # POWER AND STATIC DROP
 # An estimate on the final database from a set input activity, with each
 # SRAM at the power that the limits give it. The drop must stay within 3%.
-power: final
+power: $(FINAL_STAGE)
 	$(call stage,$(FLOW_DIR)/reports/ir.rpt,$(FLOW_DIR)/6_final.odb flow/power.tcl $(FLOW_COMMON), \
 	    $(FLOW_ENV) $(call pnr_run,flow/power.tcl,$(LOG_DIR)/7_power.log),$(LOG_DIR)/7_power.log)
 
@@ -149,7 +162,7 @@ power: final
 POWER_ACTIVITY = $(SIGNOFF_DIR)/activity/activity.tcl
 POWER_SPEF = $(SIGNOFF_DIR)/parasitics/TT.spef
 
-power-groups: final
+power-groups: $(FINAL_STAGE)
 	$(FLOW_ENV) POWER_ACTIVITY=$(POWER_ACTIVITY) POWER_SPEF=$(POWER_SPEF) \
 	    $(call pnr_run,flow/power_groups.tcl,$(LOG_DIR)/7_power_groups.log) || \
 	    { tail -n 20 $(LOG_DIR)/7_power_groups.log; exit 1; }
@@ -157,7 +170,7 @@ power-groups: final
 # HOLD BUFFERS AND THEIR CAUSES
 # The clock arrivals at the two ends of the hold buffers' paths, by class,
 # on the final database.
-hold-causes: final
+hold-causes: $(FINAL_STAGE)
 	$(FLOW_ENV) $(call pnr_run,flow/hold_causes.tcl,$(LOG_DIR)/7_hold_causes.log) || \
 	    { tail -n 20 $(LOG_DIR)/7_hold_causes.log; exit 1; }
 
@@ -216,15 +229,15 @@ scan-shift: equiv
 	bash tools/scan_shift.sh $(SCAN_NETLIST) $(SCAN_CHAINS)
 
 reset-known: synth
-	bash tools/reset_known.sh $(NETLIST)
+	RESET_KNOWN_WORK=$(VERIF_DIR)/reset_known bash tools/reset_known.sh $(NETLIST)
 
-reset-known-final: final
-	RESET_KNOWN_WORK=build/verif/reset_known_final bash tools/reset_known.sh $(FLOW_DIR)/6_final.v
+reset-known-final: $(FINAL_STAGE)
+	RESET_KNOWN_WORK=$(VERIF_DIR)/reset_known_final bash tools/reset_known.sh $(FLOW_DIR)/6_final.v
 
 check-own-cases:
 	bash tests/cases/own_checks_bad_inputs.sh scan reset
 
-check-own: gds check-own-cases
+check-own: $(GDS_STAGE) check-own-cases
 	python3 scripts/check_vt_share.py $(FLOW_DIR)/6_final.def
 	python3 scripts/check_straps.py $(FLOW_DIR)/6_final.def
 	$(PYTHON_EXE) scripts/check_gds_layers.py $(GDS)
@@ -253,7 +266,7 @@ VIEWS_INPUTS = $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.def $(GDS) flow/hando
 VIEWS_SUM = $(HANDOFF_DIR)/work/views.inputs
 views_sum = sha256sum $(VIEWS_INPUTS) | sha256sum | cut -d' ' -f1
 
-views: gds
+views: $(GDS_STAGE)
 	@mkdir -p $(HANDOFF_DIR)/reports $(LOG_DIR)
 	@rm -f $(HANDOFF_DIR)/reports/*.rpt $(VIEWS_SUM)
 	@for corner in $(HANDOFF_CORNERS); do $(call handoff_step,views,$$corner,,views_$$corner); done
@@ -271,7 +284,7 @@ views: gds
 	@$(views_sum) > $(VIEWS_SUM)
 
 # Views of another layout or flow are written again first
-handoff: gds
+handoff: $(GDS_STAGE)
 	@if [ "$$(cat $(VIEWS_SUM) 2>/dev/null)" = "$$($(views_sum))" ]; then \
 	    echo "$(HANDOFF_DIR): views of this layout, kept"; \
 	else \
@@ -292,7 +305,7 @@ handoff: gds
 # layout.
 VIEWS_REFERENCE = 887b292
 VIEWS_TOLERANCE_PS = 0
-VIEWS_LISTED_MISSES = views/listed_misses.tsv
+VIEWS_LISTED_MISSES = views/release_1_2/listed_misses.tsv
 VIEW_FILES = $(TOP).lef $(foreach corner,$(HANDOFF_CORNERS),$(TOP)_$(corner).lib)
 VIEWS_REFERENCE_DIR = $(HANDOFF_DIR)/work/views_reference
 
@@ -315,7 +328,7 @@ check-handoff-cases:
 
 # CI
 # Every step runs, so that one failure does not hide the others.
-CI_STEPS = bench regress-ci synth platform floorplan place equiv early check-floorplan check-flow \
+CI_STEPS = bench eco-bench regress-ci synth platform floorplan place equiv early check-floorplan check-flow \
     reset-known scan-shift check-own-cases
 
 ci:
@@ -340,14 +353,16 @@ ci:
 # sign-off run, which compares the committed views with them. Every step
 # runs, so that one failure does not hide the others. It takes about 45
 # minutes and 30 GB, so run one at a time. make release adds the sign-off
-# command's release bars.
+# command's release bars. make signoff does all of this for release 1.2's
+# layout, then builds the ECO of release 1.3 on it and does the same for the
+# ECO's layout and configuration.
 SIGNOFF_CORES = 6
 SIGNOFF_DIR = build/signoff_full
 SIGNOFF_FLAGS =
 SIGNOFF_STEPS = views compare-views signoff-run check-floorplan reset-known reset-known-final check-own power \
     cell-report timing-excerpts scan-shift-final handoff check-handoff-cases
 
-signoff: gds
+signoff-steps: $(GDS_STAGE)
 	@passed=0; failed=0; failures=""; \
 	for step in $(SIGNOFF_STEPS); do \
 	    echo "=== $$step"; \
@@ -361,20 +376,28 @@ signoff: gds
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
+signoff:
+	@status=0; \
+	echo "===== release 1.2: $(CONFIG)"; \
+	$(MAKE) --no-print-directory signoff-steps || status=1; \
+	echo "===== release 1.3 ECO: $(ECO_CONFIG)"; \
+	$(MAKE) --no-print-directory signoff-steps $(ECO_VARIABLES) || status=1; \
+	test $$status -eq 0
+
 release:
 	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release
 
 signoff-run:
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)
 
-scan-shift-final: final
-	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(FLOW_DIR)/6_final.v \
-	    SCAN_CHAINS=$(FLOW_DIR)/reports/scan_chains_cts.list
+scan-shift-final: $(FINAL_STAGE)
+	SCAN_WORK=$(VERIF_DIR)/scan_shift_final bash tools/scan_shift.sh $(FLOW_DIR)/6_final.v \
+	    $(FLOW_DIR)/reports/scan_chains_cts.list
 
 # REPORTS
 # Cells without a load and the hold buffers by the path that each repairs,
 # on the final database.
-cell-report: final
+cell-report: $(FINAL_STAGE)
 	$(FLOW_ENV) $(call pnr_run,flow/cell_report.tcl,$(LOG_DIR)/7_cell_report.log) || \
 	    { tail -n 20 $(LOG_DIR)/7_cell_report.log; exit 1; }
 	@cat $(FLOW_DIR)/reports/dead_cells.rpt $(FLOW_DIR)/reports/hold_buffers.rpt
@@ -392,6 +415,62 @@ timing-excerpts:
 	        { tail -n 20 $$log; exit 1; }; \
 	    sed -n '1,/^$$/p' $(FLOW_DIR)/reports/timing_func_$$1.rpt; \
 	done
+
+# ECO: RELEASE 1.3
+# The ECO's RTL and bench are copies of design.json's files under build/eco
+# with the patches of eco/ applied, RTL first.
+ECO_CONFIG = signoff/decode_cluster_eco.toml
+ECO_DIR = build/eco
+ECO_SRC = $(ECO_DIR)/src
+ECO_PATCHES = $(sort $(wildcard eco/rtl/*.patch)) $(sort $(wildcard eco/tb/*.patch))
+
+ECO_RTL = $(addprefix $(ECO_SRC)/,$(DESIGN_RTL))
+ECO_SYNTH_DIR = $(ECO_DIR)/synth
+ECO_FLOW_DIR = $(ECO_DIR)/flow
+ECO_LOG_DIR = $(ECO_DIR)/logs
+ECO_SPARES_USED = eco/spares_used.tsv
+
+# The variables under which the project's own steps judge the ECO's layout
+ECO_VARIABLES = CONFIG=$(ECO_CONFIG) RTL="$(ECO_RTL)" SYNTH_DIR=$(ECO_SYNTH_DIR) FLOW_DIR=$(ECO_FLOW_DIR) \
+    LOG_DIR=$(ECO_LOG_DIR) VERIF_DIR=$(ECO_DIR)/verif HANDOFF_DIR=$(ECO_DIR)/handoff SIGNOFF_DIR=build/signoff_eco \
+    FINAL_STAGE=eco-layout GDS_STAGE=eco-gds SPARES_USED=$(ECO_SPARES_USED) \
+    VIEWS_LISTED_MISSES=views/listed_misses.tsv
+
+eco-sources:
+	python3 scripts/eco_sources.py --out $(ECO_SRC) $(ECO_PATCHES)
+
+eco-bench: eco-sources
+	signoff run $(ECO_CONFIG) --only $(BENCH_CHECKS) --out build/signoff_eco_bench
+
+# The patched RTL, synthesized as release 1.2's was
+eco-synth: eco-sources
+	$(MAKE) --no-print-directory synth RTL="$(ECO_RTL)" SYNTH_DIR=$(ECO_SYNTH_DIR) LOG_DIR=$(ECO_LOG_DIR)
+
+# The ECO stage on release 1.2's final database, which make final builds
+# first (make eco does both)
+ECO_START_DIR = build/flow
+
+eco: final
+	$(MAKE) --no-print-directory eco-gds
+
+eco-layout: eco-synth
+	$(call stage,$(ECO_FLOW_DIR)/6_final.odb,$(ECO_START_DIR)/6_final.odb $(ECO_START_DIR)/reports/scan_chains_cts.list \
+	    eco/eco.tcl $(ECO_SPARES_USED) $(FLOW_COMMON), \
+	    $(FLOW_ENV) RESULTS_DIR=$(ECO_FLOW_DIR) ECO_START=$(ECO_START_DIR)/6_final.odb ECO_SPARES=$(ECO_SPARES_USED) \
+	        ECO_START_CHAINS=$(ECO_START_DIR)/reports/scan_chains_cts.list \
+	        $(call pnr_run,eco/eco.tcl,$(ECO_LOG_DIR)/eco.log),$(ECO_LOG_DIR)/eco.log)
+	@awk '/^nets_with_new_pins/ {listed = 1; next} /^[a-z]/ {listed = 0} listed {print $$1}' \
+	    $(ECO_FLOW_DIR)/reports/eco.rpt > $(ECO_FLOW_DIR)/reports/eco_nets.txt
+	python3 eco/rerouted_nets.py $(ECO_START_DIR)/6_final.def $(ECO_FLOW_DIR)/6_final.def \
+	    --eco-nets $(ECO_FLOW_DIR)/reports/eco_nets.txt | tee $(ECO_FLOW_DIR)/reports/rerouted_nets.rpt
+
+# Any of the own steps on the ECO's layout: make eco-steps STEPS="views compare-views"
+STEPS =
+eco-steps:
+	$(MAKE) --no-print-directory $(STEPS) $(ECO_VARIABLES)
+
+eco-gds: eco-layout
+	$(MAKE) --no-print-directory gds-only FLOW_DIR=$(ECO_FLOW_DIR) LOG_DIR=$(ECO_LOG_DIR)
 
 clean:
 	rm -rf $(SYNTH_DIR) $(PLATFORM_DIR) $(FLOW_DIR) $(LOG_DIR) $(EQUIV_DIR) build/signoff_*

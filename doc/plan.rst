@@ -489,16 +489,21 @@ the floorplan check leave them off the chains and count them, and the cell
 report counts the spares apart from the dead cells.
 
 Using a spare. An ECO first clears dont_touch on the spare and on its tie
-net, since the database also refuses to connect a pin to a dont_touch net
-(ODB-0373). It renames the cell out of ``spare_*``, because the checks and
-reports treat every ``spare_*`` cell as unused, and takes each input it
-needs off the tie. A spare flop is clocked from the nearest leaf net of its
-domain's tree, in place of the low tie on CLK. It joins a chain of the same
-domain between two neighbours: the QN of the flop before it goes to its SI,
-its QN goes to the SI of the flop after it, and SE goes to the scan enable
-net of those neighbours. That chain grows by one flop, so the chain list
-that goes with the netlist changes, and the hold of both new SI hops must
-be timed again.
+net, since the database refuses to disconnect a pin of a dont_touch
+instance (ODB-0370) or net (ODB-0372), and sets it again once the cell is
+wired. The cell keeps its ``spare_*`` name, because the frozen check
+matches cells by name and a renamed cell reads as one removed and one
+added. Every spare taken into use is listed in ``eco/spares_used.tsv``, and
+the floorplan and scan check, the cell report, the power groups and the
+hand-off spare list read that list, so that a listed spare counts as a
+functional cell and an unlisted one must still be unused. A spare flop is
+clocked from a leaf net of its domain's tree, in place of the low tie on
+CLK, and joins a chain between two flops on that same leaf net: the QN of
+the flop before it goes to its SI, its QN goes to the SI of the flop after
+it, and SE goes to the scan enable net of those neighbours. No new crossing
+between clock gates appears, the chain grows by one flop, and the chain
+list that goes with the netlist changes. Both new SI hops are timed in
+shift mode at FF before routing, since a metal fix can add no buffer.
 
 Layers. A metal-only fix keeps the base layers (wells, implants, Active,
 Gate and V0) and the placement of every cell. It may change M1 to M7 and V1
@@ -530,6 +535,61 @@ must leave in place.
      - 36
      - 36
      - 36
+
+Release 1.3: metal-only ECO
+---------------------------
+
+Release 1.3 changes the routed layout of release 1.2 in metal alone. The
+RTL, bench, models, constraints and flow scripts of release 1.2 stay as they
+are, so ``make`` still builds release 1.2's final database, and the ECO is
+a stage of its own on that database (``eco/eco.tcl``, ``make eco``). Every
+RTL or bench change is a patch in ``eco/rtl`` or ``eco/tb`` that
+``make eco-sources`` applies to a copy of design.json's files under
+``build/eco/src``, RTL first. The copy is synthesized as release 1.2's RTL
+is, and that netlist is what the ECO's final netlist is proved equal to.
+
+Two sign-off configurations judge the two layouts, one after the other:
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - design
+     - layout
+     - views
+   * - ``signoff/decode_cluster.toml``
+     - design.json (release 1.2)
+     - ``build/flow``
+     - ``views/release_1_2``
+   * - ``signoff/decode_cluster_eco.toml``
+     - ``build/eco/src/design.json``
+     - ``build/eco/flow``
+     - ``views``
+
+The ECO's configuration has a [frozen] table whose start is release 1.2's
+final DEF. It keeps the base layers, placement, ports, pin shapes, pin
+order, outline, clock tree and logic (where the only change is a buffer).
+It does not keep the netlist, because spares are reconnected. Its goals
+are the ECO's own targets: no cell added, removed, moved or resized, setup
+at SS of at least 80 ps and hold at FF of at least 6 ps in both modes.
+
+The stage reads the list of spares to take, reconnects them by script, and
+routes again only the nets whose pins change: global routing runs in its
+incremental mode, those nets lose their wires, and the detailed router
+routes them. It stops if any cell was added, moved, turned or resized, if
+a spare is taken that the list does not name, or if the router leaves a
+violation. ``eco/rerouted_nets.py`` then lists every net whose wiring
+differs from the start, as one of the fixes' own nets or a neighbour that
+the router moved.
+
+Port arcs. Two hold-side input arcs of release 1.2's views are worse than
+release 1.1's, which the chip closed against: ``redirect_valid`` at FF and
+``credit_return[0]`` at SS. Each input gets the spare buffer of the island
+nearest its loads, between its port buffer and its loads, which delays its
+earliest arrival at every register and clock gate behind it. A BUFx2 adds
+about 15 ps at FF and 45 ps at SS with its wire, against input setup slack
+of over 400 ps at SS. The views of the ECO's layout are then written and
+compared with release 1.1's with no listed miss.
 
 Vt and cells
 ------------

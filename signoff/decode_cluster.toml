@@ -74,11 +74,11 @@ workload = "test=workload"
 
 # HAND-OFF VIEWS
 [[rebuilt]]
-committed = "views/decode_cluster.lef"
+committed = "views/release_1_2/decode_cluster.lef"
 built = "build/handoff/decode_cluster.lef"
 
 [[rebuilt]]
-committed = "views/decode_cluster_*.lib"
+committed = "views/release_1_2/decode_cluster_*.lib"
 built = "build/handoff/decode_cluster_*.lib"
 
 # FAULTS
