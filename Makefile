@@ -63,7 +63,7 @@ FLOW_COMMON = flow/setup.tcl $(PLATFORM) $(SDC) $(PNR_TOOL_FILES)
 .PHONY: ci reset-known-final synth platform floorplan place cts port-hold route hold-eco final gds power power-groups hold-causes equiv early check-floorplan check-flow \
     scan-shift reset-known check-own-cases check-own views handoff compare-views check-handoff-cases bench \
     signoff signoff-steps release signoff-run scan-shift-final cell-report timing-excerpts regress regress-ci clean \
-    eco eco-steps eco-sources eco-bench eco-synth eco-layout eco-gds gds-only
+    eco eco-steps eco-sources eco-bench-sources eco-bench eco-synth eco-layout eco-gds gds-only
 
 # SYNTHESIS
 synth:
@@ -163,7 +163,7 @@ POWER_ACTIVITY = $(SIGNOFF_DIR)/activity/activity.tcl
 POWER_SPEF = $(SIGNOFF_DIR)/parasitics/TT.spef
 
 power-groups: $(FINAL_STAGE)
-	$(FLOW_ENV) POWER_ACTIVITY=$(POWER_ACTIVITY) POWER_SPEF=$(POWER_SPEF) \
+	$(FLOW_ENV) POWER_ACTIVITY=$(POWER_ACTIVITY) POWER_SPEF=$(POWER_SPEF) SPARES_USED=$(SPARES_USED) \
 	    $(call pnr_run,flow/power_groups.tcl,$(LOG_DIR)/7_power_groups.log) || \
 	    { tail -n 20 $(LOG_DIR)/7_power_groups.log; exit 1; }
 
@@ -189,9 +189,14 @@ early: place
 	signoff run $(CONFIG) --early $(FLOW_DIR)/3_place.def --out build/signoff_early
 
 # The check itself must fail on each bad input in tests/cases.
-check-floorplan: place
-	$(FLOW_ENV) python3 scripts/check_floorplan.py
-	bash tests/cases/floorplan_bad_inputs.sh $(FLOW_DIR)
+PLACE_STAGE = place
+FLOORPLAN_DEF = $(FLOW_DIR)/3_place.def
+FLOORPLAN_REPORTS = $(FLOW_DIR)/reports
+
+check-floorplan: $(PLACE_STAGE)
+	$(FLOW_ENV) python3 scripts/check_floorplan.py --def $(FLOORPLAN_DEF) --reports $(FLOORPLAN_REPORTS) \
+	    $(if $(SPARES_USED),--spares-used $(SPARES_USED))
+	FLOORPLAN_REPORT=$(FLOORPLAN_REPORTS)/floorplan.rpt bash tests/cases/floorplan_bad_inputs.sh $(FLOW_DIR) $(SPARES_USED)
 
 # Each flow check must stop the flow on its bad input in tests/cases.
 check-flow: place
@@ -272,7 +277,8 @@ views: $(GDS_STAGE)
 	@for corner in $(HANDOFF_CORNERS); do $(call handoff_step,views,$$corner,,views_$$corner); done
 	@for mode in $(HANDOFF_MODES); do $(call handoff_step,timing,,$$mode,timing_$$mode); done
 	cp $(GDS) $(HANDOFF_DIR)/$(TOP).gds
-	python3 scripts/list_spares.py $(FLOW_DIR)/6_final.def --out $(HANDOFF_DIR)/$(TOP)_spares.txt
+	python3 scripts/list_spares.py $(FLOW_DIR)/6_final.def $(if $(SPARES_USED),--used $(SPARES_USED)) \
+	    --out $(HANDOFF_DIR)/$(TOP)_spares.txt
 	$(PYTHON_EXE) scripts/check_gds_layers.py $(HANDOFF_DIR)/$(TOP).gds | tee $(HANDOFF_DIR)/reports/handoff_gds.rpt
 	python3 scripts/check_netlists.py --def $(FLOW_DIR)/6_final.def \
 	    --lef $$(cat $(PLATFORM_DIR)/cell_lef.list $(PLATFORM_DIR)/macro_lef.list) \
@@ -397,8 +403,11 @@ scan-shift-final: $(FINAL_STAGE)
 # REPORTS
 # Cells without a load and the hold buffers by the path that each repairs,
 # on the final database.
+STAGE_DEFS_DIR = $(FLOW_DIR)
+
 cell-report: $(FINAL_STAGE)
-	$(FLOW_ENV) $(call pnr_run,flow/cell_report.tcl,$(LOG_DIR)/7_cell_report.log) || \
+	$(FLOW_ENV) SPARES_USED=$(SPARES_USED) STAGE_DEFS_DIR=$(STAGE_DEFS_DIR) \
+	    $(call pnr_run,flow/cell_report.tcl,$(LOG_DIR)/7_cell_report.log) || \
 	    { tail -n 20 $(LOG_DIR)/7_cell_report.log; exit 1; }
 	@cat $(FLOW_DIR)/reports/dead_cells.rpt $(FLOW_DIR)/reports/hold_buffers.rpt
 
@@ -434,10 +443,16 @@ ECO_SPARES_USED = eco/spares_used.tsv
 ECO_VARIABLES = CONFIG=$(ECO_CONFIG) RTL="$(ECO_RTL)" SYNTH_DIR=$(ECO_SYNTH_DIR) FLOW_DIR=$(ECO_FLOW_DIR) \
     LOG_DIR=$(ECO_LOG_DIR) VERIF_DIR=$(ECO_DIR)/verif HANDOFF_DIR=$(ECO_DIR)/handoff SIGNOFF_DIR=build/signoff_eco \
     FINAL_STAGE=eco-layout GDS_STAGE=eco-gds SPARES_USED=$(ECO_SPARES_USED) \
-    VIEWS_LISTED_MISSES=views/listed_misses.tsv
+    VIEWS_LISTED_MISSES=views/listed_misses.tsv PLACE_STAGE=eco-layout FLOORPLAN_DEF=$(ECO_FLOW_DIR)/6_final.def \
+    FLOORPLAN_REPORTS=$(ECO_START_DIR)/reports STAGE_DEFS_DIR=$(ECO_START_DIR)
 
 eco-sources:
 	python3 scripts/eco_sources.py --out $(ECO_SRC) $(ECO_PATCHES)
+
+# Release 1.2's RTL with the bench patch alone, for the regression that
+# must show the released RTL failing where the RTL patches mend it
+eco-bench-sources:
+	python3 scripts/eco_sources.py --out $(ECO_DIR)/src_bench $(sort $(wildcard eco/tb/*.patch))
 
 eco-bench: eco-sources
 	signoff run $(ECO_CONFIG) --only $(BENCH_CHECKS) --out build/signoff_eco_bench

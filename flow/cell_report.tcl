@@ -10,14 +10,36 @@ file mkdir $reports
 load_stage 6_final
 set block [current_block]
 
+# SPARES TAKEN
+# An ECO takes a spare without renaming it, so the cells on the list of
+# spares used are checked as functional cells.
+set spares_used_file [env_or SPARES_USED ""]
+set spares_used {}
+if {$spares_used_file ne ""} {
+  set fp [open $spares_used_file]
+  while {[gets $fp line] >= 0} {
+    if {[string trim $line] ne "" && ![string match "#*" $line]} {
+      dict set spares_used [lindex [split $line "\t"] 0] 1
+    }
+  }
+  close $fp
+  foreach name [dict keys $spares_used] {
+    if {[$block findInst $name] eq "NULL"} {
+      error "$name of $spares_used_file is not in the database"
+    }
+  }
+}
+
 # STAGE OF EACH HOLD BUFFER
 # Repair names every hold buffer hold<N>, in every stage. A buffer belongs
-# to the first stage whose DEF holds it.
+# to the first stage whose DEF holds it. An ECO's folder has no stage DEFs,
+# so STAGE_DEFS_DIR then names the folder of the release that it starts from.
+set stage_dir [file normalize [env_or STAGE_DEFS_DIR $results]]
 set stages {clock_tree 4_cts port_hold 4_1_port_hold global_route 5_route eco_both 5_1_hold_eco eco_ss 5_2_hold_eco eco_ff 5_3_hold_eco}
 set stage_of {}
 set stage_counts {}
 foreach {stage name} $stages {
-  set def $results/$name.def
+  set def $stage_dir/$name.def
   if {![file exists $def]} {
     error "DEF $def of stage $stage not found"
   }
@@ -45,8 +67,8 @@ foreach {stage name} $stages {
 # DEAD CELLS
 # An output drives something if its net holds an input pin of another
 # instance or a port. Filler, taps and decaps have no output to check, and
-# tie cells are listed apart with their loads. Spare cells leave their
-# outputs open, so they are counted apart too.
+# tie cells are listed apart with their loads. Unused spare cells leave
+# their outputs open, so they are counted apart too.
 proc net_loads {iterm} {
   set net [$iterm getNet]
   if {$net eq "NULL"} {
@@ -64,6 +86,7 @@ proc net_loads {iterm} {
 set dead {}
 set ties {}
 set spares {}
+set taken {}
 set spare_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -71,7 +94,7 @@ foreach inst [$block getInsts] {
   if {[$master getType] in {CORE_SPACER CORE_WELLTAP} || [regexp {^(FILLER|TAPCELL|DECAP)} $master_name]} {
     continue
   }
-  if {[string match spare_* [$inst getName]]} {
+  if {[string match spare_* [$inst getName]] && ![dict exists $spares_used [$inst getName]]} {
     dict incr spares $master_name
     set spare_area [expr {$spare_area + [um [$master getWidth]] * [um [$master getHeight]]}]
     continue
@@ -83,6 +106,9 @@ foreach inst [$block getInsts] {
       incr outputs
       incr loads [net_loads $iterm]
     }
+  }
+  if {[dict exists $spares_used [$inst getName]]} {
+    lappend taken [list $master_name [$inst getName] $loads]
   }
   if {[string match TIE* $master_name]} {
     lappend ties [list $master_name [$inst getName] $loads]
@@ -122,8 +148,21 @@ foreach {master count} [lsort -stride 2 $spares] {
 }
 puts $fp "spare_cells $spare_count"
 puts $fp "spare_area_um2 [format %.2f $spare_area]"
+if {$spares_used_file ne ""} {
+  puts $fp ""
+  puts $fp [format "%-28s %-6s %s" spare_used loads instance]
+  foreach entry [lsort -dictionary -index 1 $taken] {
+    lassign $entry master name loads
+    puts $fp [format "%-28s %-6d %s" $master $loads $name]
+  }
+  puts $fp "spares_used [llength $taken] (list $spares_used_file)"
+}
 close $fp
-puts "dead cells: [llength $dead], tie cells: [llength $ties], spare cells: $spare_count ([format %.1f $spare_area] um2)"
+set summary "dead cells: [llength $dead], tie cells: [llength $ties], spare cells: $spare_count ([format %.1f $spare_area] um2)"
+if {$spares_used_file ne ""} {
+  append summary ", spares used: [llength $taken]"
+}
+puts $summary
 
 # TIMING AT FF
 # The wires are extracted as at the end of the flow. The scan enable is

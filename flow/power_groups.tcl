@@ -55,8 +55,28 @@ foreach {bterm insts} [port_cells] {
   }
 }
 
+# SPARES TAKEN
+# An ECO takes a spare without renaming it, so the cells on the list of
+# spares used join the group of their function.
+set spares_used_file [env_or SPARES_USED ""]
+set spares_used {}
+if {$spares_used_file ne ""} {
+  set fp [open $spares_used_file]
+  while {[gets $fp line] >= 0} {
+    if {[string trim $line] ne "" && ![string match "#*" $line]} {
+      dict set spares_used [lindex [split $line "\t"] 0] 1
+    }
+  }
+  close $fp
+  foreach name [dict keys $spares_used] {
+    if {[[current_block] findInst $name] eq "NULL"} {
+      error "$name of $spares_used_file is not in the database"
+    }
+  }
+}
+
 proc group_of {name cell} {
-  if {[string match spare_* $name]} {
+  if {[string match spare_* $name] && ![dict exists $::spares_used $name]} {
     return spare
   } elseif {$cell eq $::sram_master} {
     return sram
@@ -205,6 +225,12 @@ set fp [open $out/power_groups.rpt w]
 puts $fp "database $results/6_final.odb"
 puts $fp "activity $activity_file"
 puts $fp "parasitics [expr {$spef eq "" ? "extracted" : $spef}]"
+if {$spares_used_file ne ""} {
+  set taken [lmap name [lsort -dictionary [dict keys $spares_used]] {
+    string cat $name " " [group_of $name [[[[current_block] findInst $name] getMaster] getName]]
+  }]
+  puts $fp "spares used [join $taken {, }] ($spares_used_file)"
+}
 puts $fp "corner tt, clocks removed, ports' loads and drivers from $sdc_func"
 puts $fp ""
 puts $fp [format "%-32s %7s %8s %8s %8s %8s" group cells internal switching leakage total]

@@ -59,6 +59,22 @@ def plain(name):
     return name.replace("\\", "")
 
 
+def natural(name):
+    return [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", name)]
+
+
+def read_spares_used(path):
+    used = {}
+    for number, line in enumerate(read(path).splitlines(), 1):
+        if not line.strip() or line.startswith("#"):
+            continue
+        name, _, fix = line.partition("\t")
+        if not name.startswith(SPARE_PREFIX) or not fix.strip() or name in used:
+            raise Missing(f"{path} line {number} is not a new 'spare_<row>_<column>_<kind><TAB>fix'")
+        used[name] = fix.strip()
+    return used
+
+
 # DEF
 
 def section(text, name):
@@ -286,7 +302,7 @@ def check_macros(design):
            f"west column MY (FN), east column R0 (N), channel {columns['east'][0] - columns['west'][0] - 16.72:.2f} um")
 
 
-def check_scan(design):
+def check_scan(design, used=None):
     components = design["components"]
     pin_net = {}
     for net, members in design["nets"].items():
@@ -325,14 +341,18 @@ def check_scan(design):
                     queue.append(pin_net.get((inst, "Y")))
         return found
 
+    # A spare flop on the list of spares used is a functional scan flop
+    taken = {name for name, (master, _) in components.items()
+             if master.startswith("SDF") and name in (used or {})}
     scan_flops = {name for name, (master, _) in components.items()
-                  if master.startswith("SDF") and not name.startswith(SPARE_PREFIX)}
+                  if master.startswith("SDF") and not name.startswith(SPARE_PREFIX)} | taken
     spare_flops = {name for name, (master, _) in components.items()
-                   if master.startswith("SDF") and name.startswith(SPARE_PREFIX)}
+                   if master.startswith("SDF") and name.startswith(SPARE_PREFIX)} - taken
     plain_flops = [name for name, (master, _) in components.items() if re.match(r"(DFF|DHL|DLL)", master)]
     stray = [name for name in plain_flops if not re.search(r"u_(core|reg)_reset[./]", name)]
     record("scan flops", not stray and len(plain_flops) == 4,
-           f"{len(scan_flops)} scan flops, {len(plain_flops)} plain flops ({len(stray)} outside the synchronizers), "
+           f"{len(scan_flops)} scan flops" + (f" ({len(taken)} of them spares taken)" if taken else "") +
+           f", {len(plain_flops)} plain flops ({len(stray)} outside the synchronizers), "
            f"{len(spare_flops)} spare flops left out")
 
     ports = sorted(int(index) for index in re.findall(r"^scan_in\[(\d+)\]$", "\n".join(design["pins"]), re.M))
@@ -340,7 +360,7 @@ def check_scan(design):
     if len(ports) != expected:
         record("scan ports", False, f"{len(ports)} scan inputs, expected {expected}")
         return
-    seen = set()
+    seen = {}
     lengths = []
     problems = []
     for chain in ports:
@@ -358,7 +378,7 @@ def check_scan(design):
             if inst in seen:
                 problems.append(f"chain {chain} meets {inst} twice")
                 break
-            seen.add(inst)
+            seen[inst] = chain
             members.append(inst)
             net = pin_net.get((inst, "QN"))
         reached = net is not None and ("PIN", f"scan_out[{chain}]") in reach(net)
@@ -370,21 +390,27 @@ def check_scan(design):
         if members and re.search(r"u_(core|reg)_reset[./]first_stage", members[-1]):
             problems.append(f"chain {chain} ends on a synchronizer's first stage")
         lengths.append(len(members))
-    missing = scan_flops - seen
+    missing = scan_flops - taken - set(seen)
     if missing:
         problems.append(f"{len(missing)} scan flops on no chain (first {sorted(missing)[0]})")
-    chained_spares = spare_flops & seen
-    if chained_spares:
-        problems.append(f"{len(chained_spares)} spare flops on a chain (first {sorted(chained_spares)[0]})")
+    for name in sorted(taken - set(seen)):
+        problems.append(f"spare flop {name} is listed as used but on no chain")
+    chained_spares = sorted(spare_flops & set(seen))
+    if chained_spares and used is None:
+        problems.append(f"{len(chained_spares)} spare flops on a chain (first {chained_spares[0]})")
+    elif chained_spares:
+        problems.append(f"{len(chained_spares)} spare flops on a chain but not listed as used "
+                        f"(first {chained_spares[0]} on chain {seen[chained_spares[0]]})")
     record("scan chains", not problems, "; ".join(problems[:4]) if problems else
-           f"{CORE_CHAINS} on core_clk, {REGISTER_CHAINS} on reg_clk, every flop on one chain")
+           f"{CORE_CHAINS} on core_clk, {REGISTER_CHAINS} on reg_clk, every flop on one chain"
+           + "".join(f", {name} on chain {seen[name]}" for name in sorted(taken)))
     mean = sum(lengths) / len(lengths)
     worst = max(abs(length - mean) / mean for length in lengths) if mean else 1.0
     record("scan balance", worst <= CHAIN_BALANCE,
            f"lengths {min(lengths)} to {max(lengths)}, mean {mean:.1f}, worst {100 * worst:.1f}% off")
 
 
-def check_spares(design, sizes, pins):
+def check_spares(design, sizes, pins, used=None):
     components = design["components"]
     spares = {name: master for name, (master, _) in components.items() if name.startswith(SPARE_PREFIX)}
     islands = defaultdict(list)
@@ -395,6 +421,38 @@ def check_spares(design, sizes, pins):
         record("spare cells", False, "no spare cells")
         return
 
+    pin_net = {}
+    for net, members in design["nets"].items():
+        for inst, pin in members:
+            pin_net[(inst, pin)] = net
+
+    def island_of(name):
+        match = re.match(rf"{SPARE_PREFIX}\d+_\d+_", name)
+        return match.group(0) if match else None
+
+    def island_ties(name, net):
+        island = island_of(name)
+        return [inst for inst, tie_pin in design["nets"].get(net, []) if tie_pin in ("H", "L") and island
+                and inst.startswith(island) and spares.get(inst, "").startswith("TIE")]
+
+    # Pins that reach past the island's own ties
+    reaching = {}
+    for name, master in spares.items():
+        island = island_of(name)
+        for pin, direction in pins.get(master, {}).items():
+            net = pin_net.get((name, pin))
+            if net is None:
+                continue
+            members = design["nets"].get(net, [])
+            if direction == "OUTPUT" and master.startswith("TIE"):
+                outside = any(not (island and inst.startswith(island)) for inst, _ in members)
+            elif direction == "OUTPUT":
+                outside = any(inst != name for inst, _ in members)
+            else:
+                outside = not island_ties(name, net)
+            if outside:
+                reaching.setdefault(name, []).append(pin)
+
     short = []
     for island, masters in sorted(islands.items()):
         families = defaultdict(int)
@@ -404,16 +462,33 @@ def check_spares(design, sizes, pins):
         if lacking:
             short.append(f"{island} lacks {' '.join(lacking)}")
     area = sum(sizes[master][0] * sizes[master][1] for master in spares.values() if master in sizes)
-    record("spare islands", not short, "; ".join(short[:4]) if short else
-           f"{len(islands)} islands, {len(spares)} cells, {area:.1f} um2")
+    detail = f"{len(islands)} islands, {len(spares)} cells, {area:.1f} um2"
+    if used is not None:
+        taken = defaultdict(list)
+        for name in sorted(set(used) & set(spares), key=natural):
+            taken[island_of(name)].append(name[len(island_of(name)):])
+        left = [len(masters) - len(taken.get(island, [])) for island, masters in islands.items()]
+        detail += f", {sum(map(len, taken.values()))} used"
+        if taken:
+            detail += " (" + "; ".join(f"{island.rstrip('_')}: {' '.join(kinds)}" for island, kinds in taken.items()) + ")"
+        detail += f", {sum(left)} left, {min(left)} to {max(left)} an island"
+    record("spare islands", not short, "; ".join(short[:4]) if short else detail)
+
+    # Listed spares in use, the others idle
+    if used is not None:
+        problems = [f"{name} is listed but is no spare cell of the layout" for name in sorted(used) if name not in spares]
+        problems += [f"{name} is listed but unused" for name in sorted(used, key=natural)
+                     if name in spares and name not in reaching]
+        problems += [f"{name} is in use ({' '.join(reaching[name])} off the island's ties) but not listed"
+                     for name in sorted(reaching, key=natural) if name not in used]
+        record("spares used", not problems, "; ".join(problems[:4]) if problems else
+               f"{len(used)} listed, each in use, every other spare unused")
 
     # Inputs on a tie of their own island, outputs open
-    pin_net = {}
-    for net, members in design["nets"].items():
-        for inst, pin in members:
-            pin_net[(inst, pin)] = net
     faults = []
     for name, master in sorted(spares.items()):
+        if used is not None and name in used:
+            continue
         island = re.match(rf"{SPARE_PREFIX}\d+_\d+_", name)
         if not pins.get(master):
             faults.append(f"{name}: no pins of {master} in the LEF")
@@ -428,14 +503,14 @@ def check_spares(design, sizes, pins):
                 if any(inst != name for inst, _ in members):
                     faults.append(f"{name}/{pin} is connected")
             else:
-                ties = [inst for inst, tie_pin in members if tie_pin in ("H", "L") and island
-                        and inst.startswith(island.group(0)) and spares.get(inst, "").startswith("TIE")]
+                ties = island_ties(name, net)
                 if not ties:
                     faults.append(f"{name}/{pin} is not tied in its island")
                 elif master.startswith("SDF") and pin == "CLK" and not spares[ties[0]].startswith("TIELO"):
                     faults.append(f"{name}/CLK is not tied low")
+    unused = "" if used is None else f", for the {len(set(spares) - set(used))} spares not listed as used"
     record("spare ties", not faults, "; ".join(faults[:4]) if faults else
-           "every input on its island's tie cells, every output open, flop clocks tied low")
+           "every input on its island's tie cells, every output open, flop clocks tied low" + unused)
 
     # Clear of the banks, the channel over the whole core height and the keep-out
     macros = [footprint(component, sizes) for component in components.values() if component[0] == SRAM]
@@ -488,6 +563,8 @@ def main():
     parser.add_argument("--reports", default=f"{results_dir}/reports")
     parser.add_argument("--platform", default=platform_dir)
     parser.add_argument("--setup", default=str(Path(__file__).resolve().parent.parent / "flow" / "setup.tcl"))
+    parser.add_argument("--spares-used", help="list of the spares that an ECO takes, one 'instance<TAB>fix' a line; "
+                        "without it every spare must be unused")
     args = parser.parse_args()
 
     try:
@@ -499,6 +576,7 @@ def main():
         pins = lef_pins(lef_paths)
         report_text = read(Path(args.reports) / "floorplan.rpt")
         setup_text = read(args.setup)
+        used = read_spares_used(args.spares_used) if args.spares_used else None
     except Missing as error:
         record("inputs", False, str(error))
         return 1
@@ -507,8 +585,8 @@ def main():
     check_keepout(design, sizes)
     check_pins(design)
     check_macros(design)
-    check_scan(design)
-    check_spares(design, sizes, pins)
+    check_scan(design, used)
+    check_spares(design, sizes, pins, used)
     check_layers(design, tech_text, setup_text)
 
     failed = [item for item, ok, _ in results if not ok]

@@ -17,6 +17,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--used", help="list of the spares that an ECO takes, one 'instance<TAB>fix' a line")
     args = parser.parse_args()
 
     path = Path(args.def_file)
@@ -41,12 +42,42 @@ def main():
     if not spares:
         sys.exit(f"list_spares: no {SPARE_PREFIX}* cells in {path}")
 
+    used = None
+    if args.used:
+        used = {}
+        for line in Path(args.used).read_text().splitlines():
+            if line.strip() and not line.startswith("#"):
+                name, _, fix = line.partition("\t")
+                used[name] = fix.strip()
+        unknown = sorted(set(used) - {name for name, *_ in spares})
+        if unknown:
+            sys.exit(f"list_spares: {', '.join(unknown)} of {args.used} not among the spares of {path}")
+
     islands = {re.sub(r"_[a-z]+(_\d+)?$", "", name) for name, *_ in spares}
     with open(args.out, "w") as out:
-        out.write(f"{'instance':<24} {'cell':<22} {'x_um':>9} {'y_um':>9} orientation\n")
+        out.write(f"{'instance':<24} {'cell':<22} {'x_um':>9} {'y_um':>9} orientation"
+                  + ("" if used is None else " use") + "\n")
         for name, master, x, y, orient in sorted(spares, key=lambda spare: natural(spare[0])):
-            out.write(f"{name:<24} {master:<22} {x:9.3f} {y:9.3f} {orient}\n")
-    print(f"{len(spares)} spare cells in {len(islands)} islands listed in {args.out}")
+            line = f"{name:<24} {master:<22} {x:9.3f} {y:9.3f} {orient}"
+            if used is not None:
+                line = f"{line:<79} {used.get(name, '-')}"
+            out.write(line + "\n")
+
+        # Spares left by island and kind
+        if used is not None:
+            kinds = []
+            left = {island: {} for island in islands}
+            for name, *_ in spares:
+                island, kind = re.match(r"(.*?)_([a-z]+)(_\d+)?$", name).group(1, 2)
+                if kind not in kinds:
+                    kinds.append(kind)
+                left[island][kind] = left[island].get(kind, 0) + (name not in used)
+            out.write(f"\n{'island':<12} {'left':>4} " + " ".join(f"{kind:>5}" for kind in kinds) + "\n")
+            for island in sorted(islands, key=natural):
+                out.write(f"{island:<12} {sum(left[island].values()):>4} "
+                          + " ".join(f"{left[island].get(kind, 0):>5}" for kind in kinds) + "\n")
+    taken = "" if used is None else f" ({len(used)} used)"
+    print(f"{len(spares)} spare cells in {len(islands)} islands{taken} listed in {args.out}")
 
 
 if __name__ == "__main__":
