@@ -4,8 +4,8 @@ Design review
 The plan was reviewed before design work by reviewers who had no part in it
 and got only the requirements and the plan. Each worked concrete cases through
 the plan and reported only faults that it could show. A second reading of the
-plan added six cases (S1 to S6), and the plan of release 1.2 five more (P1
-to P5). The table keeps each finding, its fix and the test or run that
+plan added six cases (S1 to S6), the plan of release 1.2 five more (P1
+to P5), and the ECO plan of release 1.3 five more (E1 to E5). The table keeps each finding, its fix and the test or run that
 covers it. Bench runs are named by their ``+test`` plusarg.
 
 .. list-table::
@@ -201,3 +201,62 @@ covers it. Bench runs are named by their ``+test`` plusarg.
        routing.
      - ``make cell-report`` (classes by stage) and ``make hold-causes`` on
        each routed build, run 16
+   * - E1
+     - The ECO's [frozen] table keeps the clock tree and logic. A used spare
+       flop moves its CLK from the low tie to a leaf net, which adds a sink
+       to the tree, and an RTL patch changes more than buffers, so either
+       item fails on the first such fix with no ``except`` entry to explain
+       it.
+     - high
+     - Logic is kept only while every fix is a buffer, and the proof against
+       the resynthesized patched RTL stands in for it after an RTL patch. A
+       used spare flop gets an ``except`` entry on the clock tree, with its
+       reason. The ECO stage stops on any cell added, removed, moved, turned
+       or resized, fill included.
+     - [frozen] of the ECO's sign-off run (cells added, removed, moved and
+       resized 0), ``eco/eco.tcl`` (cells changed 0)
+   * - E2
+     - One copy of the sources holds the RTL and bench patches together, so
+       the regression that must show release 1.2's RTL failing a new check
+       has no copy to run on, and a release 1.2 fault whose lines an RTL
+       patch rewrites applies with fuzz on the wrong line.
+     - high
+     - ``make eco-bench-sources`` applies the bench patch alone to release
+       1.2's RTL. ``make eco-sources`` applies every patch exactly (no fuzz),
+       and each fault is planted in ``rtl/`` before it, so a clash stops the
+       build and the fault is rewritten.
+     - faults of the ECO's sign-off run, regression on release 1.2's RTL
+       (run 18)
+   * - E3
+     - The list of spares taken is one file, and release 1.2's own steps
+       read it too. A listed spare flop then counts as a functional flop on
+       no chain, and release 1.2's scan check fails.
+     - high
+     - Each configuration passes its own list: none for release 1.2 and
+       ``eco/spares_used.tsv`` for the ECO. The check holds listed spares to
+       be wired and every other spare to be tied.
+     - ``make check-floorplan`` on both layouts, bad inputs
+       ``spare_flop_unlisted``, ``spare_flop_listed`` and
+       ``spare_listed_unused``
+   * - E4
+     - A spare flop that stands in for a new RTL register keeps its spare
+       name, so the proof that matches registers by name finds one register
+       unmatched on each side. A leaf of another clock gate would also
+       update it on the wrong enable.
+     - high
+     - No fix of release 1.3 takes a spare flop. A later one needs a map from
+       the spare's name to the register's for the proof, and a leaf on the
+       branch of the register's own clock gate.
+     - equiv of the ECO's sign-off run, ``eco/spares_used.tsv`` (no flop)
+   * - E5
+     - Columns 1 to 3 have islands only in the two bands, so a fix in the
+       bank channel lies about 43 um from the nearest island and adds about
+       86 um of wire on a one-cycle select path, and the plan set no reach
+       limit and no fallback.
+     - medium
+     - Each fix is timed in both modes at SS and FF on the ECO's layout
+       before it is taken. A fix out of reach is made as the smallest
+       all-layer ECO with no start cell moved, and the metal-only miss is
+       listed with its cause.
+     - slack of the ECO's sign-off run in func and shift,
+       ``build/eco/flow/reports/eco_ports.rpt``

@@ -263,13 +263,14 @@ change M1 to M7 and V1 to V6, although a fix should not need M1, which
 holds only the cells' own shapes and the rails. The supply rails, the M5,
 M6 and M7 straps and their vias stay, and so do the block's pins, since the
 chip lands on them. An ECO that takes a spare clears dont_touch on the cell
-and its tie net, renames the cell out of ``spare_*``, and moves the inputs
-it needs off the ties. A spare flop takes its clock from the nearest leaf
-net of its domain's tree and joins a chain of the same domain between two
-neighbours (QN of the flop before to its SI, its QN to the next SI, SE to the
-neighbours' scan enable net). The chain list and the timing views change
-with such a fix, and the block's hold and the hand-off views must be made
-again.
+and its tie net, keeps the cell's name, and moves the inputs it needs off
+the ties. Each spare taken is listed in ``eco/spares_used.tsv``, and the
+hand-off list then marks its use and ends with the spares left in each
+island. A spare flop takes its clock from a leaf net of its domain's tree
+and joins a chain between two flops on that same leaf net (QN of the flop
+before to its SI, its QN to the next SI, SE to the neighbours' scan enable
+net). The chain list and the timing views change with such a fix, and the
+block's hold and the hand-off views must be made again.
 
 Hand-off views
 --------------

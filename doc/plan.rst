@@ -568,10 +568,33 @@ Two sign-off configurations judge the two layouts, one after the other:
 
 The ECO's configuration has a [frozen] table whose start is release 1.2's
 final DEF. It keeps the base layers, placement, ports, pin shapes, pin
-order, outline, clock tree and logic (where the only change is a buffer).
-It does not keep the netlist, because spares are reconnected. Its goals
-are the ECO's own targets: no cell added, removed, moved or resized, setup
-at SS of at least 80 ps and hold at FF of at least 6 ps in both modes.
+order, outline, clock tree and logic. It does not keep the netlist, because
+spares are reconnected. Logic is kept only while every fix is a buffer: an
+RTL patch changes logic, and the proof of the final netlist against the
+resynthesized patched RTL then stands in for it. A used spare flop adds a
+sink to the clock tree, so the clock tree item then needs an ``except``
+entry for that flop, with its reason. The goals are the ECO's own targets:
+no cell added, removed, moved or resized, setup at SS of at least 80 ps and
+hold at FF of at least 6 ps in both modes.
+
+Two copies of the sources are made. ``make eco-sources`` applies every
+patch and gives the ECO's design, and ``make eco-bench-sources`` applies
+the bench patch alone to release 1.2's RTL, which the regression runs so
+that a fault of the released RTL shows as a failure. The faults of release
+1.2 are planted in ``rtl/`` of a copy of the project and then copied and
+patched by ``make eco-sources``, whose patches must apply exactly, so a
+fault whose lines an RTL patch touches stops the build and is rewritten.
+
+A fix is made with the spares of the island nearest its loads. Columns 1
+to 3 have islands only in the two bands, so a fix in the bank channel is
+about 43 um from the nearest island, which costs about 86 um of wire. Each
+fix is timed in both modes at SS and FF on the ECO's layout before it is
+accepted. A fix that cannot be made in metal alone, for want of spares
+within reach or of timing, is made as the smallest all-layer ECO with no
+start cell moved, and the metal-only miss is listed with its cause. A spare
+flop that stands in for a new register would also need a map from its
+name to the register's for the equivalence proof, and a leaf on the branch
+of the clock gate that synthesis gives that register.
 
 The stage reads the list of spares to take, reconnects them by script, and
 routes again only the nets whose pins change: global routing runs in its
