@@ -470,7 +470,9 @@ eco: final
 
 eco-layout: eco-synth
 	$(call stage,$(ECO_FLOW_DIR)/6_final.odb,$(ECO_START_DIR)/6_final.odb $(ECO_START_DIR)/reports/scan_chains_cts.list \
-	    eco/eco.tcl $(ECO_SPARES_USED) $(FLOW_COMMON), \
+	    eco/eco.tcl eco/find_nets.py $(ECO_SPARES_USED) $(FLOW_COMMON), \
+	    mkdir -p $(ECO_FLOW_DIR)/reports && python3 eco/find_nets.py $(ECO_START_DIR)/6_final.v \
+	        --libs $(PLATFORM_DIR)/lib_ss.list --out $(ECO_FLOW_DIR)/reports/fence_end_nets.tsv && \
 	    $(FLOW_ENV) RESULTS_DIR=$(ECO_FLOW_DIR) ECO_START=$(ECO_START_DIR)/6_final.odb ECO_SPARES=$(ECO_SPARES_USED) \
 	        ECO_START_CHAINS=$(ECO_START_DIR)/reports/scan_chains_cts.list \
 	        $(call pnr_run,eco/eco.tcl,$(ECO_LOG_DIR)/eco.log),$(ECO_LOG_DIR)/eco.log)

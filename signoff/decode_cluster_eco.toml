@@ -76,10 +76,12 @@ reason = "test mode takes the reset pins straight to every flop of their domain,
 workload = "test=workload"
 
 # FROZEN
-# The netlist is not kept, since spare cells are reconnected.
+# Neither the netlist nor the logic is kept: spare gates are reconnected to
+# carry the FENCE.I fix of eco/rtl, which equiv proves against the
+# resynthesized patched RTL.
 [frozen]
 start = "build/flow/6_final.def"
-keep = ["base_layers", "placement", "ports", "pins", "pin_order", "outline", "clock_tree", "logic"]
+keep = ["base_layers", "placement", "ports", "pins", "pin_order", "outline", "clock_tree"]
 reason = "release 1.3 changes release 1.2's routed layout in metal alone, by reconnecting spare cells"
 
 # TARGETS OF THE ECO
