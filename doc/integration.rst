@@ -71,14 +71,15 @@ below.
      - 148.9 ps
      - 133.3 ps
 
-These figures come from the views of release 1.2 (release run 17), and they
-move with every new layout. Take them from the views that are handed over
-with the layout, never from this table. Release 1.2 was held to release
-1.1's views: every insertion delay of its views lies within 17.7 ps of
-release 1.1's, no hold-side port arc is worse but the two listed in
-``views/listed_misses.tsv`` (at most 1.8 ps), and the abstract is release
-1.1's byte for byte, so the chip can take release 1.2 in place of 1.1
-without new floorplan or pin work.
+These figures come from the views of release 1.2 (release run 17). The
+metal-only ECO of release 1.3 leaves the clock trees as they are, and its
+views give the same insertion delays to within 0.3 ps. They move with every
+new layout, so take them from the views that are handed over with the
+layout, never from this table. Release 1.3 is held to release 1.1's views:
+every insertion delay lies within 15.3 ps of release 1.1's, no hold-side
+port arc is worse (``views/listed_misses.tsv`` is empty), and the abstract
+is release 1.1's byte for byte, so the chip can take release 1.3 in place
+of 1.1 or 1.2 without new floorplan or pin work.
 
 Resets
 ------
@@ -271,6 +272,15 @@ and joins a chain between two flops on that same leaf net (QN of the flop
 before to its SI, its QN to the next SI, SE to the neighbours' scan enable
 net). The chain list and the timing views change with such a fix, and the
 block's hold and the hand-off views must be made again.
+
+Release 1.3 takes 56 spares: the buffers of islands 1_7 and 3_6 for the two
+input arcs, and 54 cells for the FENCE.I fix of each thread's eligible flag
+(10 AO22, and 22 inverters with 22 NOR2), in islands 0_3 to 0_6, 1_4 to
+1_7, 2_4 to 2_6 and 3_4. No spare flop is taken. Each island keeps 7 to 13
+unused cells, and the hand-off spare list ends with the count of each kind
+left in each island. Most islands over the thread table (rows 0 to 2 of
+columns 3 to 7) have no inverter or NOR2 left, so a later fix there must use
+their NAND2, AOI21, OAI21 and flop, or islands further out.
 
 Hand-off views
 --------------

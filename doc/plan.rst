@@ -610,9 +610,24 @@ release 1.1's, which the chip closed against: ``redirect_valid`` at FF and
 ``credit_return[0]`` at SS. Each input gets the spare buffer of the island
 nearest its loads, between its port buffer and its loads, which delays its
 earliest arrival at every register and clock gate behind it. A BUFx2 adds
-about 15 ps at FF and 45 ps at SS with its wire, against input setup slack
-of over 400 ps at SS. The views of the ECO's layout are then written and
-compared with release 1.1's with no listed miss.
+13 to 26 ps with its wire, against input setup slack of over 400 ps at SS.
+The views of the ECO's layout are then written and compared with release
+1.1's with no listed miss.
+
+FENCE.I end. The bench of release 1.3 found that a redirect on the edge
+where a thread's FENCE.I ends leaves the thread eligible from its emptied
+window (``eco/rtl/fence_end_redirect_hit.patch``). The patch clears the
+eligible flag's next state on that edge, D & ~fence_end, in each of the 32
+threads. The selection paths into the flag have 105 to 160 ps of setup at
+SS, so a gate at D would take the block below its 80 ps target. The gate
+goes instead on an input of the flag's logic that has 230 to 580 ps to
+spare and where gating gives the same function: the factor that both
+products of the AO32 at D share, an AND input, or one input of the NOR at D
+or of the OR5 or AO221 behind the inverter at D. The netlist keeps no name
+for fence_end, so ``eco/find_nets.py`` finds the net that carries it by
+evaluating the flag's fan-in over the six registers that define it. Each
+gate is an AO22 with the complement of fence_end, or an inverter and a NOR2,
+from the nearest island that holds them.
 
 Vt and cells
 ------------
