@@ -3,9 +3,10 @@
 
 The table names Poppy "simulator", as the project's files outside tools/ do.
 
-Every run of design.json's bench is repeated over a list of seeds in each
-simulator. A seed sets the bench's own generator (+seed=N), so one seed gives
-the same stimulus in both simulators, and also each simulator's own seed.
+Every run of the bench of design.json, or of the design file that --design
+names, is repeated over a list of seeds in each simulator. A seed sets the
+bench's own generator (+seed=N), so one seed gives the same stimulus in both
+simulators, and also each simulator's own seed.
 A run passes when it exits 0 and prints BENCH PASS with no BENCH FAIL or
 error; a time-out, a crash or a missing verdict is a failure.
 """
@@ -51,28 +52,43 @@ def seed_list(text):
     return seeds
 
 
-def source_tree(work, patch):
-    """The bench and RTL as they stand, or with a fault patch applied, in a copy."""
+def source_tree(work, design_file, patch):
+    """The bench and RTL of a design file, or with a fault patch applied, in a copy.
+
+    Files are copied under their names relative to the design file's folder,
+    so that a patch made against the project's root applies to an ECO's copy
+    of the sources as well.
+    """
     source = work / "source"
     if source.exists():
         shutil.rmtree(source)
     source.mkdir(parents=True)
-    design = json.loads((ROOT / "design.json").read_text())
-    files = design["files"] + design["bench"]["files"]
-    for name in ["design.json"] + files:
-        (source / name).parent.mkdir(parents=True, exist_ok=True)
-        shutil.copy2(ROOT / name, source / name)
+    design_file = (ROOT / design_file).resolve()
+    design = json.loads(design_file.read_text())
+    shutil.copy2(design_file, source / "design.json")
+
+    def local(name):
+        path = (ROOT / name).resolve()
+        try:
+            return path.relative_to(design_file.parent).as_posix()
+        except ValueError:
+            return path.relative_to(ROOT).as_posix()
+
+    files = [local(name) for name in design["files"]]
+    bench_files = [local(name) for name in design["bench"]["files"]]
+    for name, copied in zip(design["files"] + design["bench"]["files"], files + bench_files):
+        (source / copied).parent.mkdir(parents=True, exist_ok=True)
+        shutil.copy2(ROOT / name, source / copied)
     if patch:
         result = subprocess.run(["patch", "-p1", "--batch", "-i", str(Path(patch).resolve())],
                                 cwd=source, capture_output=True, text=True)
         if result.returncode != 0:
             sys.exit(f"regress: patch {patch} does not apply:\n{result.stdout}{result.stderr}")
-    bench = design["bench"]
-    models = [f for f in bench["files"] if f.startswith("model/")]
-    others = [f for f in bench["files"] if not f.startswith("model/")]
-    ordered = models + design["files"] + others
+    models = [f for f in bench_files if f.startswith("model/")]
+    others = [f for f in bench_files if not f.startswith("model/")]
+    ordered = models + files + others
     (source / "files.f").write_text("".join(f"{source / f}\n" for f in ordered))
-    runs = [entry.lstrip("+").split("=", 1)[1] for entry in bench["plusargs"]]
+    runs = [entry.lstrip("+").split("=", 1)[1] for entry in design["bench"]["plusargs"]]
     period = design["clocks"][0]["period_ns"]
     return source, ordered, runs, period
 
@@ -148,6 +164,8 @@ def main():
     parser.add_argument("--verilator-seeds", default="0-199")
     parser.add_argument("--simulator-seeds", default="0-49")
     parser.add_argument("--runs", default="all", help="runs by name, with commas, or all")
+    parser.add_argument("--design", default="design.json",
+                        help="design file whose RTL and bench are run, such as an ECO's build/eco/src/design.json")
     parser.add_argument("--patch", default=None, help="a fault patch to apply to a copy of the RTL")
     parser.add_argument("--timeout-verilator", type=float, default=120)
     parser.add_argument("--timeout-simulator", type=float, default=300)
@@ -156,7 +174,7 @@ def main():
     work = (ROOT / args.work).resolve()
     work.mkdir(parents=True, exist_ok=True)
     table = Path(args.table).resolve() if args.table else work / "regression.tsv"
-    source, ordered, runs, period = source_tree(work, args.patch)
+    source, ordered, runs, period = source_tree(work, args.design, args.patch)
     if args.runs != "all":
         chosen = args.runs.split(",")
         unknown = [r for r in chosen if r not in runs]
@@ -202,6 +220,7 @@ def main():
     with open(table, "w") as out:
         out.write(f"# written by tools/regress.py (make regress) on commit {commit}"
                   f"{' with uncommitted changes' if dirty else ''}"
+                  f"{', design ' + args.design if args.design != 'design.json' else ''}"
                   f"{', fault patch ' + args.patch if args.patch else ''}, {args.jobs} jobs\n")
         out.write("run\ttool\tseed\tresult\tseconds\tfirst failure message\n")
         for simulator, run, seed, outcome, seconds, message in results:
