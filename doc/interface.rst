@@ -434,8 +434,8 @@ is no longer selected, and an operation already selected still issues.
 
 Each thread has a fetch address (PC), a path count and a wait flag. After the
 thread is selected, its next operation is the instruction at PC, which is then
-advanced by 2 or 4 bytes. An operation with ``wait`` = 1 stops the thread until
-a redirect arrives.
+advanced by 2 or 4 bytes on the edge before the operation reaches the issue
+pins. An operation with ``wait`` = 1 stops the thread until a redirect arrives.
 
 A redirect for thread t, sampled in the input register in cycle c:
 
@@ -464,10 +464,28 @@ dropped, the buffer is emptied, the redirect's target becomes PC, and the
 thread runs again. Code stored before the FENCE.I is therefore seen at every
 address after it.
 
+A FENCE.I that reaches the issue pins in the cycle in which a redirect of its
+thread is on the pins, or in the cycle after, is dead, but its decode has
+already stopped the thread. It then acts as a live FENCE.I whose redirect is
+that one: the thread waits for the lines it requested before, and the window
+restarts at the redirect's target.
+
 Stall: a stall bit that is high on the pins in cycle c keeps its thread from
 being selected from cycle c+1 until the cycle after the bit is seen low. At
 most one operation of the thread, selected in cycle c or earlier, reaches the
 issue pins after cycle c.
+
+Selection takes up to four threads a cycle, each from a different bank, where
+thread t lies in bank t mod 8. The threads of bank b take turns in the order
+b, b+8, b+16, b+24 and b again. When a bank is selected, it takes the first
+thread after its last selected one that can be selected in that cycle. Only a
+selection moves a bank's turn, and after a core reset thread b comes first. A
+thread can be selected when it is enabled and has started, waits for no
+redirect or FENCE.I, has no operation between selection and issue, has the
+lines of its next instruction buffered, and neither its stall bit nor a
+redirect of it is in the input register. An instruction read in two cycles (a
+32-bit one at PC[2:1] = 3 after a redirect or start) also needs its bank to
+have no fill write announced.
 
 Buffering and throughput
 ------------------------
@@ -481,6 +499,28 @@ edge on which the write completes; otherwise it is dropped. A redirect whose
 target lies in the part of the window that has been requested keeps the
 window, so a loop that fits in the window is fetched once. Any other redirect,
 a start and a FENCE.I empty the window and restart it at the new PC.
+
+The window starts at its base line, and the next line is the one it requests
+next. The lines from the base up to the next line are the requested part.
+
+- A restart sets the base and the next line to the line of the new PC.
+- The thread can request the next line only when that line lies at most 8
+  lines above the PC line and less than 16 lines above the base. The next line
+  then moves up by one.
+- When the PC moves into the following line, the base moves up by one line if
+  the PC line was 7 or more lines above it. The next line moves up to the new
+  PC line if it lay below it, as it does when lines that arrived before they
+  were requested carry the PC past the requested part.
+- A redirect that keeps the window leaves the base and the next line where
+  they are, except that a target in the last line of the window moves the
+  base up by one line.
+
+A line taken from the fill channel in cycle c is written in two cycles, low
+word first, and its write completes on the edge at the end of cycle c+3 at the
+earliest. A line outside the window is dropped instead, on the edge at the end
+of cycle c+2 at the earliest. Either happens by the end of cycle c+5, one
+cycle later for each cycle in which a redirect of the thread of the line, or
+of a line ahead of it in the channel, is in the input register.
 
 The following figures hold with no contention for banks or credits:
 

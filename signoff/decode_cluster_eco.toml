@@ -222,3 +222,41 @@ fails = "bench:run/test=fills"
 patch = "tests/faults/write_passes_queued_read.patch"     # fixed in release 1.1
 build = "make eco-sources"
 fails = "bench:run/test=handshake"
+
+# FAULTS OF THE CHECKS OF RELEASE 1.3
+[[fault]]
+patch = "eco/faults/window_never_kept.patch"
+build = "make eco-sources"
+fails = "bench:run/test=workload"
+
+[[fault]]
+patch = "eco/faults/request_nine_ahead.patch"
+build = "make eco-sources"
+fails = "bench:run/test=redirect"
+
+[[fault]]
+patch = "eco/faults/fence_stop_late.patch"
+build = "make eco-sources"
+fails = "bench:run/test=fills"
+
+[[fault]]
+patch = "eco/faults/fence_end_one_line_left.patch"
+build = "make eco-sources"
+fails = "bench:run/test=fills"
+
+[[fault]]
+patch = "eco/faults/fill_write_late.patch"
+build = "make eco-sources"
+fails = "bench:run/test=redirect"
+
+[[fault]]
+patch = "eco/faults/bank_turn_fixed.patch"
+build = "make eco-sources"
+fails = "bench:run/test=workload"
+
+# The released RTL, without the patch of eco/rtl, under the bench of
+# release 1.3: a redirect on the edge where a FENCE.I ends
+[[fault]]
+name = "released_fence_end"
+build = "make eco-sources ECO_PATCHES=eco/tb/bench_closure.patch"
+fails = "bench:run/test=fills"
