@@ -166,8 +166,40 @@ Runs
      - 0
      - 0 router, 0 counted at sign-off
      - 6,613
+   * - `18 <18_bench_closure.rst>`_
+     - 7005145
+     - bench closure: regression of release 1.2's RTL under the new bench
+       (1,103 failures, all the FENCE.I fault) and of the patched RTL (3,000
+       passed), mutant draws
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - `19 <19_release_1_3.rst>`_
+     - 7e92d13
+     - ECO layout (FENCE.I fix and port arcs in spares), sign-off of the
+       ECO's configuration with ``--record``, PASS
+     - +96.4
+     - 0
+     - +7.7 (FF)
+     - 0
+     - 0 router, 0 counted at sign-off
+     - 6,661 (spares included)
+   * - `20 <19_release_1_3.rst>`_
+     - 96c5905
+     - clean checkout, release 1.2 and the ECO, full sign-off of both with
+       release bars, PASS on both (release 1.3)
+     - +96.4
+     - 0
+     - +7.7 (FF)
+     - 0
+     - 0 router, 0 counted at sign-off
+     - 6,661 (spares included)
 
 Slack is setup at SS in ``func``, with ideal clocks before the clock tree
 (runs 01 to 03), extracted in the flow after routing (run 04) and from the
 sign-off command (runs 05 to 07, 09 to 11 and 13 to 17). The cell area of
-runs 16 and 17 leaves out the 47.8 um2 of spare cells.
+runs 16 and 17 leaves out the 47.8 um2 of spare cells, and that of runs
+19 and 20 includes them, since the ECO uses some.
