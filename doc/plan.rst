@@ -596,8 +596,9 @@ flop that stands in for a new register would also need a map from its
 name to the register's for the equivalence proof, and a leaf on the branch
 of the clock gate that synthesis gives that register.
 
-The stage reads the list of spares to take, reconnects them by script, and
-routes again only the nets whose pins change: global routing runs in its
+The stage takes each fix's spares from the nearest island that holds them,
+checks them against the list of spares taken, reconnects them by script,
+and routes again only the nets whose pins change: global routing runs in its
 incremental mode, those nets lose their wires, and the detailed router
 routes them. It stops if any cell was added, moved, turned or resized, if
 a spare is taken that the list does not name, or if the router leaves a
