@@ -20,12 +20,11 @@ EQUIV_DIR = build/eq
 
 NETLIST = $(SYNTH_DIR)/$(TOP).v
 
-# The stages that give the final layout and its GDS. The ECO's own steps
-# name its stages here.
+# The stages that give the final layout and its GDS
 FINAL_STAGE = final
 GDS_STAGE = gds
 
-# Spare cells that an ECO has taken into use, none in release 1.2
+# Spare cells that an ECO has taken into use, a list of instances
 SPARES_USED =
 
 PYTHON_EXE ?= python3
@@ -63,7 +62,7 @@ FLOW_COMMON = flow/setup.tcl $(PLATFORM) $(SDC) $(PNR_TOOL_FILES)
 .PHONY: ci reset-known-final synth platform floorplan place cts port-hold route hold-eco final gds power power-groups hold-causes equiv early check-floorplan check-flow \
     scan-shift reset-known check-own-cases check-own views handoff compare-views check-handoff-cases bench \
     signoff signoff-steps release signoff-run scan-shift-final cell-report timing-excerpts regress regress-ci clean \
-    eco eco-steps eco-sources eco-bench-sources eco-bench eco-synth eco-layout eco-gds gds-only
+    gds-only
 
 # SYNTHESIS
 synth:
@@ -311,7 +310,7 @@ handoff: $(GDS_STAGE)
 # layout.
 VIEWS_REFERENCE = 887b292
 VIEWS_TOLERANCE_PS = 0
-VIEWS_LISTED_MISSES = views/release_1_2/listed_misses.tsv
+VIEWS_LISTED_MISSES = views/listed_misses.tsv
 VIEW_FILES = $(TOP).lef $(foreach corner,$(HANDOFF_CORNERS),$(TOP)_$(corner).lib)
 VIEWS_REFERENCE_DIR = $(HANDOFF_DIR)/work/views_reference
 
@@ -334,7 +333,7 @@ check-handoff-cases:
 
 # CI
 # Every step runs, so that one failure does not hide the others.
-CI_STEPS = bench eco-bench regress-ci synth platform floorplan place equiv early check-floorplan check-flow \
+CI_STEPS = bench regress-ci synth platform floorplan place equiv early check-floorplan check-flow \
     reset-known scan-shift check-own-cases
 
 ci:
@@ -359,9 +358,7 @@ ci:
 # sign-off run, which compares the committed views with them. Every step
 # runs, so that one failure does not hide the others. It takes about 45
 # minutes and 30 GB, so run one at a time. make release adds the sign-off
-# command's release bars. make signoff does all of this for release 1.2's
-# layout, then builds the ECO of release 1.3 on it and does the same for the
-# ECO's layout and configuration.
+# command's release bars.
 SIGNOFF_CORES = 6
 SIGNOFF_DIR = build/signoff_full
 SIGNOFF_FLAGS =
@@ -383,12 +380,7 @@ signoff-steps: $(GDS_STAGE)
 	test $$failed -eq 0
 
 signoff:
-	@status=0; \
-	echo "===== release 1.2: $(CONFIG)"; \
-	$(MAKE) --no-print-directory signoff-steps || status=1; \
-	echo "===== release 1.3 ECO: $(ECO_CONFIG)"; \
-	$(MAKE) --no-print-directory signoff-steps $(ECO_VARIABLES) || status=1; \
-	test $$status -eq 0
+	$(MAKE) --no-print-directory signoff-steps
 
 release:
 	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release
@@ -424,70 +416,6 @@ timing-excerpts:
 	        { tail -n 20 $$log; exit 1; }; \
 	    sed -n '1,/^$$/p' $(FLOW_DIR)/reports/timing_func_$$1.rpt; \
 	done
-
-# ECO: RELEASE 1.3
-# The ECO's RTL and bench are copies of design.json's files under build/eco
-# with the patches of eco/ applied, RTL first.
-ECO_CONFIG = signoff/decode_cluster_eco.toml
-ECO_DIR = build/eco
-ECO_SRC = $(ECO_DIR)/src
-ECO_PATCHES = $(sort $(wildcard eco/rtl/*.patch)) $(sort $(wildcard eco/tb/*.patch))
-
-ECO_RTL = $(addprefix $(ECO_SRC)/,$(DESIGN_RTL))
-ECO_SYNTH_DIR = $(ECO_DIR)/synth
-ECO_FLOW_DIR = $(ECO_DIR)/flow
-ECO_LOG_DIR = $(ECO_DIR)/logs
-ECO_SPARES_USED = eco/spares_used.tsv
-
-# The variables under which the project's own steps judge the ECO's layout
-ECO_VARIABLES = CONFIG=$(ECO_CONFIG) RTL="$(ECO_RTL)" SYNTH_DIR=$(ECO_SYNTH_DIR) FLOW_DIR=$(ECO_FLOW_DIR) \
-    LOG_DIR=$(ECO_LOG_DIR) VERIF_DIR=$(ECO_DIR)/verif HANDOFF_DIR=$(ECO_DIR)/handoff SIGNOFF_DIR=build/signoff_eco \
-    FINAL_STAGE=eco-layout GDS_STAGE=eco-gds SPARES_USED=$(ECO_SPARES_USED) \
-    VIEWS_LISTED_MISSES=views/listed_misses.tsv PLACE_STAGE=eco-layout FLOORPLAN_DEF=$(ECO_FLOW_DIR)/6_final.def \
-    FLOORPLAN_REPORTS=$(ECO_START_DIR)/reports STAGE_DEFS_DIR=$(ECO_START_DIR)
-
-eco-sources:
-	python3 scripts/eco_sources.py --out $(ECO_SRC) $(ECO_PATCHES)
-
-# Release 1.2's RTL with the bench patch alone, for the regression that
-# must show the released RTL failing where the RTL patches mend it
-eco-bench-sources:
-	python3 scripts/eco_sources.py --out $(ECO_DIR)/src_bench $(sort $(wildcard eco/tb/*.patch))
-
-eco-bench: eco-sources
-	signoff run $(ECO_CONFIG) --only $(BENCH_CHECKS) --out build/signoff_eco_bench
-
-# The patched RTL, synthesized as release 1.2's was
-eco-synth: eco-sources
-	$(MAKE) --no-print-directory synth RTL="$(ECO_RTL)" SYNTH_DIR=$(ECO_SYNTH_DIR) LOG_DIR=$(ECO_LOG_DIR)
-
-# The ECO stage on release 1.2's final database, which make final builds
-# first (make eco does both)
-ECO_START_DIR = build/flow
-
-eco: final
-	$(MAKE) --no-print-directory eco-gds
-
-eco-layout: eco-synth
-	$(call stage,$(ECO_FLOW_DIR)/6_final.odb,$(ECO_START_DIR)/6_final.odb $(ECO_START_DIR)/reports/scan_chains_cts.list \
-	    eco/eco.tcl eco/find_nets.py $(ECO_SPARES_USED) $(FLOW_COMMON), \
-	    mkdir -p $(ECO_FLOW_DIR)/reports && python3 eco/find_nets.py $(ECO_START_DIR)/6_final.v \
-	        --libs $(PLATFORM_DIR)/lib_ss.list --out $(ECO_FLOW_DIR)/reports/fence_end_nets.tsv && \
-	    $(FLOW_ENV) RESULTS_DIR=$(ECO_FLOW_DIR) ECO_START=$(ECO_START_DIR)/6_final.odb ECO_SPARES=$(ECO_SPARES_USED) \
-	        ECO_START_CHAINS=$(ECO_START_DIR)/reports/scan_chains_cts.list \
-	        $(call pnr_run,eco/eco.tcl,$(ECO_LOG_DIR)/eco.log),$(ECO_LOG_DIR)/eco.log)
-	@awk '/^nets_with_new_pins/ {listed = 1; next} /^[a-z]/ {listed = 0} listed {print $$1}' \
-	    $(ECO_FLOW_DIR)/reports/eco.rpt > $(ECO_FLOW_DIR)/reports/eco_nets.txt
-	python3 eco/rerouted_nets.py $(ECO_START_DIR)/6_final.def $(ECO_FLOW_DIR)/6_final.def \
-	    --eco-nets $(ECO_FLOW_DIR)/reports/eco_nets.txt | tee $(ECO_FLOW_DIR)/reports/rerouted_nets.rpt
-
-# Any of the own steps on the ECO's layout: make eco-steps STEPS="views compare-views"
-STEPS =
-eco-steps:
-	$(MAKE) --no-print-directory $(STEPS) $(ECO_VARIABLES)
-
-eco-gds: eco-layout
-	$(MAKE) --no-print-directory gds-only FLOW_DIR=$(ECO_FLOW_DIR) LOG_DIR=$(ECO_LOG_DIR)
 
 clean:
 	rm -rf $(SYNTH_DIR) $(PLATFORM_DIR) $(FLOW_DIR) $(LOG_DIR) $(EQUIV_DIR) build/signoff_*

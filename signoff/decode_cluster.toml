@@ -74,11 +74,11 @@ workload = "test=workload"
 
 # HAND-OFF VIEWS
 [[rebuilt]]
-committed = "views/release_1_2/decode_cluster.lef"
+committed = "views/decode_cluster.lef"
 built = "build/handoff/decode_cluster.lef"
 
 [[rebuilt]]
-committed = "views/release_1_2/decode_cluster_*.lib"
+committed = "views/decode_cluster_*.lib"
 built = "build/handoff/decode_cluster_*.lib"
 
 # FAULTS
@@ -158,3 +158,33 @@ fails = "bench:run/test=fills"
 [[fault]]
 patch = "tests/faults/write_passes_queued_read.patch"     # fixed in release 1.1
 fails = "bench:run/test=handshake"
+
+# FAULTS OF THE BENCH CHECKS OF RELEASE 1.3
+[[fault]]
+patch = "tests/faults/window_never_kept.patch"
+fails = "bench:run/test=workload"
+
+[[fault]]
+patch = "tests/faults/request_nine_ahead.patch"
+fails = "bench:run/test=redirect"
+
+[[fault]]
+patch = "tests/faults/fence_stop_late.patch"
+fails = "bench:run/test=fills"
+
+[[fault]]
+patch = "tests/faults/fence_end_one_line_left.patch"
+fails = "bench:run/test=fills"
+
+[[fault]]
+patch = "tests/faults/fill_write_late.patch"
+fails = "bench:run/test=redirect"
+
+[[fault]]
+patch = "tests/faults/bank_turn_fixed.patch"
+fails = "bench:run/test=workload"
+
+# Release 1.2's RTL: a redirect on the edge where a FENCE.I ends
+[[fault]]
+patch = "tests/faults/released_fence_end.patch"
+fails = "bench:run/test=fills"

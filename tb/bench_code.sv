@@ -2,10 +2,11 @@ package bench_code;
   import decode_model::*;
 
   // RANDOM NUMBERS
-  // The bench keeps its own generator. Where one argument list draws more
-  // than one number, simulators may draw them in different orders, so one
-  // seed does not always give the same run in Verilator and the simulator.
-  bit [31:0] random_state = 32'h2545f491;
+  // The bench keeps its own generator, and every statement draws at most one
+  // number, because simulators evaluate the operands of an expression and
+  // the arguments of a call in different orders.
+  bit [31:0]   random_state = 32'h2545f491;
+  int unsigned random_draws;
 
   function automatic void random_seed(bit [31:0] seed);
     random_state = seed ^ 32'h9e3779b9;
@@ -18,6 +19,7 @@ package bench_code;
   endfunction
 
   function automatic bit [31:0] random32();
+    random_draws++;
     random_state ^= random_state << 13;
     random_state ^= random_state >> 17;
     random_state ^= random_state << 5;
@@ -119,12 +121,16 @@ package bench_code;
   function automatic bit [31:0] encode_branch(bit [31:0] from, bit [31:0] to);
     bit [2:0]  funct3;
     bit [12:0] offset;
+    bit [4:0]  rs1;
+    bit [4:0]  rs2;
     funct3 = 3'(random_below(6));
     if (funct3 >= 3'd2) begin
       funct3 = funct3 + 3'd2;
     end
     offset = 13'(to - from);
-    return encode_b(offset, 5'(random32()), 5'(random32()), funct3, OPCODE_BRANCH);
+    rs1 = 5'(random32());
+    rs2 = 5'(random32());
+    return encode_b(offset, rs1, rs2, funct3, OPCODE_BRANCH);
   endfunction
 
   function automatic bit [15:0] encode_compressed_branch(bit [31:0] from, bit [31:0] to);
@@ -157,14 +163,30 @@ package bench_code;
     return distance >= -2048 && distance <= 2046;
   endfunction
 
+  // I-type encoding with random immediate, rs1 and rd
+  function automatic bit [31:0] random_i_type(bit [2:0] funct3, bit [6:0] opcode, int rs1_low);
+    bit [11:0] immediate;
+    bit [4:0]  rs1;
+    bit [4:0]  rd;
+    immediate = 12'(random32());
+    rs1 = 5'(random_range(rs1_low, 31));
+    rd = 5'(random32());
+    return encode_i(immediate, rs1, funct3, rd, opcode);
+  endfunction
+
   function automatic bit [31:0] random_system();
+    bit [31:0] word;
     case (random_below(8))
       0:       return 32'h00000073;
       1:       return 32'h00100073;
       2:       return 32'h30200073;
-      3:       return encode_i(12'(random32()), 5'(random32()), 3'b001, 5'(random32()), OPCODE_FENCE);
-      4:       return encode_i(12'h000, 5'(random32()), 3'b000, 5'(random32()), OPCODE_JALR);
-      5:       return encode_i(12'(random32()), 5'(random32()), 3'b000, 5'(random32()), OPCODE_JALR);
+      3:       return random_i_type(3'b001, OPCODE_FENCE, 0);
+      4:       begin
+        word = random_i_type(3'b000, OPCODE_JALR, 0);
+        word[31:20] = 12'h000;
+        return word;
+      end
+      5:       return random_i_type(3'b000, OPCODE_JALR, 0);
       6:       return 32'h10500073;
       default: return {random32()} | 32'h3;
     endcase
@@ -279,6 +301,8 @@ package bench_code;
 
     function void write(code_image image);
       bit [31:0] target;
+      bit        link;
+      bit [4:0]  register;
       foreach (slots[i]) begin
         case (slots[i].kind)
           KIND_PLAIN: begin
@@ -305,11 +329,12 @@ package bench_code;
             image.write_half(slots[i].address, encode_compressed_jump(slots[i].address, target, random_below(2) == 1));
           end
           KIND_INDIRECT: begin
-            image.write_word(slots[i].address,
-                             encode_i(12'(random32()), 5'(random_range(1, 31)), 3'b000, 5'(random32()), OPCODE_JALR));
+            image.write_word(slots[i].address, random_i_type(3'b000, OPCODE_JALR, 1));
           end
           KIND_CJR: begin
-            image.write_half(slots[i].address, {3'b100, 1'(random32()), 5'(random_range(1, 31)), 5'b00000, 2'b10});
+            link = 1'(random32());
+            register = 5'(random_range(1, 31));
+            image.write_half(slots[i].address, {3'b100, link, register, 5'b00000, 2'b10});
           end
           KIND_SYSTEM: begin
             image.write_word(slots[i].address, random_system());
@@ -416,7 +441,10 @@ package bench_code;
               default: word = 32'h30200073 ^ (32'h1 << random_range(7, 31));
             endcase
           end
-          15: word = ((random_below(2) == 1) ? 32'h00000073 : 32'h00100073) ^ (32'h1 << random_range(7, 31));
+          15: begin
+            word = (random_below(2) == 1) ? 32'h00000073 : 32'h00100073;
+            word ^= 32'h1 << random_range(7, 31);
+          end
           default: word = random_plain32();
         endcase
         image.write_word(address, word);

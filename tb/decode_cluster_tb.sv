@@ -205,8 +205,6 @@ module decode_cluster_tb;
   bit         last_live_fresh [THREADS];
   int         disable_deadline [THREADS];
   bit         start_unconfirmed [THREADS];
-  bit [30:0]  pre_start_pc [THREADS];
-  bit [30:0]  pc_ring [THREADS][HISTORY];
   int         idle_cycles [THREADS];
   bit         liveness_off;
   int         live_ops [THREADS];
@@ -226,6 +224,7 @@ module decode_cluster_tb;
   int         compressed_seen;
   bit         fence_blocked [THREADS];
   int         fence_cycle [THREADS];
+  int         fence_redirect_cycle [THREADS];  // redirect that let the thread's last FENCE.I end
   bit         fence_rewrite [THREADS];
   int         fences_done;
   int         fences_of [THREADS];
@@ -260,26 +259,19 @@ module decode_cluster_tb;
   int         last_request_cycle = -10;
   bit [27:0]  previous_line [THREADS];
   bit         have_previous [THREADS];
-  bit [27:0]  restart_lines [THREADS][16];  // lines at which the window may restart, oldest first
-  int         restart_cycles [THREADS][16]; // cycles of their redirects
-  int         restart_count [THREADS];
   bit         loop_locked [THREADS];
   bit         loop_requested [bit [32:0]];
   int         redirects_of [THREADS];
   int         slow_line_delay [bit [32:0]];
   bit         hold_line [bit [32:0]];
   int         line_written [bit [32:0]];  // cycle of the last fill of each line
-  int         bank_fill_cycle [8] = '{default: -100};  // cycle of the last line taken for each bank
   logic       previous_req_valid;
   logic       previous_req_ready;
-  int         request_taken [3];        // cycles of the last three request transfers, newest first
-  int         request_idle_cycle;       // last cycle with fill_req_valid low
   logic [4:0] previous_req_thread;
   logic [27:0] previous_req_addr;
   int         offer_start_cycle;
   int         fence_held_requests;      // offered after a FENCE.I reached the pins, formed before its decode
-  bit [27:0]  kept_floor [THREADS];     // highest line requested when a kept trap was sent
-  int         kept_trap_cycle [THREADS] = '{default: -1000};
+  int         kept_soon;                // kept traps within 16 cycles of the thread's previous redirect
 
   function automatic bit [32:0] line_key(int thread, bit [27:0] line);
     return {5'(thread), line};
@@ -403,23 +395,6 @@ module decode_cluster_tb;
     offering = 1'b0;
   endfunction
 
-  function automatic void add_restart(int t, bit [27:0] line);
-    if (restart_count[t] == 16) begin
-      drop_restarts(t, 1);
-    end
-    restart_lines[t][restart_count[t]] = line;
-    restart_cycles[t][restart_count[t]] = cycle;
-    restart_count[t]++;
-  endfunction
-
-  function automatic void drop_restarts(int t, int count);
-    for (int i = 0; i + count < restart_count[t]; i++) begin
-      restart_lines[t][i] = restart_lines[t][i + count];
-      restart_cycles[t][i] = restart_cycles[t][i + count];
-    end
-    restart_count[t] -= count;
-  endfunction
-
   function automatic void send_redirect(int thread, bit [30:0] target, bit counted);
     thread_stream s;
     redirect_valid = 1'b1;
@@ -439,8 +414,10 @@ module decode_cluster_tb;
     s.redirect(target);
     last_redirect_cycle[thread] = cycle;
     measuring[thread] = 1'b1;
-    add_restart(thread, target[30:3]);
+    window_event(thread, EVENT_REDIRECT, cycle + 2, cycle + 2, target[30:3], cycle + 2);
+    redirect_cycles[thread].push_back(cycle);
     redirects_of[thread]++;
+    if (fence_blocked[thread]) fence_redirect_cycle[thread] = cycle;
     fence_blocked[thread] = 1'b0;
     redirects_sent++;
   endfunction
@@ -524,7 +501,7 @@ module decode_cluster_tb;
             candidates.push_back(i);
           end
         end
-        candidates.sort() with (fill_pending[item].due);
+        candidates.sort() with ({fill_pending[item].due, item});
         if (candidates.size() > 0) begin
           picked = candidates[random_below(candidates.size() < 4 ? candidates.size() : 4)];
           offer = fill_pending[picked];
@@ -541,7 +518,9 @@ module decode_cluster_tb;
     end else begin
       fill_thread = 5'(random32());
       fill_addr = 28'(random32());
-      fill_data = {random32(), random32(), random32(), random32()};
+      for (int i = 0; i < 4; i++) begin
+        fill_data[32*i +: 32] = random32();
+      end
     end
   endfunction
 
@@ -600,12 +579,28 @@ module decode_cluster_tb;
     image.write_word(to - 4, encode_jump(to - 4, {region_start[thread], 1'b0}, 5'd0));
   endfunction
 
-  // CORE MONITOR
+  // MONITORS
+  // One process samples both domains, core first, because the order of two
+  // processes on one edge differs between simulators and both touch the
+  // thread models. A rising reg_clk edge falls on every second core edge,
+  // starting with the first.
+  bit reg_phase;
+
   always @(posedge core_clk) begin
     sample_core();
+    reg_phase = !reg_phase;
+    if (reg_phase) begin
+      sample_axi();
+      reg_cycle++;
+    end
     cycle++;
     -> cycle_done;
+    if (reg_phase) begin
+      -> reg_cycle_done;
+    end
   end
+
+  // CORE MONITOR
 
   function automatic void reset_core_model();
     for (int t = 0; t < THREADS; t++) begin
@@ -619,16 +614,20 @@ module decode_cluster_tb;
       last_live_cycle[t] = -100;
       outstanding_req[t] = 0;
       have_previous[t] = 1'b0;
-      restart_count[t] = 0;
       fence_blocked[t] = 1'b0;
+      fence_redirect_cycle[t] = -100;
       after_fence[t] = 1'b0;
       idle_cycles[t] = 0;
       start_unconfirmed[t] = 1'b1;
-      pre_start_pc[t] = stream[t].pc;
-      for (int i = 0; i < HISTORY; i++) begin
-        pc_ring[t][i] = stream[t].pc;
-      end
+      window_reset(t, stream[t].enabled);
+      last_selection[t].live = 1'b0;
+      redirect_cycles[t].delete();
     end
+    for (int b = 0; b < 8; b++) begin
+      selections[b].delete();
+      bank_turn[b] = 3;
+    end
+    taken_lines.delete();
     issued_total = 0;
     returned_total = 0;
     for (int i = 0; i < HISTORY; i++) begin
@@ -639,8 +638,6 @@ module decode_cluster_tb;
     fill_pending.delete();
     offering = 1'b0;
     previous_req_valid = 1'b0;
-    request_taken = '{-100, -100, -100};
-    request_idle_cycle = cycle;
   endfunction
 
   function automatic void check_known();
@@ -658,18 +655,492 @@ module decode_cluster_tb;
     end
   endfunction
 
-  // The redirect and straight-code figures hold only without contention for
-  // the bank. The pins do not show when a line is written, so a line for the
-  // thread's bank taken from eight cycles before the reference on counts as
-  // contention: that covers the skid buffer and a one-cycle hold behind it.
-  function automatic bit bank_contended(int t, int since);
-    return bank_fill_cycle[t % 8] >= since - 8;
+  // WINDOW MODEL
+  // Each thread's window is kept as its base, its PC line and the next line
+  // to request. A request on the pins was formed from the window of some
+  // earlier cycle, which the pins do not show when requests wait behind
+  // fill_req_ready. Each thread therefore keeps the events since its last
+  // request, and a request is matched against the window after each of them
+  // in turn. Every window that matches is kept, and the next request must
+  // match one of them.
+  localparam int WINDOW_RUNNING = 0;
+  localparam int WINDOW_FENCE = 1;
+  localparam int WINDOW_START = 2;
+  localparam int WINDOW_OFF = 3;
+
+  localparam int EVENT_ADVANCE = 0;
+  localparam int EVENT_REDIRECT = 1;
+  localparam int EVENT_FENCE = 2;
+  localparam int EVENT_FALL = 3;
+  localparam int EVENT_RISE = 4;
+
+  localparam int WINDOW_LOG_LIMIT = 4096;
+
+  typedef struct {
+    bit [27:0] base;
+    bit [27:0] pc_line;
+    bit [27:0] next;
+    int        state;
+    bit        redirected;              // the FENCE.I's redirect has arrived
+    bit [27:0] start_line;
+  } window_t;
+
+  typedef struct {
+    int        kind;
+    int        early;                   // first cycle whose window can hold it
+    int        late;                    // first cycle whose window holds it
+    int        cycle;                   // cycle on the pins
+    int        due;                     // cycle from whose end it is in the log
+    bit [27:0] line;
+  } window_event_t;
+
+  typedef struct {
+    window_t window;
+    int      position;                  // next event of the log
+    int      formed;                    // earliest window cycle of the next request
+  } window_anchor_t;
+
+  typedef struct {
+    window_t window;
+    bit      restarted;
+    int      early;
+  } window_path_t;
+
+  window_event_t  window_log [THREADS][$];
+  window_event_t  window_pending [THREADS][$];
+  window_anchor_t window_anchors [THREADS][$];
+  int             last_line_cycle [THREADS];
+
+  function automatic bit window_same(window_t a, window_t b);
+    return a.base == b.base && a.pc_line == b.pc_line && a.next == b.next && a.state == b.state &&
+           a.redirected == b.redirected && a.start_line == b.start_line;
+  endfunction
+
+  function automatic bit window_formable(window_t w);
+    return w.state == WINDOW_RUNNING && w.next <= w.pc_line + 28'd8 && w.next - w.base <= 28'd15;
+  endfunction
+
+  function automatic bit window_can_restart(window_t w);
+    return (w.state == WINDOW_FENCE && w.redirected) || w.state == WINDOW_START;
+  endfunction
+
+  function automatic window_t window_restart(window_t w, bit [27:0] line);
+    w.base = line;
+    w.pc_line = line;
+    w.next = line;
+    w.state = WINDOW_RUNNING;
+    w.redirected = 1'b0;
+    return w;
+  endfunction
+
+  function automatic bit window_keeps(window_t w, bit [27:0] line);
+    return w.state != WINDOW_START && line >= w.base && line < w.next;
+  endfunction
+
+  function automatic window_t window_apply(window_t w, window_event_t e);
+    case (e.kind)
+      EVENT_ADVANCE: begin
+        if (w.state != WINDOW_RUNNING) return w;
+        if (w.pc_line - w.base >= 28'd7) w.base++;
+        w.pc_line++;
+        if (w.next < w.pc_line) w.next = w.pc_line;
+      end
+      EVENT_REDIRECT: begin
+        if (w.state == WINDOW_START || w.state == WINDOW_OFF) return w;
+        if (w.state == WINDOW_FENCE) w.redirected = 1'b1;
+        if (window_keeps(w, e.line)) begin
+          if (e.line - w.base == 28'd15) w.base++;
+          w.pc_line = e.line;
+        end else begin
+          w.base = e.line;
+          w.pc_line = e.line;
+          w.next = e.line;
+        end
+      end
+      EVENT_FENCE: begin
+        if (w.state == WINDOW_RUNNING) begin
+          w.state = WINDOW_FENCE;
+          w.redirected = 1'b0;
+        end
+      end
+      EVENT_FALL: w.state = WINDOW_OFF;
+      EVENT_RISE: begin
+        w.state = WINDOW_START;
+        w.start_line = e.line;
+      end
+      default: ;
+    endcase
+    return w;
+  endfunction
+
+  function automatic void window_reset(int t, bit enabled);
+    window_anchor_t anchor;
+    anchor.window.state = enabled ? WINDOW_START : WINDOW_OFF;
+    anchor.window.start_line = shadow_start[t][31:4];
+    anchor.window.redirected = 1'b0;
+    anchor.window.base = 28'h0;
+    anchor.window.pc_line = 28'h0;
+    anchor.window.next = 28'h0;
+    anchor.position = 0;
+    anchor.formed = cycle;
+    window_log[t].delete();
+    window_pending[t].delete();
+    window_anchors[t].delete();
+    window_anchors[t].push_back(anchor);
+    last_line_cycle[t] = -100;
+  endfunction
+
+  // Events enter the log in the order in which they reach the window, which
+  // is not always the order in which the pins show them: an operation on
+  // the pins in the cycle after a redirect was written back before it, and
+  // a falling enable reaches the window up to DISABLE_MARGIN cycles late.
+  // Each event therefore waits until the end of its due cycle.
+  function automatic void window_event(int t, int kind, int early, int late, bit [27:0] line, int due);
+    window_event_t e;
+    int            place;
+    e.kind = kind;
+    e.early = early;
+    e.late = late;
+    e.cycle = cycle;
+    e.due = due;
+    e.line = line;
+    if (kind == EVENT_RISE) begin
+      foreach (window_pending[t][i]) window_pending[t][i].due = due;
+    end
+    place = window_pending[t].size();
+    while (place > 0 && window_pending[t][place - 1].due > due) place--;
+    window_pending[t].insert(place, e);
+  endfunction
+
+  function automatic void window_flush(int now);
+    for (int t = 0; t < THREADS; t++) begin
+      if (window_pending[t].size() > 0 && window_pending[t][0].due <= now) begin
+        while (window_pending[t].size() > 0 && window_pending[t][0].due <= now) begin
+          window_log[t].push_back(window_pending[t].pop_front());
+        end
+        window_settle(t);
+      end
+    end
+  endfunction
+
+  // Anchors move on through events before which no request can be formed,
+  // and events that every anchor has passed are dropped. A log that grows
+  // past its limit is taken to have had no request formed at its start.
+  function automatic void window_settle(int t);
+    int first;
+    foreach (window_anchors[t][i]) begin
+      while (window_anchors[t][i].position < window_log[t].size() &&
+             ((!window_formable(window_anchors[t][i].window) && !window_can_restart(window_anchors[t][i].window)) ||
+              window_log[t].size() - window_anchors[t][i].position > WINDOW_LOG_LIMIT)) begin
+        window_anchors[t][i].window = window_apply(window_anchors[t][i].window, window_log[t][window_anchors[t][i].position]);
+        if (window_log[t][window_anchors[t][i].position].early > window_anchors[t][i].formed) begin
+          window_anchors[t][i].formed = window_log[t][window_anchors[t][i].position].early;
+        end
+        window_anchors[t][i].position++;
+      end
+    end
+    first = window_log[t].size();
+    foreach (window_anchors[t][i]) begin
+      if (window_anchors[t][i].position < first) first = window_anchors[t][i].position;
+    end
+    repeat (first) void'(window_log[t].pop_front());
+    foreach (window_anchors[t][i]) window_anchors[t][i].position -= first;
+  endfunction
+
+  // True when every window the thread can have now keeps a redirect to the
+  // line: the line lies in the requested part of the window.
+  function automatic bit window_surely_keeps(int t, bit [27:0] line);
+    window_t window;
+    foreach (window_anchors[t][i]) begin
+      window = window_anchors[t][i].window;
+      for (int p = window_anchors[t][i].position; p < window_log[t].size(); p++) begin
+        window = window_apply(window, window_log[t][p]);
+      end
+      if (window.state != WINDOW_RUNNING || !window_keeps(window, line)) return 1'b0;
+    end
+    return window_anchors[t].size() > 0;
+  endfunction
+
+  function automatic void note_line(ref bit [27:0] lines[$], input bit [27:0] line);
+    foreach (lines[i]) begin
+      if (lines[i] == line) return;
+    end
+    if (lines.size() < 4) lines.push_back(line);
+  endfunction
+
+  // A request of line L offered in cycle m. It was formed from the window of
+  // a cycle before m, after the window of the thread's previous request.
+  // After a FENCE.I or a start, the restarted window can form a request only
+  // once every line requested before has been written or dropped, which is
+  // at the earliest at the end of the second cycle after the line was taken.
+  function automatic void window_request(int t, bit [27:0] line, int now);
+    window_anchor_t matched[$];
+    window_anchor_t anchor;
+    window_t        window;
+    window_path_t   paths[$];
+    window_path_t   path;
+    int             latest[$];
+    int             quiet;
+    int             early;
+    bit [27:0]      expected[$];
+    string          reason;
+    string          text;
+
+    // Latest window cycle before each event of the log
+    latest = {};
+    for (int p = 0; p <= window_log[t].size(); p++) latest.push_back(now - 1);
+    for (int p = window_log[t].size() - 1; p >= 0; p--) begin
+      latest[p] = latest[p + 1];
+      if (window_log[t][p].late - 1 < latest[p]) latest[p] = window_log[t][p].late - 1;
+    end
+    quiet = outstanding_req[t] > 0 ? now : last_line_cycle[t] + 3;
+    reason = "";
+
+    foreach (window_anchors[t][a]) begin
+      paths.delete();
+      path.window = window_anchors[t][a].window;
+      path.restarted = 1'b0;
+      path.early = window_anchors[t][a].formed;
+      paths.push_back(path);
+      for (int p = window_anchors[t][a].position; ; p++) begin
+        // Restarts of a FENCE.I or a start can fall between any two events
+        for (int k = paths.size() - 1; k >= 0; k--) begin
+          if (window_can_restart(paths[k].window)) begin
+            path.window = window_restart(paths[k].window,
+                                         paths[k].window.state == WINDOW_START ? paths[k].window.start_line : paths[k].window.pc_line);
+            path.restarted = 1'b1;
+            path.early = paths[k].early;
+            paths.push_back(path);
+          end
+        end
+
+        foreach (paths[k]) begin
+          early = paths[k].early;
+          if (paths[k].window.next != line || early > latest[p]) begin
+            if (window_formable(paths[k].window) && early <= latest[p]) note_line(expected, paths[k].window.next);
+            continue;
+          end
+          if (paths[k].window.state == WINDOW_FENCE) begin
+            reason = $sformatf("after its FENCE.I was decoded (on the pins in cycle %0d) and before the FENCE.I ended", fence_cycle[t]);
+            continue;
+          end
+          if (paths[k].window.state != WINDOW_RUNNING) begin
+            if (reason == "") reason = "while it was disabled or had a start pending";
+            continue;
+          end
+          if (paths[k].window.next > paths[k].window.pc_line + 28'd8) begin
+            if (reason == "") reason = $sformatf("more than 8 lines ahead of its PC line %07h", paths[k].window.pc_line);
+            continue;
+          end
+          if (paths[k].window.next - paths[k].window.base > 28'd15) begin
+            if (reason == "") reason = $sformatf("outside its window of 16 lines from line %07h", paths[k].window.base);
+            continue;
+          end
+          if (paths[k].restarted) begin
+            if (quiet > early) early = quiet;
+            if (early > latest[p]) begin
+              if (outstanding_req[t] > 0) begin
+                reason = $sformatf("of its restarted window while %0d of the lines that it requested before were neither written nor dropped",
+                                   outstanding_req[t]);
+              end else begin
+                reason = $sformatf("of its restarted window before the last line that it requested before, taken in cycle %0d, could be written or dropped",
+                                   last_line_cycle[t]);
+              end
+              continue;
+            end
+          end
+          anchor.window = paths[k].window;
+          anchor.window.next++;
+          anchor.position = p;
+          anchor.formed = early + 1;
+          matched.push_back(anchor);
+        end
+
+        if (p == window_log[t].size() || window_log[t][p].early > now - 1) break;
+        foreach (paths[k]) begin
+          if (window_log[t][p].kind == EVENT_REDIRECT && window_log[t][p].line == line && paths[k].window.state == WINDOW_RUNNING &&
+              window_keeps(paths[k].window, line) && reason == "") begin
+            reason = $sformatf("which is the target of its redirect of cycle %0d, and that redirect kept the window (lines %07h to %07h requested)",
+                               window_log[t][p].cycle, paths[k].window.base, paths[k].window.next - 28'd1);
+          end
+          paths[k].window = window_apply(paths[k].window, window_log[t][p]);
+          if (window_log[t][p].early > paths[k].early) paths[k].early = window_log[t][p].early;
+        end
+        for (int k = paths.size() - 1; k > 0; k--) begin
+          for (int j = 0; j < k; j++) begin
+            if (window_same(paths[j].window, paths[k].window) && paths[j].restarted == paths[k].restarted) begin
+              if (paths[k].early < paths[j].early) paths[j].early = paths[k].early;
+              paths.delete(k);
+              break;
+            end
+          end
+        end
+      end
+    end
+
+    if (matched.size() == 0) begin
+      if (t == trace_thread) begin
+        foreach (window_anchors[t][a]) $display("  anchor base %07h pc %07h next %07h state %0d at %0d formed %0d", window_anchors[t][a].window.base,
+                                                window_anchors[t][a].window.pc_line, window_anchors[t][a].window.next, window_anchors[t][a].window.state,
+                                                window_anchors[t][a].position, window_anchors[t][a].formed);
+        foreach (window_log[t][p]) $display("  event %0d kind %0d early %0d late %0d line %07h", p, window_log[t][p].kind, window_log[t][p].early,
+                                            window_log[t][p].late, window_log[t][p].line);
+      end
+      if (reason == "") begin
+        text = "";
+        foreach (expected[i]) begin
+          if (i > 0) text = {text, " or "};
+          text = {text, $sformatf("%07h", expected[i])};
+        end
+        reason = "where its window allows no request";
+        if (expected.size() > 0) reason = {"where its window allows only line ", text};
+      end
+      fail($sformatf("thread %0d requested line %07h %s", t, line, reason));
+      return;
+    end
+
+    // An anchor is dropped when an earlier one leads to its window at its
+    // event, no later, since the earlier one allows every request it does.
+    matched.sort() with (item.position);
+    for (int k = matched.size() - 1; k > 0; k--) begin
+      for (int j = 0; j < k; j++) begin
+        window = matched[j].window;
+        for (int p = matched[j].position; p < matched[k].position; p++) window = window_apply(window, window_log[t][p]);
+        if (window_same(window, matched[k].window) && matched[j].formed <= matched[k].formed) begin
+          matched.delete(k);
+          break;
+        end
+      end
+    end
+    window_anchors[t] = matched;
+    window_settle(t);
+  endfunction
+
+  // BANK TURNS
+  // The selections of each bank are checked in the order they were made,
+  // five cycles late, when every operation selected up to then has reached
+  // the pins. A thread that surely could have been selected then must not
+  // be passed over for one that comes later in the bank's turn. That is
+  // sure for a thread whose last operation was live, has reached the pins
+  // and did not wait, when nothing has reached the thread since and its
+  // next instruction lies wholly in the line that operation came from.
+  typedef struct {
+    int        cycle;
+    int        thread;
+    int        issued;
+    bit        live;
+    bit        waits;
+    bit [30:0] pc;
+    bit [30:0] next_pc;
+  } selection_t;
+
+  selection_t selections [8][$];
+  selection_t last_selection [THREADS];
+  int         bank_turn [8];            // local index of the thread each bank selected last
+  int         redirect_cycles [THREADS][$];
+  int         enable_cycle [THREADS] = '{default: -100};
+  int         turns_checked;
+  int         turns_contested;          // selections with another thread of the bank ready
+
+  function automatic void note_selection(int t, int selected, int issued, bit live, bit waits, bit [30:0] pc, bit [30:0] next_pc);
+    selection_t item;
+    item.cycle = selected;
+    item.thread = t;
+    item.issued = issued;
+    item.live = live;
+    item.waits = waits;
+    item.pc = pc;
+    item.next_pc = next_pc;
+    selections[t % 8].push_back(item);
+  endfunction
+
+  function automatic bit surely_ready(int t, int selected);
+    selection_t last;
+    bit [30:0]  last_half;
+    last = last_selection[t];
+    if (!last.live || last.waits || last.issued > selected) return 1'b0;
+    if (!stream[t].enabled || enable_cycle[t] >= last.cycle) return 1'b0;
+    if (stall_history[(selected - 1) % HISTORY][t]) return 1'b0;
+    foreach (redirect_cycles[t][i]) begin
+      if (redirect_cycles[t][i] >= last.cycle - 1 && redirect_cycles[t][i] < selected) return 1'b0;
+    end
+    last_half = last.next_pc + (is_compressed(image.read_half(last.next_pc)) ? 31'd0 : 31'd1);
+    return last.next_pc[30:3] == last.pc[30:3] && last_half[30:3] == last.pc[30:3];
+  endfunction
+
+  function automatic void check_turns(int now);
+    selection_t chosen;
+    int         position;
+    int         other;
+    bit         contested;
+    for (int b = 0; b < 8; b++) begin
+      selections[b].sort() with (item.cycle);
+      while (selections[b].size() > 0 && selections[b][0].cycle <= now - 5) begin
+        chosen = selections[b].pop_front();
+        position = chosen.thread / 8;
+        contested = 1'b0;
+        for (int k = 1; k < 4; k++) begin
+          other = b + 8 * ((bank_turn[b] + k) % 4);
+          if (other == chosen.thread) break;
+          if (surely_ready(other, chosen.cycle)) begin
+            fail($sformatf("bank %0d selected thread %0d in cycle %0d, but thread %0d, which comes before it in the bank's turn after thread %0d, could be selected (pc %08h)",
+                           b, chosen.thread, chosen.cycle, other, b + 8 * bank_turn[b], {last_selection[other].next_pc, 1'b0}));
+          end
+        end
+        for (int k = 0; k < 4; k++) begin
+          if (b + 8 * k != chosen.thread && surely_ready(b + 8 * k, chosen.cycle)) contested = 1'b1;
+        end
+        turns_checked++;
+        turns_contested += contested;
+        bank_turn[b] = position;
+        last_selection[chosen.thread] = chosen;
+        while (redirect_cycles[chosen.thread].size() > 0 && redirect_cycles[chosen.thread][0] < chosen.cycle - 1) begin
+          void'(redirect_cycles[chosen.thread].pop_front());
+        end
+      end
+    end
+  endfunction
+
+  // A fill write holds its bank in the two cycles of its write, and the
+  // line is announced from the cycle after it is taken. A selection in
+  // cycle s meets it when the line was taken in cycles s-5 to s-1, or
+  // earlier by one cycle for each redirect on the pins since then of the
+  // line's thread, or of the thread of a line that can be ahead of it,
+  // taken up to eight cycles before it.
+  typedef struct {
+    int cycle;
+    int thread;
+  } taken_line_t;
+
+  taken_line_t taken_lines[$];          // lines taken from the fill channel, last 40 cycles
+  int          redirect_thread_at [HISTORY];  // thread of the redirect on the pins in each cycle, or -1
+
+  function automatic bit bank_contended(int t, int selected);
+    int holds;
+    bit holders [THREADS];
+    foreach (taken_lines[i]) begin
+      if (taken_lines[i].thread % 8 != t % 8 || taken_lines[i].cycle >= selected || taken_lines[i].cycle < selected - 32) continue;
+      holders = '{default: 1'b0};
+      holders[taken_lines[i].thread] = 1'b1;
+      foreach (taken_lines[j]) begin
+        if (taken_lines[j].cycle < taken_lines[i].cycle && taken_lines[j].cycle >= taken_lines[i].cycle - 8) holders[taken_lines[j].thread] = 1'b1;
+      end
+      holds = 0;
+      for (int c = taken_lines[i].cycle; c < selected; c++) begin
+        if (redirect_thread_at[c % HISTORY] >= 0 && holders[redirect_thread_at[c % HISTORY]]) holds++;
+      end
+      if (selected <= taken_lines[i].cycle + 5 + holds) return 1'b1;
+    end
+    return 1'b0;
   endfunction
 
   function automatic void check_live(operation_t op, int now);
     thread_stream s;
     operation_t   expected;
     bit           straddle;
+    bit [30:0]    next_pc;
+    bit [30:0]    last_half;
+    bit [27:0]    op_lines [2];
     int           selected;
     int           latency;
     int           t;
@@ -690,6 +1161,20 @@ module decode_cluster_tb;
       fail($sformatf("operation differs from the model%s", compare_ops(op, expected)));
     end
 
+    // A FENCE.I ends two edges after its redirect at the earliest and then
+    // empties the window, so no line taken before then can supply a later
+    // operation.
+    last_half = op.pc + (op.rvc ? 31'd0 : 31'd1);
+    foreach (op_lines[i]) begin
+      op_lines[i] = i == 0 ? op.pc[30:3] : last_half[30:3];
+      if (fence_redirect_cycle[t] >= 0 && line_written.exists(line_key(t, op_lines[i])) &&
+          line_written[line_key(t, op_lines[i])] <= fence_redirect_cycle[t] + 1) begin
+        fail($sformatf("thread %0d issued pc %08h from line %07h, taken in cycle %0d, before its FENCE.I of cycle %0d ended with the redirect of cycle %0d%s",
+                       t, {op.pc, 1'b0}, op_lines[i], line_written[line_key(t, op_lines[i])], fence_cycle[t], fence_redirect_cycle[t],
+                       compare_ops(op, expected)));
+      end
+    end
+
     // Selection rules
     if (selected - 1 >= core_high_cycle + 1 + core_lag && stall_history[(selected - 1) % HISTORY][t]) begin
       fail($sformatf("thread %0d selected in cycle %0d while its stall bit was in the input register%s", t, selected, compare_ops(op, expected)));
@@ -707,7 +1192,7 @@ module decode_cluster_tb;
         fail($sformatf("thread %0d: first operation of the new path %0d cycles after the redirect, earliest is %0d%s",
                        t, latency, 6 + int'(straddle), compare_ops(op, expected)));
       end
-      if (exact_latency[t] && bank_contended(t, last_redirect_cycle[t])) begin
+      if (exact_latency[t] && (bank_contended(t, selected) || bank_contended(t, selected + int'(straddle)))) begin
         latency_contended++;
       end else if (exact_latency[t]) begin
         latency_measured[s.pc] = 1'b1;
@@ -726,7 +1211,7 @@ module decode_cluster_tb;
       if (now - last_live_cycle[t] < (last_live_straddle[t] ? 3 : 4)) begin
         fail($sformatf("thread %0d: two live operations %0d cycles apart", t, now - last_live_cycle[t]));
       end
-      if (exact_gap[t] && !last_live_fresh[t] && !bank_contended(t, last_live_cycle[t]) && now - last_live_cycle[t] != 4) begin
+      if (exact_gap[t] && !last_live_fresh[t] && !bank_contended(t, selected) && now - last_live_cycle[t] != 4) begin
         fail($sformatf("thread %0d: straight buffered code issued %0d cycles after the previous operation, expected 4",
                        t, now - last_live_cycle[t]));
       end
@@ -742,6 +1227,13 @@ module decode_cluster_tb;
     last_live_cycle[t] = now;
     if (after_fence[t]) fences_passed[t]++;
     after_fence[t] = !op.illegal && op.op_class == CLASS_FENCEI;
+
+    // Window events: the FENCE.I stops requests from the cycle after its
+    // decode, and the PC moves on from that cycle at the earliest.
+    next_pc = op.pc + (op.rvc ? 31'd1 : 31'd2);
+    note_selection(t, selected, now, 1'b1, op.waits, op.pc, next_pc);
+    if (after_fence[t]) window_event(t, EVENT_FENCE, now - 1, now - 1, 28'h0, now);
+    if (next_pc[30:3] != op.pc[30:3]) window_event(t, EVENT_ADVANCE, now - 1, now, 28'h0, now);
     s.take(op);
     start_unconfirmed[t] = 1'b0;
     live_ops[t]++;
@@ -777,6 +1269,7 @@ module decode_cluster_tb;
     int         t;
     operation_t expected;
     bit         straddle;
+    bit [30:0]  next_pc;
     t = op.thread;
     if (!kills[t][op.path].valid) begin
       fail($sformatf("thread %0d issued an operation with path %0d, which the execution cluster never had (count %0d)%s",
@@ -813,112 +1306,37 @@ module decode_cluster_tb;
       probe_last = now - 4 - int'(straddle);
       probe_cycles.push_back(now - 4 - int'(straddle));
     end
+    // An operation is written back on the edge before it reaches the pins.
+    // One on the pins in the cycle of its redirect or the next was written
+    // back before the redirect's own edge, so its line advance, and a
+    // FENCE.I, still act on the window.
+    next_pc = op.pc + (op.rvc ? 31'd1 : 31'd2);
+    note_selection(t, now - 4 - int'(straddle), now, 1'b0, op.waits, op.pc, next_pc);
+    if (now <= kills[t][op.path].cycle + 1) begin
+      if (!op.illegal && op.op_class == CLASS_FENCEI) begin
+        window_event(t, EVENT_FENCE, now - 1, now - 1, 28'h0, now);
+        measuring[t] = 1'b0;
+        fence_cycle[t] = now;
+        fence_redirect_cycle[t] = kills[t][op.path].cycle;
+      end
+      if (next_pc[30:3] != op.pc[30:3]) window_event(t, EVENT_ADVANCE, now - 1, now, 28'h0, now);
+    end
     kills[t][op.path].pc = kills[t][op.path].pc + (op.rvc ? 31'd1 : 31'd2);
     kills[t][op.path].fresh = 1'b0;
     kills[t][op.path].waiting = op.waits;
     dead_total++;
   endfunction
 
-  // True when every line from first up to last, last excluded, was taken
-  // from the fill channel after the redirect. The pins do not show when a
-  // line is written, so a line taken from eight cycles before the redirect
-  // on counts, as for bank contention.
-  function automatic bit lines_taken_since(int t, bit [27:0] first, bit [27:0] last, int redirect_cycle);
-    for (bit [27:0] line = first; line < last; line++) begin
-      if (!line_written.exists(line_key(t, line)) || line_written[line_key(t, line)] < redirect_cycle - 8) return 1'b0;
-    end
-    return 1'b1;
-  endfunction
-
   function automatic void check_request(int t, bit [27:0] line, int now);
-    bit [27:0] highest;
-    bit [27:0] candidate;
-    int        formed;
-    int        earliest;
-    int        span;
-
-    // Under back-pressure a request can reach the pins long after the PC
-    // that formed it has moved. The block holds at most two older requests
-    // when it forms one, and none while fill_req_valid is low, which bounds
-    // that PC from below. The look-back reaches two cycles further for the
-    // lag of a redirect behind the bench model, and never less than 8.
-    formed = request_taken[2] + 1 > request_idle_cycle ? request_taken[2] + 1 : request_idle_cycle;
-    span = now - formed + 2 > 8 ? now - formed + 2 : 8;
-    if (span > HISTORY) begin
-      fail($sformatf("thread %0d: request formed before the %0d cycles of PC history", t, HISTORY));
-      return;
-    end
-
-    highest = 28'((stream[t].pc + 31'd2) >> 3);
-    for (int i = 0; i < span; i++) begin
-      candidate = 28'((pc_ring[t][i] + 31'd2) >> 3);
-      if (candidate > highest) highest = candidate;
-    end
-    if (start_unconfirmed[t]) begin
-      candidate = 28'((pre_start_pc[t] + 31'd2) >> 3);
-      if (candidate > highest) highest = candidate;
-    end
-    if (line > highest + 28'd8) begin
-      fail($sformatf("thread %0d requested line %07h, more than 8 lines ahead of its pc %08h", t, line, {stream[t].pc, 1'b0}));
-    end
-    // Requests ascend one line at a time, except where the window restarts
-    // at the line of a new PC: a redirect's target or the START address.
-    // Lines that arrive unrequested after a restart can also carry the PC
-    // past every requested line, and the next request then skips up to the
-    // PC line. After a restart below the old window that line can lie at or
-    // below the last request. A restart empties the window, so the PC can
-    // only have passed lines that came in after its redirect, and that is
-    // what such a request must show.
-    if (have_previous[t] && line != previous_line[t] + 28'd1) begin
-      int found;
-      int refilled;
-      bit at_pc;
-      found = -1;
-      refilled = -1;
-      for (int i = 0; i < restart_count[t]; i++) begin
-        if (found < 0 && restart_lines[t][i] == line) found = i;
-        if (refilled < 0 && line > restart_lines[t][i] && line - restart_lines[t][i] < 28'd16 &&
-            lines_taken_since(t, restart_lines[t][i], line, restart_cycles[t][i])) refilled = i;
-      end
-      at_pc = stream[t].pc[30:3] == line;
-      for (int i = 0; i < span; i++) begin
-        if (pc_ring[t][i][30:3] == line) at_pc = 1'b1;
-      end
-      at_pc = at_pc && (line > previous_line[t] || refilled >= 0);
-      if (found < 0 && at_pc) found = refilled;
-      if (found < 0 && line != shadow_start[t][31:4] && !at_pc) begin
-        fail($sformatf("thread %0d requested line %07h after line %07h, neither the next line nor the line of its pc or a new one",
-                       t, line, previous_line[t]));
-      end
-      drop_restarts(t, found + 1);
-    end
+    window_request(t, line, now);
     if (loop_locked[t]) begin
       if (loop_requested.exists(line_key(t, line))) begin
         fail($sformatf("thread %0d requested line %07h a second time while it loops in code that fits its window", t, line));
       end
       loop_requested[line_key(t, line)] = 1'b1;
     end
-    // FENCE.I stops requests from the cycle after its decode, which is two
-    // cycles before it reaches the pins. A request formed before then can
-    // wait behind a low fill_req_ready and be offered later, so the rule
-    // is applied to the earliest cycle in which the request can have been
-    // formed: after the third transfer before it, and no earlier than the
-    // cycle before fill_req_valid was last low.
-    earliest = request_taken[2] + 1 > request_idle_cycle - 1 ? request_taken[2] + 1 : request_idle_cycle - 1;
-    if (fence_blocked[t] && earliest >= fence_cycle[t] - 1) begin
-      fail($sformatf("thread %0d made a line request after its FENCE.I was decoded: offered in cycle %0d, formed in cycle %0d or later, FENCE.I on the pins in cycle %0d",
-                     t, offer_start_cycle, earliest, fence_cycle[t]));
-    end
     if (fence_blocked[t] && offer_start_cycle > fence_cycle[t]) begin
       fence_held_requests++;
-    end
-
-    // A trap into the requested part of the window keeps the window, so
-    // no line up to the highest one requested is asked for again before
-    // the next redirect.
-    if (last_redirect_cycle[t] == kept_trap_cycle[t] && line <= kept_floor[t]) begin
-      fail($sformatf("thread %0d requested line %07h again after its trap of cycle %0d into the requested part of its window (lines up to %07h requested)",
-                     t, line, kept_trap_cycle[t], kept_floor[t]));
     end
     if (outstanding_req[t] >= 15) begin
       fail($sformatf("thread %0d has a sixteenth line request outstanding", t));
@@ -936,6 +1354,7 @@ module decode_cluster_tb;
 
     now = cycle;
     stall_history[now % HISTORY] = stall_mask;
+    redirect_thread_at[now % HISTORY] = redirect_valid ? int'(redirect_thread) : -1;
     for (int i = 0; i < THREADS; i++) begin
       if (!stall_mask[i]) begin
         stall_since[i] = -1;
@@ -1029,14 +1448,6 @@ module decode_cluster_tb;
       end
       last_request_cycle = now;
     end
-    if (fill_req_valid && fill_req_ready) begin
-      request_taken[2] = request_taken[1];
-      request_taken[1] = request_taken[0];
-      request_taken[0] = now;
-    end
-    if (!fill_req_valid) begin
-      request_idle_cycle = now;
-    end
     previous_req_valid = fill_req_valid;
     previous_req_ready = fill_req_ready;
     previous_req_thread = fill_req_thread;
@@ -1047,7 +1458,9 @@ module decode_cluster_tb;
       if (offer.thread == trace_thread) $display("cycle %0d: line t%0d %07h written to the fill port", now, offer.thread, offer.line);
       outstanding_req[offer.thread]--;
       line_written[line_key(offer.thread, offer.line)] = now;
-      bank_fill_cycle[offer.thread % 8] = now;
+      last_line_cycle[offer.thread] = now;
+      taken_lines.push_back('{cycle: now, thread: offer.thread});
+      while (taken_lines[0].cycle < now - 40) void'(taken_lines.pop_front());
       lines_total++;
       offering = 1'b0;
     end
@@ -1065,10 +1478,6 @@ module decode_cluster_tb;
       end
     end
     for (int i = 0; i < THREADS; i++) begin
-      for (int j = HISTORY - 1; j > 0; j--) begin
-        pc_ring[i][j] = pc_ring[i][j - 1];
-      end
-      pc_ring[i][0] = stream[i].pc;
       if (stream[i].enabled && !stream[i].waiting && !stall_mask[i] && !liveness_off) begin
         if (!fabric_late[i]) idle_cycles[i]++;
         if (idle_cycles[i] > 600) begin
@@ -1079,6 +1488,9 @@ module decode_cluster_tb;
         idle_cycles[i] = 0;
       end
     end
+
+    window_flush(now);
+    check_turns(now);
 
     if (now > max_cycles) begin
       fail($sformatf("watchdog: run did not finish within %0d cycles", max_cycles));
@@ -1156,23 +1568,18 @@ module decode_cluster_tb;
   endfunction
 
   // AXI MONITOR
-  always @(posedge reg_clk) begin
-    sample_axi();
-    reg_cycle++;
-    -> reg_cycle_done;
-  end
-
   function automatic void apply_enable(bit [31:0] previous_value, bit [31:0] next_value);
     for (int t = 0; t < THREADS; t++) begin
       if (!previous_value[t] && next_value[t]) begin
-        pre_start_pc[t] = stream[t].pc;
         start_unconfirmed[t] = 1'b1;
         stream[t].enable_rise(shadow_start[t][31:1]);
-        add_restart(t, shadow_start[t][31:4]);
-        kept_trap_cycle[t] = -1000;
+        window_event(t, EVENT_RISE, cycle, cycle + DISABLE_MARGIN, shadow_start[t][31:4], cycle);
+        enable_cycle[t] = cycle;
         idle_cycles[t] = 0;
       end else if (previous_value[t] && !next_value[t]) begin
         stream[t].enable_fall();
+        window_event(t, EVENT_FALL, cycle, cycle + DISABLE_MARGIN, 28'h0, cycle + DISABLE_MARGIN);
+        enable_cycle[t] = cycle;
         disable_deadline[t] = cycle + DISABLE_MARGIN;
       end
     end
@@ -1561,6 +1968,18 @@ module decode_cluster_tb;
     end
   endtask
 
+  task automatic wait_bank_quiet(int b, int quiet_cycles);
+    int quiet;
+    int busy;
+    quiet = 0;
+    for (int guard = 0; guard < 400 && quiet < quiet_cycles; guard++) begin
+      @(cycle_done);
+      busy = 0;
+      for (int k = 0; k < 4; k++) busy += outstanding_req[b + 8 * k];
+      quiet = busy == 0 ? quiet + 1 : 0;
+    end
+  endtask
+
   task automatic wait_live_op(int t);
     int seen;
     int guard;
@@ -1622,8 +2041,11 @@ module decode_cluster_tb;
     redirect_delay_max = 2;
     branch_taken_percent = 60;
     for (int t = 0; t < THREADS; t++) begin
-      setup_loop(t, 32'h0010_0000 + 32'(t) * 32'h800 + 32'(random_below(8)) * 32'h10,
-                 random_range(64, 112), 5, 11, 45, 3);
+      int offset;
+      int bytes;
+      offset = random_below(8);
+      bytes = random_range(64, 112);
+      setup_loop(t, 32'h0010_0000 + 32'(t) * 32'h800 + 32'(offset) * 32'h10, bytes, 5, 11, 45, 3);
     end
     start_threads(32'hffff_ffff);
     window_from = cycle + 1000;
@@ -1706,8 +2128,8 @@ module decode_cluster_tb;
              latency_contended);
     $display("FIGURE redirect_cycles %0d", worst_latency);
     if (worst_latency > 7) fail($sformatf("redirect latency %0d exceeds 7 cycles", worst_latency));
-    exact_latency[t] = 1'b0;
     exact_gap[t] = 1'b0;
+    fill_distance_sweep(t);
     target_mode[t] = TARGET_PROGRAM;
     straddle_late_line(t);
   endtask
@@ -1724,6 +2146,77 @@ module decode_cluster_tb;
       targets[j] = swap;
     end
   endfunction
+
+  // Lines of thread t+8, which shares the bank, are taken 1 to 9 cycles
+  // before the selection that a trap of thread t makes. The write of a line
+  // taken in cycle c completes by the end of cycle c+5, so from a distance
+  // of 6 on the selection is free and the latency must be exact. The other
+  // thread is stalled, so that it never competes for the bank.
+  task automatic fill_distance_sweep(int t);
+    int        other;
+    int        guard;
+    int        held;
+    int        taken;
+    int        timed;
+    int        met;
+    string     outcome;
+    bit [31:0] base;
+    bit [27:0] line;
+    bit [30:0] target;
+
+    other = t + 8;
+    base = 32'h0002_8000;
+    set_region(other, base, 512);
+    region_starts[other].delete();
+    write_straight(image, base, 512, 50);
+    target_mode[other] = TARGET_PROGRAM;
+    for (int i = 0; i < 16; i++) hold_line[line_key(other, 28'(base[31:4] + i))] = 1'b1;
+    stall_level[other] = 1'b1;
+    start_threads(32'h1 << other);
+
+    guard = 0;
+    do begin
+      @(cycle_done);
+      held = 0;
+      foreach (fill_pending[j]) held += int'(fill_pending[j].held && fill_pending[j].thread == other);
+      guard++;
+      if (guard > 400) fail($sformatf("thread %0d did not request the lines of its window", other));
+    end while (held < 9 || fill_req_valid);
+
+    exact_latency[t] = 1'b1;
+    for (int distance = 1; distance <= 9; distance++) begin
+      wait_waiting(t);
+      wait_cycles(12);
+      taken = cycle + 10 - distance;
+      line = 28'h0;
+      foreach (fill_pending[j]) begin
+        if (fill_pending[j].held && fill_pending[j].thread == other && line == 28'h0) begin
+          fill_pending[j].held = 1'b0;
+          fill_pending[j].due = taken;
+          line = fill_pending[j].line;
+        end
+      end
+      target = random_region_start(t);
+      timed = latency_count;
+      met = latency_contended;
+      schedule_trap(cycle + 8, t, target);
+      wait_cycles(20);
+      if (line_written[line_key(other, line)] != taken) begin
+        fail($sformatf("line %07h of thread %0d was taken in cycle %0d, not %0d", line, other, line_written[line_key(other, line)], taken));
+      end
+      if (distance >= 6 && latency_count == timed) begin
+        fail($sformatf("the trap with a line of its bank taken %0d cycles before its selection was not timed", distance));
+      end
+      outcome = "not measured";
+      if (latency_count > timed) outcome = "timed";
+      if (latency_contended > met) outcome = "met the write";
+      $display("redirect: line of the bank taken %0d cycles before the selection, %s", distance, outcome);
+    end
+    exact_latency[t] = 1'b0;
+    for (int i = 0; i < 16; i++) hold_line.delete(line_key(other, 28'(base[31:4] + i)));
+    stop_threads(32'h1 << other);
+    stall_level[other] = 1'b0;
+  endtask
 
   // A target whose first operation met a fill of its bank was not timed, so
   // it is sent again until every target has been timed, 32 times in all.
@@ -1888,6 +2381,7 @@ module decode_cluster_tb;
     int        t;
     int        d;
     int        now;
+    int        delay;
     bit        branch_kind;
 
     t = 2;
@@ -1924,7 +2418,8 @@ module decode_cluster_tb;
       wait_live_op(t);
       if (stream[t].waiting) wait_live_op(t);
       now = cycle;
-      schedule_trap(now + random_below(3), t, random_region_start(t));
+      delay = random_below(3);
+      schedule_trap(now + delay, t, random_region_start(t));
       schedule_trap(now + 3 + gap, t, random_region_start(t));
       wait_cycles(gap + 16);
       wait_fabric_idle(t, 4);
@@ -1978,7 +2473,9 @@ module decode_cluster_tb;
   endtask
 
   task automatic trap_storm();
-    int t;
+    int        t;
+    int        delay;
+    bit [30:0] target;
     for (int i = 0; i < 16; i++) begin
       if (i != 2) setup_loop(i, 32'h0005_0000 + 32'(i) * 32'h400, random_range(96, 200), 3, 8, 50, 5);
     end
@@ -1991,8 +2488,16 @@ module decode_cluster_tb;
       wait_cycles(random_range(1, 12));
       t = random_below(16);
       if (start_unconfirmed[t]) continue;
-      schedule_trap(cycle + 1, t, chance(80) ? random_region_start(t) : region_start[(t + 1) % 16] + 31'(random_below(64)));
-      if (chance(25)) schedule_trap(cycle + 1 + random_range(1, 4), t, random_region_start(t));
+      if (chance(80)) begin
+        target = random_region_start(t);
+      end else begin
+        target = region_start[(t + 1) % 16] + 31'(random_below(64));
+      end
+      schedule_trap(cycle + 1, t, target);
+      if (chance(25)) begin
+        delay = random_range(1, 4);
+        schedule_trap(cycle + 1 + delay, t, random_region_start(t));
+      end
     end
   endtask
 
@@ -2113,10 +2618,14 @@ module decode_cluster_tb;
     end
     start_threads(mask);
     for (int i = 0; i < 60; i++) begin
-      int t;
+      int        t;
+      bit [30:0] target;
       wait_cycles(random_range(5, 25));
-      t = (random_below(2)) + 8 * random_below(4);
-      if (mask[t] && !start_unconfirmed[t]) schedule_trap(cycle + 1, t, random_region_start(t) + 31'(2 * random_below(8)));
+      t = random_below(2);
+      t += 8 * random_below(4);
+      target = random_region_start(t);
+      target += 31'(2 * random_below(8));
+      if (mask[t] && !start_unconfirmed[t]) schedule_trap(cycle + 1, t, target);
     end
     stop_threads(mask);
     wait_cycles(40);
@@ -2128,13 +2637,13 @@ module decode_cluster_tb;
   // A redirect lands while a line of the old window is being written.
   // Region A waits at a jump with line A+4 held in the fabric; the line is
   // released k cycles before or after the redirect to B+0x38, and line B+4
-  // comes late, so a stale A+4 marked valid would issue at B+0x40.
-  task automatic stale_line_sweep(int t, int offset_first);
+  // comes late, so a stale A+4 marked valid would issue at B+0x40. The code
+  // of both sweeps is written and both threads are started before the
+  // sweeps run side by side, so that random draws and register accesses
+  // come in one order in every simulator.
+  function automatic void stale_line_setup(int t);
     bit [31:0] region_a;
     bit [31:0] region_b;
-    int        k;
-    int        guard;
-    bit        pending;
 
     region_a = 32'h0200_0000 + 32'(t) * 32'h1000;
     region_b = region_a + 32'h800;
@@ -2149,8 +2658,17 @@ module decode_cluster_tb;
     hold_line[line_key(t, 28'(region_a[31:4] + 4))] = 1'b1;
     hold_owed[t] = 1'b1;
     target_list[t].push_back(31'((region_b + 32'h38) >> 1));
-    start_threads(32'h1 << t);
+  endfunction
 
+  task automatic stale_line_sweep(int t, int offset_first);
+    bit [31:0] region_a;
+    bit [31:0] region_b;
+    int        k;
+    int        guard;
+    bit        pending;
+
+    region_a = 32'h0200_0000 + 32'(t) * 32'h1000;
+    region_b = region_a + 32'h800;
     for (int i = 0; i < 12; i++) begin
       k = ((i + offset_first) % 12) - 2;
 
@@ -2198,7 +2716,6 @@ module decode_cluster_tb;
       end
     end
     wait_live_op(t);
-    stop_threads(32'h1 << t);
     target_list[t].delete();
     target_mode[t] = TARGET_PROGRAM;
   endtask
@@ -2287,7 +2804,7 @@ module decode_cluster_tb;
       fence_at = base + 32'h10 + 32'(4 * random_below(6));
       fence_line = int'((fence_at - base) >> 4);
       write_straight(image, base, int'(fence_at - base), 50);
-      image.write_word(fence_at, encode_i(12'(random32()), 5'(random32()), 3'b001, 5'(random32()), OPCODE_FENCE));
+      image.write_word(fence_at, random_i_type(3'b001, OPCODE_FENCE, 0));
       write_straight(image, fence_at + 4, int'(base + 252 - fence_at - 4), 50);
       image.write_word(base + 252, encode_jump(base + 252, base, 5'd0));
       for (int line = fence_line + 1; line < fence_line + 10; line++) begin
@@ -2797,10 +3314,14 @@ module decode_cluster_tb;
     fill_delay_max = 5;
     redirect_delay_min = 2;
     redirect_delay_max = 2;
+    stale_line_setup(4);
+    stale_line_setup(13);
+    start_threads(32'h0000_2010);
     fork
       stale_line_sweep(4, 0);
       stale_line_sweep(13, 6);
     join
+    stop_threads(32'h0000_2010);
     fill_delay_min = 2;
     fill_delay_max = 5;
     fill_hold_sweep(9, 0, 3);
@@ -2925,6 +3446,7 @@ module decode_cluster_tb;
     int    returned[$];
     int    t;
     int    released;
+    int    judged;
 
     for (int t = 0; t < THREADS; t++) begin
       setup_loop(t, 32'h0008_0000 + 32'(t) * 32'h400, random_range(160, 224), 6, 12, 50, 0);
@@ -2969,11 +3491,16 @@ module decode_cluster_tb;
     // One thread let go from a stall, and one credit returned in the cycle
     // of the release or up to two cycles after it. The thread is ready from
     // the cycle after the release, so the credit must be spent in the cycle
-    // after it returns. Each bank takes its turn.
+    // after it returns. Each bank takes its turn. A fill write into the bank
+    // holds the read back, so the release waits until the bank's threads
+    // have no line outstanding, and a round that still meets a write is not
+    // judged.
     stall_level = 32'hffff_ffff;
+    judged = 0;
     for (int round = 0; round < 24; round++) begin
       t = round / 3 + 8 * random_below(4);
       wait_cycles(30);
+      wait_bank_quiet(t % 8, 8);
       probe_cycles.delete();
       probe_armed = 1'b1;
       stall_level[t] = 1'b0;
@@ -2985,11 +3512,15 @@ module decode_cluster_tb;
       wait_cycles(10);
       probe_armed = 1'b0;
       stall_level[t] = 1'b1;
+      if (bank_contended(t, now + 1)) continue;
+      judged++;
       if (probe_cycles.size() != 1 || probe_cycles[0] != now + 1) begin
         fail($sformatf("thread %0d let go from its stall in cycle %0d and a credit returned in cycle %0d: %0d selections, the first in cycle %0d, expected one in cycle %0d",
                        t, released, now, probe_cycles.size(), probe_cycles.size() > 0 ? probe_cycles[0] : -1, now + 1));
       end
     end
+    $display("credits: %0d of 24 stall releases judged, the others met a fill write", judged);
+    if (judged < 16) fail($sformatf("only %0d of 24 stall releases were free of fill writes", judged));
 
     // One credit a cycle, with one thread of each bank let go from a stall
     // in the cycle of the first credit or up to two cycles before it. The
@@ -3112,6 +3643,13 @@ module decode_cluster_tb;
   endtask
 
   task automatic test_handshake();
+    int        index;
+    int        aw_delay;
+    int        w_delay;
+    bit [31:0] data;
+    bit [3:0]  strobes;
+    bit [11:0] address;
+
     for (int t = 0; t < THREADS; t++) begin
       setup_loop(t, 32'h0009_0000 + 32'(t) * 32'h400, random_range(160, 320), 3, 8, 50, 3);
     end
@@ -3125,7 +3663,9 @@ module decode_cluster_tb;
     rready_percent = 100;
     start_threads(32'hffff_ffff);
     for (int i = 0; i < 40; i++) begin
-      queue_write(12'h080 + 12'(4 * random_below(32)), random32() | 32'h0100_0000);
+      index = random_below(32);
+      data = random32();
+      queue_write(12'h080 + 12'(4 * index), data | 32'h0100_0000);
       queue_read(12'h080 + 12'(4 * random_below(32)));
       queue_read(12'h004);
     end
@@ -3146,9 +3686,14 @@ module decode_cluster_tb;
     b_results.delete();
     r_results.delete();
     for (int i = 0; i < 60; i++) begin
-      queue_write(12'h080 + 12'(4 * random_below(32)), random32() | 32'h0100_0000, 4'(random32()),
-                  random_below(4), random_below(4));
-      queue_read(12'(random32()) & 12'hffc, random_below(3));
+      index = random_below(32);
+      data = random32();
+      strobes = 4'(random32());
+      aw_delay = random_below(4);
+      w_delay = random_below(4);
+      queue_write(12'h080 + 12'(4 * index), data | 32'h0100_0000, strobes, aw_delay, w_delay);
+      address = 12'(random32());
+      queue_read(address & 12'hffc, random_below(3));
     end
     wait_writes(60);
     wait_reads(60);
@@ -3219,6 +3764,8 @@ module decode_cluster_tb;
     bit [31:0] old_value;
     int        count;
     bit [31:0] mask;
+    int        index;
+    bit [31:0] data;
 
     // Reset values
     check_register(12'h000, 32'h0, "ENABLE after reset");
@@ -3232,7 +3779,9 @@ module decode_cluster_tb;
     wait_writes(THREADS);
     b_results.delete();
     for (int i = 0; i < 48; i++) begin
-      queue_write(12'h080 + 12'(4 * random_below(32)), random32(), 4'(random32()));
+      index = random_below(32);
+      data = random32();
+      queue_write(12'h080 + 12'(4 * index), data, 4'(random32()));
     end
     wait_writes(48);
     b_results.delete();
@@ -3248,7 +3797,8 @@ module decode_cluster_tb;
       r_results.delete();
     end
     for (int i = 0; i < 8; i++) begin
-      reg_write(12'h000, random32(), 4'(random32()));
+      data = random32();
+      reg_write(12'h000, data, 4'(random32()));
       check_register(12'h000, shadow_enable, "ENABLE after a write with strobes");
       wait_cycles(40);
     end
@@ -3523,8 +4073,10 @@ module decode_cluster_tb;
   // The same traps one cycle earlier, so that the operation that ends the
   // line is selected before the redirect and writes back after it, dead.
   // The target is in the next line, and the thread has requested at least
-  // one line beyond it, so the window is kept, and no line that was
-  // requested is asked for again before the next redirect. The dead
+  // one line beyond it in every window that the bench model allows, so the
+  // window is kept, and no line that was requested is asked for again
+  // before the next redirect. The traps follow earlier redirects as closely
+  // as the model allows. The dead
   // write-back must not move the window, so the next request is still the
   // line after the last one. The threads take turns in groups of one per
   // bank with the others stalled, so that the operation is selected four
@@ -3536,6 +4088,8 @@ module decode_cluster_tb;
     int        sent_cycle [THREADS];
     bit [2:0]  sent_path [THREADS];
     bit [27:0] fresh_line [THREADS];
+    int        restart_cycle [THREADS];
+    int        planned;
     bit        finished;
     int        t;
     bit [30:0] next_end;
@@ -3546,6 +4100,7 @@ module decode_cluster_tb;
     end
     for (int group = 0; group < THREADS / 8; group++) begin
       stall_level = ~(32'hff << (8 * group));
+      planned = cycle;
 
       // Kept targets of earlier traps can leave most of a window behind its
       // PC, with few lines requested ahead, so each window restarts first.
@@ -3554,12 +4109,26 @@ module decode_cluster_tb;
                                                     (item[30:3] + 28'd24 <= stream[t].pc[30:3] ||
                                                      item[30:3] >= stream[t].pc[30:3] + 28'd24));
         fresh_line[t] = stream[t].pc[30:3];
+        restart_cycle[t] = -100;
         if (targets.size() > 0) begin
           fresh_line[t] = targets[random_below(targets.size())][30:3];
-          schedule_trap(cycle + 2 + t % 8, t, {fresh_line[t], 3'd0});
+          restart_cycle[t] = cycle + 2 + t % 8;
+          schedule_trap(restart_cycle[t], t, {fresh_line[t], 3'd0});
         end
       end
       wait_cycles(24);
+
+      // A wait operation selected just before the restart can have its
+      // redirect arrive after the trap, and that redirect restarts the
+      // window again at its own target. The line is then taken from the PC
+      // once the redirect has arrived.
+      for (t = 8 * group; t < 8 * group + 8; t++) begin
+        for (int guard = 0; guard < 100 && (stream[t].waiting || owed_count(t) > 0); guard++) @(cycle_done);
+        if (last_redirect_cycle[t] > planned && last_redirect_cycle[t] != restart_cycle[t]) begin
+          fresh_line[t] = stream[t].pc[30:3];
+        end
+      end
+
       for (int i = 0; i < 800; i++) begin
         @(cycle_done);
 
@@ -3573,17 +4142,15 @@ module decode_cluster_tb;
 
         for (int k = 0; k < 8; k++) begin
           t = 8 * group + (i + k) % 8;
-          if (count[t] >= 2 || last_live_cycle[t] != cycle - 1 || stream[t].waiting || owed_count(t) > 0 ||
-              last_redirect_cycle[t] > cycle - 16) continue;
+          if (count[t] >= 2 || last_live_cycle[t] != cycle - 1 || stream[t].waiting || owed_count(t) > 0) continue;
           next_end = stream[t].pc + 31'(stream[t].length(image));
           if (next_end[30:3] == stream[t].pc[30:3] || stream[t].predict(image).waits) continue;
-          targets = region_starts[t].find(item) with (item[30:3] == next_end[30:3] && item[30:3] < previous_line[t] &&
-                                                      item + 31'd8 < region_end[t]);
+          if (!window_surely_keeps(t, next_end[30:3])) continue;
+          targets = region_starts[t].find(item) with (item[30:3] == next_end[30:3] && item + 31'd8 < region_end[t]);
           if (targets.size() == 0) continue;
           sent_path[t] = stream[t].path;
           sent_cycle[t] = cycle;
-          kept_floor[t] = previous_line[t];
-          kept_trap_cycle[t] = cycle;
+          if (last_redirect_cycle[t] > cycle - 16) kept_soon++;
           schedule_trap(cycle, t, targets[random_below(targets.size())]);
           break;
         end
@@ -3657,7 +4224,7 @@ module decode_cluster_tb;
         placed = 1'b0;
         while (address < base + 188) begin
           if (address != base && random_below(6) == 0) begin
-            image.write_word(address, encode_i(12'(random32()), 5'(random32()), 3'b001, 5'(random32()), OPCODE_FENCE));
+            image.write_word(address, random_i_type(3'b001, OPCODE_FENCE, 0));
             placed = 1'b1;
             address += 4;
           end else begin
@@ -3794,6 +4361,7 @@ module decode_cluster_tb;
     wait_cycles(40);
     drain(800);
     $display("threads: %0d live operations, %0d FENCE.I, %0d dead operations", live_total, fences_done, dead_total);
+    $display("threads: %0d kept traps within 16 cycles of the thread's previous redirect", kept_soon);
   endtask
 
   // RESETS
@@ -3978,6 +4546,8 @@ module decode_cluster_tb;
     for (int t = 0; t < THREADS; t++) begin
       if (stream[t].enabled) begin
         stream[t].enable_fall();
+        window_event(t, EVENT_FALL, cycle, cycle + DISABLE_MARGIN, 28'h0, cycle + DISABLE_MARGIN);
+        enable_cycle[t] = cycle;
         disable_deadline[t] = cycle + DISABLE_MARGIN;
       end
     end
@@ -4063,6 +4633,8 @@ module decode_cluster_tb;
     wait_cycles(10);
     $display("%s: %0d cycles, %0d operations issued (%0d live, %0d dead), %0d redirects, %0d fill requests",
              test_name, cycle, live_total + dead_total, live_total, dead_total, redirects_sent, requests_total);
+    $display("bank turns: %0d selections checked, %0d with another thread of the bank ready", turns_checked, turns_contested);
+    $display("stimulus: %0d random draws, generator state %08h", random_draws, random_state);
     $display("BENCH PASS");
     $finish;
   end
