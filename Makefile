@@ -5,11 +5,18 @@ SHELL := /bin/bash
 include tools/tools.mk
 
 TOP = decode_cluster
+
+# The 900 MHz grade, and the 1.0 GHz grade at which the layout closes
 CONFIG = signoff/decode_cluster.toml
 LIMITS = signoff/decode_cluster.limits.toml
+CONFIG_1G = signoff/decode_cluster_1g.toml
 DESIGN_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 RTL = $(DESIGN_RTL)
-SDC = constraints/decode_cluster.sdc constraints/func.sdc constraints/shift.sdc
+SDC = constraints/decode_cluster.sdc constraints/func.sdc constraints/func_1g.sdc constraints/shift.sdc
+
+# The layout closes at the functional constraints of the 1.0 GHz grade and
+# is signed off at both grades.
+FLOW_SDC = constraints/func_1g.sdc
 
 SYNTH_DIR = build/synth
 PLATFORM_DIR = build/platform
@@ -54,20 +61,21 @@ define stage
 endef
 
 FLOW_ENV = DESIGN=$(TOP) PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(FLOW_DIR) \
-    NETLIST=$(NETLIST) SDC_FUNC=constraints/func.sdc THREADS=$(PNR_THREADS) \
+    NETLIST=$(NETLIST) SDC_FUNC=$(FLOW_SDC) THREADS=$(PNR_THREADS) \
     ROUTE_THREADS=$(PNR_ROUTE_THREADS) HOLD_REPAIR_OPTIONS="$(PNR_HOLD_REPAIR_OPTIONS)"
 PORT_ARCS = constraints/port_arcs_release_1_1.tsv
 FLOW_COMMON = flow/setup.tcl $(PLATFORM) $(SDC) $(PNR_TOOL_FILES)
 
 .PHONY: ci reset-known-final synth platform floorplan place cts port-hold route hold-eco final gds power power-groups hold-causes equiv early check-floorplan check-flow \
     scan-shift reset-known check-own-cases check-own views handoff compare-views check-handoff-cases bench \
-    signoff signoff-steps release signoff-run scan-shift-final cell-report timing-excerpts regress regress-ci clean \
+    signoff signoff-steps release signoff-run signoff-run-1g scan-shift-final cell-report timing-excerpts \
+    timing-excerpts-1g compare-views-1.3 regress regress-ci timing-classes clean \
     gds-only
 
 # SYNTHESIS
 synth:
 	$(call stage,$(NETLIST),$(RTL) $(SDC) $(SYNTH_TOOL_FILES), \
-	    $(call synth_run,$(NETLIST),$(SYNTH_DIR)/reports,$(SYNTH_DIR)/stages,constraints/func.sdc,$(RTL)) \
+	    $(call synth_run,$(NETLIST),$(SYNTH_DIR)/reports,$(SYNTH_DIR)/stages,$(FLOW_SDC),$(RTL)) \
 	    > $(LOG_DIR)/synth.log 2>&1,$(LOG_DIR)/synth.log)
 	@$(call synth_summary,$(LOG_DIR)/synth.log)
 
@@ -258,9 +266,18 @@ HANDOFF_CORNERS = ss tt ff
 HANDOFF_MODES = func shift
 HANDOFF_TIMED_CORNERS = ss ff
 
+# The views serve the 1.0 GHz grade, so the minimum period that each states
+# must fit its clocks.
+VIEWS_CORE_PERIOD_PS = 1000
+VIEWS_REG_PERIOD_PS = 2000
+
+# The hand-off constraints are the 1.0 GHz grade's, compared with its sign-off
+HANDOFF_SIGNOFF_REPORT = $(SIGNOFF_DIR_1G)/report.json
+
 # handoff_step: step, corner, mode, log name
 handoff_step = log=$(LOG_DIR)/7_handoff_$(4).log; echo "handoff $(4): log in $$log"; \
-    HANDOFF_STEP=$(1) HANDOFF_CORNER=$(2) HANDOFF_MODE=$(3) HANDOFF_DIR=$(HANDOFF_DIR) $(FLOW_ENV) \
+    HANDOFF_STEP=$(1) HANDOFF_CORNER=$(2) HANDOFF_MODE=$(3) HANDOFF_DIR=$(HANDOFF_DIR) \
+        HANDOFF_SIGNOFF_REPORT=$(HANDOFF_SIGNOFF_REPORT) $(FLOW_ENV) \
         $(call pnr_run,flow/handoff.tcl,$$log) || { tail -n 40 $$log; echo "handoff $(4): FAILED"; exit 1; }
 
 # The sum of the layout and scripts that the views were written from, kept
@@ -286,6 +303,8 @@ views: $(GDS_STAGE)
 	    --gds $(HANDOFF_DIR)/$(TOP).gds --tech-lef $(PLATFORM_DIR)/lef/asap7_tech_1x_m7.lef \
 	    --map $(PLATFORM_DIR)/layers.map | tee $(HANDOFF_DIR)/reports/handoff_abstract.rpt
 	@for corner in $(HANDOFF_CORNERS); do $(call handoff_step,liberty,$$corner,,liberty_$$corner); done
+	python3 scripts/check_view_periods.py $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).lib) \
+	    --limit core_clk=$(VIEWS_CORE_PERIOD_PS) --limit reg_clk=$(VIEWS_REG_PERIOD_PS) | tee $(HANDOFF_DIR)/reports/handoff_periods.rpt
 	@$(views_sum) > $(VIEWS_SUM)
 
 # Views of another layout or flow are written again first
@@ -311,6 +330,8 @@ handoff: $(GDS_STAGE)
 VIEWS_REFERENCE = 887b292
 VIEWS_TOLERANCE_PS = 0
 VIEWS_LISTED_MISSES = views/listed_misses.tsv
+VIEWS_COMPARE_OUT = $(HANDOFF_DIR)/reports/views_vs_reference.rpt
+VIEWS_COMPARE_FLAGS =
 VIEW_FILES = $(TOP).lef $(foreach corner,$(HANDOFF_CORNERS),$(TOP)_$(corner).lib)
 VIEWS_REFERENCE_DIR = $(HANDOFF_DIR)/work/views_reference
 
@@ -321,15 +342,27 @@ compare-views:
 	@mkdir -p $(VIEWS_REFERENCE_DIR)
 	@for file in $(VIEW_FILES); do git show $(VIEWS_REFERENCE):views/$$file > $(VIEWS_REFERENCE_DIR)/$$file; done
 	{ echo "reference views/ of $(VIEWS_REFERENCE)"; \
+	    if cmp -s $(VIEWS_REFERENCE_DIR)/$(TOP).lef $(HANDOFF_DIR)/$(TOP).lef; then \
+	        echo "abstract equal to the reference byte for byte"; else echo "abstract differs from the reference"; fi; \
 	    python3 scripts/compare_views.py --reference $(VIEWS_REFERENCE_DIR) --built $(HANDOFF_DIR) \
-	        --corners $(HANDOFF_CORNERS) --tolerance $(VIEWS_TOLERANCE_PS) --allowed $(VIEWS_LISTED_MISSES); } \
-	    | tee $(HANDOFF_DIR)/reports/views_vs_reference.rpt
+	        --corners $(HANDOFF_CORNERS) --tolerance $(VIEWS_TOLERANCE_PS) --allowed $(VIEWS_LISTED_MISSES) \
+	        $(VIEWS_COMPARE_FLAGS); } \
+	    | tee $(VIEWS_COMPARE_OUT)
+
+# The views against release 1.3's, every difference listed that passes the
+# rebuilt tolerance of the sign-off command (1% or 0.5 ps). This one reports
+# and judges nothing.
+VIEWS_RELEASE_1_3 = 96c5905
+compare-views-1.3:
+	$(MAKE) --no-print-directory compare-views VIEWS_REFERENCE=$(VIEWS_RELEASE_1_3) VIEWS_TOLERANCE_PS=0.5 \
+	    VIEWS_COMPARE_OUT=$(HANDOFF_DIR)/reports/views_vs_release_1_3.rpt VIEWS_LISTED_MISSES=/dev/null \
+	    VIEWS_COMPARE_FLAGS="--list-beyond 1,0.5 --report-only"
 
 # Each hand-off check must fail on its bad inputs in tests/cases. Run after
 # make handoff, since the cases are made from its views.
 check-handoff-cases:
 	PNR_RUN="$(PNR) -exit -no_splash -threads $(PNR_THREADS)" $(FLOW_ENV) HANDOFF_DIR=$(HANDOFF_DIR) \
-	    bash tests/cases/handoff_bad_inputs.sh
+	    HANDOFF_SIGNOFF_REPORT=$(HANDOFF_SIGNOFF_REPORT) bash tests/cases/handoff_bad_inputs.sh
 
 # CI
 # Every step runs, so that one failure does not hide the others.
@@ -361,9 +394,11 @@ ci:
 # command's release bars.
 SIGNOFF_CORES = 6
 SIGNOFF_DIR = build/signoff_full
+SIGNOFF_DIR_1G = build/signoff_1g
 SIGNOFF_FLAGS =
-SIGNOFF_STEPS = views compare-views signoff-run check-floorplan reset-known reset-known-final check-own power \
-    cell-report timing-excerpts scan-shift-final handoff check-handoff-cases
+SIGNOFF_STEPS = views compare-views compare-views-1.3 signoff-run-1g signoff-run check-floorplan reset-known \
+    reset-known-final check-own power cell-report timing-excerpts-1g timing-excerpts scan-shift-final handoff \
+    check-handoff-cases
 
 signoff-steps: $(GDS_STAGE)
 	@passed=0; failed=0; failures=""; \
@@ -388,6 +423,9 @@ release:
 signoff-run:
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)
 
+signoff-run-1g:
+	$(MAKE) --no-print-directory signoff-run CONFIG=$(CONFIG_1G) SIGNOFF_DIR=$(SIGNOFF_DIR_1G)
+
 scan-shift-final: $(FINAL_STAGE)
 	SCAN_WORK=$(VERIF_DIR)/scan_shift_final bash tools/scan_shift.sh $(FLOW_DIR)/6_final.v \
 	    $(FLOW_DIR)/reports/scan_chains_cts.list
@@ -405,17 +443,52 @@ cell-report: $(FINAL_STAGE)
 
 # The worst path of each class in func, setup at SS and hold at FF, on the
 # sign-off run's database and parasitics, one corner a session.
+EXCERPTS_SDC = constraints/func.sdc
+EXCERPTS_NAME = func
+
 timing-excerpts:
 	@for run in "ss max SS" "ff min FF"; do \
 	    set -- $$run; \
-	    log=$(LOG_DIR)/7_timing_$$1.log; \
+	    log=$(LOG_DIR)/7_timing_$(EXCERPTS_NAME)_$$1.log; \
 	    EXCERPT_LIBS=$(PLATFORM_DIR)/lib_$$1.list EXCERPT_ODB=$(SIGNOFF_DIR)/layout/final.odb \
-	    EXCERPT_SPEF=$(SIGNOFF_DIR)/parasitics/$$3.spef EXCERPT_SDC=constraints/func.sdc EXCERPT_SIDE=$$2 \
-	    EXCERPT_FACTS=$(SIGNOFF_DIR)/timing/func/$$3/sta.tsv EXCERPT_OUT=$(FLOW_DIR)/reports/timing_func_$$1.rpt \
+	    EXCERPT_SPEF=$(SIGNOFF_DIR)/parasitics/$$3.spef EXCERPT_SDC=$(EXCERPTS_SDC) EXCERPT_SIDE=$$2 \
+	    EXCERPT_FACTS=$(SIGNOFF_DIR)/timing/func/$$3/sta.tsv EXCERPT_OUT=$(FLOW_DIR)/reports/timing_$(EXCERPTS_NAME)_$$1.rpt \
 	        openroad -exit -no_splash -threads $(PNR_THREADS) scripts/timing_excerpts.tcl > $$log 2>&1 || \
 	        { tail -n 20 $$log; exit 1; }; \
-	    sed -n '1,/^$$/p' $(FLOW_DIR)/reports/timing_func_$$1.rpt; \
+	    sed -n '1,/^$$/p' $(FLOW_DIR)/reports/timing_$(EXCERPTS_NAME)_$$1.rpt; \
 	done
+
+timing-excerpts-1g:
+	$(MAKE) --no-print-directory timing-excerpts SIGNOFF_DIR=$(SIGNOFF_DIR_1G) EXCERPTS_SDC=constraints/func_1g.sdc \
+	    EXCERPTS_NAME=func_1g
+
+# TIMING CLASSES
+# Every endpoint of a sign-off run's database and parasitics timed under a
+# mode's constraints and classed as the timing excerpts class them: worst
+# slack, failing endpoints and their total negative slack, both modes, setup
+# and hold, at each corner, one corner a session, six sessions at a time.
+# CLASSES_FUNC_SDC names the functional constraints (the 1.0 GHz grade's by
+# default), so that a layout closed at 900 MHz can be timed at 1.0 GHz.
+CLASSES_SIGNOFF_DIR = $(SIGNOFF_DIR)
+CLASSES_FUNC_SDC = constraints/func_1g.sdc
+CLASSES_OUT = build/classes
+
+timing-classes:
+	@mkdir -p $(CLASSES_OUT) $(LOG_DIR)
+	@for mode in func shift; do for corner in ss tt ff; do for side in max min; do \
+	    echo "$$mode $$corner $$side"; done; done; done | \
+	xargs -P 6 -L 1 bash -c 'mode=$$0; corner=$$1; side=$$2; CORNER=$${corner^^}; \
+	    sdc=$$([ $$mode = func ] && echo $(CLASSES_FUNC_SDC) || echo constraints/$$mode.sdc); \
+	    log=$(LOG_DIR)/7_classes_$${mode}_$${corner}_$$side.log; \
+	    EXCERPT_LIBS=$(PLATFORM_DIR)/lib_$$corner.list EXCERPT_ODB=$(CLASSES_SIGNOFF_DIR)/layout/final.odb \
+	    EXCERPT_SPEF=$(CLASSES_SIGNOFF_DIR)/parasitics/$$CORNER.spef EXCERPT_SDC=$$sdc EXCERPT_SIDE=$$side \
+	    EXCERPT_FACTS=none EXCERPT_OUT=$(CLASSES_OUT)/$${mode}_$${corner}_$$side.rpt \
+	        openroad -exit -no_splash -threads 2 scripts/timing_excerpts.tcl > $$log 2>&1 || \
+	        { tail -n 20 $$log; echo "timing-classes $$mode $$corner $$side: FAILED"; exit 255; }'
+	@for mode in func shift; do for corner in ss tt ff; do for side in max min; do \
+	    echo "== $$mode $$corner $$([ $$side = max ] && echo setup || echo hold)"; \
+	    sed -n '3,/^$$/p' $(CLASSES_OUT)/$${mode}_$${corner}_$$side.rpt; done; done; done | \
+	    tee $(CLASSES_OUT)/classes.rpt
 
 clean:
 	rm -rf $(SYNTH_DIR) $(PLATFORM_DIR) $(FLOW_DIR) $(LOG_DIR) $(EQUIV_DIR) build/signoff_*

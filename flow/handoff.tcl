@@ -155,7 +155,9 @@ if {$step eq "liberty"} {
 # reference for the hand-off constraints. The timer then writes the
 # constraints out, with every procedure and variable resolved.
 if {$step eq "timing"} {
-  set sdc_func constraints/$mode.sdc
+  if {$mode ne "func"} {
+    set sdc_func constraints/$mode.sdc
+  }
   load_stage 6_final
   keep_setup_report timing_$mode
   extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules

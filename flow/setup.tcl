@@ -3,7 +3,7 @@
 #   PLATFORM_DIR  derived seven-layer platform (build/platform)
 #   RESULTS_DIR   databases, DEF and reports (build/flow)
 #   NETLIST       synthesized netlist (build/synth/decode_cluster.v)
-#   SDC_FUNC      functional constraints (constraints/func.sdc)
+#   SDC_FUNC      functional constraints (constraints/func_1g.sdc)
 #   THREADS       worker threads (4)
 #   ROUTE_THREADS detailed routing threads (4)
 
@@ -18,7 +18,7 @@ set design      [env_or DESIGN decode_cluster]
 set platform    [file normalize [env_or PLATFORM_DIR build/platform]]
 set results     [file normalize [env_or RESULTS_DIR build/flow]]
 set netlist     [env_or NETLIST build/synth/decode_cluster.v]
-set sdc_func    [env_or SDC_FUNC constraints/func.sdc]
+set sdc_func    [env_or SDC_FUNC constraints/func_1g.sdc]
 set threads     [env_or THREADS 4]
 set reports     $results/reports
 

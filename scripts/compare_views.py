@@ -12,7 +12,12 @@ parser.add_argument("--design", default="decode_cluster")
 parser.add_argument("--corners", nargs="+", default=["ss", "tt", "ff"])
 parser.add_argument("--tolerance", type=float, default=0.0, help="ps by which a hold-side arc may get worse")
 parser.add_argument("--allowed", help="listed misses: corner, arc, ps it may get worse by, reason; tab separated")
+parser.add_argument("--list-beyond", metavar="PCT,PS",
+                    help="also list every arc whose tables differ by more than PCT percent and PS ps at some point")
+parser.add_argument("--report-only", action="store_true", help="list the faults but exit 0")
 args = parser.parse_args()
+if args.list_beyond:
+    beyond_pct, beyond_ps = (float(value) for value in args.list_beyond.split(","))
 
 # A listed miss lets one arc get worse by up to its figure, and is printed
 allowed = {}
@@ -278,6 +283,35 @@ def requirement_growth(before, after):
     return growth
 
 
+# Every arc whose tables differ beyond both bounds at one point or more, with
+# the largest such difference (built minus reference)
+def list_differences(corner, reference, built, directions):
+    counts = {}
+    lines = []
+    for key, before in reference.items():
+        if key not in built:
+            continue
+        kind = arc_kind(key, directions) or key[2]
+        largest = None
+        for table, (old, old_axes) in before.items():
+            if table not in built[key]:
+                continue
+            new, new_axes = built[key][table]
+            pairs = zip(old, new) if old_axes == new_axes and len(old) == len(new) else [(max(old), max(new))]
+            for a, b in pairs:
+                if abs(b - a) > beyond_ps and abs(b - a) > beyond_pct / 100.0 * abs(a):
+                    if largest is None or abs(b - a) > abs(largest[0]):
+                        largest = (b - a, table)
+        if largest:
+            counts[kind] = counts.get(kind, 0) + 1
+            label = f"{key[0]} {key[2]} {key[1]} {key[3]} {key[4]}".split()
+            lines.append(f"    {corner} {' '.join(label):60} {largest[1]:16} {largest[0]:+9.2f} ps")
+    print(f"  arcs beyond {beyond_pct:g}% and {beyond_ps:g} ps: " +
+          (", ".join(f"{kind} {count}" for kind, count in sorted(counts.items())) or "none"))
+    for line in lines:
+        print(line)
+
+
 def compare_liberty(corner, reference_path, built_path):
     reference, reference_directions = read_arcs(reference_path)
     built, built_directions = read_arcs(built_path)
@@ -329,6 +363,9 @@ def compare_liberty(corner, reference_path, built_path):
             if old and new:
                 clock_figures[(kind.replace("_clock_tree_path", "_insertion"), key[0])] = (pick(old), pick(new))
 
+    if args.list_beyond:
+        list_differences(corner, reference, built, reference_directions)
+
     print(f"  {'arc':18} {'arcs':>5} {'worst_ps':>9}  {'at':40} {'best_ps':>9}  at")
     for kind, entries in changes.items():
         if not entries:
@@ -357,6 +394,9 @@ compare_lef(os.path.join(args.reference, names[0]), os.path.join(args.built, nam
 for corner, name in zip(args.corners, names[1:]):
     compare_liberty(corner, os.path.join(args.reference, name), os.path.join(args.built, name))
 
+if faults and args.report_only:
+    print(f"REPORT views: {len(faults)} differences from {args.reference} (not judged)")
+    sys.exit(0)
 if faults:
     print(f"FAIL views: {len(faults)} differences from {args.reference}")
     sys.exit(1)

@@ -64,7 +64,7 @@ handoff_step() {
 # CONSTRAINTS
 copy=$(package period)
 rm "$copy/${design}_func.sdc"
-sed 's/^create_clock -name core_clk -period 1111.000 /create_clock -name core_clk -period 1011.000 /' \
+sed 's/^\(create_clock -name core_clk -period \)[0-9.]* /\1900.000 /' \
     "$handoff/${design}_func.sdc" > "$copy/${design}_func.sdc"
 expect_failure constraints_period "differ from the reference" handoff_step "$copy" constraints ss func
 
@@ -100,6 +100,13 @@ copy=$(package liberty)
 rm "$copy/${design}_ss.lib"
 python3 $cases/make_handoff_bad.py liberty "$handoff/${design}_ss.lib" "$copy/${design}_ss.lib"
 expect_failure liberty_arc "probe paths differ" handoff_step "$copy" liberty ss ""
+
+# MINIMUM PERIOD
+# The SS view's core_clk minimum period 1 ps past the limit
+sed '/related_pin : "core_clk";/{n;/timing_type : minimum_period;/{n;n;s/values("[^"]*")/values("1001.0")/}}' \
+    "$handoff/${design}_ss.lib" > "$work/period_ss.lib"
+expect_failure view_minimum_period "core_clk minimum period 1001.0 ps, limit 1000.0 ps" \
+    python3 scripts/check_view_periods.py "$work/period_ss.lib" --limit core_clk=1000 --limit reg_clk=2000
 
 # ABSTRACT
 abstract() {
