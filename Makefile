@@ -67,7 +67,7 @@ PORT_ARCS = constraints/port_arcs_release_1_1.tsv
 FLOW_COMMON = flow/setup.tcl $(PLATFORM) $(SDC) $(PNR_TOOL_FILES)
 
 .PHONY: ci reset-known-final synth platform floorplan place cts port-hold route hold-eco final gds power power-groups hold-causes equiv early check-floorplan check-flow \
-    scan-shift reset-known check-own-cases check-own views handoff compare-views check-handoff-cases bench \
+    bench-1g scan-shift reset-known check-own-cases check-own views handoff compare-views check-handoff-cases bench \
     signoff signoff-steps release signoff-run signoff-run-1g scan-shift-final cell-report timing-excerpts \
     timing-excerpts-1g compare-views-1.3 regress regress-ci timing-classes clean \
     gds-only
@@ -193,7 +193,7 @@ equiv: place
 
 # CHECKS
 early: place
-	signoff run $(CONFIG) --early $(FLOW_DIR)/3_place.def --out build/signoff_early
+	signoff run $(CONFIG_1G) --early $(FLOW_DIR)/3_place.def --out build/signoff_early
 
 # The check itself must fail on each bad input in tests/cases.
 PLACE_STAGE = place
@@ -212,6 +212,9 @@ check-flow: place
 bench:
 	signoff run $(CONFIG) --only $(BENCH_CHECKS) --out build/signoff_bench
 
+bench-1g:
+	signoff run $(CONFIG_1G) --only $(BENCH_CHECKS) --out build/signoff_bench_1g
+
 # REGRESSION
 # Each bench run over a list of seeds in both simulators, at a pinned job
 # count, each run under a time-out. The table goes to build/regress. The CI
@@ -226,6 +229,32 @@ regress:
 regress-ci:
 	python3 tools/regress.py --jobs $(REGRESS_JOBS) --work build/regress_ci --verilator-seeds 200-202 --simulator-seeds none
 	bash tests/cases/regress_bad_input.sh
+
+# LOCKSTEP
+# The RTL of LOCKSTEP_DESIGN beside the RTL of git revision LOCKSTEP_REFERENCE
+# (modules renamed ref_*) under the bench: every output port of the two
+# compared a quarter period after each core_clk edge by a checker bound into
+# decode_cluster (scripts/lockstep.py), over the regression's runs and seeds.
+# The table goes to build/lockstep. The CI slice runs a few seeds and then a
+# one-cycle delay patch, which must make the lockstep run fail with MISMATCH.
+LOCKSTEP_REFERENCE ?= 58cf428
+LOCKSTEP_DESIGN ?= design.json
+LOCKSTEP_VERILATOR_SEEDS ?= 0-999
+LOCKSTEP_SIMULATOR_SEEDS ?= 0-99
+LOCKSTEP_FLAGS ?=
+
+.PHONY: lockstep lockstep-ci
+
+lockstep:
+	python3 scripts/lockstep.py --reference $(LOCKSTEP_REFERENCE) --design $(LOCKSTEP_DESIGN) --out build/lockstep/src
+	python3 tools/regress.py --design build/lockstep/src/design.json --work build/lockstep --jobs $(REGRESS_JOBS) \
+	    --verilator-seeds $(LOCKSTEP_VERILATOR_SEEDS) --simulator-seeds $(LOCKSTEP_SIMULATOR_SEEDS) $(LOCKSTEP_FLAGS)
+
+lockstep-ci:
+	python3 scripts/lockstep.py --reference $(LOCKSTEP_REFERENCE) --design $(LOCKSTEP_DESIGN) --out build/lockstep_ci/src
+	python3 tools/regress.py --design build/lockstep_ci/src/design.json --work build/lockstep_ci --jobs $(REGRESS_JOBS) \
+	    --verilator-seeds 0-2 --simulator-seeds 0-1
+	LOCKSTEP_REFERENCE=$(LOCKSTEP_REFERENCE) bash tests/cases/lockstep_bad_input.sh
 
 # OWN CHECKS
 # The scan shift and reset simulations, and the checks of the targets that
@@ -366,7 +395,7 @@ check-handoff-cases:
 
 # CI
 # Every step runs, so that one failure does not hide the others.
-CI_STEPS = bench regress-ci synth platform floorplan place equiv early check-floorplan check-flow \
+CI_STEPS = bench bench-1g regress-ci lockstep-ci synth platform floorplan place equiv early check-floorplan check-flow \
     reset-known scan-shift check-own-cases
 
 ci:
