@@ -10,6 +10,16 @@ set spare_rows {
    nor_1 NOR2x1_ASAP7_75t_L aoi AOI21x1_ASAP7_75t_L oai OAI21x1_ASAP7_75t_L buf BUFx2_ASAP7_75t_L}
 }
 
+# Release 1.3's fix took 56 spares, all but two of them the inverters, NOR2
+# and AO22 of the islands over the thread table, and left those islands
+# nearly empty of them. An island whose grid cell holds mostly thread table
+# cells gets a third row of those kinds.
+set thread_table_row {
+  mux_1 AO22x1_ASAP7_75t_L inv_2 INVx1_ASAP7_75t_L inv_3 INVx1_ASAP7_75t_L nor_2 NOR2x1_ASAP7_75t_L
+  nor_3 NOR2x1_ASAP7_75t_L mux_2 AO22x1_ASAP7_75t_L
+}
+set thread_table_share 0.5
+
 # The database refuses to move any pin of a dont_touch instance (ODB-0370),
 # and the tree builder moves the clock pins of flops, so the spare flops are
 # marked only once the tree is built.
@@ -99,7 +109,7 @@ foreach blockage [$block getBlockages] {
 # ROWS AND FIXED CELLS
 set db [ord::get_db]
 set row_width 0
-foreach row_cells $spare_rows {
+foreach row_cells [concat $spare_rows [list $thread_table_row]] {
   set width 0
   foreach {kind master_name} $row_cells {
     set master [$db findMaster $master_name]
@@ -160,21 +170,53 @@ proc overlaps_any {box boxes} {
   return 0
 }
 
+# THREAD TABLE CELLS
+# Placed standard cells, as points, with whether each is the thread table's
+proc thread_table_share {x1 y1 x2 y2} {
+  global cell_points
+  set all 0
+  set table 0
+  foreach {x y table_cell} $cell_points {
+    if {$x >= $x1 && $x < $x2 && $y >= $y1 && $y < $y2} {
+      incr all
+      incr table $table_cell
+    }
+  }
+  return [expr {$all == 0 ? 0.0 : double($table) / $all}]
+}
+
+set cell_points {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] eq "NONE"} {
+    continue
+  }
+  set box [$inst getBBox]
+  lappend cell_points [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] \
+    [string match u_threads.* [$inst getName]]
+}
+
 # BUILD
 # An island is centred on its grid point, then moved east a site at a time
 # until no tap sits in its way. Its cells are placed FIRM on the row sites,
 # so that the placer and the legalizer move the other cells around them.
 # Every input is tied, the NAND2 inputs high and all others low, so that
 # both tie cells carry loads. Outputs stay open.
-set island_height [expr {[llength $spare_rows] * $row_height}]
 set islands {}
+set table_islands 0
 set spare_cells 0
 set spare_area 0.0
 for {set grid_row 0} {$grid_row < $island_rows} {incr grid_row} {
   set centre_y [expr {$south + $grid_row * $pitch_y}]
-  set y [expr {[$core yMin] + round(($centre_y - $island_height / 2.0 - [$core yMin]) / $row_height) * $row_height}]
   for {set column 0} {$first_x + $column * $pitch_x < [$core xMax]} {incr column} {
     set centre_x [expr {$first_x + $column * $pitch_x}]
+    set share [thread_table_share [expr {$centre_x - $pitch_x / 2}] [expr {$centre_y - $pitch_y / 2}] \
+      [expr {$centre_x + $pitch_x / 2}] [expr {$centre_y + $pitch_y / 2}]]
+    set island_rows_cells $spare_rows
+    if {$share >= $thread_table_share} {
+      lappend island_rows_cells $thread_table_row
+    }
+    set island_height [expr {[llength $island_rows_cells] * $row_height}]
+    set y [expr {[$core yMin] + round(($centre_y - $island_height / 2.0 - [$core yMin]) / $row_height) * $row_height}]
     set x [expr {[$core xMin] + round(($centre_x - $row_width / 2.0 - [$core xMin]) / $site_width) * $site_width}]
     if {[overlaps_any [list $x $y [expr {$x + $row_width}] [expr {$y + $island_height}]] $excluded]} {
       continue
@@ -182,7 +224,7 @@ for {set grid_row 0} {$grid_row < $island_rows} {incr grid_row} {
     set rows {}
     for {set step 0} {$step < 100} {incr step} {
       set rows {}
-      for {set index 0} {$index < [llength $spare_rows]} {incr index} {
+      for {set index 0} {$index < [llength $island_rows_cells]} {incr index} {
         lappend rows [free_row $x [expr {$x + $row_width}] [expr {$y + $index * $row_height}]]
       }
       if {"NULL" ni $rows} {
@@ -199,7 +241,7 @@ for {set grid_row 0} {$grid_row < $island_rows} {incr grid_row} {
     foreach level {low high} {
       dict set ties $level [odb::dbNet_create $block ${prefix}_$level]
     }
-    foreach row_cells $spare_rows row $rows {
+    foreach row_cells $island_rows_cells row $rows {
       set cell_x $x
       foreach {kind master_name} $row_cells {
         set master [dict get $spare_masters $master_name]
@@ -228,7 +270,8 @@ for {set grid_row 0} {$grid_row < $island_rows} {incr grid_row} {
     dict for {level net} $ties {
       $net setDoNotTouch 1
     }
-    lappend islands [list $prefix [um $x] [um $y]]
+    lappend islands [list $prefix [um $x] [um $y] [llength $island_rows_cells] [format %.2f $share]]
+    incr table_islands [expr {[llength $island_rows_cells] > [llength $spare_rows]}]
   }
 }
 global_connect
@@ -236,11 +279,12 @@ global_connect
 # REPORT
 set fp [open $reports/spares.rpt w]
 puts $fp "spare_islands [llength $islands]"
+puts $fp "thread_table_islands $table_islands"
 puts $fp "spare_cells $spare_cells"
 puts $fp "spare_area_um2 [format %.2f $spare_area]"
 puts $fp "pitch_um [format %.3f [um $pitch_x]] [format %.3f [um $pitch_y]]"
 foreach island $islands {
-  puts $fp [format "island %-12s %8.3f %8.3f" {*}$island]
+  puts $fp [format "island %-12s %8.3f %8.3f rows %d thread_table_share %s" {*}$island]
 }
 close $fp
 puts "spare islands: [llength $islands] at [format %.2f [um $pitch_x]] x [format %.2f [um $pitch_y]] um, $spare_cells cells, [format %.1f $spare_area] um2"
