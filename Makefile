@@ -62,8 +62,8 @@ endef
 
 FLOW_ENV = DESIGN=$(TOP) PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(FLOW_DIR) \
     NETLIST=$(NETLIST) SDC_FUNC=$(FLOW_SDC) THREADS=$(PNR_THREADS) \
-    ROUTE_THREADS=$(PNR_ROUTE_THREADS) HOLD_REPAIR_OPTIONS="$(PNR_HOLD_REPAIR_OPTIONS)"
-PORT_ARCS = constraints/port_arcs_release_1_1.tsv
+    ROUTE_THREADS=$(PNR_ROUTE_THREADS) HOLD_REPAIR_OPTIONS="$(PNR_HOLD_REPAIR_OPTIONS)" PORT_ARCS=$(PORT_ARCS)
+PORT_ARCS = constraints/port_arcs_release_1_1_edges.tsv
 FLOW_COMMON = flow/setup.tcl $(PLATFORM) $(SDC) $(PNR_TOOL_FILES)
 
 .PHONY: ci reset-known-final synth platform floorplan place cts port-hold route hold-eco final gds power power-groups hold-causes equiv early check-floorplan check-flow \
@@ -108,22 +108,24 @@ cts: place
 	$(call stage,$(FLOW_DIR)/4_cts.odb,$(FLOW_DIR)/3_place.odb flow/cts.tcl flow/spares.tcl flow/scan_restitch.tcl $(PORT_ARCS) $(FLOW_COMMON), \
 	    $(FLOW_ENV) $(call pnr_run,flow/cts.tcl,$(LOG_DIR)/4_cts.log),$(LOG_DIR)/4_cts.log)
 
-# HOLD OF THE PORTS AT FF
-# The inputs are held to the reference views' hold requirements in a session
-# of FF alone, which the route stage cannot give.
+# HOLD OF THE PORTS
+# The ports are held to the reference views in two sessions of one corner,
+# FF then SS, which the route stage cannot give.
 port-hold: cts
 	$(call stage,$(FLOW_DIR)/4_1_port_hold.odb,$(FLOW_DIR)/4_cts.odb flow/port_hold.tcl $(PORT_ARCS) $(FLOW_COMMON), \
-	    $(FLOW_ENV) $(call pnr_run,flow/port_hold.tcl,$(LOG_DIR)/4_1_port_hold.log),$(LOG_DIR)/4_1_port_hold.log)
+	    $(FLOW_ENV) PORT_HOLD_PASS=ff $(call pnr_run,flow/port_hold.tcl,$(LOG_DIR)/4_1_port_hold.log),$(LOG_DIR)/4_1_port_hold.log)
+	$(call stage,$(FLOW_DIR)/4_2_port_hold.odb,$(FLOW_DIR)/4_1_port_hold.odb flow/port_hold.tcl $(PORT_ARCS) $(FLOW_COMMON), \
+	    $(FLOW_ENV) PORT_HOLD_PASS=ss $(call pnr_run,flow/port_hold.tcl,$(LOG_DIR)/4_2_port_hold.log),$(LOG_DIR)/4_2_port_hold.log)
 
 # ROUTING
 route: port-hold
-	$(call stage,$(FLOW_DIR)/5_route.odb,$(FLOW_DIR)/4_1_port_hold.odb flow/route.tcl $(PORT_ARCS) $(FLOW_COMMON), \
+	$(call stage,$(FLOW_DIR)/5_route.odb,$(FLOW_DIR)/4_2_port_hold.odb flow/route.tcl $(PORT_ARCS) $(FLOW_COMMON), \
 	    $(FLOW_ENV) $(call pnr_run,flow/route.tcl,$(LOG_DIR)/5_route.log),$(LOG_DIR)/5_route.log)
 
 # HOLD ECO
 # Paths below the hold margin on the extracted routed database get their
-# buffers, in three rounds (both corners, SS, FF), and only the changed nets
-# are routed again.
+# buffers, in four rounds (both corners, SS, FF, both corners), and only the
+# changed nets are routed again.
 hold-eco: route
 	$(call stage,$(FLOW_DIR)/5_1_hold_eco.odb,$(FLOW_DIR)/5_route.odb flow/hold_eco.tcl $(PORT_ARCS) $(FLOW_COMMON), \
 	    $(FLOW_ENV) HOLD_ECO_ROUND=1 $(call pnr_run,flow/hold_eco.tcl,$(LOG_DIR)/5_1_hold_eco.log),$(LOG_DIR)/5_1_hold_eco.log)
@@ -131,11 +133,13 @@ hold-eco: route
 	    $(FLOW_ENV) HOLD_ECO_ROUND=2 $(call pnr_run,flow/hold_eco.tcl,$(LOG_DIR)/5_2_hold_eco.log),$(LOG_DIR)/5_2_hold_eco.log)
 	$(call stage,$(FLOW_DIR)/5_3_hold_eco.odb,$(FLOW_DIR)/5_2_hold_eco.odb flow/hold_eco.tcl $(PORT_ARCS) $(FLOW_COMMON), \
 	    $(FLOW_ENV) HOLD_ECO_ROUND=3 $(call pnr_run,flow/hold_eco.tcl,$(LOG_DIR)/5_3_hold_eco.log),$(LOG_DIR)/5_3_hold_eco.log)
+	$(call stage,$(FLOW_DIR)/5_4_hold_eco.odb,$(FLOW_DIR)/5_3_hold_eco.odb flow/hold_eco.tcl $(PORT_ARCS) $(FLOW_COMMON), \
+	    $(FLOW_ENV) HOLD_ECO_ROUND=4 $(call pnr_run,flow/hold_eco.tcl,$(LOG_DIR)/5_4_hold_eco.log),$(LOG_DIR)/5_4_hold_eco.log)
 
 # FINISH
 # Filler, the final database, DEF and netlist.
 final: hold-eco
-	$(call stage,$(FLOW_DIR)/6_final.odb,$(FLOW_DIR)/5_3_hold_eco.odb flow/finish.tcl $(FLOW_COMMON), \
+	$(call stage,$(FLOW_DIR)/6_final.odb,$(FLOW_DIR)/5_4_hold_eco.odb flow/finish.tcl $(FLOW_COMMON), \
 	    $(FLOW_ENV) $(call pnr_run,flow/finish.tcl,$(LOG_DIR)/6_final.log),$(LOG_DIR)/6_final.log)
 
 # GDS AND PICTURE
@@ -514,9 +518,11 @@ timing-classes:
 	    EXCERPT_FACTS=none EXCERPT_OUT=$(CLASSES_OUT)/$${mode}_$${corner}_$$side.rpt \
 	        openroad -exit -no_splash -threads 2 scripts/timing_excerpts.tcl > $$log 2>&1 || \
 	        { tail -n 20 $$log; echo "timing-classes $$mode $$corner $$side: FAILED"; exit 255; }'
-	@for mode in func shift; do for corner in ss tt ff; do for side in max min; do \
+	@{ echo "# written by make timing-classes (scripts/timing_excerpts.tcl) from $(CLASSES_SIGNOFF_DIR)," \
+	    "func timed with $(CLASSES_FUNC_SDC), slack in ps"; \
+	for mode in func shift; do for corner in ss tt ff; do for side in max min; do \
 	    echo "== $$mode $$corner $$([ $$side = max ] && echo setup || echo hold)"; \
-	    sed -n '3,/^$$/p' $(CLASSES_OUT)/$${mode}_$${corner}_$$side.rpt; done; done; done | \
+	    sed -n '3,/^$$/p' $(CLASSES_OUT)/$${mode}_$${corner}_$$side.rpt; done; done; done; } | \
 	    tee $(CLASSES_OUT)/classes.rpt
 
 clean:

@@ -35,7 +35,8 @@ if {$spares_used_file ne ""} {
 # to the first stage whose DEF holds it. An ECO's folder has no stage DEFs,
 # so STAGE_DEFS_DIR then names the folder of the release that it starts from.
 set stage_dir [file normalize [env_or STAGE_DEFS_DIR $results]]
-set stages {clock_tree 4_cts port_hold 4_1_port_hold global_route 5_route eco_both 5_1_hold_eco eco_ss 5_2_hold_eco eco_ff 5_3_hold_eco}
+set stages {clock_tree 4_cts port_hold 4_1_port_hold port_hold_ss 4_2_port_hold global_route 5_route eco_both 5_1_hold_eco
+  eco_ss 5_2_hold_eco eco_ff 5_3_hold_eco eco_last 5_4_hold_eco}
 set stage_of {}
 set stage_counts {}
 foreach {stage name} $stages {

@@ -1,7 +1,7 @@
 set corners {ss ff}
 source [file join [file dirname [info script]] setup.tcl]
 set ::clock_tree_built 1
-load_stage 5_3_hold_eco
+load_stage 5_4_hold_eco
 
 set block [current_block]
 
@@ -66,7 +66,10 @@ write_corner_slacks $fp
 close $fp
 report_design_area >> $reports/final.rpt
 report_wire_length -summary -detailed_route >> $reports/final.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators >> $reports/final.rpt
+tee -variable electrical {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+set fp [open $reports/final.rpt a]
+puts $fp $electrical
+close $fp
 foreach corner $corners {
   foreach clock {core_clk reg_clk} {
     tee -file $reports/final_latency_${corner}_$clock.rpt -quiet "report_clock_latency -clock $clock -corner $corner"
@@ -75,3 +78,6 @@ foreach corner $corners {
 report_checks -path_delay max -corner ss -group_path_count 10 -sort_by_slack -fields {slew cap fanout} -digits 1 > $reports/final_paths.rpt
 report_checks -path_delay min -corner ff -group_path_count 10 -sort_by_slack -fields {slew cap fanout} -digits 1 >> $reports/final_paths.rpt
 puts [exec cat $reports/final.rpt]
+if {[regexp {VIOLATED} $electrical]} {
+  error "slew, load or fanout limits broken on the final database, see $reports/final.rpt"
+}

@@ -37,13 +37,15 @@ proc def_hold_buffers {path} {
 
 # Release 1.1 went from the route stage to a functional ECO (5_eco);
 # release 1.2 holds the ports after the tree (4_1) and repairs hold in three
-# ECO rounds on the routed database (5_1 to 5_3). The stages whose DEF exists
+# ECO rounds on the routed database (5_1 to 5_3), and release 2.0 holds the
+# ports in two passes (4_1 at FF, 4_2 at SS). The stages whose DEF exists
 # are counted, up to the chosen database.
 set stage_buffers [dict create]
 set stages {}
-foreach {name def required} {clock_tree 4_cts 1 port_hold 4_1_port_hold 0 global_route 5_route 1 eco 5_eco 0
-  eco_both 5_1_hold_eco 0 eco_ss 5_2_hold_eco 0 eco_ff 5_3_hold_eco 0} {
-  if {$stage eq "5_route" && $def ni {4_cts 4_1_port_hold 5_route}} {
+foreach {name def required} {clock_tree 4_cts 1 port_hold 4_1_port_hold 0 port_hold_ss 4_2_port_hold 0
+  global_route 5_route 1 eco 5_eco 0
+  eco_both 5_1_hold_eco 0 eco_ss 5_2_hold_eco 0 eco_ff 5_3_hold_eco 0 eco_last 5_4_hold_eco 0} {
+  if {$stage eq "5_route" && $def ni {4_cts 4_1_port_hold 4_2_port_hold 5_route}} {
     continue
   }
   if {!$required && ![file exists $results/$def.def]} {

@@ -1,8 +1,10 @@
-# Three rounds: both corners with the outputs held to the reference views,
-# then SS alone and FF alone with the inputs held as well (see setup.tcl).
-# FF comes last, where hold binds.
+# Four rounds: both corners with the outputs held to the reference views,
+# then SS alone and FF alone with the inputs held as well (see setup.tcl),
+# where hold binds, and both corners again. The last round mends the slews
+# at SS of the cells that the FF round sized down to delay cells, which that
+# session cannot see: one such cell drove a 125 um scan hop at 367 ps.
 set round [expr {[info exists ::env(HOLD_ECO_ROUND)] ? $::env(HOLD_ECO_ROUND) : 1}]
-set corners [lindex {{ss ff} ss ff} [expr {$round - 1}]]
+set corners [lindex {{ss ff} ss ff {ss ff}} [expr {$round - 1}]]
 source [file join [file dirname [info script]] setup.tcl]
 set ::clock_tree_built 1
 load_stage [expr {$round == 1 ? "5_route" : "5_[expr {$round - 1}]_hold_eco"}]
@@ -17,11 +19,20 @@ set block [current_block]
 # with every other cell locked, and only the nets whose pins changed are
 # routed again.
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
-if {$round == 1} {
+if {$round in {1 4}} {
   load_port_arcs
 } else {
   load_port_arcs {output_min_delay input_hold}
 }
+
+# Sign-off read the hold of the SRAM inputs at FF up to 4.3 ps below this
+# extraction, where the other paths came within 2 ps, so these rounds aim
+# 5 ps further at the SRAM clock pins.
+set sram_clock_pins [lmap sram [get_cells -hierarchical -filter "ref_name =~ fakeram*" *] {get_pins [get_full_name $sram]/clk}]
+if {$sram_clock_pins eq {}} {
+  error "no SRAM clock pins"
+}
+set_clock_uncertainty -hold [expr {8.0 + 5.0}] $sram_clock_pins
 set rpt $reports/hold_eco_$round.rpt
 
 proc net_pins {net} {
@@ -46,7 +57,7 @@ close $fp
 # thread PCs. Slew and load are repaired after each round with 10% of each
 # limit in hand: delay cells at the end of long scan hops took scan inputs to
 # 363 ps at SS in sign-off, over the 320 ps limit.
-set extra_margin [expr {$corners eq "ff" ? 2.0 : 0.0}]
+set extra_margin [expr {$round == 3 ? 2.0 : 0.0}]
 global_route -start_incremental
 set test_ports [get_ports scan_en]
 unset_case_analysis $test_ports

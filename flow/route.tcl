@@ -1,7 +1,7 @@
 set corners {ss ff}
 source [file join [file dirname [info script]] setup.tcl]
 set ::clock_tree_built 1
-load_stage 4_1_port_hold
+load_stage 4_2_port_hold
 load_port_arcs
 
 set block [current_block]
@@ -49,14 +49,10 @@ report_checks -path_delay max -corner ss -group_path_count 10 -sort_by_slack -fi
 # gates reached 323 ps at SS in sign-off, over its 320 ps limit, where the
 # placement estimate of the clock tree stage had seen it within.
 #
-# Setup is repaired to a margin of 45 ps at SS. Extraction after routing
-# read 15 to 20 ps better than global routes, and sign-off about 25 ps
-# better than extraction, so the margin keeps the 80 ps that the release
-# aims for at sign-off. The slack beyond the margin is then given back for
-# power and area (smaller cells and higher thresholds), and hold is
-# repaired again for what that took.
+# Setup is repaired to the setup margin at SS (see setup.tcl). The slack
+# beyond the margin is then given back for power and area (smaller cells
+# and higher thresholds), and hold is repaired again for what that took.
 set slew_margin 10
-set setup_margin 45.0
 set test_ports [get_ports scan_en]
 unset_case_analysis $test_ports
 repair_design -slew_margin $slew_margin -cap_margin $slew_margin

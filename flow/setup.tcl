@@ -74,11 +74,23 @@ set hold_repair_options [env_or HOLD_REPAIR_OPTIONS ""]
 # the area of BUFx2 and gives more delay.
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L}
 
+# SETUP MARGIN
+# Setup is repaired to a margin of 45 ps at SS on global routes. Extraction
+# after routing read 15 to 20 ps better than global routes, and sign-off
+# about 15 ps better than extraction. Hold repair keeps the same margin
+# wherever the session times SS, because at 1.0 GHz the delay cells that
+# the ports' hold contract needs otherwise land on the setup paths that
+# share their endpoints: the fill line's pin register took them on its
+# D pins, behind the enable mux, and its enable path from fill_valid lost
+# 60 ps.
+set setup_margin 45.0
+
 proc repair_hold {args} {
   if {$::hold_cells ne {}} {
     unset_dont_use [get_lib_cells $::hold_cells]
   }
-  repair_timing -hold -hold_margin $::hold_margin {*}$::hold_repair_options {*}$args
+  set setup [expr {"ss" in $::corners ? [list -setup_margin $::setup_margin] : {}}]
+  repair_timing -hold -hold_margin $::hold_margin {*}$setup {*}$::hold_repair_options {*}$args
   if {$::hold_cells ne {}} {
     set_dont_use [get_lib_cells $::hold_cells]
   }
@@ -101,19 +113,32 @@ proc load_netlist {} {
 # PORT ARCS OF THE REFERENCE VIEWS
 # The chip times the block with the Liberty views of release 1.1, so no
 # output may reach its pin sooner after the clock, and no input may need to
-# be held longer, than those views say. The repair stages add both as minimum
-# delays against a copy of each clock that carries no latency and no
-# uncertainty, with a margin beyond the views, offset by the repair's hold
-# margin, which repair adds on top. The table was timed at SS and at FF by
-# flow/port_arcs.tcl on release 1.1's final database. One figure applies to
-# every corner of a session, so a session of one corner takes that corner's
-# figures, inputs and outputs. A session of two takes the FF figures of the
-# outputs alone, which are below their SS figures; an input needs more at SS
-# than at FF. The views at every corner are compared once the layout is done.
-# The margin is 2 ps on core_clk. The views give the reg_clk outputs up to
-# 7.4 ps less at FF than this timing does (run a14), so reg_clk carries
-# 12 ps, and twice that at SS.
-set port_arcs [env_or PORT_ARCS constraints/port_arcs_release_1_1.tsv]
+# be held longer, than those views say. flow/port_arcs.tcl timed both on
+# release 1.1's final database: each output's earliest arrival, and each
+# input's hold requirement for rising and falling data at three pairs of
+# data and clock transitions. The repair stages add them as minimum delays
+# against a copy of each clock that carries no latency and no uncertainty,
+# with a margin beyond the views, offset by the repair's hold margin, which
+# repair adds on top. A session of one corner takes that corner's figures,
+# inputs and outputs. A session of two takes the FF figures of the outputs
+# alone, which are below their SS figures; an input needs more at SS than at
+# FF.
+#
+# Repair times an input at its drivers' slews alone. The loader first times
+# each input edge of the layout at every pair, and holds the edge at the
+# drivers' slews to the figure that leaves it no worse than release 1.1 at
+# any pair. The port buffer that takes the pin is kept from repair, which
+# adds its buffers behind it, so the differences between pairs stay.
+#
+# The views' largest requirement lies at 0 ps data and the largest clock
+# transition. There the flow's change between two layouts follows the
+# views' within 1.3 ps. At the drivers' slews it fell 4.5 ps short on
+# core_clk at SS, because each clock root answers a slow clock differently.
+# The margins are 9 ps at SS and 5 ps at FF on core_clk (run a23), set when
+# the flow timed the drivers' slews alone, and now lie beyond the views. The
+# views give the reg_clk outputs up to 7.4 ps less at FF than this timing
+# does (run a14), so reg_clk carries 12 ps, and 30 ps at SS.
+set port_arcs [env_or PORT_ARCS constraints/port_arcs_release_1_1_edges.tsv]
 set view_margin {core_clk {ss 9.0 ff 5.0} reg_clk {ss 30.0 ff 12.0}}
 
 proc load_port_arcs {{kinds output_min_delay}} {
@@ -130,39 +155,137 @@ proc load_port_arcs {{kinds output_min_delay}} {
   foreach clock {core_clk reg_clk} {
     create_clock -name ${clock}_views -period [get_property [get_clocks $clock] period]
   }
-  set count 0
+
+  # TABLE
+  # An input row ends with the transitions at the data and the clock pin,
+  # each in ps or "driver".
+  set outputs {}
+  set inputs [dict create]
+  set conditions {{driver driver}}
   set fp [open $::port_arcs]
   while {[gets $fp line] >= 0} {
     if {[string match #* $line] || $line eq ""} {
       continue
     }
-    lassign [split $line "\t"] pin kind clock value
+    set fields [split $line "\t"]
+    lassign $fields pin kind clock value data_transition clock_transition
     if {[string match insertion_* $kind]} {
       continue
     }
-    if {![regexp {^(output_min_delay|input_hold)_(ss|ff)$} $kind -> base row_corner]} {
+    if {![regexp {^(output_min_delay|input_hold)(?:_(rise|fall))?_(ss|ff)$} $kind -> base edge row_corner]
+        || ($base eq "input_hold") != ($edge ne "")} {
       error "port arcs: unknown kind $kind for $pin"
+    }
+    if {![string is double -strict $value] || [llength $fields] != ($base eq "input_hold" ? 6 : 4)} {
+      error "port arcs: bad row for $pin $kind: $line"
     }
     if {$base ni $kinds || $row_corner ne $corner} {
       continue
     }
-    set port [get_ports $pin]
-    if {$port eq ""} {
+    if {[get_ports -quiet $pin] eq ""} {
       error "port arcs: no port $pin"
     }
-    set margin [dict get $::view_margin $clock $corner]
     if {$base eq "output_min_delay"} {
-      set_output_delay -clock ${clock}_views -min [expr {$::hold_margin - $value - $margin}] -add_delay $port
-    } else {
-      set_input_delay -clock ${clock}_views -min [expr {$value - $margin + $::hold_margin}] -add_delay $port
+      lappend outputs $pin $clock $value
+      continue
     }
-    incr count
+    foreach transition [list $data_transition $clock_transition] {
+      if {$transition ne "driver" && ![string is double -strict $transition]} {
+        error "port arcs: $pin $kind at transition '$transition'"
+      }
+    }
+    set condition [list $data_transition $clock_transition]
+    if {$condition ni $conditions} {
+      lappend conditions $condition
+    }
+    dict set inputs $pin clock $clock
+    dict set inputs $pin $edge $condition $value
   }
   close $fp
-  if {$count == 0} {
-    error "port arcs: nothing for $corner in $::port_arcs"
+  foreach base $kinds {
+    if {($base eq "output_min_delay" && $outputs eq {}) || ($base eq "input_hold" && [dict size $inputs] == 0)} {
+      error "port arcs: no $base figures for $corner in $::port_arcs"
+    }
   }
-  puts "port arcs of the reference views: $count ([join $kinds {, }]) at $corner from $::port_arcs"
+  dict for {pin entry} $inputs {
+    foreach edge {rise fall} {
+      foreach condition $conditions {
+        if {![dict exists $entry $edge $condition]} {
+          error "port arcs: $pin has no $edge figure at transitions $condition for $corner in $::port_arcs"
+        }
+      }
+    }
+  }
+
+  # OUTPUTS
+  foreach {pin clock value} $outputs {
+    set margin [dict get $::view_margin $clock $corner]
+    set_output_delay -clock ${clock}_views -min [expr {$::hold_margin - $value - $margin}] -add_delay [get_ports $pin]
+  }
+  if {"input_hold" ni $kinds} {
+    puts "port arcs of the reference views at $corner from $::port_arcs: [expr {[llength $outputs] / 3}] outputs"
+    return
+  }
+
+  # INPUTS AT EACH PAIR OF TRANSITIONS
+  # Each edge is timed as flow/port_arcs.tcl timed the table. A transition
+  # given to a pin replaces its driver's until the annotations are removed.
+  set ports [get_ports [dict keys $inputs]]
+  set clock_ports [get_ports {core_clk reg_clk}]
+  dict for {pin entry} $inputs {
+    set_input_delay -clock [dict get $entry clock]_views -min 0 -add_delay [get_ports $pin]
+  }
+  set timed [dict create]
+  foreach condition $conditions {
+    lassign $condition data_transition clock_transition
+    if {$data_transition ne "driver"} {
+      set_assigned_transition $data_transition $ports
+    }
+    if {$clock_transition ne "driver"} {
+      set_assigned_transition $clock_transition $clock_ports
+    }
+    dict for {pin entry} $inputs {
+      set clock [dict get $entry clock]
+      foreach edge {rise fall} {
+        set path [lindex [find_timing_paths -${edge}_from [get_ports $pin] -path_delay min -group_path_count 1] 0]
+        if {$path eq "" || [get_name [get_property $path startpoint_clock]] ne "${clock}_views"} {
+          error "port arcs: no $edge path from $pin against ${clock}_views at $corner"
+        }
+        set data_driver [sta::time_sta_ui [[[$path path] start_path] arrival]]
+        set clock_driver [sta::time_sta_ui [[[$path target_clk_path] start_path] arrival]]
+        dict set timed $pin $edge $condition [expr {$data_driver - $clock_driver - [get_property $path slack]}]
+        if {$condition eq {driver driver}} {
+          dict set timed $pin $edge slack [get_property $path slack]
+        }
+      }
+    }
+    sta::remove_delay_slew_annotations
+  }
+
+  # INPUT FIGURES
+  set held [dict create]
+  dict for {pin entry} $inputs {
+    set clock [dict get $entry clock]
+    set port [get_ports $pin]
+    set margin [dict get $::view_margin $clock $corner]
+    unset_input_delay -clock ${clock}_views -min $port
+    foreach edge {rise fall} {
+      set gain ""
+      foreach condition $conditions {
+        set room [expr {[dict get $entry $edge $condition] - [dict get $timed $pin $edge $condition]}]
+        if {$gain eq "" || $room < $gain} {
+          set gain $room
+          set bound $condition
+        }
+      }
+      dict incr held $bound
+      set figure [expr {$gain - [dict get $timed $pin $edge slack]}]
+      set_input_delay -clock ${clock}_views -min -$edge [expr {$figure - $margin + $::hold_margin}] -add_delay $port
+    }
+  }
+  puts "port arcs of the reference views at $corner from $::port_arcs: [expr {[llength $outputs] / 3}] outputs,\
+    [dict size $inputs] inputs, edges held by the (data, clock) transitions\
+    [join [lmap {bound count} $held {format "%s %d" "([join $bound {, }])" $count}] {, }]"
 }
 
 # The earliest or latest register arrival of a clock in the reference, by
