@@ -295,12 +295,15 @@ estimate_parasitics -placement
 # that they launch across clocks, or capture at a data pin, falls short of
 # the aim, summed at SS and FF. Scan inputs are left out, because the chains
 # are ordered again by the built tree below. The paths that the registers
-# launch must keep 50 ps of setup at SS.
+# launch must keep 50 ps of setup at SS. No register of a delayed branch may
+# arrive more than 18 ps after release 1.1's latest port register: at 25 ps
+# the views of the 1.0 GHz layout gave reg_clk 21.5 ps more insertion at SS
+# than release 1.1's, past the 20 ps that the chip allows.
 set skew_buffer BUFx4_ASAP7_75t_L
 set skew_aim [expr {$hold_margin + 6.0}]
 set skew_steps 2
 set skew_setup_keep 50.0
-set skew_insertion_bound 25.0
+set skew_insertion_bound 18.0
 
 proc across_clocks {clock} {
   set other [expr {$clock eq "core_clk" ? "reg_clk" : "core_clk"}]
