@@ -72,6 +72,17 @@ reason = "test mode takes the reset pins straight to every flop of their domain,
 [power]
 workload = "test=workload"
 
+# TARGETS OF RELEASE 2.0
+# Hold at FF keeps at least 6 ps in both modes, beside the flow's 8 ps
+# margin, at both grades.
+[[goal]]
+figure = "hold_slack_func_FF_ns"
+min = 0.006
+
+[[goal]]
+figure = "hold_slack_shift_FF_ns"
+min = 0.006
+
 # HAND-OFF VIEWS
 [[rebuilt]]
 committed = "views/decode_cluster.lef"
