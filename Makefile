@@ -69,7 +69,7 @@ FLOW_COMMON = flow/setup.tcl $(PLATFORM) $(SDC) $(PNR_TOOL_FILES)
 .PHONY: ci reset-known-final synth platform floorplan place cts port-hold route hold-eco final gds power power-groups hold-causes equiv early check-floorplan check-flow \
     bench-1g scan-shift reset-known check-own-cases check-own views handoff compare-views check-handoff-cases bench \
     signoff signoff-steps release signoff-run signoff-run-1g scan-shift-final cell-report timing-excerpts \
-    timing-excerpts-1g compare-views-1.3 regress regress-ci timing-classes clean \
+    timing-excerpts-1g compare-views-1.3 power-groups-1g regress regress-ci timing-classes clean \
     gds-only
 
 # SYNTHESIS
@@ -173,10 +173,17 @@ power: $(FINAL_STAGE)
 POWER_ACTIVITY = $(SIGNOFF_DIR)/activity/activity.tcl
 POWER_SPEF = $(SIGNOFF_DIR)/parasitics/TT.spef
 
+POWER_REPORTS = $(FLOW_DIR)/reports
+
 power-groups: $(FINAL_STAGE)
+	@mkdir -p $(POWER_REPORTS)
 	$(FLOW_ENV) POWER_ACTIVITY=$(POWER_ACTIVITY) POWER_SPEF=$(POWER_SPEF) SPARES_USED=$(SPARES_USED) \
-	    $(call pnr_run,flow/power_groups.tcl,$(LOG_DIR)/7_power_groups.log) || \
+	    POWER_REPORTS=$(POWER_REPORTS) $(call pnr_run,flow/power_groups.tcl,$(LOG_DIR)/7_power_groups.log) || \
 	    { tail -n 20 $(LOG_DIR)/7_power_groups.log; exit 1; }
+
+# The same at the 1.0 GHz grade's workload, from its sign-off run
+power-groups-1g:
+	$(MAKE) --no-print-directory power-groups SIGNOFF_DIR=$(SIGNOFF_DIR_1G) POWER_REPORTS=$(FLOW_DIR)/reports/1g
 
 # HOLD BUFFERS AND THEIR CAUSES
 # The clock arrivals at the two ends of the hold buffers' paths, by class,
@@ -430,8 +437,8 @@ SIGNOFF_DIR = build/signoff_full
 SIGNOFF_DIR_1G = build/signoff_1g
 SIGNOFF_FLAGS =
 SIGNOFF_STEPS = views compare-views compare-views-1.3 signoff-run-1g signoff-run check-floorplan reset-known \
-    reset-known-final check-own power cell-report timing-excerpts-1g timing-excerpts scan-shift-final handoff \
-    check-handoff-cases
+    reset-known-final check-own power cell-report timing-excerpts-1g timing-excerpts power-groups-1g power-groups \
+    scan-shift-final handoff check-handoff-cases
 
 signoff-steps: $(GDS_STAGE)
 	@passed=0; failed=0; failures=""; \
