@@ -59,7 +59,12 @@ read_sdc -read_dir /opt/signoff $sdc_file
 # leave room for what placement loses. On the first netlist this took the
 # worst slack after placement from -102 ps to +14 ps for no added area.
 set_layout_estimate -figures {derate 0.05}
-synthesize -effort high -stages $stages_dir
+
+# At 1.0 GHz the balanced goal built a netlist whose starting utilization
+# came to 52.75% of the frozen core, past the 52% +- 0.5 that the floorplan
+# check holds. The area goal also meets the clock by the estimate, with 1.3%
+# fewer cells, and starts at 52.06%.
+synthesize -effort high -goal area -stages $stages_dir
 
 # REPORTS
 report_results > $report_dir/results.txt
