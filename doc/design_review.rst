@@ -5,8 +5,11 @@ The plan was reviewed before design work by reviewers who had no part in it
 and got only the requirements and the plan. Each worked concrete cases through
 the plan and reported only faults that it could show. A second reading of the
 plan added six cases (S1 to S6), the plan of release 1.2 five more (P1
-to P5), and the ECO plan of release 1.3 five more (E1 to E5). The table keeps each finding, its fix and the test or run that
-covers it. Bench runs are named by their ``+test`` plusarg.
+to P5), the ECO plan of release 1.3 five more (E1 to E5) and the plan of
+release 2.0, the 1.0 GHz grade, five more (F1 to F5). The table keeps each
+finding, its fix and the test or run that covers it. Bench runs are named by
+their ``+test`` plusarg. The ECO files that E1 to E5 name are those of
+release 1.3 (commit 96c5905).
 
 .. list-table::
    :header-rows: 1
@@ -260,3 +263,60 @@ covers it. Bench runs are named by their ``+test`` plusarg.
        listed with its cause.
      - slack of the ECO's sign-off run in func and shift,
        ``build/eco/flow/reports/eco_ports.rpt``
+   * - F1
+     - Release 1.3's SS view states a minimum period of 1,033.7 ps for
+       ``core_clk``, where sign-off read +96.4 ps of slack at 1,111 ps, so a
+       chip timed with the views at 1.0 GHz rejects the block even with the
+       layout signed off there.
+     - high
+     - The flow closes at the 1.0 GHz constraints and the views come from
+       its own extraction. The views step holds each view's minimum period
+       to 1.000 ns for ``core_clk`` and 2.000 ns for ``reg_clk`` at every
+       corner.
+     - ``make views`` (``scripts/check_view_periods.py``, which fails on
+       release 1.3's SS view), bad copy ``view_minimum_period`` in ``make
+       check-handoff-cases``, run 25
+   * - F2
+     - Placement times ideal clocks, so the redirect path's miss, 32 ps of
+       which comes from the late branch of the target register's clock gate,
+       and most of the SRAM address miss read as met there, and a clock
+       lever judged at placement shows no effect.
+     - medium
+     - Clock changes, and any change worth under 25 ps, are judged on a
+       routed, hold-repaired build. Placement compares only the data-path
+       delay of a logic-depth change.
+     - run 22 (the one-hot target, judged on routed build t1), run 24
+       (each flow change on a routed build)
+   * - F3
+     - A new layout from this flow missed the hold contract on two input
+       arcs in release 1.2, because the port-arc table keeps one figure a
+       pin and corner and the flow times inputs only at the driver's slew,
+       and release 2.0 has no spare buffers for them.
+     - high
+     - The table holds each input edge at three pairs of data and clock
+       transitions from release 1.1's database, and the loader holds each
+       edge to the tightest. compare-views runs on every layout that changes
+       the return inputs or the clock gates behind them.
+     - ``tests/cases/flow_bad_inputs.sh`` (missing edge, corner and port),
+       run 24 (the old table misses by 11.96 ps at SS on a new layout),
+       compare-views in run 25
+   * - F4
+     - The SRAM inputs are set by hold at FF (+8.7 ps against the 8 ps
+       margin in run 20), so a lever that clocks the SRAMs later to help the
+       address path costs a ps of padding for each ps of delay, where release
+       1.2 cut their hold buffers from 754 to 18 by clocking them early.
+     - medium
+     - The SRAMs stay on the early clock net. The address path closed by
+       synthesis at 1.0 ns with +105 ps, so no clock lever was used on it.
+     - SRAM input hold in the timing classes of runs 21 and 25, SRAM input
+       class of the hold buffers (``make cell-report``)
+   * - F5
+     - Folding release 1.3's patches into ``rtl/`` and ``tb/`` retires the
+       ECO configuration, and with it the seven faults of release 1.3's
+       bench checks and the released FENCE.I fault.
+     - high
+     - The six faults of the new checks move to ``tests/faults``, and the
+       FENCE.I fault becomes ``released_fence_end.patch``, which reverses the
+       fold. All seven are fault rows of both configurations beside the 19
+       older ones.
+     - faults check of both configurations, run 25 (26 of 26 each)

@@ -2,7 +2,8 @@ Decode cluster integration notes
 ================================
 
 The decode cluster ``decode_cluster`` is delivered as a hard block of
-158.004 x 105.3 um, routed on M1 to M7 of ASAP7 with nothing above M7. The
+158.004 x 105.3 um, routed on M1 to M7 of ASAP7 with nothing above M7. One
+layout serves both speed grades of the chip, 1.0 GHz and 900 MHz. The
 fill channels enter on the west edge, issue and the return bus on the east
 edge, and the AXI4-Lite port, clocks, resets and scan on the south edge. The
 chip places one copy in each packet-engine cluster, between the instruction
@@ -11,11 +12,29 @@ give what the chip must provide around the block. The ports and their
 behaviour are specified in the Decode cluster interface note, and the
 floorplan, clocking and power grid in the Brassica-DEC decode cluster plan.
 
+Release 2.0
+-----------
+
+Release 2.0 is a new layout of the same RTL as release 1.3, closed at
+1.0 GHz and signed off at both grades. For the chip it changes:
+
+- Nothing in the footprint. The abstract equals release 1.3's byte for
+  byte: the same outline, pins, pin order and M7 straps.
+- The Liberty views, which are new and state a minimum period within the
+  1.0 GHz clocks. No hold-side arc is worse than release 1.1's views, which
+  the chip has closed against since release 1.2.
+- The constraints, which carry the 1.0 GHz clocks and budgets (Port timing).
+- The insertion delays (below), within 14.5 ps of release 1.1's.
+- The spare list, 534 cells with more inverters, NOR2 and AO22 over the
+  thread table (Spare cells).
+
 Clocks
 ------
 
-``core_clk`` runs at 900 MHz (1.111 ns) and ``reg_clk`` at 450 MHz
-(2.222 ns). ``reg_clk`` is divided from ``core_clk`` outside the block, and
+``core_clk`` runs at 1.0 GHz (1.000 ns) in the faster grade and at 900 MHz
+(1.111 ns) in the other, and ``reg_clk`` at half that, 500 MHz (2.000 ns) or
+450 MHz (2.222 ns). ``reg_clk`` is divided from ``core_clk`` outside the
+block, and
 its rising edge must reach its pin within 20 ps of the coincident rising
 edge of ``core_clk`` at its pin, at every corner. The block times its paths
 between the two clocks as ordinary one-period paths, and that 20 ps is
@@ -23,11 +42,11 @@ already inside their uncertainty (50 ps for setup, 28 ps for hold).
 
 The block matches its own two trees, so the chip aligns the pins and must
 not skew one pin to make up for the insertion delays below. The mean
-register arrivals of the two trees are matched within 15 ps at the clock
-tree stage, with ``reg_clk`` at or behind ``core_clk``. The branches of the
-start-address and enable registers of ``reg_clk`` are then delayed on
-purpose, because they launch short paths into the thread PCs of
-``core_clk``, so the mean of ``reg_clk`` below lies 36 ps after that of
+register arrivals of the two trees are matched at the clock tree stage,
+with ``reg_clk`` between 15 ps behind and 3 ps ahead of ``core_clk``. The
+branches of the start-address and enable registers of ``reg_clk`` are then
+delayed on purpose, because they launch short paths into the thread PCs of
+``core_clk``, so the mean of ``reg_clk`` below lies 31 ps after that of
 ``core_clk`` at SS. The block's sign-off times every path between the clocks
 with the propagated trees. The chip tree uses the insertion delays to place
 the block's registers against those of its neighbours.
@@ -50,36 +69,35 @@ below.
      - ``reg_clk`` max
      - ``reg_clk`` mean
    * - SS
-     - 160.1 ps
-     - 226.5 ps
-     - 187.4 ps
-     - 201.2 ps
-     - 248.8 ps
-     - 222.9 ps
+     - 170.4 ps
+     - 224.6 ps
+     - 189.6 ps
+     - 204.7 ps
+     - 244.3 ps
+     - 220.9 ps
    * - TT
-     - 121.3 ps
-     - 168.3 ps
-     - 138.7 ps
-     - 151.1 ps
-     - 185.1 ps
-     - 165.6 ps
+     - 126.1 ps
+     - 163.7 ps
+     - 139.9 ps
+     - 152.1 ps
+     - 180.6 ps
+     - 163.0 ps
    * - FF
-     - 99.4 ps
-     - 134.8 ps
-     - 111.9 ps
-     - 121.8 ps
-     - 148.9 ps
-     - 133.3 ps
+     - 101.4 ps
+     - 129.7 ps
+     - 112.8 ps
+     - 121.2 ps
+     - 143.6 ps
+     - 130.3 ps
 
-These figures come from the views of release 1.2 (release run 17). The
-metal-only ECO of release 1.3 leaves the clock trees as they are, and its
-views give the same insertion delays to within 0.3 ps. They move with every
-new layout, so take them from the views that are handed over with the
-layout, never from this table. Release 1.3 is held to release 1.1's views:
-every insertion delay lies within 15.3 ps of release 1.1's, no hold-side
+These figures come from the views of release 2.0 (the flow's report of the
+views session of each corner). They move with every new layout, so take
+them from the views that are handed over with the layout, never from this
+table. Release 2.0 is held to release 1.1's views: the insertion delays that
+the Liberty views state lie within 14.5 ps of release 1.1's, no hold-side
 port arc is worse (``views/listed_misses.tsv`` is empty), and the abstract
-is release 1.1's byte for byte, so the chip can take release 1.3 in place
-of 1.1 or 1.2 without new floorplan or pin work.
+is release 1.1's byte for byte, so the chip takes release 2.0 in place of
+1.1, 1.2 or 1.3 without new floorplan or pin work.
 
 Resets
 ------
@@ -98,8 +116,9 @@ and release are both synchronous to the block's clock.
   does. The core domain goes on, so operations already selected still
   issue, and redirects and credits are still counted.
 
-The constraints bound each reset pin to 555 ps from the pin to the first
-synchronizer stage, counted without the clock tree, with no hold check.
+The constraints bound each reset pin to half a core period (500 ps at
+1.0 GHz, 555 ps at 900 MHz) from the pin to the first synchronizer stage,
+counted without the clock tree, with no hold check.
 
 Execution cluster and fabric
 ----------------------------
@@ -143,28 +162,46 @@ minimum delay is 0 ps from the same edge.
 
    * - ports
      - clock
-     - input
-     - output
+     - input at 1.0 GHz
+     - output at 1.0 GHz
+     - input at 900 MHz
+     - output at 900 MHz
    * - ``fill_*`` (both channels, west)
      - ``core_clk``
+     - 550 ps
+     - 550 ps
      - 610 ps
      - 610 ps
    * - ``stall_mask``, ``redirect_*``, ``credit_return`` (east)
      - ``core_clk``
+     - 405 ps
+     -
      - 445 ps
      -
    * - ``issue_valid``, ``issue_op`` (east)
      - ``core_clk``
      -
+     - 355 ps
+     -
      - 390 ps
    * - ``axi_*`` (south)
      - ``reg_clk``
+     - 1.0 ns
+     - 1.0 ns
      - 1.1 ns
      - 1.1 ns
    * - ``scan_in``, ``scan_out``
      - domain of the chain
      - 20% of the period
      - 20% of the period
+     - 20% of the period
+     - 20% of the period
+
+The 1.0 GHz budgets keep the share of the cycle of the 900 MHz ones,
+rounded up to 5 ps. The block signs off at each grade with that grade's
+budgets. The hand-off constraints (``decode_cluster_func.sdc``) carry the
+1.0 GHz clocks and budgets, and a chip of the 900 MHz grade may keep release
+1.3's constraints, whose budgets the layout also meets.
 
 The block was closed with every input, the clock pins included, driven by
 ``BUFx4_ASAP7_75t_R`` and every output loaded with 4 fF, which is a short
@@ -238,7 +275,7 @@ needs with the netlist.
    * - functional
      - 0
      - 0
-     - 900 MHz and 450 MHz
+     - 1.0 GHz and 500 MHz, or 900 MHz and 450 MHz
    * - scan shift
      - 1
      - 1
@@ -251,8 +288,13 @@ synchronizers, and the tester holds them still while shifting.
 Spare cells
 -----------
 
-The block carries 468 spare cells in 36 islands for fixes in metal alone
-(``doc/plan.rst`` gives the grid and the contents). The hand-off list
+The block carries 534 spare cells in 36 islands for fixes in metal alone
+(``doc/plan.rst`` gives the grid and the contents). Every island holds a
+scan flop, two NAND2, two NOR2, an AOI21, an OAI21, an AO22 in place of a
+2:1 mux, two inverters, a buffer and its tie cells. The 11 islands whose
+grid cell lies mostly over the thread table carry a third row of two AO22,
+two inverters and two NOR2, because release 1.3's fix for the thread table
+took nearly all of those kinds from the islands there. The hand-off list
 ``decode_cluster_spares.txt`` (``make views``, written by
 ``scripts/list_spares.py`` from the final DEF) gives each spare's instance,
 cell, place in um and orientation. Every spare input is tied to its
@@ -265,22 +307,18 @@ holds only the cells' own shapes and the rails. The supply rails, the M5,
 M6 and M7 straps and their vias stay, and so do the block's pins, since the
 chip lands on them. An ECO that takes a spare clears dont_touch on the cell
 and its tie net, keeps the cell's name, and moves the inputs it needs off
-the ties. Each spare taken is listed in ``eco/spares_used.tsv``, and the
-hand-off list then marks its use and ends with the spares left in each
-island. A spare flop takes its clock from a leaf net of its domain's tree
-and joins a chain between two flops on that same leaf net (QN of the flop
-before to its SI, its QN to the next SI, SE to the neighbours' scan enable
-net). The chain list and the timing views change with such a fix, and the
-block's hold and the hand-off views must be made again.
+the ties. Each spare taken is listed in a file of one instance and its fix
+a line (``SPARES_USED``), and the hand-off list then marks its use and ends
+with the spares left in each island. A spare flop takes its clock from a
+leaf net of its domain's tree and joins a chain between two flops on that
+same leaf net (QN of the flop before to its SI, its QN to the next SI, SE to
+the neighbours' scan enable net). The chain list and the timing views
+change with such a fix, and the block's hold and the hand-off views must be
+made again.
 
-Release 1.3 takes 56 spares: the buffers of islands 1_7 and 3_6 for the two
-input arcs, and 54 cells for the FENCE.I fix of each thread's eligible flag
-(10 AO22, and 22 inverters with 22 NOR2), in islands 0_3 to 0_6, 1_4 to
-1_7, 2_4 to 2_6 and 3_4. No spare flop is taken. Each island keeps 7 to 13
-unused cells, and the hand-off spare list ends with the count of each kind
-left in each island. Most islands over the thread table (rows 0 to 2 of
-columns 3 to 7) have no inverter or NOR2 left, so a later fix there must use
-their NAND2, AOI21, OAI21 and flop, or islands further out.
+Release 2.0 is a new layout, so none of its spares is taken. Release 1.3's
+ECO and its list of 56 spares taken belong to release 1.2's layout (commit
+96c5905).
 
 Hand-off views
 --------------
@@ -360,10 +398,10 @@ Checks
        worst setup and hold slacks must equal the reference.
      - 5 ps
    * - constraints
-     - When ``build/signoff_full/report.json`` exists and was made from the
-       same ``6_final.def``, the same slacks are held to the sign-off
-       figures of that mode and corner. The report says which reference was
-       used.
+     - When the 1.0 GHz sign-off report (``build/signoff_1g/report.json``)
+       exists and was made from the same ``6_final.def``, the same slacks
+       are held to the sign-off figures of that mode and corner. The report
+       says which reference was used.
      - setup 30 ps, hold 5 ps
    * - Liberty
      - The abstract and the Liberty view stand as one block in a small top,
@@ -391,14 +429,20 @@ Checks
      - Every net with a driver and a load is in the file.
      - exact
 
+The Liberty views also state each clock's minimum period. ``make views``
+holds it to 1.000 ns for ``core_clk`` and 2.000 ns for ``reg_clk`` at every
+corner (``scripts/check_view_periods.py``, report ``handoff_periods.rpt``),
+so that a chip of the 1.0 GHz grade can time the block with them. Release
+1.3's SS view stated 1,033.7 ps and fails that check.
+
 ``make check-handoff-cases`` runs each check on bad inputs made from the
 views of the last ``make handoff`` (``tests/cases/handoff_bad_inputs.sh``)
 and passes only when every check rejects its bad input: a clock period
 changed, an output left without its delay, a ``source`` line, a delay table
 scaled by 1.1, a pin moved to another layer or edge, another outline, the
 monitor corner blocked on M2, an M8 obstruction, a GDS label on the wrong
-layer, a filler in the timing netlist and a tap missing from the LVS
-netlist.
+layer, a filler in the timing netlist, a tap missing from the LVS netlist and
+a minimum period 1 ps past the limit.
 
 The sign-off command extracts and times with its own tools. In release runs
 10 and 14 its setup slack at SS was 23.3 ps above the flow's (103.4 against
@@ -419,18 +463,21 @@ Committed views
 
 The chip places the block by its abstract and times it with its Liberty
 views, so ``views/`` holds the abstract and the three Liberty views of the
-release. The first set was written by ``flow/handoff.tcl`` from the final
-database of release 1.1 (commit deef3af). Apart from the generator line it
-equals the views of that release's own hand-off. The sign-off command's
-rebuilt check compares these files with the views just built, so
-``make signoff`` and ``make release`` write the views before they run it.
+release, release 2.0's since its layout. Those of release 1.1 are in commit
+887b292, and those of release 1.3 in commit 96c5905. The sign-off command's
+rebuilt check compares these files with the views just built, in both
+configurations, so ``make signoff`` and ``make release`` write the views
+before they run it.
 
 A later layout must keep the outline, the pins with their direction, layer,
 shapes and order, and the M7 supply straps of the reference, and no
 hold-side arc may get worse. ``make compare-views`` runs
 ``scripts/compare_views.py`` on the built views against ``views/`` of the
-commit named by ``VIEWS_REFERENCE`` and writes
-``build/handoff/reports/views_vs_reference.rpt``.
+commit named by ``VIEWS_REFERENCE`` (887b292, release 1.1) and writes
+``build/handoff/reports/views_vs_reference.rpt``. ``make
+compare-views-1.3`` lists every arc that differs from release 1.3's views
+by more than 1% and 0.5 ps, the rebuilt check's tolerance, and judges
+nothing (``views_vs_release_1_3.rpt``).
 
 .. list-table::
    :header-rows: 1

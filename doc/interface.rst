@@ -20,10 +20,12 @@ Clocks and resets
      - description
    * - ``core_clk``
      - in
-     - 900 MHz (1.111 ns). Clocks every port except ``axi_*``.
+     - 1.0 GHz (1.000 ns) in the faster grade, 900 MHz (1.111 ns) in the
+       other. Clocks every port except ``axi_*``.
    * - ``reg_clk``
      - in
-     - 450 MHz (2.222 ns), divided from ``core_clk`` outside the block. Its
+     - Half of ``core_clk``, 500 MHz (2.000 ns) or 450 MHz (2.222 ns),
+       divided from ``core_clk`` outside the block. Its
        rising edge coincides with every second rising edge of ``core_clk``
        at the pins, within 20 ps. Clocks the ``axi_*`` ports.
    * - ``core_rst_n``

@@ -539,6 +539,9 @@ must leave in place.
 Release 1.3: metal-only ECO
 ---------------------------
 
+Release 1.3's ECO configuration, stage and patches are those of commit
+96c5905. Release 2.0 folded its patches into ``rtl/`` and ``tb/``.
+
 Release 1.3 changes the routed layout of release 1.2 in metal alone. The
 RTL, bench, models, constraints and flow scripts of release 1.2 stay as they
 are, so ``make`` still builds release 1.2's final database, and the ECO is
@@ -636,3 +639,95 @@ Vt and cells
 LVT is the base library. SLVT is allowed only on critical paths, up to 25% of
 instances, and we aim at 20%. The limits cap the synthesized netlist at 1.5
 times a ceiling of 100,000 cells.
+
+
+Release 2.0: the 1.0 GHz grade
+------------------------------
+
+The chip's faster bin runs the packet engines at 1.0 GHz, and all 16
+clusters take one layout. Release 2.0 is one new layout, built from release
+1.3's RTL, that signs off at both grades behind release 1.3's outline, pins
+and pin order. It closes at the faster grade and is judged at both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 900 MHz
+     - 1.0 GHz
+   * - ``core_clk``, ``reg_clk``
+     - 1.111 ns, 2.222 ns
+     - 1.000 ns, 2.000 ns
+   * - fill inputs and outputs
+     - 610 ps
+     - 550 ps
+   * - stall, redirect and credit inputs
+     - 445 ps
+     - 405 ps
+   * - issue outputs
+     - 390 ps
+     - 355 ps
+   * - AXI4-Lite inputs and outputs
+     - 1.1 ns
+     - 1.0 ns
+   * - reset pins to the first synchronizer stage
+     - 555 ps
+     - 500 ps
+   * - configuration
+     - ``signoff/decode_cluster.toml``
+     - ``signoff/decode_cluster_1g.toml``
+   * - design file, functional constraints
+     - design.json, ``constraints/func.sdc``
+     - ``design_1g.json``, ``constraints/func_1g.sdc``
+
+Each budget keeps its share of the cycle, rounded up to 5 ps, and the reset
+bound stays at half a core period. Scan shift stays at 100 MHz, so the
+shift constraints serve both grades. Synthesis and the flow read the
+1.0 GHz constraints, the hand-off constraints are the 1.0 GHz grade's, and
+each Liberty view must state a minimum period of at most 1.000 ns for
+``core_clk`` and 2.000 ns for ``reg_clk``. The views come from the flow's
+own extraction, which read setup at SS about 15 ps below sign-off on these
+layouts, so the flow closes with its own setup margin of 45 ps and the
+views keep that too.
+
+Release 1.3's layout timed at 1.0 GHz missed setup at SS by 14.6 ps on the
+thread table's redirect cone and by 9.3 ps into the SRAM addresses (run 21).
+Synthesis at 1.0 ns closed both with release 1.3's RTL, so the RTL is
+unchanged. Judging rules for a change: clock arrivals move only after the
+tree, so a change to them, or any change worth under 25 ps, is judged on a
+routed and hold-repaired build; placement compares the data-path delay of a
+logic-depth change only. An RTL change needs a reason from a report and
+a lockstep run against release 1.3's RTL over the regression's seeds
+(``make lockstep``); a change that moves a port's cycle changes the
+interface note first.
+
+Hold contract. The chip has closed against release 1.1's views since
+release 1.2, so no hold-side input arc may be worse than those views and no
+output earlier, and the insertion delays stay within 20 ps of them. A new
+layout from release 1.2's flow missed two input arcs, because the port-arc
+table kept one figure a pin and corner and the flow timed inputs only at
+the drivers' slews. The table now holds each input for rising and falling
+data at three pairs of data and clock transitions (the drivers', 0 ps data,
+and 0 ps data with a 310 ps clock, where the views' hold tables peak),
+timed on release 1.1's database with the drivers' own delays taken out.
+The flow times each edge of the layout at the same pairs and holds it at
+the drivers' slews to the tightest figure. The ports are held after the
+tree in a session of FF alone and then of SS alone, since an input's
+figure differs by corner and a set_input_delay holds for every corner of a
+session. Every hold repair that times SS keeps the 45 ps setup margin, so
+that the delay the inputs need at SS lands where setup has room. A fourth
+hold round on both corners after the FF round mends slews at SS that the FF
+round's resizing broke, and the ECO rounds aim 5 ps further at the SRAM
+clock pins, where sign-off read hold up to 4.3 ps below the flow. The SRAMs
+stay on the early clock net of release 1.2.
+
+Clock tree. The start-gate branches of ``reg_clk`` are delayed for the
+paths into the thread PCs, bounded 18 ps past release 1.1's latest port
+register (25 ps left reg_clk's views 21.5 ps past release 1.1's). The two
+trees' mean arrivals are matched with ``reg_clk`` between 15 ps behind and
+3 ps ahead of ``core_clk``.
+
+Spares. Release 1.3 took 54 gates from the islands over the thread table.
+An island whose grid cell holds at least half thread table cells now carries
+a third row of two AO22, two inverters and two NOR2.
+
