@@ -197,9 +197,62 @@ Runs
      - 0
      - 0 router, 0 counted at sign-off
      - 6,661 (spares included)
+   * - `21 <21_baseline_1g.rst>`_
+     - d59d257
+     - release 1.3's layout timed at 1.0 GHz (STA), then release 1.3's RTL
+       built at 1.0 GHz through the hold ECO (a0), sign-off slack at both
+       grades
+     - -14.6, then +63.7 (1.0 GHz) and +114.7 (900 MHz)
+     - -222.5, then 0
+     - +7.7, then +8.3 (FF)
+     - 0
+     - 0 router
+     - 6,787 (spares included)
+   * - `22 <22_one_hot_target.rst>`_
+     - d59d257 and a patch
+     - redirect target decoded at the input register (t1), lockstep, routed,
+       sign-off slack at 1.0 GHz; not taken
+     - +23.0
+     - 0
+     - +7.0 (FF)
+     - 0
+     - 0 router
+     - 6,745 (spares included)
+   * - `23 <23_function_release_2_0.rst>`_
+     - d59d257
+     - regression (13,200 runs), mutant draws and lockstep of release 2.0's
+       RTL
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - `24 <24_closing_1g.rst>`_
+     - 89585e9
+     - flow changes for the hold contract, hold repair, clock trees and
+       spares, seven builds to GDS (L6 taken)
+     - +44.2 (flow)
+     - 0
+     - +10.1 (FF, flow)
+     - 0
+     - 0 router
+     - 6,807 (spares included)
+   * - `25 <25_release_2_0.rst>`_
+     - c472ddc
+     - clean checkout, one layout, full sign-off at 1.0 GHz and 900 MHz with
+       release bars, PASS on both (release 2.0)
+     - +51.1 (1.0 GHz), +102.1 (900 MHz)
+     - 0
+     - +8.1 (FF)
+     - 0
+     - 0 router, 0 counted at sign-off
+     - 6,734 (spares included)
 
 Slack is setup at SS in ``func``, with ideal clocks before the clock tree
 (runs 01 to 03), extracted in the flow after routing (run 04) and from the
 sign-off command (runs 05 to 07, 09 to 11 and 13 to 17). The cell area of
 runs 16 and 17 leaves out the 47.8 um2 of spare cells, and that of runs
-19 and 20 includes them, since the ECO uses some.
+19 and 20 includes them, since the ECO uses some, as do runs 21 to 25.
+From run 21 on, slack is at 1.0 GHz unless marked, and run 24's is the
+flow's own extraction.
