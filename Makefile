@@ -70,7 +70,7 @@ FLOW_COMMON = flow/setup.tcl $(PLATFORM) $(SDC) $(PNR_TOOL_FILES)
     bench-1g scan-shift reset-known check-own-cases check-own views handoff compare-views check-handoff-cases bench \
     signoff signoff-steps release signoff-run signoff-run-1g scan-shift-final cell-report timing-excerpts \
     timing-excerpts-1g compare-views-1.3 power-groups-1g regress regress-ci timing-classes clean \
-    gds-only
+    gds-only power-baseline power-baseline-1g power-baseline-cases
 
 # SYNTHESIS
 synth:
@@ -185,6 +185,29 @@ power-groups: $(FINAL_STAGE)
 power-groups-1g:
 	$(MAKE) --no-print-directory power-groups SIGNOFF_DIR=$(SIGNOFF_DIR_1G) POWER_REPORTS=$(FLOW_DIR)/reports/1g
 
+# POWER BASELINE OF THE CLOCK NETWORK
+# From the same activity and parasitics: the registers by unit and group with
+# their clock pins' power, gated or not, each clock gate's open share, the
+# clock tree by the branch it feeds and the SRAMs' clock and chip enable. The
+# tables also go to TSV files beside the report.
+POWER_BASELINE_LOG = $(LOG_DIR)/7_power_baseline.log
+POWER_REPORTS_1G = $(FLOW_DIR)/reports/1g
+
+power-baseline: $(FINAL_STAGE)
+	@mkdir -p $(POWER_REPORTS) $(dir $(POWER_BASELINE_LOG))
+	$(FLOW_ENV) POWER_ACTIVITY=$(POWER_ACTIVITY) POWER_SPEF=$(POWER_SPEF) SPARES_USED=$(SPARES_USED) \
+	    POWER_REPORTS=$(POWER_REPORTS) $(call pnr_run,flow/power_baseline.tcl,$(POWER_BASELINE_LOG)) || \
+	    { tail -n 20 $(POWER_BASELINE_LOG); exit 1; }
+
+power-baseline-1g:
+	$(MAKE) --no-print-directory power-baseline SIGNOFF_DIR=$(SIGNOFF_DIR_1G) POWER_REPORTS=$(POWER_REPORTS_1G) \
+	    POWER_BASELINE_LOG=$(LOG_DIR)/7_power_baseline_1g.log
+
+# The baseline must stop on an activity file without the gates' GCLK lines
+power-baseline-cases:
+	PNR_RUN="$(PNR) -exit -no_splash -threads $(PNR_THREADS)" $(FLOW_ENV) POWER_ACTIVITY=$(POWER_ACTIVITY) \
+	    POWER_SPEF=$(POWER_SPEF) bash tests/cases/power_baseline_bad_input.sh
+
 # HOLD BUFFERS AND THEIR CAUSES
 # The clock arrivals at the two ends of the hold buffers' paths, by class,
 # on the final database.
@@ -266,6 +289,21 @@ lockstep-ci:
 	python3 tools/regress.py --design build/lockstep_ci/src/design.json --work build/lockstep_ci --jobs $(REGRESS_JOBS) \
 	    --verilator-seeds 0-2 --simulator-seeds 0-1
 	LOCKSTEP_REFERENCE=$(LOCKSTEP_REFERENCE) bash tests/cases/lockstep_bad_input.sh
+
+# ENABLE MONITOR
+# The power run's workload at both grades under a monitor bound into
+# decode_cluster (scripts/enable_monitor.py), which counts the core_clk cycles
+# with each clock-gate enable high and with each register group written. A
+# cycle with a new value and its enable low fails. The tables go to
+# build/enable_monitor, and the bad inputs in tests/cases must then fail.
+# ENABLE_MONITOR_FLAGS can add the regression's seeds (--seeds 0-9).
+ENABLE_MONITOR_FLAGS ?=
+
+.PHONY: enable-monitor
+
+enable-monitor:
+	python3 scripts/enable_monitor.py --out build/enable_monitor --jobs 4 $(ENABLE_MONITOR_FLAGS)
+	bash tests/cases/enable_monitor_bad_input.sh
 
 # OWN CHECKS
 # The scan shift and reset simulations, and the checks of the targets that
