@@ -334,6 +334,34 @@ module thread_table #(
                 residue <= wb_residue_here;
             end
 
+            // CONTROL AND COUNT GATES
+            // Each opens on every event that can write its registers, the
+            // reset included. The pick moves only the request counts, and is
+            // taken as a wanted request with room, ahead of the grant,
+            // because a gate's clock pin arrives before its registers'.
+            // in_flight follows every selection and the eligibility flag
+            // follows fills a cycle late, so both stay on the free clock.
+            wire control_write = rst | redirect_here | (|wb_here) | complete_here | start | fence_end |
+                                 (thread_enable[thread] ^ enable_seen);
+            wire count_write = rst | redirect_here | (|wb_here) | complete_here | start | fence_end |
+                               drop_here | (request_wanted[thread] & request_room);
+            wire control_clock;
+            wire count_clock;
+
+            clock_gate u_control_gate (
+                .clk         (clk),
+                .enable      (control_write),
+                .test_enable (test_enable),
+                .gated_clk   (control_clock)
+            );
+
+            clock_gate u_count_gate (
+                .clk         (clk),
+                .enable      (count_write),
+                .test_enable (test_enable),
+                .gated_clk   (count_clock)
+            );
+
             // CONTROL
             wire waiting_next = redirect_here ? 1'b0 : (wb_take ? wb_wait_here : waiting);
             wire in_flight_next = redirect_here ? 1'b0 : (selected | (in_flight & ~wb_take));
@@ -341,26 +369,38 @@ module thread_table #(
             wire running_next = (running & ~falling) | start;
             wire residue_valid_next = wb_take ? wb_residue_valid_here : (residue_valid & ~window_clear);
 
-            always @(posedge clk) begin
+            always @(posedge control_clock) begin
                 if (rst) begin
                     residue_valid <= 1'b0;
                     path <= 3'd0;
                     waiting <= 1'b0;
-                    in_flight <= 1'b0;
                     fence_pending <= 1'b0;
                     start_pending <= 1'b0;
                     enable_seen <= 1'b0;
                     running <= 1'b0;
-                    outstanding <= 4'd0;
                 end else begin
                     residue_valid <= residue_valid_next;
                     path <= path + {2'd0, redirect_here};
                     waiting <= waiting_next;
-                    in_flight <= in_flight_next;
                     fence_pending <= fence_next;
                     start_pending <= (start_pending | rising) & ~falling & ~start;
                     enable_seen <= thread_enable[thread];
                     running <= running_next;
+                end
+            end
+
+            always @(posedge clk) begin
+                if (rst) begin
+                    in_flight <= 1'b0;
+                end else begin
+                    in_flight <= in_flight_next;
+                end
+            end
+
+            always @(posedge count_clock) begin
+                if (rst) begin
+                    outstanding <= 4'd0;
+                end else begin
                     outstanding <= outstanding + {3'd0, picked} - {3'd0, drop_here} - {3'd0, complete_here};
                 end
             end
@@ -396,23 +436,31 @@ module thread_table #(
 
             wire redirect_kept = redirect_apply & target_kept;
 
-            always @(posedge clk) begin
+            always @(posedge control_clock) begin
                 if (rst) begin
                     behind <= 4'd0;
-                    ahead <= 5'd0;
                     valid <= 16'd0;
                 end else if (redirect_kept & fence_end) begin
                     behind <= 4'd0;
-                    ahead <= 5'd0;
                     valid <= fill_kept;
                 end else if (redirect_kept) begin
                     behind <= kept_behind;
-                    ahead <= kept_ahead;
                     valid <= valid_slid | fill_kept;
                 end else begin
                     behind <= behind_next;
-                    ahead <= ahead_next;
                     valid <= valid_next;
+                end
+            end
+
+            always @(posedge count_clock) begin
+                if (rst) begin
+                    ahead <= 5'd0;
+                end else if (redirect_kept & fence_end) begin
+                    ahead <= 5'd0;
+                end else if (redirect_kept) begin
+                    ahead <= kept_ahead;
+                end else begin
+                    ahead <= ahead_next;
                 end
             end
 
