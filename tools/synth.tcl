@@ -24,8 +24,7 @@ read_liberty $lib_dir/fakeram7_128x64.lib
 # Every flop maps to DFFHQNx*, the plain twin of the SDFHx* scan flop that
 # replaces it after the floorplan. DFFHQx4 has no scan twin, no scan flop has
 # an asynchronous reset, and latches appear only inside the clock gates that
-# the RTL instantiates. Clock gating is not inferred, so the ICG cells stay
-# free for those instances.
+# the RTL instantiates and in those that synthesis infers.
 set_dont_use [list \
     *_ASAP7_75t_R \
     *x1p*_ASAP7* *xp*_ASAP7* \
@@ -50,6 +49,16 @@ set_register_policy keep
 set_keep_registers
 set_keep_hierarchy -all -across
 read_rtl -top $top $rtl_files
+
+# CLOCK GATING
+# Registers held by a multiplexer whose enable is rarely high get gates: the
+# line channel's two entries (written in 1.7% of the workload's cycles) and
+# the request address stage (14.9%). The entries go behind gates of at most
+# 48 bits, so each gate drives its registers through one buffer of the tree.
+# Port registers and the reg_clk channels stay on the free clock, and no
+# gate goes behind a gate of the RTL.
+set_clock_gating -cells ICGx1_ASAP7_75t_L -max_bits 48 -not_behind_gates \
+    {u_fill/u_line_channel/entry* u_threads/request_thread* u_threads/request_ahead*}
 
 # CONSTRAINTS
 read_sdc -read_dir /opt/signoff $sdc_file

@@ -22,6 +22,15 @@ PNR_HOLD_REPAIR_OPTIONS = -hold_missed_only
 # pnr_run: script, log
 pnr_run = $(PNR) -exit -no_splash -threads $(PNR_THREADS) $(1) > $(2) 2>&1
 
+# CLOCK NET EXTRACTION
+# The hold ECO times the clock nets on the extraction that sign-off runs,
+# which is OpenROAD's, from the routed DEF.
+CLOCK_RC = openroad
+CLOCK_RC_TOOL_FILES = tools/tools.mk
+
+# clock_rc_run: script, log
+clock_rc_run = $(CLOCK_RC) -exit -no_splash -threads $(PNR_THREADS) $(1) > $(2) 2>&1
+
 # EQUIVALENCE
 EQUIV_SCRIPT = tools/eqcheck/run.sh
 EQUIV_TOOL_FILES = $(EQUIV_SCRIPT) tools/eqcheck/strip_ports.py tools/eqcheck/netlist.tcl tools/tools.mk

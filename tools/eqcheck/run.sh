@@ -34,7 +34,9 @@ cp -r "$stages" "$work/inputs/stages"
 
 # JOB
 # Scan enable is held low, as in functional operation. The two clocks are
-# related but not one, so the glitch rule on clocks is off.
+# related but not one, so the glitch rule on clocks is off. A clock gate that
+# synthesis infers, or that the RTL adds over a register of the reference,
+# stands for the enable of its registers.
 {
     echo "input_paths:"
     echo "  - ['inputs/ref.v', 'inputs/ref.v.boxes']"
@@ -48,6 +50,7 @@ cp -r "$stages" "$work/inputs/stages"
     echo "clock: ['core_clk', 'reg_clk']"
     echo "constants: {scan_en: 0}"
     echo "control_rule: off"
+    echo "clock_gates: as_enables"
     echo "ignored_cells: ['TAPCELL_ASAP7_75t_L']"
     echo "hints: ['inputs/stages']"
     echo "threads: 4"
