@@ -66,7 +66,7 @@ FLOW_ENV = DESIGN=$(TOP) PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(FLOW_DIR) \
 PORT_ARCS = constraints/port_arcs_release_1_1_edges.tsv
 FLOW_COMMON = flow/setup.tcl $(PLATFORM) $(SDC) $(PNR_TOOL_FILES)
 
-.PHONY: ci reset-known-final synth platform floorplan place cts port-hold route hold-eco final gds power power-groups hold-causes equiv early check-floorplan check-flow \
+.PHONY: ci reset-known-final synth platform floorplan place cts port-hold route hold-eco final gds power power-groups hold-causes equiv early check-floorplan check-flow equiv-release \
     bench-1g scan-shift reset-known check-own-cases check-own views handoff compare-views check-handoff-cases bench \
     signoff signoff-steps release signoff-run signoff-run-1g scan-shift-final cell-report timing-excerpts \
     timing-excerpts-1g compare-views-1.3 power-groups-1g regress regress-ci timing-classes clean \
@@ -127,7 +127,9 @@ route: port-hold
 # buffers, in four rounds (both corners, SS, FF, both corners), and only the
 # changed nets are routed again.
 hold-eco: route
-	$(call stage,$(FLOW_DIR)/5_1_hold_eco.odb,$(FLOW_DIR)/5_route.odb flow/hold_eco.tcl $(PORT_ARCS) $(FLOW_COMMON), \
+	$(call stage,$(FLOW_DIR)/5_route_clocks.list,$(FLOW_DIR)/5_route.def flow/clock_parasitics.tcl $(PLATFORM) $(CLOCK_RC_TOOL_FILES), \
+	    $(FLOW_ENV) $(call clock_rc_run,flow/clock_parasitics.tcl,$(LOG_DIR)/5_route_clocks.log),$(LOG_DIR)/5_route_clocks.log)
+	$(call stage,$(FLOW_DIR)/5_1_hold_eco.odb,$(FLOW_DIR)/5_route.odb $(FLOW_DIR)/5_route_clocks.list flow/hold_eco.tcl $(PORT_ARCS) $(FLOW_COMMON), \
 	    $(FLOW_ENV) HOLD_ECO_ROUND=1 $(call pnr_run,flow/hold_eco.tcl,$(LOG_DIR)/5_1_hold_eco.log),$(LOG_DIR)/5_1_hold_eco.log)
 	$(call stage,$(FLOW_DIR)/5_2_hold_eco.odb,$(FLOW_DIR)/5_1_hold_eco.odb flow/hold_eco.tcl $(PORT_ARCS) $(FLOW_COMMON), \
 	    $(FLOW_ENV) HOLD_ECO_ROUND=2 $(call pnr_run,flow/hold_eco.tcl,$(LOG_DIR)/5_2_hold_eco.log),$(LOG_DIR)/5_2_hold_eco.log)
@@ -224,6 +226,26 @@ equiv: place
 	    $(call equiv_run,$(EQUIV_DIR),$(FLOW_DIR)/3_place.v,$(SYNTH_DIR)/stages,$(RTL)) \
 	    > $(LOG_DIR)/equiv.log 2>&1,$(LOG_DIR)/equiv.log)
 	@$(call equiv_summary,$(LOG_DIR)/equiv.log)
+
+# EQUIVALENCE WITH THE RELEASED RTL
+# The synthesized netlist against the RTL of git revision EQUIV_REFERENCE,
+# the last release, whose registers it keeps by name. A clock gate stands for
+# the enable of its registers, so an RTL gate whose enable misses a write of
+# one of its registers fails the proof. The reference sources are taken from
+# git once, into the build folder.
+EQUIV_REFERENCE ?= 58cf428
+EQUIV_RELEASE_DIR = build/eq_release
+EQUIV_REFERENCE_RTL = $(addprefix $(EQUIV_RELEASE_DIR)/reference/,$(DESIGN_RTL))
+
+$(EQUIV_RELEASE_DIR)/reference/%.v:
+	@mkdir -p $(dir $@)
+	git show $(EQUIV_REFERENCE):$*.v > $@.part && mv $@.part $@
+
+equiv-release: synth $(EQUIV_REFERENCE_RTL)
+	$(call stage,$(EQUIV_RELEASE_DIR)/work/report.json,$(NETLIST) $(EQUIV_REFERENCE_RTL) $(EQUIV_TOOL_FILES), \
+	    $(call equiv_run,$(EQUIV_RELEASE_DIR)/work,$(NETLIST),$(SYNTH_DIR)/stages,$(EQUIV_REFERENCE_RTL)) \
+	    > $(LOG_DIR)/equiv_release.log 2>&1,$(LOG_DIR)/equiv_release.log)
+	@$(call equiv_summary,$(LOG_DIR)/equiv_release.log)
 
 # CHECKS
 early: place

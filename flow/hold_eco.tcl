@@ -11,6 +11,29 @@ load_stage [expr {$round == 1 ? "5_route" : "5_[expr {$round - 1}]_hold_eco"}]
 
 set block [current_block]
 
+# CLOCK NETS AS SIGN-OFF READS THEM
+# Sign-off's extractor keeps each straight run of wire as one resistor with
+# its capacitance at the far end, where this one splits it. On the long runs
+# from the tree to the SRAM clock buffers that reads the SRAM clock up to 3 ps
+# later, which took up to 4.8 ps off the hold of their inputs (run 26). These
+# rounds change no clock net, so the clock nets are timed on sign-off's
+# extractor's reading of 5_route (flow/clock_parasitics.tcl).
+proc read_clock_parasitics {} {
+  set list $::results/5_route_clocks.list
+  if {![file exists $list]} {
+    error "clock parasitics $list not found"
+  }
+  set fp [open $list]
+  set files [split [string trim [read $fp]] \n]
+  close $fp
+  if {$files eq {}} {
+    error "no clock parasitics in $list"
+  }
+  foreach file $files {
+    read_spef $file
+  }
+}
+
 # HOLD ON EXTRACTED WIRES
 # Hold is repaired before detailed routing on global routes, to the margin
 # and no further. Legalizing, routing and extraction then move it by a few
@@ -19,20 +42,13 @@ set block [current_block]
 # with every other cell locked, and only the nets whose pins changed are
 # routed again.
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+read_clock_parasitics
 if {$round in {1 4}} {
   load_port_arcs
 } else {
   load_port_arcs {output_min_delay input_hold}
 }
 
-# Sign-off read the hold of the SRAM inputs at FF up to 4.3 ps below this
-# extraction, where the other paths came within 2 ps, so these rounds aim
-# 5 ps further at the SRAM clock pins.
-set sram_clock_pins [lmap sram [get_cells -hierarchical -filter "ref_name =~ fakeram*" *] {get_pins [get_full_name $sram]/clk}]
-if {$sram_clock_pins eq {}} {
-  error "no SRAM clock pins"
-}
-set_clock_uncertainty -hold [expr {8.0 + 5.0}] $sram_clock_pins
 set rpt $reports/hold_eco_$round.rpt
 
 proc net_pins {net} {
@@ -140,6 +156,7 @@ if {$violations > 0 || $antennas > 0} {
 }
 
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+read_clock_parasitics
 set fp [open $rpt a]
 puts $fp "extracted"
 write_corner_slacks $fp

@@ -78,14 +78,49 @@ foreach inst [$block getInsts] {
   incr swapped
 }
 
+# GATE TEST ENABLES
+# Synthesis ties the test enable of the gates that it infers low. Each is
+# moved to scan_en, so that shift clocks every register behind it.
+set gates_opened 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set iterm [$inst findITerm SE]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    error "[$inst getName] has no test enable"
+  }
+  if {[$net getName] eq "scan_en"} {
+    continue
+  }
+  set driver ""
+  foreach other [$net getITerms] {
+    if {[$other isOutputSignal]} {
+      set driver [$other getInst]
+    }
+  }
+  if {$driver eq "" || ![string match TIELO* [[$driver getMaster] getName]]} {
+    error "test enable of [$inst getName] is neither scan_en nor tied low"
+  }
+  $iterm disconnect
+  $iterm connect $scan_enable
+  incr gates_opened
+  if {[llength [$net getITerms]] == 1} {
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+  }
+}
+
 if {[llength $kept] != 4} {
   error "expected 4 reset synchronizer flops, found [llength $kept]: $kept"
 }
 global_connect
-puts "scan swap: $swapped flops to scan flops, kept [join $kept {, }]"
+puts "scan swap: $swapped flops to scan flops, kept [join $kept {, }], $gates_opened gate test enables to scan_en"
 
 set fp [open $reports/scan_swap.rpt w]
 puts $fp "swapped $swapped"
+puts $fp "gate test enables $gates_opened"
 foreach name $kept {
   puts $fp "kept $name"
 }

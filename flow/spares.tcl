@@ -13,12 +13,14 @@ set spare_rows {
 # Release 1.3's fix took 56 spares, all but two of them the inverters, NOR2
 # and AO22 of the islands over the thread table, and left those islands
 # nearly empty of them. An island whose grid cell holds mostly thread table
-# cells gets a third row of those kinds.
+# cells gets a third row of those kinds. Release 2.0 had 11 such islands, so
+# the 11 grid cells with the largest share of thread table cells get one,
+# which keeps the count and mix wherever the placer puts the table.
 set thread_table_row {
   mux_1 AO22x1_ASAP7_75t_L inv_2 INVx1_ASAP7_75t_L inv_3 INVx1_ASAP7_75t_L nor_2 NOR2x1_ASAP7_75t_L
   nor_3 NOR2x1_ASAP7_75t_L mux_2 AO22x1_ASAP7_75t_L
 }
-set thread_table_share 0.5
+set thread_table_islands 11
 
 # The database refuses to move any pin of a dont_touch instance (ODB-0370),
 # and the tree builder moves the clock pins of flops, so the spare flops are
@@ -201,6 +203,30 @@ foreach inst [$block getInsts] {
 # so that the placer and the legalizer move the other cells around them.
 # Every input is tied, the NAND2 inputs high and all others low, so that
 # both tie cells carry loads. Outputs stay open.
+set shares {}
+for {set grid_row 0} {$grid_row < $island_rows} {incr grid_row} {
+  set centre_y [expr {$south + $grid_row * $pitch_y}]
+  for {set column 0} {$first_x + $column * $pitch_x < [$core xMax]} {incr column} {
+    set centre_x [expr {$first_x + $column * $pitch_x}]
+    set island_height [expr {([llength $spare_rows] + 1) * $row_height}]
+    set y [expr {[$core yMin] + round(($centre_y - $island_height / 2.0 - [$core yMin]) / $row_height) * $row_height}]
+    set x [expr {[$core xMin] + round(($centre_x - $row_width / 2.0 - [$core xMin]) / $site_width) * $site_width}]
+    if {[overlaps_any [list $x $y [expr {$x + $row_width}] [expr {$y + $island_height}]] $excluded]} {
+      continue
+    }
+    set share [thread_table_share [expr {$centre_x - $pitch_x / 2}] [expr {$centre_y - $pitch_y / 2}] \
+      [expr {$centre_x + $pitch_x / 2}] [expr {$centre_y + $pitch_y / 2}]]
+    lappend shares [list $grid_row $column $share]
+  }
+}
+if {[llength $shares] < $thread_table_islands} {
+  error "only [llength $shares] grid cells for $thread_table_islands thread table islands"
+}
+set table_grid {}
+foreach entry [lrange [lsort -real -decreasing -index 2 $shares] 0 [expr {$thread_table_islands - 1}]] {
+  dict set table_grid [lindex $entry 0],[lindex $entry 1] 1
+}
+
 set islands {}
 set table_islands 0
 set spare_cells 0
@@ -212,7 +238,7 @@ for {set grid_row 0} {$grid_row < $island_rows} {incr grid_row} {
     set share [thread_table_share [expr {$centre_x - $pitch_x / 2}] [expr {$centre_y - $pitch_y / 2}] \
       [expr {$centre_x + $pitch_x / 2}] [expr {$centre_y + $pitch_y / 2}]]
     set island_rows_cells $spare_rows
-    if {$share >= $thread_table_share} {
+    if {[dict exists $table_grid $grid_row,$column]} {
       lappend island_rows_cells $thread_table_row
     }
     set island_height [expr {[llength $island_rows_cells] * $row_height}]
