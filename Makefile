@@ -66,7 +66,7 @@ FLOW_ENV = DESIGN=$(TOP) PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(FLOW_DIR) \
 PORT_ARCS = constraints/port_arcs_release_1_1_edges.tsv
 FLOW_COMMON = flow/setup.tcl $(PLATFORM) $(SDC) $(PNR_TOOL_FILES)
 
-.PHONY: ci reset-known-final synth platform floorplan place cts port-hold route hold-eco final gds power power-groups hold-causes equiv early check-floorplan check-flow equiv-release \
+.PHONY: ci reset-known-final synth platform floorplan place cts port-hold route hold-eco final gds power power-groups hold-causes equiv early check-floorplan check-flow equiv-release equiv-release-cases \
     bench-1g scan-shift reset-known check-own-cases check-own views handoff compare-views check-handoff-cases bench \
     signoff signoff-steps release signoff-run signoff-run-1g scan-shift-final cell-report timing-excerpts \
     timing-excerpts-1g compare-views-1.3 power-groups-1g regress regress-ci timing-classes clean \
@@ -246,6 +246,10 @@ equiv-release: synth $(EQUIV_REFERENCE_RTL)
 	    $(call equiv_run,$(EQUIV_RELEASE_DIR)/work,$(NETLIST),$(SYNTH_DIR)/stages,$(EQUIV_REFERENCE_RTL)) \
 	    > $(LOG_DIR)/equiv_release.log 2>&1,$(LOG_DIR)/equiv_release.log)
 	@$(call equiv_summary,$(LOG_DIR)/equiv_release.log)
+
+# The same proof must fail on the fault patch of the request count gates
+equiv-release-cases: equiv-release
+	bash tests/cases/equiv_release_bad_input.sh
 
 # CHECKS
 early: place
@@ -466,8 +470,8 @@ check-handoff-cases:
 
 # CI
 # Every step runs, so that one failure does not hide the others.
-CI_STEPS = bench bench-1g regress-ci lockstep-ci synth platform floorplan place equiv early check-floorplan check-flow \
-    reset-known scan-shift check-own-cases
+CI_STEPS = bench bench-1g regress-ci lockstep-ci enable-monitor synth equiv-release-cases platform floorplan place equiv \
+    early check-floorplan check-flow reset-known scan-shift check-own-cases
 
 ci:
 	@passed=0; failed=0; failures=""; \
@@ -498,7 +502,8 @@ SIGNOFF_DIR_1G = build/signoff_1g
 SIGNOFF_FLAGS =
 SIGNOFF_STEPS = views compare-views compare-views-1.3 signoff-run-1g signoff-run check-floorplan reset-known \
     reset-known-final check-own power cell-report timing-excerpts-1g timing-excerpts power-groups-1g power-groups \
-    scan-shift-final handoff check-handoff-cases
+    power-baseline-1g power-baseline power-baseline-cases equiv-release-cases enable-monitor scan-shift-final handoff \
+    check-handoff-cases
 
 signoff-steps: $(GDS_STAGE)
 	@passed=0; failed=0; failures=""; \

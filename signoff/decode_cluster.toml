@@ -72,9 +72,9 @@ reason = "test mode takes the reset pins straight to every flop of their domain,
 [power]
 workload = "test=workload"
 
-# TARGETS OF RELEASE 2.0
+# TARGETS
 # Hold at FF keeps at least 6 ps in both modes, beside the flow's 8 ps
-# margin, at both grades.
+# margin, at both grades (release 2.0).
 [[goal]]
 figure = "hold_slack_func_FF_ns"
 min = 0.006
@@ -82,6 +82,13 @@ min = 0.006
 [[goal]]
 figure = "hold_slack_shift_FF_ns"
 min = 0.006
+
+# Power outside the SRAMs at this grade's workload, 10% below release 2.0's
+# (release 2.1)
+[[goal]]
+figure = "power_outside_srams_mw"
+value = "power_mw - macro_power_mw"
+max = 12.28
 
 # HAND-OFF VIEWS
 [[rebuilt]]
@@ -199,3 +206,10 @@ fails = "bench:run/test=workload"
 [[fault]]
 patch = "tests/faults/released_fence_end.patch"
 fails = "bench:run/test=fills"
+
+# Release 2.1: a request count gate that stays shut when a fill line of its
+# thread is dropped. The proof against release 2.0's RTL fails on it.
+[[fault]]
+patch = "tests/faults/count_gate_drop_missed.patch"
+command = "make equiv-release"
+says = "NOT-EQUIVALENT"
