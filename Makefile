@@ -69,7 +69,7 @@ FLOW_COMMON = flow/setup.tcl $(PLATFORM) $(SDC) $(PNR_TOOL_FILES)
 .PHONY: ci reset-known-final synth platform floorplan place cts port-hold route hold-eco final gds power power-groups hold-causes equiv early check-floorplan check-flow equiv-release equiv-release-cases \
     bench-1g scan-shift reset-known check-own-cases check-own views handoff compare-views check-handoff-cases bench \
     signoff signoff-steps release signoff-run signoff-run-1g scan-shift-final cell-report timing-excerpts \
-    timing-excerpts-1g compare-views-1.3 power-groups-1g regress regress-ci timing-classes clean \
+    timing-excerpts-1g compare-views-2.0 power-groups-1g regress regress-ci timing-classes clean \
     gds-only power-baseline power-baseline-1g power-baseline-cases
 
 # SYNTHESIS
@@ -453,13 +453,13 @@ compare-views:
 	        $(VIEWS_COMPARE_FLAGS); } \
 	    | tee $(VIEWS_COMPARE_OUT)
 
-# The views against release 1.3's, every difference listed that passes the
+# The views against release 2.0's, every difference listed that passes the
 # rebuilt tolerance of the sign-off command (1% or 0.5 ps). This one reports
 # and judges nothing.
-VIEWS_RELEASE_1_3 = 96c5905
-compare-views-1.3:
-	$(MAKE) --no-print-directory compare-views VIEWS_REFERENCE=$(VIEWS_RELEASE_1_3) VIEWS_TOLERANCE_PS=0.5 \
-	    VIEWS_COMPARE_OUT=$(HANDOFF_DIR)/reports/views_vs_release_1_3.rpt VIEWS_LISTED_MISSES=/dev/null \
+VIEWS_RELEASE_2_0 = c472ddc
+compare-views-2.0:
+	$(MAKE) --no-print-directory compare-views VIEWS_REFERENCE=$(VIEWS_RELEASE_2_0) VIEWS_TOLERANCE_PS=0.5 \
+	    VIEWS_COMPARE_OUT=$(HANDOFF_DIR)/reports/views_vs_release_2_0.rpt VIEWS_LISTED_MISSES=/dev/null \
 	    VIEWS_COMPARE_FLAGS="--list-beyond 1,0.5 --report-only"
 
 # Each hand-off check must fail on its bad inputs in tests/cases. Run after
@@ -500,7 +500,7 @@ SIGNOFF_CORES = 6
 SIGNOFF_DIR = build/signoff_full
 SIGNOFF_DIR_1G = build/signoff_1g
 SIGNOFF_FLAGS =
-SIGNOFF_STEPS = views compare-views compare-views-1.3 signoff-run-1g signoff-run check-floorplan reset-known \
+SIGNOFF_STEPS = views compare-views compare-views-2.0 signoff-run-1g signoff-run check-floorplan reset-known \
     reset-known-final check-own power cell-report timing-excerpts-1g timing-excerpts power-groups-1g power-groups \
     power-baseline-1g power-baseline power-baseline-cases equiv-release-cases enable-monitor scan-shift-final handoff \
     check-handoff-cases
