@@ -143,6 +143,8 @@ GROUPS = [
 GATES = [
     ("u_return.u_target_gate", "return_input", "u_target_gate", (), "core_clk"),
     ("u_threads.gen_thread[{i}].u_entry_gate", "thread_table", "u_entry_gate", tuple(range(THREADS)), "core_clk"),
+    ("u_threads.gen_thread[{i}].u_control_gate", "thread_table", "u_control_gate", tuple(range(THREADS)), "core_clk"),
+    ("u_threads.gen_thread[{i}].u_count_gate", "thread_table", "u_count_gate", tuple(range(THREADS)), "core_clk"),
     ("u_select.gen_slot[{i}].u_slot_gate", "thread_select", "u_slot_gate", tuple(range(4)), "core_clk"),
     ("u_fill.gen_engine[{i}].u_line_gate", "fill_port", "u_line_gate", tuple(range(2)), "core_clk"),
     ("u_fill.gen_entry[{i}].u_entry_gate", "fill_port", "u_entry_gate", tuple(range(2)), "core_clk"),

@@ -39,9 +39,11 @@ expect_failure() {
 grep -v '\.GCLK)"' "$activity" > "$work/no_gclk.tcl"
 grep -v -F 'u_threads.gen_thread\[7\].u_entry_gate.u_icg.CLK)"' "$activity" > "$work/no_clk.tcl"
 grep -v -E '^set "::so::activity\(u_threads\.' "$activity" > "$work/sparse.tcl"
-grep -E '^set "::so::activity\(u_threads\..*u_icg\.' "$activity" >> "$work/sparse.tcl"
+grep -E '^set "::so::activity\(u_threads\..*(u_icg|clockgate\\\$_[0-9]+)\.' "$activity" >> "$work/sparse.tcl"
+# Every gate of the design, RTL and inferred, has one GCLK line
+gates=$(grep -c '\.GCLK)"' "$activity")
 
-expect_failure no_gclk "no activity for 84 clock gate or SRAM pins" "$work/no_gclk.tcl"
+expect_failure no_gclk "no activity for $gates clock gate or SRAM pins" "$work/no_gclk.tcl"
 expect_failure no_clk "no activity for 1 clock gate or SRAM pins.*gen_thread\[7\].u_entry_gate.u_icg.CLK" "$work/no_clk.tcl"
 expect_failure sparse "% of the pins take activity from" "$work/sparse.tcl"
 
