@@ -6,7 +6,9 @@ and got only the requirements and the plan. Each worked concrete cases through
 the plan and reported only faults that it could show. A second reading of the
 plan added six cases (S1 to S6), the plan of release 1.2 five more (P1
 to P5), the ECO plan of release 1.3 five more (E1 to E5) and the plan of
-release 2.0, the 1.0 GHz grade, five more (F1 to F5). The table keeps each
+release 2.0, the 1.0 GHz grade, five more (F1 to F5), and the plan of
+release 2.1, the power recovery by clock gating, five more (G1 to G5). The
+table keeps each
 finding, its fix and the test or run that covers it. Bench runs are named by
 their ``+test`` plusarg. The ECO files that E1 to E5 name are those of
 release 1.3 (commit 96c5905).
@@ -320,3 +322,72 @@ release 1.3 (commit 96c5905).
        fold. All seven are fault rows of both configurations beside the 19
        older ones.
      - faults check of both configurations, run 25 (26 of 26 each)
+   * - G1
+     - By the rule of a mux-held enable and a low share of new values, the
+       first candidates for inferred gates are the line channel's pin
+       register and the AXI4-Lite response registers, next to ports. Gates
+       on that pin register moved core_clk's earliest register 44 ps past
+       release 1.1's views (run 24), and a large set behind one gate gets a
+       tree of its own.
+     - high
+     - Synthesis infers gates only on the registers that it names: the line
+       channel's two entries and the request address stage. Port registers,
+       the return and issue registers and the reg_clk channels get none.
+       At most 48 bits a gate, each driving its registers through one tree
+       buffer, none behind an RTL gate.
+     - ``tools/synth.tcl`` (9 gates over 331 bits in the synthesis log),
+       compare-views against release 1.1's views on every routed attempt
+       of run 28 and on the release run
+   * - G2
+     - A coarse enable (any redirect, fill or pick) misses the thread
+       table's other writers: the write-back, start and fence end, the
+       thread enable's edges and the reset. The equivalence check compares
+       the netlist with the same RTL, and the lockstep run sees only the
+       bench's stimulus, so nothing would prove an RTL enable.
+     - high
+     - Each RTL gate's enable is the OR of every condition that writes one
+       of its registers, reset included, in early forms (a wanted request
+       with room, not the grant). The synthesized netlist is proved
+       against release 2.0's RTL with each gate taken as the enable of its
+       registers. The checker stops at the new gates' latches when the
+       registers are paired (no partner in the reference), so the proof
+       runs with the registers free, as ``make equiv`` does.
+     - ``make equiv-release`` (equivalent), its failure on
+       ``count_gate_drop_missed.patch`` (``make equiv-release-cases`` and
+       the fault row of both configurations), the enable monitor's check of
+       every write against its enable, the lockstep tables of run 29, the
+       reset simulation of the final netlist from X
+   * - G3
+     - The SRAM inputs hold at FF with a few ps over the 8 ps margin and
+       the SRAM clock cannot come earlier without breaking the 20 ps
+       insertion contract, so a gate's delay in front of an SRAM has no
+       room. Its gain falls in the SRAM group, outside the target.
+     - high
+     - SRAM clock gates are left out of the attempts on the target. They
+       were not tried afterwards in this release.
+     - the SRAM class of the hold buffers (``make cell-report``) and the
+       SRAM inputs in the timing excerpts of run 30
+   * - G4
+     - The cap of 1,825 hold buffers is release 2.0's count, and each new
+       gate branch adds scan hops between branches (about 14 ps of derates
+       against the 8 ps margin), while the offsets that the plan counts on
+       rest on traces not yet made.
+     - medium
+     - The SRAM hold trace and the port-margin cut come first, on release
+       2.0's RTL (97 buffers of room, run 27). The two gates of a thread
+       hold 29 and 9 bits, which the restitch keeps in one run each.
+     - ``make cell-report`` by class and stage on each routed attempt
+       (run 28), scan crossings between gates per chain in
+       ``scan_restitch.rpt`` (354 in release 2.0)
+   * - G5
+     - The workload's activity gives each net's transitions and time high,
+       not the cycles they fall in, so it cannot give a gate's open share,
+       the union of its registers' writes, and a saving read from it is
+       overstated.
+     - medium
+     - A monitor beside the locked bench counts each candidate enable's
+       cycles on the power workload (``make enable-monitor``), and each
+       attempt sets its gates beside those counts.
+     - the candidate enables of run 26, the gates' open shares from the
+       gate-level activity in run 28
+

@@ -731,3 +731,90 @@ Spares. Release 1.3 took 54 gates from the islands over the thread table.
 An island whose grid cell holds at least half thread table cells now carries
 a third row of two AO22, two inverters and two NOR2.
 
+
+Release 2.1: power recovery by clock gating
+-------------------------------------------
+
+The chip carries 16 clusters, and its cost-down part is held to a power
+budget. Release 2.1 is one new layout of a gated RTL that keeps release
+2.0's outline, pins, pin order, grades and hand-off contract, with the power
+outside the SRAMs 10% below release 2.0's at each grade's workload (at most
+12.28 mW at 900 MHz and 13.65 mW at 1.0 GHz, goals of both configurations).
+The bench stays release 2.0's.
+
+Where the power goes. On release 2.0's layout the registers' clock pins draw
+5.17 mW and the tree 2.67 mW of the 13.65 mW at 900 MHz (run 26). The
+thread table's window and control state, 40 bits a thread, loads on every
+edge and takes 1.48 mW of it, and the fill port's line channel entries
+another 0.36 mW. The gates over the decode pipeline open in over 90% of
+cycles, so they leave nothing. A gate's open share is the union of its
+registers' writes, which the gate-level activity cannot give, so a monitor
+beside the locked bench counts each candidate enable's cycles on the power
+workload (``make enable-monitor``).
+
+Gates. The RTL puts two gates on each thread entry, through the clock gate
+wrapper:
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate
+     - registers
+     - enable
+     - open share
+   * - ``u_control_gate``
+     - ``residue_valid``, ``path``, ``waiting``, ``fence_pending``,
+       ``start_pending``, ``enable_seen``, ``running``, ``behind``,
+       ``valid`` (29 bits)
+     - reset, redirect, any write-back of the thread, fill completion,
+       start, fence end, an edge of the thread enable
+     - 14.2%
+   * - ``u_count_gate``
+     - ``ahead``, ``outstanding`` (9 bits)
+     - as above without the enable edge, plus a drop and a wanted request
+       with room
+     - 23.3%
+
+Each enable is the OR of every condition that writes one of its registers,
+reset included, in an early form: the request term is the thread's wanted
+request with room, not the grant, because a gate's clock pin arrives before
+its registers' and the grant ends the thread table's longest path at
+1.0 GHz. ``in_flight`` follows every selection and ``eligible_flag`` follows
+a fill one cycle late, so both stay on the free clock. Synthesis infers
+gates from the enables of the line channel's two entries (written in 1.7%
+of cycles) and of the request address stage (14.9%), at most 48 bits a gate
+and none behind an RTL gate. The line channel's pin register, the return and
+issue registers and the reg_clk channels keep no gate, because gates next to
+a port moved release 1.1's insertion delays past the contract (run 24).
+Every gate opens under ``scan_en``: the RTL wires its test enable, and the
+scan swap moves the tied-low test enable of each inferred gate to
+``scan_en``.
+
+Proof. The synthesized netlist is proved against release 2.0's RTL, each
+clock gate taken as the enable of its registers (``make equiv-release``), so
+an enable that misses a write fails the proof. The fault
+``count_gate_drop_missed`` drops the drop term from the count gates, and the
+proof must fail on it in both configurations' faults check. The gated RTL
+also runs in lockstep with release 2.0's over the regression's seeds.
+
+Room. The new gates add scan hops between gate branches, and the hold
+buffers stay within release 2.0's 1,825. Before any gate went in, the two
+empirical margins of release 2.0 were traced on its RTL (run 27). Sign-off's
+extractor keeps each long clock run as one resistor with its capacitance at
+the far end and reads the SRAM clocks up to 3 ps later than the router's
+extraction, so the hold ECO rounds read OpenROAD's extraction of the routed
+clock nets in place of the 5 ps extra aim. The core_clk port-arc margins
+come down from 9 ps (SS) and 5 ps (FF) to 4 ps at both corners, what the
+views need.
+
+Tree. Each new gate drives its registers through one leaf buffer of the
+tree. The tree's depth moves with placement: one build came out a level
+deeper on both clocks, which took 379 hold buffers between the clocks
+because the start branches of ``reg_clk`` could no longer be delayed within
+their bound, and the released build is back at release 2.0's depth. Every
+routed attempt runs compare-views against release 1.1's views.
+
+SRAM clock gates. An SRAM's Liberty view charges its clock on every edge
+whatever the chip enable, so a gate there would show about 1.2 mW a bank in
+this view and less in silicon. The SRAM clock has no room for a gate's delay
+either way, so none was tried in this release.
