@@ -3,8 +3,8 @@ Run 27: room for the gates on release 2.0's RTL
 
 New clock gates add scan hops between gate branches and hold buffers, and
 release 2.1 keeps release 2.0's cap of 1,825 hold buffers. Before any gate
-went in, we traced the two empirical margins that release 2.0 left in the
-flow and set them from their causes, on release 2.0's RTL and netlist:
+went in, the two empirical margins that release 2.0 left in the
+flow were traced and set from their causes, on release 2.0's RTL and netlist:
 
 - The hold ECO rounds aimed 5 ps further at the SRAM clock pins, because a
   sign-off run had read the SRAM inputs' hold up to 4.3 ps below the flow
@@ -17,7 +17,7 @@ flow and set them from their causes, on release 2.0's RTL and netlist:
 SRAM input hold in two timers
 -----------------------------
 
-We timed release 2.0's final layout in two sessions of our own: one of the
+Release 2.0's final layout was timed in two sessions of the project's own: one of the
 hold ECO's kind (the router's extraction and timer at FF, with the flow's
 constraints) and one with OpenROAD's timer on the sign-off run's database,
 its effective constraints for func/FF, the Liberty files that its timing

@@ -248,6 +248,54 @@ Runs
      - 0
      - 0 router, 0 counted at sign-off
      - 6,734 (spares included)
+   * - `26 <26_baseline_2_1.rst>`_
+     - acee8c1
+     - release 2.0's layout measured: clock power by unit, gate, branch and
+       SRAM, candidate enables on the workload
+     - +51.1 (1.0 GHz)
+     - 0
+     - +8.1 (FF)
+     - 0
+     - as run 25
+     - 6,734 (spares included)
+   * - `27 <27_room_2_1.rst>`_
+     - acee8c1
+     - room on release 2.0's RTL: SRAM hold aim traced, port-arc margins
+       cut, routed (1,728 hold buffers)
+     - +57.7 (flow)
+     - 0
+     - see record
+     - 0
+     - not read here
+     - see record
+   * - `28 <28_gates_2_1.rst>`_
+     - acee8c1
+     - clock gates: five routed attempts, d5 taken (1,773 hold buffers)
+     - +42.7 (flow)
+     - 0
+     - +8.7 (flow, FF)
+     - 0
+     - 0 router
+     - 6,690 (spares included)
+   * - `29 <29_function_2_1.rst>`_
+     - 2be91fe
+     - equivalence, lockstep, regression, mutants of release 2.1's RTL
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - `30 <30_release_2_1.rst>`_
+     - 40828ee
+     - clean checkout, one layout, full sign-off at 1.0 GHz and 900 MHz with
+       release bars, PASS on both (release 2.1)
+     - +54.4 (1.0 GHz), +105.4 (900 MHz)
+     - 0
+     - +7.6 (FF)
+     - 0
+     - 0 router, 0 counted at sign-off
+     - 6,690 (spares included)
 
 Slack is setup at SS in ``func``, with ideal clocks before the clock tree
 (runs 01 to 03), extracted in the flow after routing (run 04) and from the
