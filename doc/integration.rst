@@ -12,6 +12,37 @@ give what the chip must provide around the block. The ports and their
 behaviour are specified in the Decode cluster interface note, and the
 floorplan, clocking and power grid in the Brassica-DEC decode cluster plan.
 
+Release 2.1
+-----------
+
+Release 2.1 is the power recovery: a new layout of the gated RTL behind
+release 2.0's outline, pins, pin order, grades and hand-off contract,
+signed off at both grades. For the chip it changes:
+
+- Nothing in the footprint. The abstract equals release 2.0's byte for
+  byte.
+- The Liberty views, which are new (``views/``). No hold-side arc is worse
+  than release 1.1's views, no output is earlier, and the minimum periods
+  are 948.7 ps (SS), 706.2 ps (TT) and 572.5 ps (FF) on core_clk and
+  1,083.0 ps (SS) on reg_clk. The arcs that moved against release 2.0's
+  views are listed by ``make compare-views-2.0``.
+- The insertion delays at FF against release 1.1's views: core_clk latest
+  -5.73 ps, earliest +0.78 ps; reg_clk latest +6.66 ps, earliest +7.59 ps
+  (release run 30).
+- Power: 11.794 mW outside the SRAMs at 900 MHz and 13.104 mW at 1.0 GHz
+  on the workload (13.65 and 15.16 mW in release 2.0); 60.442 and
+  63.949 mW with the SRAMs.
+- Clock gates: two a thread in the thread table (``u_control_gate`` on the
+  window and control state, enabled by the reset, a redirect, a decode
+  write-back, a completed line, a start, a FENCE.I end and an edge of the
+  thread enable; ``u_count_gate`` on the request counts, enabled by the
+  same terms without the enable edge and with a dropped line and a wanted
+  request with room), and 9 gates inferred on the fill port's line channel
+  entries and the request address stage. Every gate opens under
+  ``scan_en``. No SRAM clock is gated.
+- The spare list: 534 cells on the same grid and mix as release 2.0, placed
+  anew with the layout.
+
 Release 2.0
 -----------
 
