@@ -29,9 +29,21 @@ simulator seeds 0 to 99: 13,200 of 13,200 runs passed, every output
 compared every core_clk cycle (``runs/29_lockstep_2_1.tsv``; its first line
 names commit acee8c1 with uncommitted changes, which were documents only).
 
-The lockstep and the locked bench were not run on the fault patch in this
-release; only the proof was. What they do with it is not known and is
-listed as open.
+On the fault patch, with Verilator seeds 0 to 19 and simulator seeds 0 to 4
+at 3 jobs (commit 11cce10; a short slice, not the regression's thousand):
+
+- the lockstep run failed 193 of its 300 runs, most first on
+  ``LOCKSTEP MISMATCH fill_req_thread`` (``runs/29_lockstep_fault_patch.tsv``);
+- the locked bench alone failed 113 of 300, in the fills, handshake,
+  registers, threads, credits and traps runs, most on a thread that
+  "issued nothing for 600 cycles while enabled"; its workload, decode,
+  redirect, stall and reset runs passed every seed
+  (``runs/29_bench_fault_patch.tsv``).
+
+By the RTL, a count gate that stays shut on a dropped line misses that
+decrement of ``outstanding``, so the count stays above the requests still
+in flight: ``quiet`` no longer returns for a start, and the count runs
+toward its limit of 15.
 
 Regression
 ----------
