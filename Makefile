@@ -6,10 +6,33 @@ include tools/tools.mk
 
 TOP = decode_cluster
 
+# LAYOUTS
+# One netlist is laid out twice by the same scripts: the released layout
+# (decode_cluster) and the portrait derivative (decode_cluster_portrait),
+# each from its own layout file in flow/layouts, into its own build folder,
+# and signed off at 900 MHz and 1.0 GHz. make TARGET LAYOUT=NAME picks one.
+LAYOUT ?= decode_cluster
+LAYOUTS = decode_cluster decode_cluster_portrait
+LAYOUT_FILE = flow/layouts/$(LAYOUT).tcl
+
+ifeq ($(LAYOUT),decode_cluster)
+LAYOUT_BUILD = build
+VIEWS_DIR = views
+# Release 1.1's port arcs, which the chip's top was built against
+PORT_ARCS = constraints/port_arcs_release_1_1_edges.tsv
+else ifeq ($(LAYOUT),decode_cluster_portrait)
+LAYOUT_BUILD = build/portrait
+VIEWS_DIR = views/portrait
+# The derivative's hand-off contract is its own views
+PORT_ARCS = none
+else
+$(error unknown layout $(LAYOUT), expected one of $(LAYOUTS))
+endif
+
 # The 900 MHz grade, and the 1.0 GHz grade at which the layout closes
-CONFIG = signoff/decode_cluster.toml
-LIMITS = signoff/decode_cluster.limits.toml
-CONFIG_1G = signoff/decode_cluster_1g.toml
+CONFIG = signoff/$(LAYOUT).toml
+LIMITS = signoff/$(LAYOUT).limits.toml
+CONFIG_1G = signoff/$(LAYOUT)_1g.toml
 DESIGN_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 RTL = $(DESIGN_RTL)
 SDC = constraints/decode_cluster.sdc constraints/func.sdc constraints/func_1g.sdc constraints/shift.sdc
@@ -20,10 +43,10 @@ FLOW_SDC = constraints/func_1g.sdc
 
 SYNTH_DIR = build/synth
 PLATFORM_DIR = build/platform
-FLOW_DIR = build/flow
-LOG_DIR = build/logs
-VERIF_DIR = build/verif
-EQUIV_DIR = build/eq
+FLOW_DIR = $(LAYOUT_BUILD)/flow
+LOG_DIR = $(LAYOUT_BUILD)/logs
+VERIF_DIR = $(LAYOUT_BUILD)/verif
+EQUIV_DIR = $(LAYOUT_BUILD)/eq
 
 NETLIST = $(SYNTH_DIR)/$(TOP).v
 
@@ -45,7 +68,7 @@ BENCH_CHECKS ?= lock,design,bench,coverage,mutants
 # not their dates. The sum of the inputs is kept beside the output.
 # stage: output, inputs, command, log
 define stage
-	@mkdir -p $(dir $(1)) $(LOG_DIR)
+	@mkdir -p $(dir $(1)) $(LOG_DIR) build/logs
 	@sum=$$(sha256sum $(2) | sha256sum | cut -d' ' -f1); \
 	if [ -f $(1) ] && [ "$$(cat $(1).inputs 2>/dev/null)" = "$$sum" ]; then \
 	    echo "$(1): inputs unchanged"; \
@@ -62,11 +85,12 @@ endef
 
 FLOW_ENV = DESIGN=$(TOP) PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(FLOW_DIR) \
     NETLIST=$(NETLIST) SDC_FUNC=$(FLOW_SDC) THREADS=$(PNR_THREADS) \
-    ROUTE_THREADS=$(PNR_ROUTE_THREADS) HOLD_REPAIR_OPTIONS="$(PNR_HOLD_REPAIR_OPTIONS)" PORT_ARCS=$(PORT_ARCS)
-PORT_ARCS = constraints/port_arcs_release_1_1_edges.tsv
-FLOW_COMMON = flow/setup.tcl $(PLATFORM) $(SDC) $(PNR_TOOL_FILES)
+    ROUTE_THREADS=$(PNR_ROUTE_THREADS) HOLD_REPAIR_OPTIONS="$(PNR_HOLD_REPAIR_OPTIONS)" PORT_ARCS=$(PORT_ARCS) \
+    LAYOUT_FILE=$(LAYOUT_FILE)
+PORT_ARCS_FILE = $(filter-out none,$(PORT_ARCS))
+FLOW_COMMON = flow/setup.tcl $(LAYOUT_FILE) $(PLATFORM) $(SDC) $(PNR_TOOL_FILES)
 
-.PHONY: ci reset-known-final synth platform floorplan place cts port-hold route hold-eco final gds power power-groups hold-causes equiv early check-floorplan check-flow equiv-release equiv-release-cases \
+.PHONY: ci review signoff-steps shared-steps compare-views-2.1 reset-known-final synth platform floorplan place cts port-hold route hold-eco final gds power power-groups hold-causes equiv early check-floorplan check-flow equiv-release equiv-release-cases \
     bench-1g scan-shift reset-known check-own-cases check-own views handoff compare-views check-handoff-cases bench \
     signoff signoff-steps release signoff-run signoff-run-1g scan-shift-final cell-report timing-excerpts \
     timing-excerpts-1g compare-views-2.0 power-groups-1g regress regress-ci timing-classes clean \
@@ -76,13 +100,13 @@ FLOW_COMMON = flow/setup.tcl $(PLATFORM) $(SDC) $(PNR_TOOL_FILES)
 synth:
 	$(call stage,$(NETLIST),$(RTL) $(SDC) $(SYNTH_TOOL_FILES), \
 	    $(call synth_run,$(NETLIST),$(SYNTH_DIR)/reports,$(SYNTH_DIR)/stages,$(FLOW_SDC),$(RTL)) \
-	    > $(LOG_DIR)/synth.log 2>&1,$(LOG_DIR)/synth.log)
-	@$(call synth_summary,$(LOG_DIR)/synth.log)
+	    > build/logs/synth.log 2>&1,build/logs/synth.log)
+	@$(call synth_summary,build/logs/synth.log)
 
 # PLATFORM
 platform:
 	$(call stage,$(PLATFORM),scripts/derive_platform.py, \
-	    python3 scripts/derive_platform.py --out $(PLATFORM_DIR) > $(LOG_DIR)/platform.log 2>&1,$(LOG_DIR)/platform.log)
+	    python3 scripts/derive_platform.py --out $(PLATFORM_DIR) > build/logs/platform.log 2>&1,build/logs/platform.log)
 
 # FLOORPLAN
 floorplan: synth platform
@@ -103,23 +127,37 @@ place: floorplan
 	    $(FLOW_ENV) $(call pnr_run,flow/place.tcl,$(LOG_DIR)/3_place.log),$(LOG_DIR)/3_place.log)
 	@test -f $(FLOW_DIR)/3_place.def || { echo "$(FLOW_DIR)/3_place.def is missing"; exit 1; }
 
+# PLACEMENT REVIEW
+# A floorplan is judged on its placement: the global route's overflow and
+# congestion map, a picture, and the place stage's timing at SS under the
+# 1.0 GHz constraints (reports/place.rpt).
+REVIEW_DIR = $(LAYOUT_BUILD)/review
+
+review: place
+	@mkdir -p $(REVIEW_DIR)
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) REVIEW_DEF=$(FLOW_DIR)/3_place.def REVIEW_OUT=$(REVIEW_DIR) \
+	    openroad -gui -exit -no_splash -threads $(PNR_THREADS) flow/review.tcl > $(LOG_DIR)/3_review.log 2>&1 || \
+	    { tail -n 20 $(LOG_DIR)/3_review.log; exit 1; }
+	@grep -A 12 "Final congestion report" $(LOG_DIR)/3_review.log
+	@sed -n '1,5p' $(FLOW_DIR)/reports/place.rpt
+
 # CLOCK TREE
 cts: place
-	$(call stage,$(FLOW_DIR)/4_cts.odb,$(FLOW_DIR)/3_place.odb flow/cts.tcl flow/spares.tcl flow/scan_restitch.tcl $(PORT_ARCS) $(FLOW_COMMON), \
+	$(call stage,$(FLOW_DIR)/4_cts.odb,$(FLOW_DIR)/3_place.odb flow/cts.tcl flow/spares.tcl flow/scan_restitch.tcl $(PORT_ARCS_FILE) $(FLOW_COMMON), \
 	    $(FLOW_ENV) $(call pnr_run,flow/cts.tcl,$(LOG_DIR)/4_cts.log),$(LOG_DIR)/4_cts.log)
 
 # HOLD OF THE PORTS
 # The ports are held to the reference views in two sessions of one corner,
 # FF then SS, which the route stage cannot give.
 port-hold: cts
-	$(call stage,$(FLOW_DIR)/4_1_port_hold.odb,$(FLOW_DIR)/4_cts.odb flow/port_hold.tcl $(PORT_ARCS) $(FLOW_COMMON), \
+	$(call stage,$(FLOW_DIR)/4_1_port_hold.odb,$(FLOW_DIR)/4_cts.odb flow/port_hold.tcl $(PORT_ARCS_FILE) $(FLOW_COMMON), \
 	    $(FLOW_ENV) PORT_HOLD_PASS=ff $(call pnr_run,flow/port_hold.tcl,$(LOG_DIR)/4_1_port_hold.log),$(LOG_DIR)/4_1_port_hold.log)
-	$(call stage,$(FLOW_DIR)/4_2_port_hold.odb,$(FLOW_DIR)/4_1_port_hold.odb flow/port_hold.tcl $(PORT_ARCS) $(FLOW_COMMON), \
+	$(call stage,$(FLOW_DIR)/4_2_port_hold.odb,$(FLOW_DIR)/4_1_port_hold.odb flow/port_hold.tcl $(PORT_ARCS_FILE) $(FLOW_COMMON), \
 	    $(FLOW_ENV) PORT_HOLD_PASS=ss $(call pnr_run,flow/port_hold.tcl,$(LOG_DIR)/4_2_port_hold.log),$(LOG_DIR)/4_2_port_hold.log)
 
 # ROUTING
 route: port-hold
-	$(call stage,$(FLOW_DIR)/5_route.odb,$(FLOW_DIR)/4_2_port_hold.odb flow/route.tcl $(PORT_ARCS) $(FLOW_COMMON), \
+	$(call stage,$(FLOW_DIR)/5_route.odb,$(FLOW_DIR)/4_2_port_hold.odb flow/route.tcl $(PORT_ARCS_FILE) $(FLOW_COMMON), \
 	    $(FLOW_ENV) $(call pnr_run,flow/route.tcl,$(LOG_DIR)/5_route.log),$(LOG_DIR)/5_route.log)
 
 # HOLD ECO
@@ -129,13 +167,13 @@ route: port-hold
 hold-eco: route
 	$(call stage,$(FLOW_DIR)/5_route_clocks.list,$(FLOW_DIR)/5_route.def flow/clock_parasitics.tcl $(PLATFORM) $(CLOCK_RC_TOOL_FILES), \
 	    $(FLOW_ENV) $(call clock_rc_run,flow/clock_parasitics.tcl,$(LOG_DIR)/5_route_clocks.log),$(LOG_DIR)/5_route_clocks.log)
-	$(call stage,$(FLOW_DIR)/5_1_hold_eco.odb,$(FLOW_DIR)/5_route.odb $(FLOW_DIR)/5_route_clocks.list flow/hold_eco.tcl $(PORT_ARCS) $(FLOW_COMMON), \
+	$(call stage,$(FLOW_DIR)/5_1_hold_eco.odb,$(FLOW_DIR)/5_route.odb $(FLOW_DIR)/5_route_clocks.list flow/hold_eco.tcl $(PORT_ARCS_FILE) $(FLOW_COMMON), \
 	    $(FLOW_ENV) HOLD_ECO_ROUND=1 $(call pnr_run,flow/hold_eco.tcl,$(LOG_DIR)/5_1_hold_eco.log),$(LOG_DIR)/5_1_hold_eco.log)
-	$(call stage,$(FLOW_DIR)/5_2_hold_eco.odb,$(FLOW_DIR)/5_1_hold_eco.odb flow/hold_eco.tcl $(PORT_ARCS) $(FLOW_COMMON), \
+	$(call stage,$(FLOW_DIR)/5_2_hold_eco.odb,$(FLOW_DIR)/5_1_hold_eco.odb flow/hold_eco.tcl $(PORT_ARCS_FILE) $(FLOW_COMMON), \
 	    $(FLOW_ENV) HOLD_ECO_ROUND=2 $(call pnr_run,flow/hold_eco.tcl,$(LOG_DIR)/5_2_hold_eco.log),$(LOG_DIR)/5_2_hold_eco.log)
-	$(call stage,$(FLOW_DIR)/5_3_hold_eco.odb,$(FLOW_DIR)/5_2_hold_eco.odb flow/hold_eco.tcl $(PORT_ARCS) $(FLOW_COMMON), \
+	$(call stage,$(FLOW_DIR)/5_3_hold_eco.odb,$(FLOW_DIR)/5_2_hold_eco.odb flow/hold_eco.tcl $(PORT_ARCS_FILE) $(FLOW_COMMON), \
 	    $(FLOW_ENV) HOLD_ECO_ROUND=3 $(call pnr_run,flow/hold_eco.tcl,$(LOG_DIR)/5_3_hold_eco.log),$(LOG_DIR)/5_3_hold_eco.log)
-	$(call stage,$(FLOW_DIR)/5_4_hold_eco.odb,$(FLOW_DIR)/5_3_hold_eco.odb flow/hold_eco.tcl $(PORT_ARCS) $(FLOW_COMMON), \
+	$(call stage,$(FLOW_DIR)/5_4_hold_eco.odb,$(FLOW_DIR)/5_3_hold_eco.odb flow/hold_eco.tcl $(PORT_ARCS_FILE) $(FLOW_COMMON), \
 	    $(FLOW_ENV) HOLD_ECO_ROUND=4 $(call pnr_run,flow/hold_eco.tcl,$(LOG_DIR)/5_4_hold_eco.log),$(LOG_DIR)/5_4_hold_eco.log)
 
 # FINISH
@@ -253,7 +291,7 @@ equiv-release-cases: equiv-release
 
 # CHECKS
 early: place
-	signoff run $(CONFIG_1G) --early $(FLOW_DIR)/3_place.def --out build/signoff_early
+	signoff run $(CONFIG_1G) --early $(FLOW_DIR)/3_place.def --out $(LAYOUT_BUILD)/signoff_early
 
 # The check itself must fail on each bad input in tests/cases.
 PLACE_STAGE = place
@@ -263,7 +301,8 @@ FLOORPLAN_REPORTS = $(FLOW_DIR)/reports
 check-floorplan: $(PLACE_STAGE)
 	$(FLOW_ENV) python3 scripts/check_floorplan.py --def $(FLOORPLAN_DEF) --reports $(FLOORPLAN_REPORTS) \
 	    $(if $(SPARES_USED),--spares-used $(SPARES_USED))
-	FLOORPLAN_REPORT=$(FLOORPLAN_REPORTS)/floorplan.rpt bash tests/cases/floorplan_bad_inputs.sh $(FLOW_DIR) $(SPARES_USED)
+	LAYOUT_FILE=$(LAYOUT_FILE) FLOORPLAN_REPORT=$(FLOORPLAN_REPORTS)/floorplan.rpt \
+	    bash tests/cases/floorplan_bad_inputs.sh $(FLOW_DIR) $(SPARES_USED)
 
 # Each flow check must stop the flow on its bad input in tests/cases.
 check-flow: place
@@ -365,7 +404,7 @@ check-own: $(GDS_STAGE) check-own-cases
 # constraints. Every view is then checked, the timed ones in sessions of
 # their own. make views does all but the constraints check, which compares
 # with the sign-off report and runs in make handoff after the sign-off run.
-HANDOFF_DIR = build/handoff
+HANDOFF_DIR = $(LAYOUT_BUILD)/handoff
 HANDOFF_CORNERS = ss tt ff
 HANDOFF_MODES = func shift
 HANDOFF_TIMED_CORNERS = ss ff
@@ -462,6 +501,14 @@ compare-views-2.0:
 	    VIEWS_COMPARE_OUT=$(HANDOFF_DIR)/reports/views_vs_release_2_0.rpt VIEWS_LISTED_MISSES=/dev/null \
 	    VIEWS_COMPARE_FLAGS="--list-beyond 1,0.5 --report-only"
 
+# The views against release 2.1's, listed the same way. The derivative's
+# views are its own contract, so this one too reports and judges nothing.
+VIEWS_RELEASE_2_1 = 050414b
+compare-views-2.1:
+	$(MAKE) --no-print-directory compare-views VIEWS_REFERENCE=$(VIEWS_RELEASE_2_1) VIEWS_TOLERANCE_PS=0.5 \
+	    VIEWS_COMPARE_OUT=$(HANDOFF_DIR)/reports/views_vs_release_2_1.rpt VIEWS_LISTED_MISSES=/dev/null \
+	    VIEWS_COMPARE_FLAGS="--list-beyond 1,0.5 --report-only"
+
 # Each hand-off check must fail on its bad inputs in tests/cases. Run after
 # make handoff, since the cases are made from its views.
 check-handoff-cases:
@@ -469,9 +516,14 @@ check-handoff-cases:
 	    HANDOFF_SIGNOFF_REPORT=$(HANDOFF_SIGNOFF_REPORT) bash tests/cases/handoff_bad_inputs.sh
 
 # CI
-# Every step runs, so that one failure does not hide the others.
+# Every step runs, so that one failure does not hide the others. A step
+# named portrait-TARGET runs TARGET on the derivative's layout.
 CI_STEPS = bench bench-1g regress-ci lockstep-ci enable-monitor synth equiv-release-cases platform floorplan place equiv \
-    early check-floorplan check-flow reset-known scan-shift check-own-cases
+    early check-floorplan check-flow reset-known scan-shift check-own-cases portrait-place portrait-check-floorplan \
+    portrait-early
+
+portrait-%:
+	$(MAKE) --no-print-directory $* LAYOUT=decode_cluster_portrait
 
 ci:
 	@passed=0; failed=0; failures=""; \
@@ -488,26 +540,33 @@ ci:
 	test $$failed -eq 0
 
 # SIGN-OFF
-# Every stage from synthesis to GDS, each redone only where its inputs
-# changed, then the hand-off views and their comparison with the reference,
-# the full sign-off in both modes and the project's own checks, reports and
-# the constraints check of the hand-off. The views are written before the
-# sign-off run, which compares the committed views with them. Every step
-# runs, so that one failure does not hide the others. It takes about 45
-# minutes and 30 GB, so run one at a time. make release adds the sign-off
-# command's release bars.
+# Every stage from synthesis to GDS of both layouts, each redone only where
+# its inputs changed, then each layout's steps beside the other's: the
+# hand-off views and their comparisons, the full sign-off at both grades and
+# the project's own checks, reports and the constraints check of the
+# hand-off. The steps of the RTL run once, beside them. The views are
+# written before the sign-off run, which compares the committed views with
+# them. One sign-off run takes about 20 minutes and 20 GB, so the runs take
+# turns under a lock. Every step runs, so that one failure does not hide the
+# others, and each layout's steps log to build/logs/signoff_LAYOUT.log. make
+# release adds the sign-off command's release bars.
 SIGNOFF_CORES = 6
-SIGNOFF_DIR = build/signoff_full
-SIGNOFF_DIR_1G = build/signoff_1g
+SIGNOFF_DIR = $(LAYOUT_BUILD)/signoff_full
+SIGNOFF_DIR_1G = $(LAYOUT_BUILD)/signoff_1g
 SIGNOFF_FLAGS =
-SIGNOFF_STEPS = views compare-views compare-views-2.0 signoff-run-1g signoff-run check-floorplan reset-known \
+SIGNOFF_LOCK = build/.signoff.lock
+SIGNOFF_STEPS_decode_cluster = views compare-views compare-views-2.0 signoff-run-1g signoff-run check-floorplan \
     reset-known-final check-own power cell-report timing-excerpts-1g timing-excerpts power-groups-1g power-groups \
-    power-baseline-1g power-baseline power-baseline-cases equiv-release-cases enable-monitor scan-shift-final handoff \
-    check-handoff-cases
+    power-baseline-1g power-baseline power-baseline-cases scan-shift-final handoff check-handoff-cases
+SIGNOFF_STEPS_decode_cluster_portrait = views compare-views-2.1 check-floorplan equiv reset-known-final check-own \
+    power cell-report scan-shift-final signoff-run-1g signoff-run timing-excerpts-1g timing-excerpts power-groups-1g \
+    power-groups handoff check-handoff-cases
+SIGNOFF_STEPS = $(SIGNOFF_STEPS_$(LAYOUT))
+SHARED_STEPS = reset-known equiv-release-cases enable-monitor
 
-signoff-steps: $(GDS_STAGE)
-	@passed=0; failed=0; failures=""; \
-	for step in $(SIGNOFF_STEPS); do \
+# run_steps: list of targets
+run_steps = passed=0; failed=0; failures=""; \
+	for step in $(1); do \
 	    echo "=== $$step"; \
 	    if $(MAKE) --no-print-directory $$step; then \
 	        passed=$$((passed + 1)); \
@@ -519,14 +578,36 @@ signoff-steps: $(GDS_STAGE)
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
+signoff-steps: $(GDS_STAGE)
+	@$(call run_steps,$(SIGNOFF_STEPS))
+
+shared-steps:
+	@$(call run_steps,$(SHARED_STEPS))
+
 signoff:
-	$(MAKE) --no-print-directory signoff-steps
+	@for layout in $(LAYOUTS); do $(MAKE) --no-print-directory gds LAYOUT=$$layout || exit 1; done
+	@mkdir -p build/logs
+	@pids=""; \
+	for layout in $(LAYOUTS); do \
+	    echo "signoff steps of $$layout: log in build/logs/signoff_$$layout.log"; \
+	    $(MAKE) --no-print-directory signoff-steps LAYOUT=$$layout > build/logs/signoff_$$layout.log 2>&1 & \
+	    pids="$$pids $$!"; \
+	done; \
+	echo "steps of the RTL: log in build/logs/signoff_shared.log"; \
+	status=0; \
+	$(MAKE) --no-print-directory shared-steps > build/logs/signoff_shared.log 2>&1 || status=1; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for log in $(LAYOUTS) shared; do \
+	    echo "== $$log"; grep -h "^=== \|^failed:\|passed, .* failed$$\|^SIGNOFF " build/logs/signoff_$$log.log; \
+	done; \
+	exit $$status
 
 release:
 	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release
 
 signoff-run:
-	signoff run $(CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)
+	@mkdir -p build
+	flock $(SIGNOFF_LOCK) signoff run $(CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)
 
 signoff-run-1g:
 	$(MAKE) --no-print-directory signoff-run CONFIG=$(CONFIG_1G) SIGNOFF_DIR=$(SIGNOFF_DIR_1G)

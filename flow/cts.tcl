@@ -253,7 +253,7 @@ puts "clock trees matched with $balance_buffers buffers at the root"
 # 1.1's reg_clk had.
 set insertion_bound 15.0
 foreach clock {core_clk reg_clk} {
-  for {set round 0} {$round < 3} {incr round} {
+  for {set round 0} {[reference_views] && $round < 3} {incr round} {
     set extremes [interface_extremes $clock]
     set early 0
     foreach corner {ss ff} {
@@ -307,6 +307,9 @@ set skew_insertion_bound 18.0
 
 proc across_clocks {clock} {
   set other [expr {$clock eq "core_clk" ? "reg_clk" : "core_clk"}]
+  if {![reference_views]} {
+    return [get_clocks $other]
+  }
   return [get_clocks [list $other ${clock}_views]]
 }
 
@@ -395,7 +398,7 @@ foreach gate [$block getInsts] {
     set new_deficit [branch_deficit $registers $data_pins $clock]
     set new_launched [worst_setup -from $registers]
     set late 0
-    foreach {corner side} {ss arrival_max_rise ff arrival_min_rise} {
+    foreach {corner side} [expr {[reference_views] ? {ss arrival_max_rise ff arrival_min_rise} : {}}] {
       foreach register $registers {
         if {[get_property [get_pins [get_full_name $register]/CLK] $side] >
             [reference_insertion $clock insertion_max_$corner] + $skew_insertion_bound} {

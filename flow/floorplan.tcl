@@ -24,14 +24,9 @@ if {[llength $macros] != 8} {
 }
 
 # OUTLINE
-# The die is 1.5:1 and the core sits 1.08 um (four rows) inside it. The
-# outline was sized at RTL freeze (b00a704) for 52% of cells and macros, with
-# the core height rounded to an even number of rows, and is now fixed, so
-# that a later netlist keeps it.
-set margin 1.08
+set margin $layout::margin
 set site_width 0.054
-set die_width 158.004
-set die_height 105.300
+lassign $layout::die die_width die_height
 set core_width [expr {$die_width - 2 * $margin}]
 set core_height [expr {$die_height - 2 * $margin}]
 
@@ -42,49 +37,47 @@ source $platform/make_tracks.tcl
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 # BANK ARRAY
-# Two columns of four banks, pin edges facing an 18 um channel. The SRAM pins
-# sit on its west edge, so the west column is mirrored. The stack starts on a
-# multiple of 2.16 um, which lies on the rows (1.08 + 0.27 k) and puts every
-# M4 pin on a track (0.012 + 0.048 k).
+# The SRAM pins sit on its west edge, so a bank whose pins face east is
+# mirrored (MY). Banks of a column stand 0.48 um (ten M4 tracks) apart,
+# which keeps their pins on the tracks. The lowest read data pin lies
+# 0.048 um above the macro edge, and with abutted banks its M4 access wire
+# broke the wide-metal spacing to the obstruction of the bank below. A gap
+# of 2.16 um crowded the routes around the ends of the columns into
+# overflow.
 set sram [[ord::get_db] findMaster $sram_master]
 set sram_width [um [$sram getWidth]]
 set sram_height [um [$sram getHeight]]
-set west_strip 18.0
-set channel 18.0
-set macro_y_step 2.16
-
-# Banks of a column stand 0.48 um (ten M4 tracks) apart, which keeps their
-# pins on the tracks. The lowest read data pin lies 0.048 um above the macro
-# edge, and with abutted banks its M4 access wire broke the wide-metal
-# spacing to the obstruction of the bank below. A gap of 2.16 um crowded the
-# routes around the ends of the columns into overflow.
-set bank_gap 0.48
-set stack_height [expr {4 * $sram_height + 3 * $bank_gap}]
-set stack_y [expr {round(($die_height - $stack_height) / 2 / $macro_y_step) * $macro_y_step}]
-set west_x [expr {$margin + round($west_strip / $site_width) * $site_width}]
-set east_x [expr {$west_x + round(($sram_width + $channel) / $site_width) * $site_width}]
 
 foreach inst $macros {
   set name [$inst getName]
   if {![regexp {gen_bank\\?\[([0-7])\\?\]} $name -> bank]} {
     error "macro $name has no bank index"
   }
-  # The read crossbar muxes banks 2j and 2j+1 first, so each such pair faces
-  # across the channel: even banks west, odd banks east, pair 0 at the north
-  set row [expr {$bank / 2}]
-  set y [expr {$stack_y + (3 - $row) * ($sram_height + $bank_gap)}]
-  if {$bank % 2 == 0} {
-    place_macro -macro_name $name -location [list $west_x $y] -orientation MY
-  } else {
-    place_macro -macro_name $name -location [list $east_x $y] -orientation R0
+  if {![dict exists $layout::banks $bank]} {
+    error "layout file gives no place for bank $bank"
   }
+  lassign [dict get $layout::banks $bank] x y orientation
+  place_macro -macro_name $name -location [list $x $y] -orientation $orientation
   $inst setPlacementStatus LOCKED
+}
+
+# The two columns and the channel between them
+set west_x 1e9
+set east_x -1e9
+foreach inst $macros {
+  set x [um [[$inst getBBox] xMin]]
+  set west_x [expr {min($west_x, $x)}]
+  set east_x [expr {max($east_x, $x)}]
+}
+set channel [expr {$east_x - $west_x - $sram_width}]
+if {abs($channel - $layout::channel) > 0.06} {
+  error "channel [format %.3f $channel] um, layout file gives $layout::channel"
 }
 
 # MONITOR KEEP-OUT
 # The process and thermal monitor takes the north-east 25 x 25 um. Rows are
 # cut back from it before the taps go in, so that no endcap lands inside.
-set keepout 25.0
+set keepout $layout::keepout
 set kx1 [expr {$die_width - $keepout}]
 set ky1 [expr {$die_height - $keepout}]
 set kx2 $die_width
@@ -152,7 +145,7 @@ if {$untapped > 0} {
 set core_area [expr {$core_width * $core_height}]
 set fp [open $reports/floorplan.rpt w]
 puts $fp "die_um $die_width $die_height"
-puts $fp "core_um $margin $margin [expr {$die_width - $margin}] [expr {$die_height - $margin}]"
+puts $fp "core_um $margin $margin [format %.3f [expr {$die_width - $margin}]] [format %.3f [expr {$die_height - $margin}]]"
 puts $fp "cell_area_um2 [format %.1f $cell_area]"
 puts $fp "macro_area_um2 [format %.1f $macro_area]"
 puts $fp "start_utilization [format %.4f [expr {($cell_area + $macro_area) / $core_area}]]"

@@ -9,28 +9,36 @@ add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# STRAP SIZES
+# STRAPS
 # A strap takes every track whose minimum wire (0.032 um) would come within
 # the wide-metal spacing (0.072 um) of it. On M6 and M7 (pitch 0.064 um) a
 # 0.288 um strap centred on a track takes 7 tracks, a VDD and VSS pair 14.
 # Pairs every 6.144 um (96 tracks) take 14.6% of the tracks, against the plan's
 # 15% and the limit of 30%. The width 0.288 um matches the wide V6 rule, whose
 # cut spans the M7 strap as the deck requires.
-set strap_width 0.288
-set strap_pitch 6.144
 set track_offset 0.016
 set core [$block getCoreArea]
 set core_x [um [$core xMin]]
 set core_y [um [$core yMin]]
 
-# The offset places a strap's centre line. It is put on a track, counted from the die origin so that the
-# M7 straps keep the chip grid's pitch whatever the core size.
-proc strap_offset {core_edge} {
-  global strap_width strap_pitch track_offset
+# The layout file's offset must put a strap's centre line on the first track
+# past the core edge, counted from the die origin, so that the M7 straps keep
+# the chip grid's pitch whatever the core size.
+proc strap_offset {core_edge pitch} {
+  global track_offset
   set first [expr {$track_offset + ceil(($core_edge - $track_offset) / 0.064) * 0.064}]
-  set offset [expr {fmod($first - $core_edge, $strap_pitch)}]
-  return [format %.3f $offset]
+  return [format %.3f [expr {fmod($first - $core_edge, $pitch)}]]
 }
+
+foreach {layer edge} [list M6 $core_y M7 $core_x] {
+  set strap [dict get $layout::straps $layer]
+  set rule [strap_offset $edge [dict get $strap pitch]]
+  if {[format %.3f [dict get $strap offset]] ne $rule} {
+    error "$layer strap offset [dict get $strap offset] in the layout file, the grid rule gives $rule"
+  }
+}
+set m6 [dict get $layout::straps M6]
+set m7 [dict get $layout::straps M7]
 
 # CORE GRID
 # M7 straps are the block's supply pins, where the chip's M7 straps land.
@@ -38,8 +46,8 @@ define_pdn_grid -name core -voltage_domains CORE -pins M7 -starts_with POWER
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width $strap_width -pitch $strap_pitch -offset [strap_offset $core_y]
-add_pdn_stripe -grid core -layer M7 -width $strap_width -pitch $strap_pitch -offset [strap_offset $core_x]
+add_pdn_stripe -grid core -layer M6 -width [dict get $m6 width] -pitch [dict get $m6 pitch] -offset [dict get $m6 offset]
+add_pdn_stripe -grid core -layer M7 -width [dict get $m7 width] -pitch [dict get $m7 pitch] -offset [dict get $m7 offset]
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

@@ -9,9 +9,8 @@ set die [$block getDieArea]
 set die_width [um [$die xMax]]
 set die_height [um [$die yMax]]
 
-# Pins keep 25 um clear of the monitor corner and 1 um of the other corners
-set keepout 25.0
-set corner_gap 1.0
+# Pins keep clear of the monitor corner by the keep-out's size
+set keepout $layout::keepout
 
 proc ports {args} {
   set names {}
@@ -31,7 +30,9 @@ proc ports {args} {
 }
 
 # Track offset and pitch across each pin layer
-set track {M4 {0.012 0.048} M5 {0.012 0.048} M6 {0.016 0.064}}
+set track {
+  M3 {0.009 0.036} M4 {0.012 0.048} M5 {0.012 0.048} M6 {0.016 0.064}
+}
 
 # Spread pins evenly along one edge, from lo to hi, cycling through the layers
 proc spread {names edge layers lo hi} {
@@ -48,53 +49,67 @@ proc spread {names edge layers lo hi} {
       west  { set location [list 0 $along] }
       east  { set location [list $die_width $along] }
       south { set location [list $along 0] }
+      north { set location [list $along $die_height] }
     }
     place_pin -pin_name $name -layer $layer -location $location -force_to_die_boundary
     incr index
   }
 }
 
-# WEST: FILL CHANNELS
-# Requests at the north end, line data below them
-set west [ports fill_req_valid fill_req_ready fill_req_thread* fill_req_addr* \
-  fill_valid fill_ready fill_thread* fill_addr* fill_data*]
-spread [lreverse $west] west {M4} $corner_gap [expr {$die_height - $corner_gap}]
-
-# EAST: ISSUE AND RETURN
-# Lane 0 is at the north end, under the keep-out, and the return bus at the
-# south end. About 476 pins share 73 um, so they alternate between M4 and M6.
-set east {}
-for {set lane 0} {$lane < 4} {incr lane} {
-  lappend east "issue_valid\[$lane\]"
-  for {set bit [expr {100 * $lane + 99}]} {$bit >= 100 * $lane} {incr bit -1} {
-    lappend east "issue_op\[$bit\]"
+# Issue lanes: each lane's valid, then its operation bits from the top
+proc issue_lanes {} {
+  set names {}
+  for {set lane 0} {$lane < 4} {incr lane} {
+    lappend names "issue_valid\[$lane\]"
+    for {set bit [expr {100 * $lane + 99}]} {$bit >= 100 * $lane} {incr bit -1} {
+      lappend names "issue_op\[$bit\]"
+    }
   }
-}
-lappend east {*}[ports stall_mask* redirect_valid redirect_thread* redirect_pc* credit_return*]
-foreach name $east {
-  if {[$block findBTerm $name] eq "NULL"} {
-    error "port $name not found"
+  foreach name $names {
+    if {[[current_block] findBTerm $name] eq "NULL"} {
+      error "port $name not found"
+    }
   }
+  return $names
 }
-spread [lreverse $east] east {M4 M6} $corner_gap [expr {$die_height - $keepout - $corner_gap}]
 
-# SOUTH: TEST, CLOCKS AND REGISTERS
-# Clocks and resets near the middle, the register port under the thread table
-# Each chain's input and output sit side by side
-set test [ports scan_en test_mode]
-foreach name [ports scan_in*] {
-  lappend test $name [string map {scan_in scan_out} $name]
+# Each chain's input and output side by side
+proc scan_pairs {} {
+  set names {}
+  foreach name [ports scan_in*] {
+    lappend names $name [string map {scan_in scan_out} $name]
+  }
+  return $names
 }
-set clocks [ports core_clk core_rst_n reg_clk reg_rst_n]
-set registers [ports axi_*]
-spread $test south {M5} [expr {0.10 * $die_width}] [expr {0.40 * $die_width}]
-spread $clocks south {M5} [expr {0.44 * $die_width}] [expr {0.48 * $die_width}]
-spread $registers south {M5} [expr {0.52 * $die_width}] [expr {0.82 * $die_width}]
+
+# GROUPS
+# Each group of the layout file is spread over its stretch of an edge
+set placed 0
+set by_edge {}
+foreach group $layout::pins {
+  lassign $group edge layers from to order patterns
+  set names {}
+  foreach pattern $patterns {
+    switch $pattern {
+      @issue_lanes { lappend names {*}[issue_lanes] }
+      @scan_pairs  { lappend names {*}[scan_pairs] }
+      default      { lappend names {*}[ports $pattern] }
+    }
+  }
+  if {$order eq "reverse"} {
+    set names [lreverse $names]
+  } elseif {$order ne "forward"} {
+    error "pin group order $order is neither forward nor reverse"
+  }
+  set length [expr {$edge in {west east} ? $die_height : $die_width}]
+  set lo [expr {[lindex $from 0] * $length + [lindex $from 1]}]
+  set hi [expr {[lindex $to 0] * $length + [lindex $to 1]}]
+  spread $names $edge $layers $lo $hi
+  incr placed [llength $names]
+  dict incr by_edge $edge [llength $names]
+}
 
 # CHECK
-set placed [llength $west]
-incr placed [llength $east]
-incr placed [expr {[llength $test] + [llength $clocks] + [llength $registers]}]
 set signal_ports 0
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] ni {POWER GROUND}} {
@@ -104,6 +119,6 @@ foreach bterm [$block getBTerms] {
 if {$placed != $signal_ports} {
   error "placed $placed of $signal_ports signal ports"
 }
-puts "pins: west [llength $west], east [llength $east], south [expr {$placed - [llength $west] - [llength $east]}]"
+puts "pins: [join [lmap {edge count} $by_edge {string cat "$edge $count"}] {, }]"
 
 save_stage 2_2_pins

@@ -62,7 +62,12 @@ set chains {}
 for {set chain 0} {$chain < $scan_ports} {incr chain} {
   set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
   for {set depth 0} {[scan_load $net] eq "" && $depth < 4} {incr depth} {
-    set loads [$net getITerms]
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
     set buffer [lindex $loads 0]
     if {[llength $loads] != 1 || ![string match BUF* [[[$buffer getInst] getMaster] getName]]} {
       error "scan_in\[$chain\] does not reach a scan flop through buffers"

@@ -6,6 +6,8 @@
 #   SDC_FUNC      functional constraints (constraints/func_1g.sdc)
 #   THREADS       worker threads (4)
 #   ROUTE_THREADS detailed routing threads (4)
+#   LAYOUT_FILE   outline, banks, pins, straps and spares of the layout
+#                 (flow/layouts/decode_cluster.tcl)
 
 proc env_or {name default} {
   if {[info exists ::env($name)] && $::env($name) ne ""} {
@@ -21,6 +23,12 @@ set netlist     [env_or NETLIST build/synth/decode_cluster.v]
 set sdc_func    [env_or SDC_FUNC constraints/func_1g.sdc]
 set threads     [env_or THREADS 4]
 set reports     $results/reports
+set layout_file [env_or LAYOUT_FILE flow/layouts/decode_cluster.tcl]
+
+if {![file exists $layout_file]} {
+  error "layout file $layout_file not found"
+}
+namespace eval layout [list source $layout_file]
 
 file mkdir $results $reports
 set_thread_count $threads
@@ -138,10 +146,21 @@ proc load_netlist {} {
 # 2.0's views lay 6.6 to 9.2 ps beyond release 1.1's with them. The views give the reg_clk outputs up to 7.4 ps
 # less at FF than this timing does (run a14), so reg_clk carries 12 ps, and
 # 30 ps at SS.
+#
+# A layout with a hand-off contract of its own (PORT_ARCS none) is held to
+# no reference views: its own views are what the chip is built against.
 set port_arcs [env_or PORT_ARCS constraints/port_arcs_release_1_1_edges.tsv]
 set view_margin {core_clk {ss 4.0 ff 4.0} reg_clk {ss 30.0 ff 12.0}}
 
+proc reference_views {} {
+  return [expr {$::port_arcs ne "none"}]
+}
+
 proc load_port_arcs {{kinds output_min_delay}} {
+  if {![reference_views]} {
+    puts "no reference views: port arcs not loaded"
+    return
+  }
   if {![file exists $::port_arcs]} {
     error "port arcs $::port_arcs not found"
   }

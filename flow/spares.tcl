@@ -80,18 +80,34 @@ foreach box $macro_boxes {
 }
 
 # ISLAND GRID
-# Columns stand at half the spacing of the bank columns, so that one column
-# lies on each bank column and one in the west strip, and the one on the
-# channel is dropped. Six rows run from the band south of the array to the
-# band north of it. The pitches then come out at 17.4 and 19.1 um, and the
-# grid holds 36 islands, about 1% of the cells.
+# From the layout file. The bank_columns rule sets columns at half the
+# spacing of the bank columns, so that one column lies on each bank column
+# and one west of the array, and the one on the channel is dropped; its rows
+# run from the band south of the array to the band north of it. The pitch
+# rule gives the first grid point and the pitches in um.
 set core [$block getCoreArea]
-set pitch_x [expr {($east_centre - $west_centre) / 2.0}]
-set first_x [expr {$west_centre - floor(($west_centre - [$core xMin]) / $pitch_x) * $pitch_x}]
-set island_rows 6
-set south [expr {([$core yMin] + $stack_bottom) / 2.0}]
-set north [expr {($stack_top + [$core yMax]) / 2.0}]
-set pitch_y [expr {($north - $south) / ($island_rows - 1)}]
+set grid_rule [dict get $layout::spare_grid rule]
+set island_rows [dict get $layout::spare_grid rows]
+switch $grid_rule {
+  bank_columns {
+    set pitch_x [expr {($east_centre - $west_centre) / 2.0}]
+    set first_x [expr {$west_centre - floor(($west_centre - [$core xMin]) / $pitch_x) * $pitch_x}]
+    set south [expr {([$core yMin] + $stack_bottom) / 2.0}]
+    set north [expr {($stack_top + [$core yMax]) / 2.0}]
+    set pitch_y [expr {($north - $south) / ($island_rows - 1)}]
+  }
+  pitch {
+    lassign [dict get $layout::spare_grid first] first_x south
+    lassign [dict get $layout::spare_grid pitch] pitch_x pitch_y
+    set first_x [expr {double([dbu $first_x])}]
+    set south [expr {double([dbu $south])}]
+    set pitch_x [expr {double([dbu $pitch_x])}]
+    set pitch_y [expr {double([dbu $pitch_y])}]
+  }
+  default {
+    error "unknown spare grid rule $grid_rule"
+  }
+}
 
 # Islands keep 3 um beyond the macros, off the whole height of the channel,
 # whose mouths carry the bank wiring out of it, and off the monitor keep-out.

@@ -8,16 +8,16 @@ import sys
 from collections import defaultdict
 from pathlib import Path
 
+from layout_file import pairs, read_layout, words
+
 # TARGETS
 UTILIZATION = 0.52
 # The core height is rounded to an even number of rows (0.54 um of about
 # 100 um), which moves utilization by at most 0.3 points.
 UTILIZATION_TOLERANCE = 0.005
-ASPECT = 1.5
 ASPECT_TOLERANCE = 0.01
-KEEPOUT = 25.0
-CHANNEL = 18.0
 CHANNEL_TOLERANCE = 1.0
+OUTLINE_TOLERANCE = 0.001
 CORE_CHAINS = 9
 REGISTER_CHAINS = 2
 CHAIN_BALANCE = 0.10
@@ -30,11 +30,23 @@ TOP_LAYER = "M7"
 ABOVE_TOP = ("V7", "M8", "V8", "M9", "V9", "Pad")
 SRAM = "fakeram7_128x64"
 
-SIDES = [
-    (r"fill_", "west"),
-    (r"(issue_|stall_|redirect_|credit_)", "east"),
-    (r"(axi_|scan_|test_mode$|core_clk$|reg_clk$|core_rst_n$|reg_rst_n$)", "south"),
-]
+# The outline, keep-out, channel and pin edges come from the layout file
+LAYOUT = {}
+
+
+def load_layout(path):
+    values = read_layout(path)
+    width, height = (float(value) for value in words(values["die"]))
+    LAYOUT["die"] = (width, height)
+    LAYOUT["keepout"] = float(values["keepout"])
+    LAYOUT["channel"] = float(values["channel"])
+    LAYOUT["sides"] = [(prefix, edge) for edge, prefixes in pairs(values["pin_edges"]) for prefix in words(prefixes)]
+    layers = defaultdict(set)
+    for group in words(values["pins"]):
+        edge, group_layers = words(group)[:2]
+        layers[edge] |= set(words(group_layers))
+    LAYOUT["layers"] = dict(layers)
+
 
 results = []
 
@@ -214,14 +226,18 @@ def check_utilization(design, report_text):
     record("core", ok, f"report core {core}, rows span {[round(v, 3) for v in row_box]}")
 
     x1, y1, x2, y2 = design["die"]
-    aspect = (x2 - x1) / (y2 - y1)
-    record("aspect", abs(aspect - ASPECT) <= ASPECT_TOLERANCE * ASPECT,
-           f"die {x2 - x1:.3f} x {y2 - y1:.3f} um, {aspect:.3f}:1")
+    width, height = LAYOUT["die"]
+    ok = abs(x2 - x1 - width) <= OUTLINE_TOLERANCE and abs(y2 - y1 - height) <= OUTLINE_TOLERANCE
+    record("outline", ok, f"die {x2 - x1:.3f} x {y2 - y1:.3f} um, layout file {width:.3f} x {height:.3f} um")
+    # 1.5:1 or 1:1.5, the long side one and a half times the short one
+    ratio = max(x2 - x1, y2 - y1) / min(x2 - x1, y2 - y1)
+    record("aspect", abs(ratio - 1.5) <= ASPECT_TOLERANCE * 1.5,
+           f"die {x2 - x1:.3f} x {y2 - y1:.3f} um, {(x2 - x1) / (y2 - y1):.3f}:1")
 
 
 def check_keepout(design, sizes):
     x1, y1, x2, y2 = design["die"]
-    keepout = (x2 - KEEPOUT, y2 - KEEPOUT, x2, y2)
+    keepout = (x2 - LAYOUT["keepout"], y2 - LAYOUT["keepout"], x2, y2)
     inside = [name for name, component in design["components"].items()
               if (box := footprint(component, sizes)) and overlaps(box, keepout)]
     record("keepout cells", not inside, f"{len(inside)} cells in {keepout}" + (f", first {inside[0]}" if inside else ""))
@@ -245,28 +261,31 @@ def pin_side(location, die):
 
 def check_pins(design):
     die = design["die"]
+    keepout = LAYOUT["keepout"]
     wrong, near_corner, unplaced, unknown = [], [], [], []
-    east_layers = defaultdict(int)
+    edge_layers = defaultdict(lambda: defaultdict(int))
     for name, (layer, location) in sorted(design["pins"].items()):
         if location is None:
             unplaced.append(name)
             continue
         side = pin_side(location, die)
-        wanted = next((want for pattern, want in SIDES if re.match(pattern, name)), None)
+        wanted = next((want for prefix, want in LAYOUT["sides"] if name.startswith(prefix)), None)
         if wanted is None:
             unknown.append(name)
         elif side != wanted:
             wrong.append(f"{name} on {side}")
-        if (side == "east" and location[1] > die[3] - KEEPOUT) or (side == "north" and location[0] > die[2] - KEEPOUT):
+        if (side == "east" and location[1] > die[3] - keepout) or (side == "north" and location[0] > die[2] - keepout):
             near_corner.append(name)
-        if side == "east":
-            east_layers[layer] += 1
+        edge_layers[side][layer] += 1
     record("pins placed", not unplaced and not unknown,
            f"{len(design['pins'])} signal pins, {len(unplaced)} unplaced, {len(unknown)} without a side")
     record("pin sides", not wrong, f"{len(wrong)} on the wrong side" + (f", first {wrong[0]}" if wrong else ""))
-    record("pin corner", not near_corner, f"{len(near_corner)} within {KEEPOUT} um of the north-east corner")
-    layers_ok = set(east_layers) == {"M4", "M6"}
-    record("east pin layers", layers_ok, ", ".join(f"{layer} {count}" for layer, count in sorted(east_layers.items())))
+    record("pin corner", not near_corner, f"{len(near_corner)} within {keepout} um of the north-east corner")
+    for edge in sorted(set(edge_layers) | set(LAYOUT["layers"])):
+        used = edge_layers.get(edge, {})
+        ok = set(used) == LAYOUT["layers"].get(edge, set())
+        record(f"{edge} pin layers", ok, ", ".join(f"{layer} {count}" for layer, count in sorted(used.items()))
+               + f"; layout file {' '.join(sorted(LAYOUT['layers'].get(edge, set())))}")
 
 
 def check_macros(design):
@@ -294,7 +313,7 @@ def check_macros(design):
             problems.append(f"bank {bank.group(1)} at ({x}, {y}) is off the M4 track or site grid")
     if len(set(columns["west"])) == 1 and len(set(columns["east"])) == 1:
         channel = columns["east"][0] - columns["west"][0] - 16.72
-        if abs(channel - CHANNEL) > CHANNEL_TOLERANCE:
+        if abs(channel - LAYOUT["channel"]) > CHANNEL_TOLERANCE:
             problems.append(f"channel {channel:.2f} um")
     else:
         problems.append("columns are not aligned")
@@ -516,7 +535,7 @@ def check_spares(design, sizes, pins, used=None):
     macros = [footprint(component, sizes) for component in components.values() if component[0] == SRAM]
     macros = [box for box in macros if box]
     x1, y1, x2, y2 = design["die"]
-    keepout = (x2 - KEEPOUT, y2 - KEEPOUT, x2, y2)
+    keepout = (x2 - LAYOUT["keepout"], y2 - LAYOUT["keepout"], x2, y2)
     zones = [(box[0] - SPARE_CLEARANCE, box[1] - SPARE_CLEARANCE, box[2] + SPARE_CLEARANCE, box[3] + SPARE_CLEARANCE)
              for box in macros + [keepout]]
     if macros:
@@ -562,6 +581,8 @@ def main():
     parser.add_argument("--def", dest="def_file", default=f"{results_dir}/3_place.def")
     parser.add_argument("--reports", default=f"{results_dir}/reports")
     parser.add_argument("--platform", default=platform_dir)
+    parser.add_argument("--layout", default=os.environ.get("LAYOUT_FILE", "flow/layouts/decode_cluster.tcl"),
+                        help="layout file with the outline, keep-out, channel and pin edges")
     parser.add_argument("--setup", default=str(Path(__file__).resolve().parent.parent / "flow" / "setup.tcl"))
     parser.add_argument("--spares-used", help="list of the spares that an ECO takes, one 'instance<TAB>fix' a line; "
                         "without it every spare must be unused")
@@ -577,7 +598,10 @@ def main():
         report_text = read(Path(args.reports) / "floorplan.rpt")
         setup_text = read(args.setup)
         used = read_spares_used(args.spares_used) if args.spares_used else None
-    except Missing as error:
+        if not Path(args.layout).is_file():
+            raise Missing(f"{args.layout} not found")
+        load_layout(args.layout)
+    except (Missing, KeyError, ValueError) as error:
         record("inputs", False, str(error))
         return 1
 

@@ -77,6 +77,35 @@ sed -e '/gen_bank\\\[0\\\]\.u_bank\.u_ram\.u_sram /s/) FN ;/) N ;/' \
 expect_failure macro_orientation "FAIL macros" $check --def "$work/bad/3_place.def" --reports "$work/bad/reports"
 expect_failure keepout_cell "FAIL keepout cells" $check --def "$work/bad/3_place.def" --reports "$work/bad/reports"
 
+# PIN ON THE WRONG EDGE
+# The first fill pin moves to the middle of the south edge, where no fill
+# pin belongs in either layout.
+mkdir -p "$work/pin/reports"
+cp "$floorplan" "$work/pin/reports/"
+python3 - "$layout" "$work/pin/3_place.def" > "$work/pin.log" 2>&1 <<'PYTHON'
+import re
+import sys
+
+text = open(sys.argv[1]).read()
+die_x = int(re.search(r"^DIEAREA \( 0 0 \) \( (\d+) \d+ \)", text, re.M).group(1))
+start = text.index("\nPINS ")
+end = text.index("\nEND PINS", start)
+pin = re.search(r"^\s*- (fill_\S+) .*?\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+) ;", text[start:end], re.M | re.S)
+if not pin:
+    sys.exit("no placed fill pin")
+moved = re.sub(r"\( -?\d+ -?\d+ \) \S+ ;$", f"( {die_x // 2} 0 ) N ;", pin.group(0))
+text = text[:start] + text[start:end].replace(pin.group(0), moved, 1) + text[end:]
+open(sys.argv[2], "w").write(text)
+print(f"moved {pin.group(1)} from ({pin.group(2)}, {pin.group(3)}) to ({die_x // 2}, 0)")
+PYTHON
+if [ ! -s "$work/pin/3_place.def" ]; then
+    echo "FAIL pin_edge: $(cat "$work/pin.log")"
+    failed=$((failed + 1))
+else
+    cat "$work/pin.log"
+    expect_failure pin_edge "FAIL pin sides: 1 on the wrong side" $check --def "$work/pin/3_place.def" --reports "$work/pin/reports"
+fi
+
 # FLOP OFF ITS CHAIN
 # One functional flop is bypassed, its chain neighbours joined around it,
 # while the spare flops stay in the layout. The check must count exactly one
