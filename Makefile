@@ -130,7 +130,8 @@ place: floorplan
 # PLACEMENT REVIEW
 # A floorplan is judged on its placement: the global route's overflow and
 # congestion map, a picture, and the place stage's timing at SS under the
-# 1.0 GHz constraints (reports/place.rpt).
+# 1.0 GHz constraints (reports/place.rpt). The small copies of the pictures
+# go to the run records.
 REVIEW_DIR = $(LAYOUT_BUILD)/review
 
 review: place
@@ -138,6 +139,8 @@ review: place
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) REVIEW_DEF=$(FLOW_DIR)/3_place.def REVIEW_OUT=$(REVIEW_DIR) \
 	    openroad -gui -exit -no_splash -threads $(PNR_THREADS) flow/review.tcl > $(LOG_DIR)/3_review.log 2>&1 || \
 	    { tail -n 20 $(LOG_DIR)/3_review.log; exit 1; }
+	convert $(REVIEW_DIR)/placement.png -resize 400x -colors 16 $(REVIEW_DIR)/placement_small.png
+	convert $(REVIEW_DIR)/congestion.png -resize 400x -colors 64 $(REVIEW_DIR)/congestion_small.png
 	@grep -A 12 "Final congestion report" $(LOG_DIR)/3_review.log
 	@sed -n '1,5p' $(FLOW_DIR)/reports/place.rpt
 

@@ -32,9 +32,9 @@ gui::set_display_controls "Misc/Instances/Pins" visible true
 gui::set_display_controls "Misc/Instances/Blockages" visible true
 gui::set_display_controls "Shape Types/Routing/*" visible false
 gui::set_display_controls "Misc/Scale bar" visible true
-save_image -area $area -width 900 $out/placement.png
+save_image -area $area -width 500 $out/placement.png
 
 # The heat map is filled when it is first dumped
 gui::dump_heatmap Routing $out/congestion.csv
 gui::set_display_controls "Heat Maps/Routing Congestion" visible true
-save_image -area $area -width 900 $out/congestion.png
+save_image -area $area -width 500 $out/congestion.png
