@@ -599,3 +599,4 @@ timing-classes:
 
 clean:
 	rm -rf $(SYNTH_DIR) $(PLATFORM_DIR) $(FLOW_DIR) $(LOG_DIR) $(EQUIV_DIR) build/signoff_*
+include tools/equiv_chain.mk
