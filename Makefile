@@ -521,9 +521,9 @@ check-handoff-cases:
 # CI
 # Every step runs, so that one failure does not hide the others. A step
 # named portrait-TARGET runs TARGET on the derivative's layout.
-CI_STEPS = bench bench-1g regress-ci lockstep-ci enable-monitor synth equiv-release-cases platform floorplan place equiv \
-    early check-floorplan check-flow reset-known scan-shift check-own-cases portrait-place portrait-check-floorplan \
-    portrait-early
+CI_STEPS = bench bench-1g regress-ci lockstep-ci enable-monitor synth equiv-release-cases equiv-paired-cases \
+    platform floorplan place equiv early check-floorplan check-flow reset-known scan-shift check-own-cases \
+    portrait-place portrait-check-floorplan portrait-early
 
 portrait-%:
 	$(MAKE) --no-print-directory $* LAYOUT=decode_cluster_portrait
@@ -565,7 +565,7 @@ SIGNOFF_STEPS_decode_cluster_portrait = views compare-views-2.1 check-floorplan 
     power cell-report scan-shift-final signoff-run-1g signoff-run timing-excerpts-1g timing-excerpts power-groups-1g \
     power-groups handoff check-handoff-cases
 SIGNOFF_STEPS = $(SIGNOFF_STEPS_$(LAYOUT))
-SHARED_STEPS = reset-known equiv-release-cases enable-monitor
+SHARED_STEPS = reset-known equiv-release-cases equiv-paired-cases enable-monitor
 
 # run_steps: list of targets
 run_steps = passed=0; failed=0; failures=""; \
