@@ -818,3 +818,93 @@ SRAM clock gates. An SRAM's Liberty view charges its clock on every edge
 whatever the chip enable, so a gate there would show about 1.2 mW a bank in
 this view and less in silicon. The SRAM clock has no room for a gate's delay
 either way, so none was tried in this release.
+
+Release 2.2: the portrait derivative
+------------------------------------
+
+A derivative part of the SmartNIC places each cluster in a portrait slot,
+with the instruction memory fabric to the north and the execution cluster
+to the south. Release 2.2 lays release 2.1's netlist out again as its own
+level, ``decode_cluster_portrait``, signed off at 900 MHz and 1.0 GHz
+(``signoff/decode_cluster_portrait.toml`` and ``_1g.toml``). The RTL, bench,
+memories, clocks, modes and interface budgets are release 2.1's, and
+release 2.1's layout stays as it is. Both layouts are built by the same
+scripts, each from its own layout file (``flow/layouts``), which gives the
+outline, bank places, pin groups, strap offsets and spare grid.
+
+Outline. The released outline turned and rounded to the row grid is
+1,950 sites by 585 rows, 105.300 x 157.950 um (16,632.1 um2, 1:1.5). With
+the same 1.08 um margin the core is 103.14 x 155.79 um, and release 2.1's
+netlist fills 51.95% of it at the start.
+
+Data flow. Lines enter at the north, are written into the banks, read
+across the crossbar into the four decode slots and leave as issue at the
+south, where the return bus comes in. The regions follow it:
+
+- North band, 12.9 um: fill staging and the request arbiter, under the fill
+  pins, west of the monitor keep-out.
+- Bank array: two columns of four banks, as in the released layout, facing
+  an 18 um channel that now runs north to south with the data. The macros
+  cannot turn, because their pins lie on M4 along their west edge, so the
+  west column is mirrored. Line writes enter the channel at its north end
+  and the first crossbar level leaves at its south end, above the decode
+  slots. The array is centred east to west, which leaves 25.9 um of logic on
+  either side, and its foot stands on a multiple of 2.16 um (56.16 um), so
+  every M4 pin is on a track. Pair 0 is at the north.
+- Side strips, 25.9 x 87.8 um each: the thread table, which holds half the
+  cells, with thread select against the channel's south end.
+- South band, 55.1 um: decode slots under the channel's mouth, the issue
+  merge along the south edge, the return registers at its west end and the
+  register block in the south-west, next to the AXI4-Lite pins.
+- North-east corner: the 25 x 25 um monitor keep-out, as released. Its rows
+  are cut back before the taps go in; the east column ends 1.9 um west of
+  it, where each row piece is held by its endcaps.
+
+.. image:: images/portrait_placement.png
+   :width: 300
+   :alt: Placement of the derivative: the bank array in the upper middle, the keep-out at the north-east corner
+
+Pins. The south edge carries the 476 issue and return pins on 103.3 um, a
+pin every 0.22 um. M5 alone would give a pin every 4.5 tracks, so they
+alternate between M5 (a pin every 9 tracks) and M3 (every 12), and M7 is
+left to the straps. The return bus takes the west end, nearest the thread
+table and select, then lanes 0 to 3. The north edge carries the 198 fill
+pins on M5 between 1 um and 26 um short of the corner (0.40 um a pin), the
+request channel west and the line data nearest the channel. The west edge
+carries the 134 AXI4-Lite, clock, reset and scan pins on M4: the AXI4-Lite
+port from 10% to 45% of its height, the clocks and resets at the middle and
+the test pins from 55% to 85%.
+
+Grid. M7 straps keep the chip grid's 6.144 um pitch with the released rule,
+centred on the first track past the core edge (offset 0.024 um), and stay
+the supply pins. M6 and M5 are as released. The straps take 14.6% of the M6
+tracks and 14.5% of the M7 tracks, counting the wide-metal spacing.
+
+Spares. The released rule puts grid columns on the bank columns, which
+here would give about 20 islands, since the array and the channel take the
+middle of the outline. A 15 x 18 um grid from (7.5, 9) um gives 36 islands
+clear of the banks, the channel over the whole height and the keep-out, the
+released count for the same area, 11 of them with the thread table row,
+534 cells in all.
+
+Scan. Each clock domain is cut into vertical slices, one a chain, and each
+slice walked in 5 um bands from south to north, as released: 9 chains of
+640 or 641 flops on ``core_clk`` and 2 of 624 on ``reg_clk``. The built tree
+orders them again.
+
+Port contract. The derivative's views are its own contract: its ports are
+held to the specification's budgets at its own clock insertion. Release
+1.1's per-edge port arcs, the 15 ps bound of the port registers' arrivals
+on release 1.1's views and the 18 ps bound of the delayed branches belong
+to the released layout and are dropped here, with the view margins that go
+with the arcs. Branches that launch paths across the clocks are still
+delayed where that lowers their hold deficit. The hold margin (8 ps) and
+setup margin (45 ps) stay. The views are compared with release 2.1's as a
+list (``make compare-views-2.1``), with no bar.
+
+Judging. A floorplan is judged at placement (``make review``): the global
+route's overflow and congestion map, a picture, and the place stage's worst
+slack and total negative slack at SS under the 1.0 GHz constraints, from the
+flow's own timer. The early sign-off judges constraints and taps only.
+Detailed routing starts with no overflow and placed timing within about 5%
+of the period.
