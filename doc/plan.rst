@@ -847,18 +847,23 @@ south, where the return bus comes in. The regions follow it:
   an 18 um channel that now runs north to south with the data. The macros
   cannot turn, because their pins lie on M4 along their west edge, so the
   west column is mirrored. Line writes enter the channel at its north end
-  and the first crossbar level leaves at its south end, above the decode
-  slots. The array is centred east to west, which leaves 25.9 um of logic on
+  and read data leaves at its south end. The array is centred east to west, which leaves 25.9 um of logic on
   either side, and its foot stands on a multiple of 2.16 um (56.16 um), so
   every M4 pin is on a track. Pair 0 is at the north.
-- Side strips, 25.9 x 87.8 um each: the thread table, which holds half the
-  cells, with thread select against the channel's south end.
-- South band, 55.1 um: decode slots under the channel's mouth, the issue
-  merge along the south edge, the return registers at its west end and the
-  register block in the south-west, next to the AXI4-Lite pins.
+- Side strips, 25.9 x 87.8 um each, and the channel: the thread table,
+  which holds half the cells, and the decode slots.
+- South band, 55.1 um: thread select under the channel's south end, the
+  issue merge along the south edge, the return registers at its west end
+  and the register block in the south-west, next to the AXI4-Lite pins.
 - North-east corner: the 25 x 25 um monitor keep-out, as released. Its rows
-  are cut back before the taps go in; the east column ends 1.9 um west of
+  are cut back before the taps go in. The east column ends 1.9 um west of
   it, where each row piece is held by its endcaps.
+
+No region is fenced. In the first placement (run 31) the thread table took
+the west strip and the channel, the decode slots the east strip and the
+south-east, thread select the middle of the south band, the fill port the
+north band and the channel's north end, and the register block, return
+registers and issue merge the places above.
 
 .. image:: images/portrait_placement.png
    :width: 300
