@@ -124,7 +124,42 @@ Hand-off
   +7.59 ps.
 - Minimum periods: core_clk 948.7 ps (SS), 706.2 ps (TT), 572.5 ps (FF);
   reg_clk 1,083.0 ps (SS), 774.3 ps (TT), 601.3 ps (FF).
-- Views against release 2.0's: the list of moved arcs is in the release
-  log's ``compare-views-2.0`` step; the views are committed in ``views/``.
+- Views against release 2.0's: arcs that moved by more than 1% and
+  0.5 ps, counted by ``make compare-views-2.0`` on the same layout rebuilt
+  (run 31), since the release log is not kept:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - corner
+       - input hold
+       - input setup
+       - output delay
+       - clock tree paths
+       - pulse width
+       - minimum period
+     * - SS
+       - 307
+       - 308
+       - 809
+       - 2
+       - 2
+       - 1
+     * - TT
+       - 297
+       - 309
+       - 778
+       - 4
+       - 2
+       - 1
+     * - FF
+       - 304
+       - 305
+       - 737
+       - 3
+       - 2
+       - 2
+
+  The views are committed in ``views/``.
 - Reset simulation of the final netlist from unknown state: RESET KNOWN
   PASS. Scan shift through every chain of the final netlist: PASS.

@@ -296,6 +296,18 @@ Runs
      - 0
      - 0 router, 0 counted at sign-off
      - 6,690 (spares included)
+   * - `31 <31_release_2_1_records.rst>`_
+     - 050414b
+     - release 2.1 rebuilt on a fresh machine and signed off at both grades:
+       the released figures to the last digit, the lock item failing on the
+       derivative's limits; placed cells, IR drop, SLVT and strap shares,
+       arcs moved against release 2.0's views
+     - +54.4 (1.0 GHz), +105.4 (900 MHz)
+     - 0
+     - +7.6 (FF)
+     - 0
+     - 0 router, 0 counted at sign-off
+     - 6,690 (spares included)
 
 Slack is setup at SS in ``func``, with ideal clocks before the clock tree
 (runs 01 to 03), extracted in the flow after routing (run 04) and from the
