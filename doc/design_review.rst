@@ -7,7 +7,8 @@ the plan and reported only faults that it could show. A second reading of the
 plan added six cases (S1 to S6), the plan of release 1.2 five more (P1
 to P5), the ECO plan of release 1.3 five more (E1 to E5) and the plan of
 release 2.0, the 1.0 GHz grade, five more (F1 to F5), and the plan of
-release 2.1, the power recovery by clock gating, five more (G1 to G5). The
+release 2.1, the power recovery by clock gating, five more (G1 to G5), and
+the plan of release 2.2, the portrait derivative, four more (H1 to H4). The
 table keeps each
 finding, its fix and the test or run that covers it. Bench runs are named by
 their ``+test`` plusarg. The ECO files that E1 to E5 name are those of
@@ -390,4 +391,51 @@ release 1.3 (commit 96c5905).
        attempt sets its gates beside those counts.
      - the candidate enables of run 26, the gates' open shares from the
        gate-level activity in run 28
-
+   * - H1
+     - The 1.0 GHz grade of the derivative may be listed after three
+       attempts, but a listed miss gives SIGNOFF OPEN, which the release bars
+       refuse, and the views' period check holds every view to 1.000 ns, so
+       that path would end in two failures.
+     - high
+     - The fallback ends with the 900 MHz configuration at SIGNOFF PASS with
+       release bars and the 1.0 GHz one at SIGNOFF OPEN with its timing
+       items pending, the views' period check at 1.111 and 2.222 ns, and the
+       README and integration notes saying that the derivative is not signed
+       off at 1.0 GHz. It was not needed: the first routed attempt met
+       1.0 GHz.
+     - the derivative's release run on both configurations (run 34) and the
+       views' period check at 1.000 and 2.000 ns (``make views``)
+   * - H2
+     - The released flow holds every port to release 1.1's per-edge arcs and
+       bounds the port registers' and delayed branches' arrivals by release
+       1.1's views, and compare-views against release 1.1 fails on any new
+       outline, so the derivative would fail its own steps by construction.
+     - high
+     - The derivative has its own contract: no reference port arcs
+       (``PORT_ARCS = none``), so the arc margins, the 15 ps insertion bound
+       and the 18 ps delayed-branch bound are dropped; the hold and setup
+       margins stay. Its views are compared with release 2.1's as a list
+       (``make compare-views-2.1``).
+     - the derivative's hold buffers by class and stage (``make
+       cell-report``, 1,090 against the cap of 1,825), its views'
+       comparison with release 2.1's and its integration notes (run 33)
+   * - H3
+     - Placed timing was to come from the early sign-off, which judges
+       constraints and taps with ideal clocks and gives no slack.
+     - medium
+     - Placed timing comes from the flow's own timer at SS under the 1.0 GHz
+       constraints (``reports/place.rpt``), with the global route and
+       congestion map of ``make review``. The early sign-off stays for
+       constraints and taps, in CI.
+     - the floorplan attempt's record with picture, congestion map and
+       placed worst and total negative slack (run 32)
+   * - H4
+     - Once the lock holds the derivative's limits, a checkout of release
+       2.1 fails its lock item, so CI time cannot be measured on it.
+     - medium
+     - CI time is measured on release 2.2's commit beside the last figure
+       (10 minutes 32 seconds on c472ddc), aiming at 20 minutes and at most
+       25, and the README says that release 2.1's checkout fails today's
+       lock item.
+     - run 31 (the lock item failing on 050414b), release 2.2's CI run and
+       the README's building section

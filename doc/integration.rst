@@ -12,6 +12,120 @@ give what the chip must provide around the block. The ports and their
 behaviour are specified in the Decode cluster interface note, and the
 floorplan, clocking and power grid in the Brassica-DEC decode cluster plan.
 
+Release 2.2: the portrait derivative
+------------------------------------
+
+The derivative part places each cluster in a portrait slot, with the
+instruction memory fabric to the north and the execution cluster to the
+south. Its block is ``decode_cluster_portrait``: release 2.1's netlist laid
+out again in 105.300 x 157.950 um, on M1 to M7 with nothing above M7, and
+signed off at 1.0 GHz and 900 MHz. The cell in its netlist, views and GDS is
+still ``decode_cluster``, since the RTL is release 2.1's byte for byte; a
+chip takes one of the two layouts. Clocks, resets, modes, port budgets and
+the behaviour of every port are those of the released block, and the
+sections below hold for it except where this one says otherwise.
+
+Pins by edge. Every pin is 25 um or more from the north-east corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - layers
+     - span
+   * - north
+     - ``fill_req_*`` west, then ``fill_*`` with the line data east (198)
+     - M5
+     - x from 1.0 to 79.3 um
+   * - south
+     - ``stall_mask``, ``redirect_*``, ``credit_return`` at the west end,
+       then ``issue_valid`` and ``issue_op`` lane 0 to lane 3, each lane's
+       valid first and its operation bits from the top (476)
+     - M5 and M3, alternating
+     - x from 1.0 to 104.3 um
+   * - west
+     - AXI4-Lite (106), then the clocks and resets, then ``scan_en``,
+       ``test_mode`` and each chain's input and output side by side (28)
+     - M4
+     - y from 15.8 to 71.1, 74.2 to 83.7 and 86.9 to 134.3 um
+
+Straps. The M7 straps run north to south at the chip grid's 6.144 um pitch,
+the first centred 0.024 um past the core edge (x = 1.104 um), and are the
+supply pins, as in the released block. The monitor keep-out at the
+north-east corner, 25 x 25 um, holds no cells and no routing on M1 to M3,
+and is open on those layers in the abstract.
+
+Views. ``views/portrait/`` holds the abstract and the Liberty views at SS,
+TT and FF, and ``make views LAYOUT=decode_cluster_portrait`` writes them
+with the netlists, SDC, SPEF and spare list into ``build/portrait/handoff``.
+They are the derivative's own contract, written from its own layout, and
+are not held to release 1.1's or release 2.1's arcs. The minimum periods
+are 920.0 ps (SS), 676.3 ps (TT) and 556.9 ps (FF) on core_clk and
+1,027.9 ps (SS) on reg_clk. ``make compare-views-2.1`` lists every arc that
+moved against release 2.1's views: at SS 307 input hold, 309 input setup
+and 927 output arcs, nearly all of them, since every port moved.
+
+Insertion delays of the port registers, late at SS and TT and early at
+FF, in ps, against release 2.1's (run 33):
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - earliest
+     - latest
+     - release 2.1 earliest
+     - release 2.1 latest
+   * - core_clk
+     - SS
+     - 157.50
+     - 260.35
+     - 164.29
+     - 263.78
+   * - core_clk
+     - TT
+     - 117.36
+     - 202.43
+     - 120.26
+     - 201.87
+   * - core_clk
+     - FF
+     - 93.97
+     - 168.32
+     - 94.88
+     - 164.68
+   * - reg_clk
+     - SS
+     - 211.15
+     - 335.27
+     - 193.43
+     - 293.39
+   * - reg_clk
+     - TT
+     - 157.60
+     - 252.37
+     - 142.98
+     - 224.50
+   * - reg_clk
+     - FF
+     - 127.47
+     - 204.58
+     - 114.65
+     - 183.50
+
+reg_clk comes 13 to 42 ps later than in release 2.1, because its pin is at
+the middle of the west edge and its register block in the south-west; the
+chip balances its tree against these figures.
+
+Spares. 36 islands of the released mix, 534 cells, on a 15 x 18 um grid
+clear of the banks, the channel and the keep-out, listed in
+``decode_cluster_spares.txt`` of the hand-off.
+
+Power at 1.0 GHz on the workload: 13.245 mW outside the SRAMs and
+64.183 mW with them (release 2.1: 13.104 and 63.949 mW).
+
 Release 2.1
 -----------
 
