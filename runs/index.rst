@@ -308,6 +308,26 @@ Runs
      - 0
      - 0 router, 0 counted at sign-off
      - 6,690 (spares included)
+   * - `32 <32_portrait_floorplan.rst>`_
+     - 2144718
+     - the derivative's floorplan at placement: picture, congestion map,
+       placed timing at SS under the 1.0 GHz constraints
+     - -45.6 (placed, flow)
+     - 0
+     - -
+     - -
+     - -
+     - -
+   * - `33 <33_portrait_route.rst>`_
+     - 985e688
+     - the derivative routed, its views, ``--record`` on both derivative
+       configurations, PASS on both
+     - +90.3 (1.0 GHz), +141.3 (900 MHz)
+     - 0
+     - +8.1 (FF)
+     - 0
+     - 0 router, 0 counted at sign-off
+     - 6,685 (spares included)
 
 Slack is setup at SS in ``func``, with ideal clocks before the clock tree
 (runs 01 to 03), extracted in the flow after routing (run 04) and from the

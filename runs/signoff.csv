@@ -31,3 +31,35 @@ decode_cluster_1g,setup_slack_ns,0.054438
 decode_cluster_1g,synth_cells,38837
 decode_cluster_1g,timed_endpoints,30538
 decode_cluster_1g,wire_length_um,453980
+decode_cluster_portrait,bench_ops_per_cycle,3.92
+decode_cluster_portrait,bench_redirect_cycles,7
+decode_cluster_portrait,cell_area_um2,6684.87
+decode_cluster_portrait,core_area_um2,16068.2
+decode_cluster_portrait,die_area_um2,16632.1
+decode_cluster_portrait,excepted_endpoints,5262
+decode_cluster_portrait,exceptions,6
+decode_cluster_portrait,hold_slack_ns,0.008052
+decode_cluster_portrait,max_delays_ns,5.555
+decode_cluster_portrait,period_ns,1.111
+decode_cluster_portrait,power_mw,60.6574
+decode_cluster_portrait,power_outside_srams_mw,11.9263
+decode_cluster_portrait,setup_slack_ns,0.141336
+decode_cluster_portrait,synth_cells,38837
+decode_cluster_portrait,timed_endpoints,30538
+decode_cluster_portrait,wire_length_um,484870
+decode_cluster_portrait_1g,bench_ops_per_cycle,3.92
+decode_cluster_portrait_1g,bench_redirect_cycles,7
+decode_cluster_portrait_1g,cell_area_um2,6684.87
+decode_cluster_portrait_1g,core_area_um2,16068.2
+decode_cluster_portrait_1g,die_area_um2,16632.1
+decode_cluster_portrait_1g,excepted_endpoints,5262
+decode_cluster_portrait_1g,exceptions,6
+decode_cluster_portrait_1g,hold_slack_ns,0.008052
+decode_cluster_portrait_1g,max_delays_ns,5.5
+decode_cluster_portrait_1g,period_ns,1
+decode_cluster_portrait_1g,power_mw,64.1826
+decode_cluster_portrait_1g,power_outside_srams_mw,13.2452
+decode_cluster_portrait_1g,setup_slack_ns,0.090336
+decode_cluster_portrait_1g,synth_cells,38837
+decode_cluster_portrait_1g,timed_endpoints,30538
+decode_cluster_portrait_1g,wire_length_um,484870
