@@ -29,9 +29,80 @@ it. The releases and their commits are:
    * - 2.1
      - 40828ee
      - 30 (power recovery by clock gating)
+   * - 2.2
+     - 62b4c1b
+     - 34 (the portrait derivative beside release 2.1)
 
 ``runs/index.rst`` lists every run with its commit. The sections below keep
 the comparisons that the README carried at each release, newest first.
+
+Release 2.2: the portrait derivative beside release 2.1
+-------------------------------------------------------
+
+Release 2.2 is commit 62b4c1b with the records that follow it. It adds a
+second layout of release 2.1's netlist, the portrait derivative
+``decode_cluster_portrait`` (105.300 x 157.950 um, fill port north, issue
+and return south, AXI4-Lite, clocks and scan west), and leaves release
+2.1's layout as it was: the changed scripts rebuild it byte for byte at
+every stage. The derivative has its own hand-off contract, so its views are
+compared with release 2.1's as a list.
+
+The records of release 2.2 are:
+
+- ``runs/31_release_2_1_records.rst``, release 2.1 rebuilt on a fresh
+  machine, the figures that no earlier record gave and the arcs moved
+  against release 2.0's views
+- ``runs/32_portrait_floorplan.rst``, the derivative's floorplan at
+  placement
+- ``runs/33_portrait_route.rst``, the derivative routed and its
+  ``--record`` runs
+- ``runs/34_release_2_2.rst``, the release run of both layouts
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 2.1, 900 MHz
+     - portrait, 900 MHz
+     - 2.1, 1.0 GHz
+     - portrait, 1.0 GHz
+   * - setup at SS, ps
+     - +105.4
+     - +141.3
+     - +54.4
+     - +90.3
+   * - hold at FF, ps
+     - +7.6
+     - +8.1
+     - +7.6
+     - +8.1
+   * - power outside the SRAMs, mW
+     - 11.794
+     - 11.926
+     - 13.104
+     - 13.245
+   * - cell area, um2
+     - 6,690.4
+     - 6,684.9
+     - 6,690.4
+     - 6,684.9
+   * - hold buffers
+     - 1,773
+     - 1,090
+     - 1,773
+     - 1,090
+   * - views' minimum period at SS, core_clk, ps
+     - 948.7
+     - 920.0
+     - 948.7
+     - 920.0
+
+The derivative's timing gains come with its outline: the thread table sits
+in the two side strips and the channel, within reach of the select and the
+slots, and its worst placed path was 33 ps better than the released
+layout's on the same scripts (run 32). It gives back 0.13 to 0.14 mW
+outside the SRAMs for 6.8% more wire and more SLVT cells. It needs 683
+fewer hold buffers, since it holds no port to release 1.1's views.
 
 Release 2.1 against release 2.0
 -------------------------------

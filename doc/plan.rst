@@ -859,7 +859,7 @@ south, where the return bus comes in. The regions follow it:
   are cut back before the taps go in. The east column ends 1.9 um west of
   it, where each row piece is held by its endcaps.
 
-No region is fenced. In the first placement (run 31) the thread table took
+No region is fenced. In the first placement (run 32) the thread table took
 the west strip and the channel, the decode slots the east strip and the
 south-east, thread select the middle of the south band, the fill port the
 north band and the channel's north end, and the register block, return
