@@ -159,6 +159,83 @@ final netlist, scan shift through all 11 chains of the final netlist, SLVT,
 strap and GDS layer checks PASS, and the views' minimum periods within the
 1.0 GHz clocks (920.0 ps core_clk, 1,027.9 ps reg_clk at SS).
 
+Scan
+----
+
+The built tree orders the chains again (``reports/scan_restitch.rpt``):
+chain lengths 624 to 641 flops, and scan shift passes through all 11 chains
+of the final netlist. Hops between the branches of different clock gates,
+per chain, beside release 2.1's (run 30's layout, rebuilt in run 31):
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - clock
+     - hops
+     - release 2.1
+     - derivative
+   * - 0
+     - core_clk
+     - 640
+     - 14
+     - 38
+   * - 1
+     - core_clk
+     - 640
+     - 45
+     - 56
+   * - 2
+     - core_clk
+     - 640
+     - 58
+     - 65
+   * - 3
+     - core_clk
+     - 640
+     - 67
+     - 85
+   * - 4
+     - core_clk
+     - 640
+     - 69
+     - 77
+   * - 5
+     - core_clk
+     - 640
+     - 75
+     - 58
+   * - 6
+     - core_clk
+     - 640
+     - 54
+     - 38
+   * - 7
+     - core_clk
+     - 640
+     - 34
+     - 23
+   * - 8
+     - core_clk
+     - 639
+     - 6
+     - 47
+   * - 9
+     - reg_clk
+     - 623
+     - 56
+     - 33
+   * - 10
+     - reg_clk
+     - 623
+     - 37
+     - 39
+   * - total
+     -
+     - 7,005
+     - 515
+     - 559
+
 Views against release 2.1's
 ---------------------------
 
