@@ -328,6 +328,16 @@ Runs
      - 0
      - 0 router, 0 counted at sign-off
      - 6,685 (spares included)
+   * - `34 <34_release_2_2.rst>`_
+     - 62b4c1b
+     - clean checkout, both layouts, full sign-off of all four
+       configurations with release bars, PASS on all four (release 2.2)
+     - portrait +90.3 (1.0 GHz), +141.3 (900 MHz); 2.1 as run 30
+     - 0
+     - +8.1 (FF), 2.1 +7.6
+     - 0
+     - 0 router, 0 counted at sign-off
+     - 6,685 portrait, 6,690 2.1
 
 Slack is setup at SS in ``func``, with ideal clocks before the clock tree
 (runs 01 to 03), extracted in the flow after routing (run 04) and from the
