@@ -9,6 +9,7 @@ module thread_select #(
 
     // thread table
     input  wire [THREADS-1:0]    eligible,
+    input  wire [THREADS-1:0]    next_buffered,
     input  wire [THREADS*31-1:0] thread_pc,
     input  wire [THREADS*3-1:0]  thread_path,
     input  wire [THREADS*16-1:0] thread_residue,
@@ -19,6 +20,9 @@ module thread_select #(
     input  wire                  redirect_valid,
     input  wire [4:0]            redirect_thread,
     input  wire [2:0]            credit_return,
+
+    // selections that the decode slots dropped without an operation
+    input  wire [3:0]            dropped,
 
     // fill writes
     input  wire [7:0]            claim,
@@ -36,6 +40,7 @@ module thread_select #(
     output wire [7:0]            slot_mode,
     output wire [63:0]           slot_residue,
     output wire [11:0]           slot_bank,
+    output wire [3:0]            slot_next,
 
     output wire [5:0]            credit_count
 );
@@ -87,6 +92,7 @@ module thread_select #(
     wire [247:0] bank_pc;
     wire [127:0] bank_residue;
     wire [15:0] bank_mode;
+    wire [7:0]  bank_next;
     wire [55:0] bank_next_address;
 
     genvar bank;
@@ -102,6 +108,7 @@ module thread_select #(
             wire [2:0]  local_path [0:3];
             wire [15:0] local_residue [0:3];
             wire [3:0]  local_residue_valid;
+            wire [3:0]  local_next;
 
             for (position = 0; position < 4; position = position + 1) begin : gen_position
                 if (bank + 8 * position < THREADS) begin : gen_present
@@ -110,12 +117,14 @@ module thread_select #(
                     assign local_path[position] = thread_path[3 * (bank + 8 * position) +: 3];
                     assign local_residue[position] = thread_residue[16 * (bank + 8 * position) +: 16];
                     assign local_residue_valid[position] = thread_residue_valid[bank + 8 * position];
+                    assign local_next[position] = next_buffered[bank + 8 * position];
                 end else begin : gen_absent
                     assign local_candidate[position] = 1'b0;
                     assign local_pc[position] = 31'd0;
                     assign local_path[position] = 3'd0;
                     assign local_residue[position] = 16'd0;
                     assign local_residue_valid[position] = 1'b0;
+                    assign local_next[position] = 1'b0;
                 end
             end
 
@@ -135,6 +144,7 @@ module thread_select #(
             wire [2:0]  pick_path = ({3{pick[0]}} & local_path[0]) | ({3{pick[1]}} & local_path[1]) | ({3{pick[2]}} & local_path[2]) | ({3{pick[3]}} & local_path[3]);
             wire [15:0] pick_residue = ({16{pick[0]}} & local_residue[0]) | ({16{pick[1]}} & local_residue[1]) | ({16{pick[2]}} & local_residue[2]) | ({16{pick[3]}} & local_residue[3]);
             wire        pick_residue_valid = |(pick & local_residue_valid);
+            wire        pick_next = |(pick & local_next);
             wire [1:0]  pick_mode = pick_residue_valid ? MODE_RESIDUE : ((pick_pc[1:0] == 2'b11) ? MODE_FIRST : MODE_WORD);
 
             // ADDRESS
@@ -154,13 +164,15 @@ module thread_select #(
             assign bank_pc[31*bank +: 31] = pick_pc;
             assign bank_residue[16*bank +: 16] = pick_residue;
             assign bank_mode[2*bank +: 2] = pick_mode;
+            assign bank_next[bank] = pick_next;
             assign bank_next_address[7*bank +: 7] = {pick_index, pick_pc[6:2] + 5'd1};
         end
     endgenerate
 
     // LIMIT
-    // Every selection reserves one credit. Credits returned in the input
-    // register can be spent in the same cycle.
+    // Every selection reserves one credit, and a dropped selection gives it
+    // back on the next edge. Credits returned in the input register can be
+    // spent in the same cycle.
     wire [5:0] credits_available = credits + {3'd0, credit_return};
     wire [2:0] credit_limit = (credits_available >= 6'd4) ? 3'd4 : credits_available[2:0];
     wire [2:0] held_slots = {2'd0, hold_slot[0]} + {2'd0, hold_slot[1]} + {2'd0, hold_slot[2]} + {2'd0, hold_slot[3]};
@@ -241,6 +253,8 @@ module thread_select #(
 
     assign grant = grant_vector;
 
+    wire [2:0] dropped_count = {2'd0, dropped[0]} + {2'd0, dropped[1]} + {2'd0, dropped[2]} + {2'd0, dropped[3]};
+
     // Selections are the smaller of the request count and the limit.
     wire [3:0] request_count = count_merge(count_merge(count_pair(bank_request[0], bank_request[1]), count_pair(bank_request[2], bank_request[3])),
                                            count_merge(count_pair(bank_request[4], bank_request[5]), count_pair(bank_request[6], bank_request[7])));
@@ -270,6 +284,7 @@ module thread_select #(
     reg [7:0]   next_mode;
     reg [63:0]  next_residue;
     reg [11:0]  next_bank;
+    reg [3:0]   next_buffered_slot;
     reg         assigned;
 
     always @* begin
@@ -280,6 +295,7 @@ module thread_select #(
         next_mode = 8'd0;
         next_residue = 64'd0;
         next_bank = 12'd0;
+        next_buffered_slot = 4'd0;
         for (slot_index = 0; slot_index < 4; slot_index = slot_index + 1) begin
             for (bank_index = 0; bank_index < 8; bank_index = bank_index + 1) begin
                 assigned = bank_request[bank_index] & (|(bank_rank[bank_index] & rank_slot[4*slot_index +: 4]));
@@ -290,6 +306,24 @@ module thread_select #(
                 next_mode[2*slot_index +: 2] = next_mode[2*slot_index +: 2] | ({2{assigned}} & bank_mode[2*bank_index +: 2]);
                 next_residue[16*slot_index +: 16] = next_residue[16*slot_index +: 16] | ({16{assigned}} & bank_residue[16*bank_index +: 16]);
                 next_bank[3*slot_index +: 3] = next_bank[3*slot_index +: 3] | ({3{assigned}} & bank_index[2:0]);
+                next_buffered_slot[slot_index] = next_buffered_slot[slot_index] | (assigned & bank_next[bank_index]);
+            end
+        end
+    end
+
+    // NEXT BANK POINTER
+    // The order starts after the last bank granted, the one whose rank is
+    // the selection count less one, so that every bank with a candidate is
+    // reached within eight selections, whatever their period.
+    wire [3:0] last_rank = {selection_count[3], selection_count[2] & ~selection_count[3],
+                            selection_count[1] & ~selection_count[2], selection_count[0] & ~selection_count[1]};
+    reg  [2:0] pointer_next;
+
+    always @* begin
+        pointer_next = 3'd0;
+        for (bank_index = 0; bank_index < 8; bank_index = bank_index + 1) begin
+            if (bank_request[bank_index] & (|(bank_rank[bank_index] & last_rank))) begin
+                pointer_next = pointer_next | (bank_index[2:0] + 3'd1);
             end
         end
     end
@@ -318,8 +352,10 @@ module thread_select #(
         end else begin
             selected_last <= selected_next;
             hold_bank <= first_bank;
-            bank_pointer <= bank_pointer + 3'd1;
-            credits <= credits_available - {3'd0, selections};
+            if (selection_count[0]) begin
+                bank_pointer <= pointer_next;
+            end
+            credits <= credits_available - {3'd0, selections} + {3'd0, dropped_count};
         end
     end
 
@@ -351,6 +387,7 @@ module thread_select #(
             reg [30:0] control_pc;
             reg [15:0] control_residue;
             reg [2:0]  control_bank;
+            reg        control_next;        // line of the next word buffered at selection
 
             always @(posedge slot_clock) begin
                 control_thread <= next_thread[5*slot +: 5];
@@ -358,6 +395,7 @@ module thread_select #(
                 control_pc <= next_pc[31*slot +: 31];
                 control_residue <= next_residue[16*slot +: 16];
                 control_bank <= next_bank[3*slot +: 3];
+                control_next <= next_buffered_slot[slot];
             end
 
             always @(posedge clk) begin
@@ -384,6 +422,7 @@ module thread_select #(
             assign slot_pc[31*slot +: 31] = control_pc;
             assign slot_residue[16*slot +: 16] = control_residue;
             assign slot_bank[3*slot +: 3] = control_bank;
+            assign slot_next[slot] = control_next;
         end
     endgenerate
 
