@@ -143,6 +143,7 @@ module decode_cluster #(
 
     // THREAD TABLE
     wire [THREADS-1:0]    eligible;
+    wire [THREADS-1:0]    next_buffered;
     wire [THREADS*31-1:0] thread_pc;
     wire [THREADS*3-1:0]  thread_path;
     wire [THREADS*16-1:0] thread_residue;
@@ -155,6 +156,7 @@ module decode_cluster #(
     wire [7:0]   slot_mode;
     wire [63:0]  slot_residue;
     wire [11:0]  slot_bank;
+    wire [3:0]   slot_next;
 
     wire [3:0]   wb_valid;
     wire [19:0]  wb_thread;
@@ -165,6 +167,7 @@ module decode_cluster #(
     wire [3:0]   wb_wait;
     wire [3:0]   wb_fence_i;
     wire [3:0]   wb_line_advance;
+    wire [3:0]   dropped;
 
     wire [4:0]   check_thread;
     wire [27:0]  check_line;
@@ -219,6 +222,7 @@ module decode_cluster #(
         .request_thread       (request_thread),
         .request_line         (request_line),
         .eligible             (eligible),
+        .next_buffered        (next_buffered),
         .thread_pc            (thread_pc),
         .thread_path          (thread_path),
         .thread_residue       (thread_residue),
@@ -239,6 +243,7 @@ module decode_cluster #(
         .rst                  (core_rst),
         .test_enable          (scan_en),
         .eligible             (eligible),
+        .next_buffered        (next_buffered),
         .thread_pc            (thread_pc),
         .thread_path          (thread_path),
         .thread_residue       (thread_residue),
@@ -247,6 +252,7 @@ module decode_cluster #(
         .redirect_valid       (redirect),
         .redirect_thread      (target_thread),
         .credit_return        (returned_credits),
+        .dropped              (dropped),
         .claim                (claim),
         .busy                 (busy),
         .read_enable          (read_enable),
@@ -258,6 +264,7 @@ module decode_cluster #(
         .slot_mode            (slot_mode),
         .slot_residue         (slot_residue),
         .slot_bank            (slot_bank),
+        .slot_next            (slot_next),
         .credit_count         (credit_count)
     );
 
@@ -344,6 +351,7 @@ module decode_cluster #(
                 .rd_pc            (slot_pc[31*slot +: 31]),
                 .rd_mode          (slot_mode[2*slot +: 2]),
                 .rd_residue       (slot_residue[16*slot +: 16]),
+                .rd_next          (slot_next[slot]),
                 .rd_word          (slot_data[64*slot +: 64]),
                 .op_valid         (op_valid[slot]),
                 .op               (op[100*slot +: 100]),
@@ -359,6 +367,9 @@ module decode_cluster #(
             );
         end
     endgenerate
+
+    // A write-back without an operation returns its credit to the pool
+    assign dropped = wb_valid & ~op_valid;
 
     // ISSUE
     issue_merge u_issue (

@@ -9,6 +9,7 @@ module decode_slot (
     input  wire [30:0] rd_pc,
     input  wire [1:0]  rd_mode,
     input  wire [15:0] rd_residue,
+    input  wire        rd_next,
     input  wire [63:0] rd_word,
     output wire        op_valid,
     output wire [99:0] op,
@@ -43,8 +44,9 @@ module decode_slot (
     reg [30:0] decode_pc;
     reg [1:0]  decode_mode;
     reg [15:0] decode_residue;
-    reg [63:0] decode_word;
-    reg [15:0] own_residue;    // upper halfword of a FIRST read
+    reg        decode_next;
+    reg [47:0] decode_word;
+    reg [15:0] decode_top;     // kept from the FIRST read for its SECOND pass
 
     always @(posedge clk) begin
         if (rst) begin
@@ -60,15 +62,23 @@ module decode_slot (
         decode_pc <= rd_pc;
         decode_mode <= rd_mode;
         decode_residue <= rd_residue;
-        decode_word <= rd_word;
+        decode_next <= rd_next;
+        decode_word <= rd_word[47:0];
     end
 
-    // The SECOND pass follows in the next cycle and reads this register in
-    // its own DEC stage, after the RD to DEC register has moved on.
-    always @(posedge capture_clock) begin
-        if (rd_mode == MODE_FIRST) begin
-            own_residue <= rd_word[63:48];
-        end
+    // A SECOND pass follows its FIRST in the next cycle and keeps the top
+    // halfword of the FIRST read, the lower half of its instruction.
+    wire top_clock;
+
+    clock_gate u_top_gate (
+        .clk         (clk),
+        .enable      (rd_valid & (rd_mode != MODE_SECOND)),
+        .test_enable (test_enable),
+        .gated_clk   (top_clock)
+    );
+
+    always @(posedge top_clock) begin
+        decode_top <= rd_word[63:48];
     end
 
     // HALFWORD ALIGNMENT
@@ -77,14 +87,14 @@ module decode_slot (
     assign halfword[0] = decode_word[15:0];
     assign halfword[1] = decode_word[31:16];
     assign halfword[2] = decode_word[47:32];
-    assign halfword[3] = decode_word[63:48];
+    assign halfword[3] = decode_top;
 
     wire       word_mode = (decode_mode == MODE_WORD);
     wire [1:0] start_index = decode_pc[1:0];
     wire [1:0] upper_index = word_mode ? start_index + 2'd1 : 2'd0;
 
     wire [15:0] word_lower = halfword[start_index];
-    wire [15:0] carried_lower = (decode_mode == MODE_SECOND) ? own_residue : decode_residue;
+    wire [15:0] carried_lower = (decode_mode == MODE_SECOND) ? halfword[3] : decode_residue;
     wire [15:0] lower = word_mode ? word_lower : carried_lower;
     wire [15:0] upper = halfword[upper_index];
 
@@ -138,18 +148,27 @@ module decode_slot (
 
     wire [99:0] operation = {decode_thread, decode_path, decode_pc, is_compressed, illegal, op_class, funct3, alt, rd, rs1, rs2, immediate, rd_we, rs1_used, rs2_used, wait_redirect};
 
+    // DROP
+    // The second word of a double read is stale when the line of the next
+    // word was not buffered at selection. A 32-bit instruction then gives no
+    // operation, and its thread keeps the PC with the first halfword as
+    // residue, so that it waits for the next line.
+    wire second_stale = (decode_mode == MODE_SECOND) & ~decode_next;
+    wire drop = second_stale & ~is_compressed;
+
     // NEXT PC
-    // Both sums are formed from the register, so the length only selects.
+    // Every sum is formed from the register, so the length only selects.
     wire [30:0] pc_plus_two = decode_pc + 31'd1;
-    wire [30:0] pc_plus_four = decode_pc + 31'd2;
-    wire [30:0] next_pc = is_compressed ? pc_plus_two : pc_plus_four;
+    wire [29:0] word_step = decode_pc[30:1] + {29'd0, ~second_stale};
+    wire [30:0] pc_long = {word_step, decode_pc[0]};
+    wire [30:0] next_pc = is_compressed ? pc_plus_two : pc_long;
 
     // A carry out of the halfword offset within the 16-byte line.
-    wire line_advance = is_compressed ? (decode_pc[2:0] == 3'd7) : (decode_pc[2:1] == 2'b11);
+    wire line_advance = is_compressed ? (decode_pc[2:0] == 3'd7) : ((decode_pc[2:1] == 2'b11) & ~second_stale);
 
     // The next instruction starts in the last halfword of this word.
     wire ends_before_last = is_compressed ? (start_index == 2'd2) : (start_index == 2'd1);
-    wire residue_valid = word_mode & ends_before_last;
+    wire residue_valid = (word_mode & ends_before_last) | drop;
 
     // OPERATION AND WRITE-BACK REGISTERS
     wire produce = decode_valid & (decode_mode != MODE_FIRST);
@@ -163,6 +182,7 @@ module decode_slot (
     );
 
     reg        result_valid;
+    reg        result_drop;
     reg [99:0] result_operation;
     reg [30:0] result_next_pc;
     reg [15:0] result_residue;
@@ -179,6 +199,7 @@ module decode_slot (
     end
 
     always @(posedge result_clock) begin
+        result_drop <= drop;
         result_operation <= operation;
         result_next_pc <= next_pc;
         result_residue <= halfword[3];
@@ -187,7 +208,7 @@ module decode_slot (
         result_line_advance <= line_advance;
     end
 
-    assign op_valid = result_valid;
+    assign op_valid = result_valid & ~result_drop;
     assign op = result_operation;
 
     // Thread, path and wait come from the operation register.
@@ -197,8 +218,8 @@ module decode_slot (
     assign wb_next_pc = result_next_pc;
     assign wb_residue = result_residue;
     assign wb_residue_valid = result_residue_valid;
-    assign wb_wait = result_operation[0];
-    assign wb_fence_i = result_fence_i;
+    assign wb_wait = result_operation[0] & ~result_drop;
+    assign wb_fence_i = result_fence_i & ~result_drop;
     assign wb_line_advance = result_line_advance;
 
 endmodule

@@ -51,6 +51,7 @@ module thread_table #(
 
     // state read by selection
     output wire [THREADS-1:0]    eligible,
+    output wire [THREADS-1:0]    next_buffered,
     output wire [THREADS*31-1:0] thread_pc,
     output wire [THREADS*3-1:0]  thread_path,
     output wire [THREADS*16-1:0] thread_residue,
@@ -60,25 +61,14 @@ module thread_table #(
     localparam [1:0]  MODE_SECOND = 2'd2;
     localparam [31:0] THREAD_MASK = (THREADS >= 32) ? 32'hffff_ffff : ((32'd1 << THREADS) - 32'd1);
 
-    // Hit check of a thread's next read. A word read needs the line of the
-    // PC, a read at halfword 3 needs the line of the next word as well, and a
-    // read with a residue needs only the next word, unless the residue is a
-    // whole 16-bit instruction.
-    function hit_check;
-        input [6:0]  pc;
-        input        residue_valid;
-        input [1:0]  residue;
+    // The line of the next word is buffered
+    function next_word_check;
+        input [4:0]  word;
         input [15:0] valid;
-        reg   [3:0]  slot;
         reg   [3:0]  next_slot;
-        reg          need_current;
-        reg          need_next;
         begin
-            slot = pc[6:3];
-            next_slot = pc[6:3] + {3'd0, pc[2]};
-            need_current = ~residue_valid;
-            need_next = residue_valid ? (residue == 2'b11) : (pc[1:0] == 2'b11);
-            hit_check = (~need_current | valid[slot]) & (~need_next | valid[next_slot]);
+            next_slot = word[4:1] + {3'd0, word[0]};
+            next_word_check = valid[next_slot];
         end
     endfunction
 
@@ -142,7 +132,9 @@ module thread_table #(
     wire [4:0]  kept_ahead = requested_lines - target_offset[4:0];
     wire [3:0]  redirect_base_slot = redirect_old_line[3:0] - redirect_old_behind;
     wire [15:0] redirect_slide_clear = target_slide ? (16'd1 << redirect_base_slot) : 16'd0;
-    wire        redirect_hit = target_kept & hit_check(redirect_pc[6:0], 1'b0, 2'd0, redirect_old_valid & ~redirect_slide_clear);
+    wire [15:0] redirect_kept_valid = redirect_old_valid & ~redirect_slide_clear;
+    wire        redirect_hit = target_kept & redirect_kept_valid[redirect_pc[6:3]];
+    wire        redirect_next = next_word_check(redirect_pc[6:2], redirect_kept_valid);
 
     // FILL CHECK BEFORE THE WRITE
     // A line is held back while a redirect of its thread is in the input
@@ -252,6 +244,7 @@ module thread_table #(
             reg        enable_seen;
             reg        running;
             reg        eligible_flag;
+            reg        next_flag;
 
             // WRITE-BACK OF THIS THREAD
             wire [3:0] wb_here;
@@ -467,10 +460,17 @@ module thread_table #(
             // ELIGIBILITY
             // Registered from the state after this edge. Lines completing on
             // the same edge count one cycle later.
-            wire [6:0]  hit_pc = wb_take ? wb_pc_here[6:0] : pc[6:0];
+            wire [4:0]  hit_word = wb_take ? wb_pc_here[6:2] : pc[6:2];
             wire        hit_residue_valid = wb_take ? wb_residue_valid_here : residue_valid;
             wire [1:0]  hit_residue = wb_take ? wb_residue_here[1:0] : residue[1:0];
-            wire        plain_hit = hit_check(hit_pc, hit_residue_valid, hit_residue, valid_advanced);
+            wire        plain_current = valid_advanced[hit_word[4:1]];
+            wire        plain_next = next_word_check(hit_word, valid_advanced);
+
+            // A read without a residue needs the line of the PC alone,
+            // because an instruction at byte 14 may be 16 bits long. A read
+            // with a residue needs only the next word, unless the residue is a
+            // whole 16-bit instruction.
+            wire        plain_hit = hit_residue_valid ? ((hit_residue != 2'b11) | plain_next) : plain_current;
 
             // Without a redirect, the window state after this edge depends
             // on none of the redirect terms, so they are left out of the
@@ -487,6 +487,12 @@ module thread_table #(
                 end
             end
 
+            // Whether the line of the next word is buffered picks a double
+            // read or a single one for an instruction at halfword 3.
+            always @(posedge clk) begin
+                next_flag <= redirect_apply ? redirect_next : plain_next;
+            end
+
             // REQUEST
             // A thread with a redirect or write-back on this edge waits a
             // cycle, so that the address stage sees the PC of the pick.
@@ -501,6 +507,7 @@ module thread_table #(
             assign valid_view[16*thread +: 16] = valid;
 
             assign eligible[thread] = eligible_flag;
+            assign next_buffered[thread] = next_flag;
             assign thread_pc[31*thread +: 31] = pc;
             assign thread_path[3*thread +: 3] = path;
             assign thread_residue[16*thread +: 16] = residue;
