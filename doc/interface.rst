@@ -478,16 +478,30 @@ most one operation of the thread, selected in cycle c or earlier, reaches the
 issue pins after cycle c.
 
 Selection takes up to four threads a cycle, each from a different bank, where
-thread t lies in bank t mod 8. The threads of bank b take turns in the order
+thread t lies in bank t mod 8. Banks with a thread that can be selected are
+taken in rotating order (0 to 7, then 0 again), starting with the bank after
+the last one selected, up to the free decode slots and the credits. After a
+core reset bank 0 comes first. The threads of bank b take turns in the order
 b, b+8, b+16, b+24 and b again. When a bank is selected, it takes the first
 thread after its last selected one that can be selected in that cycle. Only a
-selection moves a bank's turn, and after a core reset thread b comes first. A
-thread can be selected when it is enabled and has started, waits for no
-redirect or FENCE.I, has no operation between selection and issue, has the
-lines of its next instruction buffered, and neither its stall bit nor a
-redirect of it is in the input register. An instruction read in two cycles (a
-32-bit one at PC[2:1] = 3 after a redirect or start) also needs its bank to
-have no fill write announced.
+selection moves a bank's turn, and after a core reset thread b comes first.
+
+A thread can be selected when it is enabled and has started, waits for no
+redirect or FENCE.I, has no operation between selection and issue, has its
+next instruction buffered, and neither its stall bit nor a redirect of it is
+in the input register. The instruction counts as buffered when the line of
+its PC is buffered, or, when the previous word supplied its first halfword,
+when that halfword is a 16-bit instruction or the line of the next word is
+buffered. An instruction read in two cycles (one at PC[2:1] = 3 after a
+redirect or start) also needs its bank to have no fill write announced.
+
+The second read of such an instruction at byte 14 of a line takes the next
+line. If that line was not buffered at selection and the instruction is 32
+bits long, the selection gives no operation. The thread keeps its PC, with the
+first halfword held as if the previous word had supplied it, and waits for the
+next line. The selection's credit returns to the pool for selections from
+cycle s+5, where s is the cycle of the selection, and the selection takes the
+thread's turn in its bank like any other.
 
 Buffering and throughput
 ------------------------
@@ -526,10 +540,11 @@ of a line ahead of it in the channel, is in the input register.
 
 The following figures hold with no contention for banks or credits:
 
-- A redirect on the pins in cycle 0 whose target is buffered reaches the issue
-  pins in cycle 6, or in cycle 7 when the target is at byte offset 6 of an
-  8-byte word (PC[2:1] = 3) and the previous word did not supply the first
-  halfword.
+- A redirect on the pins in cycle 0 whose target instruction is buffered
+  reaches the issue pins in cycle 6, or in cycle 7 when the target is at byte
+  offset 6 of an 8-byte word (PC[2:1] = 3) and the previous word did not
+  supply the first halfword. A 16-bit instruction at byte 14 of a line needs
+  only its own line.
 - A thread can be selected at most once every four cycles. A thread of
   straight-line code with every line buffered issues one operation every four
   cycles.
