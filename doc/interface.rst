@@ -121,8 +121,11 @@ Fill request channel (west)
      - 28
      - Line address, bits [31:4].
 
-Every request is a line of one thread's window (see Buffering below). One
-request is transferred in each cycle where ``fill_req_valid`` and
+Every request is a line of its thread's window when the block makes it (see
+Buffering below). At most three made requests are in the block at once, the
+offered one included, so a request can be offered after its window has
+moved; its line is then dropped unless it lies in the window. A FENCE.I or a
+start waits for every request made before it. One request is transferred in each cycle where ``fill_req_valid`` and
 ``fill_req_ready`` are high, and ``fill_req_ready`` may be held high.
 
 Issue (east)
@@ -406,7 +409,8 @@ Return bus (east)
 
 All return inputs are sampled on every rising edge of ``core_clk`` into the
 input register. They are ignored while the core domain is in reset. Bits of
-``stall_mask`` for threads at or above ``THREADS`` are ignored.
+``stall_mask`` for threads at or above ``THREADS`` are ignored, and so is a
+redirect for such a thread.
 
 Execution cluster obligations
 -----------------------------
@@ -432,7 +436,10 @@ Threads
 
 A thread is enabled by its bit in ``ENABLE``. When the bit rises, the thread
 starts at its ``START`` address with an empty buffer. When it falls, the thread
-is no longer selected, and an operation already selected still issues.
+is no longer selected, and an operation already selected still issues. A
+write to ``ENABLE`` or ``START`` is performed on the edge that raises its
+``axi_bvalid``. A thread whose ``ENABLE`` bit falls can still be selected in
+the core cycle after that edge, and not later.
 
 Each thread has a fetch address (PC), a path count and a wait flag. After the
 thread is selected, its next operation is the instruction at PC, which is then
@@ -453,7 +460,7 @@ path count, and is dead. A thread has at most one live operation between
 selection and issue.
 
 A rising ``ENABLE`` bit sets a start pending for the thread. The start takes
-place once the thread has no operation between selection and issue, owes no
+place once the thread has no live operation between selection and issue, owes no
 redirect (its last live ``wait`` operation has had its redirect), and has no
 line request outstanding. The thread's PC is then loaded from ``START``, its
 buffer is emptied, and it runs again. Its path count does not change. A
@@ -466,16 +473,17 @@ dropped, the buffer is emptied, the redirect's target becomes PC, and the
 thread runs again. Code stored before the FENCE.I is therefore seen at every
 address after it.
 
-A FENCE.I that reaches the issue pins in the cycle in which a redirect of its
-thread is on the pins, or in the cycle after, is dead, but its decode has
-already stopped the thread. It then acts as a live FENCE.I whose redirect is
-that one: the thread waits for the lines it requested before, and the window
-restarts at the redirect's target.
+A FENCE.I that was live until a redirect of its thread that is on the pins in
+the cycle in which the FENCE.I reaches the issue pins, or in the cycle
+before, is dead, but its decode has already stopped the thread. It then acts
+as a live FENCE.I whose redirect is that one: the thread waits for the lines
+it requested before, and the window restarts at the redirect's target. Any
+other dead FENCE.I has no effect.
 
 Stall: a stall bit that is high on the pins in cycle c keeps its thread from
 being selected from cycle c+1 until the cycle after the bit is seen low. At
-most one operation of the thread, selected in cycle c or earlier, reaches the
-issue pins after cycle c.
+most one live operation of the thread, selected in cycle c or earlier,
+reaches the issue pins after cycle c.
 
 Selection takes up to four threads a cycle, each from a different bank, where
 thread t lies in bank t mod 8. Banks with a thread that can be selected are
@@ -487,13 +495,13 @@ thread after its last selected one that can be selected in that cycle. Only a
 selection moves a bank's turn, and after a core reset thread b comes first.
 
 A thread can be selected when it is enabled and has started, waits for no
-redirect or FENCE.I, has no operation between selection and issue, has its
-next instruction buffered, and neither its stall bit nor a redirect of it is
+redirect or FENCE.I, has no live operation between selection and issue, has
+its next instruction buffered, and neither its stall bit nor a redirect of it is
 in the input register. The instruction counts as buffered when the line of
 its PC is buffered, or, when the previous word supplied its first halfword,
 when that halfword is a 16-bit instruction or the line of the next word is
-buffered. An instruction read in two cycles (one at PC[2:1] = 3 after a
-redirect or start) also needs its bank to have no fill write announced.
+buffered. An instruction read in two cycles (a 16-bit or 32-bit one at
+PC[2:1] = 3 after a redirect or start) also needs its bank to have no fill write announced.
 
 The second read of such an instruction at byte 14 of a line takes the next
 line. If that line was not buffered at selection and the instruction is 32
@@ -513,7 +521,8 @@ more than 15 requests outstanding. A line is written into the bank and marked
 buffered only if it lies in the thread's window as the window stands after the
 edge on which the write completes; otherwise it is dropped. A redirect whose
 target lies in the part of the window that has been requested keeps the
-window, so a loop that fits in the window is fetched once. Any other redirect,
+window, so a loop whose closing branch's next address lies at most 7 lines
+above the loop's first line is fetched once. Any other redirect,
 a start and a FENCE.I empty the window and restart it at the new PC.
 
 The window starts at its base line, and the next line is the one it requests
@@ -545,7 +554,9 @@ The following figures hold with no contention for banks or credits:
   offset 6 of an 8-byte word (PC[2:1] = 3) and the previous word did not
   supply the first halfword. A 16-bit instruction at byte 14 of a line needs
   only its own line.
-- A thread can be selected at most once every four cycles. A thread of
+- A thread can be selected at most once every four cycles, except that a
+  redirect on the pins in cycle c lets it be selected again from cycle c+2,
+  while its older operation, now dead, is still in flight. A thread of
   straight-line code with every line buffered issues one operation every four
   cycles.
 - A credit spent by selection in cycle s reaches the issue pins in s+4. A
@@ -659,14 +670,15 @@ write, and one read response each read, in order.
      - RO
      - 0
      - Bit t: thread t is enabled in the core, has started and has no start
-       pending. 0 while the core domain is in reset.
+       pending. 0 while the core domain is in reset. Bits at or above
+       ``THREADS`` read 0.
    * - 0x008
      - ``CREDITS``
      - RO
      - 32
      - Credits held by the block in bits [5:0]. 0 while the core domain is in
-       reset.
-   * - 0x080 + 4t
+       reset. Bits [31:6] read 0.
+   * - 0x080 + 4t, t below ``THREADS``
      - ``START[t]``
      - RW
      - 0

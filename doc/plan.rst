@@ -7,7 +7,7 @@ up to four threads a cycle from four different instruction buffer banks,
 aligns, expands and decodes one instruction for each, and issues the four
 operations to the execution cluster. Threads are interleaved as in
 "Performance Gain from Data and Control Dependency Elimination in Embedded
-Processors" (Codreanu and Hobincu), section II.A: a thread holds at most one
+Processors" (Codreanu and Hobincu), section II.A: a thread holds at most one live
 instruction between selection and issue, so the block has no branch
 prediction, flush or forwarding, and a redirect simply replaces the thread's
 fetch pointer.
@@ -178,7 +178,7 @@ credits. ``CREDITS`` = 32 allows r = 2.
 
 Stall. SEL reads the stall mask from the IN register, so a stall bit on the
 pins in cycle c blocks selection from c+1. An operation selected in cycle c
-is still issued, so at most one operation follows a stall.
+is still issued, so at most one live operation follows a stall.
 
 Fill bandwidth. Straight-line code at four operations a cycle of about three
 bytes each needs about 12 bytes a cycle. The line channel takes one 16-byte
