@@ -409,7 +409,7 @@ check-own: $(GDS_STAGE) check-own-cases
 # with the sign-off report and runs in make handoff after the sign-off run.
 HANDOFF_DIR = $(LAYOUT_BUILD)/handoff
 HANDOFF_CORNERS = ss tt ff
-HANDOFF_MODES = func shift
+HANDOFF_MODES = func func_900mhz shift
 HANDOFF_TIMED_CORNERS = ss ff
 
 # The views serve the 1.0 GHz grade, so the minimum period that each states
@@ -417,13 +417,18 @@ HANDOFF_TIMED_CORNERS = ss ff
 VIEWS_CORE_PERIOD_PS = 1000
 VIEWS_REG_PERIOD_PS = 2000
 
-# The hand-off constraints are the 1.0 GHz grade's, compared with its sign-off
+# The functional hand-off constraints of each grade (func at 1.0 GHz,
+# func_900mhz at 900 MHz) and the shift ones, each compared with the sign-off
+# run of its grade
 HANDOFF_SIGNOFF_REPORT = $(SIGNOFF_DIR_1G)/report.json
+HANDOFF_SIGNOFF_REPORT_900MHZ = $(SIGNOFF_DIR)/report.json
+HANDOFF_SIGNOFF = HANDOFF_SIGNOFF_CONFIG=$(CONFIG_1G) HANDOFF_SIGNOFF_REPORT=$(HANDOFF_SIGNOFF_REPORT) \
+    HANDOFF_SIGNOFF_CONFIG_900MHZ=$(CONFIG) HANDOFF_SIGNOFF_REPORT_900MHZ=$(HANDOFF_SIGNOFF_REPORT_900MHZ)
 
 # handoff_step: step, corner, mode, log name
 handoff_step = log=$(LOG_DIR)/7_handoff_$(4).log; echo "handoff $(4): log in $$log"; \
     HANDOFF_STEP=$(1) HANDOFF_CORNER=$(2) HANDOFF_MODE=$(3) HANDOFF_DIR=$(HANDOFF_DIR) \
-        HANDOFF_SIGNOFF_REPORT=$(HANDOFF_SIGNOFF_REPORT) $(FLOW_ENV) \
+        $(HANDOFF_SIGNOFF) $(FLOW_ENV) \
         $(call pnr_run,flow/handoff.tcl,$$log) || { tail -n 40 $$log; echo "handoff $(4): FAILED"; exit 1; }
 
 # The sum of the layout and scripts that the views were written from, kept
@@ -516,7 +521,7 @@ compare-views-2.1:
 # make handoff, since the cases are made from its views.
 check-handoff-cases:
 	PNR_RUN="$(PNR) -exit -no_splash -threads $(PNR_THREADS)" $(FLOW_ENV) HANDOFF_DIR=$(HANDOFF_DIR) \
-	    HANDOFF_SIGNOFF_REPORT=$(HANDOFF_SIGNOFF_REPORT) bash tests/cases/handoff_bad_inputs.sh
+	    $(HANDOFF_SIGNOFF) bash tests/cases/handoff_bad_inputs.sh
 
 # CI
 # Every step runs, so that one failure does not hide the others. A step

@@ -344,9 +344,11 @@ minimum delay is 0 ps from the same edge.
 
 The 1.0 GHz budgets keep the share of the cycle of the 900 MHz ones,
 rounded up to 5 ps. The block signs off at each grade with that grade's
-budgets. The hand-off constraints (``decode_cluster_func.sdc``) carry the
-1.0 GHz clocks and budgets, and a chip of the 900 MHz grade may keep release
-1.3's constraints, whose budgets the layout also meets.
+budgets. The hand-off package holds the functional constraints of both
+grades, ``decode_cluster_func.sdc`` (1.0 GHz) and
+``decode_cluster_func_900mhz.sdc`` (900 MHz). Each is written from the
+layout, so its budgets count from a register of that layout's clock tree,
+and each is checked against the sign-off run of its grade.
 
 The block was closed with every input, the clock pins included, driven by
 ``BUFx4_ASAP7_75t_R`` and every output loaded with 4 fF, which is a short
@@ -499,8 +501,10 @@ so the same layout always gives the same files.
      - netlist for LVS, with filler and taps, and VDD and VSS connected to
        every cell
      - views session at SS
-   * - ``decode_cluster_func.sdc``, ``decode_cluster_shift.sdc``
-     - constraints of each mode as the timer writes them
+   * - ``decode_cluster_func.sdc``, ``decode_cluster_func_900mhz.sdc``,
+       ``decode_cluster_shift.sdc``
+     - constraints of each mode as the timer writes them, the functional
+       ones at 1.0 GHz and at 900 MHz
      - timing session of each mode, SS and FF
    * - ``decode_cluster_ss.lib``, ``_tt.lib``, ``_ff.lib``
      - timing views, propagated clocks, no port driver
@@ -543,10 +547,11 @@ Checks
        worst setup and hold slacks must equal the reference.
      - 5 ps
    * - constraints
-     - When the 1.0 GHz sign-off report (``build/signoff_1g/report.json``)
-       exists and was made from the same ``6_final.def``, the same slacks
-       are held to the sign-off figures of that mode and corner. The report
-       says which reference was used.
+     - The same slacks are held to the sign-off figures of that mode and
+       corner in the report of the sign-off run of the file's grade (the
+       900 MHz run for ``func_900mhz``, the 1.0 GHz run for the others). The
+       report must exist and must have been made from the DEF that the
+       grade's configuration names, which is the layout's ``6_final.def``.
      - setup 30 ps, hold 5 ps
    * - Liberty
      - The abstract and the Liberty view stand as one block in a small top,

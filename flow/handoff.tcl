@@ -3,8 +3,8 @@ if {$step ni {views timing liberty constraints}} {
   error "HANDOFF_STEP must be views, timing, liberty or constraints"
 }
 if {$step in {timing constraints}} {
-  if {![info exists ::env(HANDOFF_MODE)] || $::env(HANDOFF_MODE) ni {func shift}} {
-    error "HANDOFF_MODE must be func or shift"
+  if {![info exists ::env(HANDOFF_MODE)] || $::env(HANDOFF_MODE) ni {func func_900mhz shift}} {
+    error "HANDOFF_MODE must be func, func_900mhz or shift"
   }
   set mode $::env(HANDOFF_MODE)
 }
@@ -155,7 +155,10 @@ if {$step eq "liberty"} {
 # reference for the hand-off constraints. The timer then writes the
 # constraints out, with every procedure and variable resolved.
 if {$step eq "timing"} {
-  if {$mode ne "func"} {
+  # func is the 1.0 GHz grade at which the layout closes
+  if {$mode eq "func_900mhz"} {
+    set sdc_func constraints/func.sdc
+  } elseif {$mode ne "func"} {
     set sdc_func constraints/$mode.sdc
   }
   load_stage 6_final
@@ -211,7 +214,30 @@ if {$step eq "constraints"} {
   # Sign-off extracts and times with its own tools. Its setup slack at SS
   # was 26 ps above the flow's on this layout, so it is a coarse check.
   set signoff_tolerance {setup 30.0 hold 5.0}
-  set signoff_report [env_or HANDOFF_SIGNOFF_REPORT build/signoff_full/report.json]
+
+  # Each mode is compared with the sign-off run of its grade. The report
+  # keys the DEF by the path that the configuration gives.
+  if {$mode eq "func_900mhz"} {
+    set signoff_config [env_or HANDOFF_SIGNOFF_CONFIG_900MHZ ""]
+    set signoff_report [env_or HANDOFF_SIGNOFF_REPORT_900MHZ ""]
+    set signoff_mode func
+  } else {
+    set signoff_config [env_or HANDOFF_SIGNOFF_CONFIG ""]
+    set signoff_report [env_or HANDOFF_SIGNOFF_REPORT ""]
+    set signoff_mode $mode
+  }
+  if {![file exists $signoff_config]} {
+    error "sign-off configuration '$signoff_config' of $mode not found"
+  }
+  set fp [open $signoff_config]
+  set config_text [read $fp]
+  close $fp
+  if {![regexp -line {^def\s*=\s*"([^"]+)"} $config_text -> def_key]} {
+    error "$signoff_config names no def"
+  }
+  if {[file normalize $def_key] ne [file normalize $results/6_final.def]} {
+    error "$signoff_config signs off $def_key, not [file normalize $results/6_final.def]"
+  }
 
   set fp [open $reference_file]
   set reference_text [read $fp]
@@ -257,19 +283,23 @@ if {$step eq "constraints"} {
   }
 
   # The sign-off report counts only when it was made from this DEF
-  set def_sum [lindex [exec sha256sum $results/6_final.def] 0]
+  set def_sum [lindex [exec sha256sum $def_key] 0]
+  set def_pattern "\"[string map {. \\.} $def_key]\":\\s*\"(\[0-9a-f\]+)\""
   if {![file exists $signoff_report]} {
-    report_line $fp "signoff not compared: $signoff_report absent, reference is the final database alone"
+    report_line $fp "signoff report '$signoff_report' absent FAIL"
+    incr faults
   } else {
     set json [exec cat $signoff_report]
-    if {![regexp {"build/flow/6_final.def":\s*"([0-9a-f]+)"} $json -> signoff_sum] || $signoff_sum ne $def_sum} {
-      report_line $fp "signoff not compared: $signoff_report is not of this 6_final.def, reference is the final database alone"
+    if {![regexp $def_pattern $json -> signoff_sum] || $signoff_sum ne $def_sum} {
+      report_line $fp "signoff report $signoff_report is not of this $def_key FAIL"
+      incr faults
     } else {
-      report_line $fp "signoff compared: $signoff_report, made from this 6_final.def"
+      report_line $fp "signoff compared: $signoff_report, made from this $def_key"
       set signoff_corner [string toupper $corner]
       foreach {check slack} [list setup $setup hold $hold] {
-        if {![regexp "\"${check}_slack_${mode}_${signoff_corner}_ns\":\\s*(\[-0-9.eE+\]+)" $json -> signoff_ns]} {
-          report_line $fp "${check}_wns signoff figure ${check}_slack_${mode}_${signoff_corner}_ns missing FAIL"
+        set figure ${check}_slack_${signoff_mode}_${signoff_corner}_ns
+        if {![regexp "\"$figure\":\\s*(\[-0-9.eE+\]+)" $json -> signoff_ns]} {
+          report_line $fp "${check}_wns signoff figure $figure missing FAIL"
           incr faults
           continue
         }

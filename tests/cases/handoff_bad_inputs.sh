@@ -13,12 +13,13 @@ design=decode_cluster
 work=$(mktemp -d)
 trap 'rm -rf "$work"' EXIT
 
-if [ -z "${PNR_RUN:-}" ]; then
-    echo "FAIL setup: needs PNR_RUN"
+if [ -z "${PNR_RUN:-}" ] || [ -z "${HANDOFF_SIGNOFF_CONFIG:-}" ] || [ -z "${HANDOFF_SIGNOFF_CONFIG_900MHZ:-}" ]; then
+    echo "FAIL setup: needs PNR_RUN, HANDOFF_SIGNOFF_CONFIG and HANDOFF_SIGNOFF_CONFIG_900MHZ"
     exit 1
 fi
-for file in $design.lef $design.v ${design}_lvs.v $design.gds ${design}_func.sdc ${design}_ss.lib \
-    ${design}_ss.spef work/probes_ss.txt work/handoff_top.v reports/handoff_timing_func.rpt; do
+for file in $design.lef $design.v ${design}_lvs.v $design.gds ${design}_func.sdc ${design}_func_900mhz.sdc \
+    ${design}_ss.lib ${design}_ss.spef work/probes_ss.txt work/handoff_top.v reports/handoff_timing_func.rpt \
+    reports/handoff_timing_func_900mhz.rpt; do
     if [ ! -f "$handoff/$file" ]; then
         echo "FAIL setup: $handoff/$file is missing, run make handoff first"
         exit 1
@@ -57,8 +58,27 @@ package() {
 handoff_step() {
     local copy=$1 step=$2 corner=$3 mode=$4
     HANDOFF_DIR=$copy HANDOFF_STEP=$step HANDOFF_CORNER=$corner HANDOFF_MODE=$mode \
-        HANDOFF_SIGNOFF_REPORT=${signoff_report:-${HANDOFF_SIGNOFF_REPORT:-build/signoff_full/report.json}} \
+        HANDOFF_SIGNOFF_REPORT=${signoff_report:-${HANDOFF_SIGNOFF_REPORT:-}} \
+        HANDOFF_SIGNOFF_REPORT_900MHZ=${signoff_report:-${HANDOFF_SIGNOFF_REPORT_900MHZ:-}} \
         $PNR_RUN flow/handoff.tcl
+}
+
+# A sign-off report of the DEF that a configuration names, keyed by that
+# path, with the reference's SS slacks of a mode and the setup slack moved
+# by an offset in ps. A digest other than "real" replaces the DEF's.
+fake_report() {
+    local config=$1 mode=$2 offset=$3 digest=$4 out=$5
+    python3 - "$config" "$handoff/reports/handoff_timing_$mode.rpt" "$mode" "$offset" "$digest" "$out" <<'END'
+import hashlib, json, re, sys
+config, timing, mode, offset, digest, out = sys.argv[1:]
+def_key = re.search(r'^def\s*=\s*"([^"]+)"', open(config).read(), re.M).group(1)
+if digest == "real":
+    digest = hashlib.sha256(open(def_key, "rb").read()).hexdigest()
+setup, hold = next(line.split()[3:6:2] for line in open(timing) if line.startswith(f"{mode} ss "))
+name = "func" if mode == "func_900mhz" else mode
+figures = {f"setup_slack_{name}_SS_ns": (float(setup) + float(offset)) / 1000, f"hold_slack_{name}_SS_ns": float(hold) / 1000}
+json.dump({"figures": figures, "inputs": {def_key: digest}}, open(out, "w"))
+END
 }
 
 # CONSTRAINTS
@@ -78,17 +98,30 @@ rm "$copy/${design}_func.sdc"
 { echo "source constraints/$design.sdc"; cat "$handoff/${design}_func.sdc"; } > "$copy/${design}_func.sdc"
 expect_failure constraints_sourced "reads another file" handoff_step "$copy" constraints ss func
 
-# The sign-off report of this DEF with the setup slack 100 ps above the reference
+# Sign-off reports of this DEF with the setup slack 100 ps above the
+# reference, at each grade
 copy=$(package signoff)
-python3 - "$results/6_final.def" "$handoff/reports/handoff_timing_func.rpt" "$copy/report.json" <<'END'
-import hashlib, json, sys
-digest = hashlib.sha256(open(sys.argv[1], "rb").read()).hexdigest()
-setup, hold = next(line.split()[3:6:2] for line in open(sys.argv[2]) if line.startswith("func ss "))
-figures = {"setup_slack_func_SS_ns": float(setup) / 1000 + 0.1, "hold_slack_func_SS_ns": float(hold) / 1000}
-json.dump({"figures": figures, "inputs": {"build/flow/6_final.def": digest}}, open(sys.argv[3], "w"))
-END
+fake_report "$HANDOFF_SIGNOFF_CONFIG" func 100 real "$copy/report.json"
 signoff_report=$copy/report.json
 expect_failure constraints_signoff "setup_wns hand-off .* signoff .* FAIL" handoff_step "$copy" constraints ss func
+unset signoff_report
+
+copy=$(package signoff_900mhz)
+fake_report "$HANDOFF_SIGNOFF_CONFIG_900MHZ" func_900mhz 100 real "$copy/report.json"
+signoff_report=$copy/report.json
+expect_failure constraints_signoff_900mhz "setup_wns hand-off .* signoff .* FAIL" handoff_step "$copy" constraints ss func_900mhz
+unset signoff_report
+
+# A sign-off report of another DEF, and none at all
+copy=$(package signoff_other)
+fake_report "$HANDOFF_SIGNOFF_CONFIG" func 0 "$(printf '0%.0s' {1..64})" "$copy/report.json"
+signoff_report=$copy/report.json
+expect_failure constraints_signoff_other "signoff report .* is not of this .* FAIL" handoff_step "$copy" constraints ss func
+unset signoff_report
+
+copy=$(package signoff_absent)
+signoff_report=$copy/absent.json
+expect_failure constraints_signoff_absent "signoff report .* absent FAIL" handoff_step "$copy" constraints ss func
 unset signoff_report
 
 copy=$(package missing)
