@@ -136,7 +136,7 @@ REVIEW_DIR = $(LAYOUT_BUILD)/review
 
 review: place
 	@mkdir -p $(REVIEW_DIR)
-	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) REVIEW_DEF=$(FLOW_DIR)/3_place.def REVIEW_OUT=$(REVIEW_DIR) \
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_FILE=$(LAYOUT_FILE) REVIEW_DEF=$(FLOW_DIR)/3_place.def REVIEW_OUT=$(REVIEW_DIR) \
 	    openroad -gui -exit -no_splash -threads $(PNR_THREADS) flow/review.tcl > $(LOG_DIR)/3_review.log 2>&1 || \
 	    { tail -n 20 $(LOG_DIR)/3_review.log; exit 1; }
 	convert $(REVIEW_DIR)/placement.png -resize 400x -colors 16 $(REVIEW_DIR)/placement_small.png
@@ -160,7 +160,7 @@ port-hold: cts
 
 # ROUTING
 route: port-hold
-	$(call stage,$(FLOW_DIR)/5_route.odb,$(FLOW_DIR)/4_2_port_hold.odb flow/route.tcl $(PORT_ARCS_FILE) $(FLOW_COMMON), \
+	$(call stage,$(FLOW_DIR)/5_route.odb,$(FLOW_DIR)/4_2_port_hold.odb flow/route.tcl flow/route_adjustments.tcl $(PORT_ARCS_FILE) $(FLOW_COMMON), \
 	    $(FLOW_ENV) $(call pnr_run,flow/route.tcl,$(LOG_DIR)/5_route.log),$(LOG_DIR)/5_route.log)
 
 # HOLD ECO

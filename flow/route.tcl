@@ -7,15 +7,7 @@ load_port_arcs
 set block [current_block]
 
 # LAYER ADJUSTMENTS
-# Without adjustment the global route has no overflow and uses 21% of M2,
-# 29% of M3, 36% of M4, 21% of M5, 35% of M6 and 19% of M7. A flat 0.25
-# overflows at 189 gcells, 151 of them on M6, whose straps already take 15%
-# of the tracks, so M6 and M7 keep their full capacity. M2 and M4 overflowed
-# at every cut tried (0.25 and 0.15 on M2, 0.15 and 0.10 on M4), always
-# beside the SRAM pin edges in the channel, so they keep theirs too. M3 and
-# M5 have room and keep some back for the router.
-set_global_routing_layer_adjustment M3 0.20
-set_global_routing_layer_adjustment M5 0.10
+source [file join [file dirname [info script]] route_adjustments.tcl]
 
 # GLOBAL ROUTE
 proc route_overflow {log} {
@@ -28,7 +20,7 @@ proc route_overflow {log} {
   return $overflow
 }
 
-tee -variable ::route_log {global_route -congestion_report_file $reports/congestion.rpt -verbose}
+tee -variable ::route_log [list global_route -congestion_report_file $reports/congestion.rpt -verbose]
 set overflow [route_overflow $::route_log]
 estimate_parasitics -global_routing
 
@@ -62,7 +54,7 @@ repair_timing -recover_power 100 -setup_margin $setup_margin -hold_margin $hold_
 repair_hold -max_buffer_percent 20 -warn_on_max_buffer_count
 set_case_analysis 0 $test_ports
 detailed_placement
-tee -variable ::route_log {global_route -congestion_report_file $reports/congestion.rpt -verbose}
+tee -variable ::route_log [list global_route -congestion_report_file $reports/congestion.rpt -verbose]
 estimate_parasitics -global_routing
 
 set overflow [route_overflow $::route_log]
