@@ -154,7 +154,7 @@ module decode_slot (
     // operation, and its thread keeps the PC with the first halfword as
     // residue, so that it waits for the next line.
     wire second_stale = (decode_mode == MODE_SECOND) & ~decode_next;
-    wire drop = second_stale & ~is_compressed;
+    wire drop = second_stale & (decode_top[1:0] == 2'b11);
 
     // NEXT PC
     // Every sum is formed from the register, so the length only selects.

@@ -255,6 +255,9 @@ module thread_select #(
 
     wire [2:0] dropped_count = {2'd0, dropped[0]} + {2'd0, dropped[1]} + {2'd0, dropped[2]} + {2'd0, dropped[3]};
 
+    // The dropped selections are added ahead of the late selection count
+    wire [5:0] credits_kept = credits_available + {3'd0, dropped_count};
+
     // Selections are the smaller of the request count and the limit.
     wire [3:0] request_count = count_merge(count_merge(count_pair(bank_request[0], bank_request[1]), count_pair(bank_request[2], bank_request[3])),
                                            count_merge(count_pair(bank_request[4], bank_request[5]), count_pair(bank_request[6], bank_request[7])));
@@ -355,7 +358,7 @@ module thread_select #(
             if (selection_count[0]) begin
                 bank_pointer <= pointer_next;
             end
-            credits <= credits_available - {3'd0, selections} + {3'd0, dropped_count};
+            credits <= credits_kept - {3'd0, selections};
         end
     end
 
