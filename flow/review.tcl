@@ -15,7 +15,7 @@ read_def $def
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 # GLOBAL ROUTE
-# The route stage's adjustments, with the layout file for the channel's
+# The route stage's adjustments, with the layout file's own
 namespace eval layout [list source $::env(LAYOUT_FILE)]
 source [file join [file dirname [info script]] route_adjustments.tcl]
 global_route -congestion_report_file $out/congestion.rpt -allow_congestion -verbose

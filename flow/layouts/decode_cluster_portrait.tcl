@@ -27,10 +27,11 @@ set banks {
 }
 set channel 18.0
 
+# GLOBAL ROUTE
 # The channel carries the line data from the north and the read data to the
-# decode slots in the south, both on the vertical layers, so M3 keeps 10% of
-# its tracks back there instead of 20%.
-set channel_adjustments {M3 0.10}
+# decode slots in the south, both on the vertical layers. M3 keeps 15% of
+# its tracks back for the router instead of the released layout's 20%.
+set layer_adjustments {M3 0.15 M5 0.10}
 
 # PINS
 # Edge, layers, start and end along the edge, order, ports. A position is
