@@ -339,7 +339,11 @@ regress-ci:
 # decode_cluster (scripts/lockstep.py), over the regression's runs and seeds.
 # The table goes to build/lockstep. The CI slice runs a few seeds and then a
 # one-cycle delay patch, which must make the lockstep run fail with MISMATCH.
+# The reference gets the RTL changes of LOCKSTEP_REFERENCE_DIFF first: the
+# bank order and the selection at byte 14 of release 2.3, which change what
+# the ports show.
 LOCKSTEP_REFERENCE ?= 58cf428
+LOCKSTEP_REFERENCE_DIFF ?= 5388da8..1ecf336
 LOCKSTEP_DESIGN ?= design.json
 LOCKSTEP_VERILATOR_SEEDS ?= 0-999
 LOCKSTEP_SIMULATOR_SEEDS ?= 0-99
@@ -348,15 +352,18 @@ LOCKSTEP_FLAGS ?=
 .PHONY: lockstep lockstep-ci
 
 lockstep:
-	python3 scripts/lockstep.py --reference $(LOCKSTEP_REFERENCE) --design $(LOCKSTEP_DESIGN) --out build/lockstep/src
+	python3 scripts/lockstep.py --reference $(LOCKSTEP_REFERENCE) --reference-diff $(LOCKSTEP_REFERENCE_DIFF) \
+	    --design $(LOCKSTEP_DESIGN) --out build/lockstep/src
 	python3 tools/regress.py --design build/lockstep/src/design.json --work build/lockstep --jobs $(REGRESS_JOBS) \
 	    --verilator-seeds $(LOCKSTEP_VERILATOR_SEEDS) --simulator-seeds $(LOCKSTEP_SIMULATOR_SEEDS) $(LOCKSTEP_FLAGS)
 
 lockstep-ci:
-	python3 scripts/lockstep.py --reference $(LOCKSTEP_REFERENCE) --design $(LOCKSTEP_DESIGN) --out build/lockstep_ci/src
+	python3 scripts/lockstep.py --reference $(LOCKSTEP_REFERENCE) --reference-diff $(LOCKSTEP_REFERENCE_DIFF) \
+	    --design $(LOCKSTEP_DESIGN) --out build/lockstep_ci/src
 	python3 tools/regress.py --design build/lockstep_ci/src/design.json --work build/lockstep_ci --jobs $(REGRESS_JOBS) \
 	    --verilator-seeds 0-2 --simulator-seeds 0-1
-	LOCKSTEP_REFERENCE=$(LOCKSTEP_REFERENCE) bash tests/cases/lockstep_bad_input.sh
+	LOCKSTEP_REFERENCE=$(LOCKSTEP_REFERENCE) LOCKSTEP_REFERENCE_DIFF=$(LOCKSTEP_REFERENCE_DIFF) \
+	    bash tests/cases/lockstep_bad_input.sh
 
 # ENABLE MONITOR
 # The power run's workload at both grades under a monitor bound into

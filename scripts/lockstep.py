@@ -303,6 +303,22 @@ def checker_source(top, reference_top, parameters, reference_parameters, pass_pa
 
 
 # TREE
+def patched(sources, patch, work):
+    """The sources with a patch applied in a folder of their own."""
+    if not patch.is_file():
+        sys.exit(f"lockstep: no patch {patch}")
+    for name, text in sources.items():
+        path = work / name
+        path.parent.mkdir(parents=True, exist_ok=True)
+        path.write_text(text)
+    result = subprocess.run(["patch", "-p1", "--batch", "--forward", "--no-backup-if-mismatch", "-i", str(patch)],
+                            cwd=work, capture_output=True, text=True)
+    if result.returncode != 0:
+        sys.exit(f"lockstep: {patch} does not apply to the reference:\n{result.stdout}{result.stderr}")
+    print(f"lockstep: reference patched with {patch.name}")
+    return {name: (work / name).read_text() for name in sources}
+
+
 def git(*words):
     result = subprocess.run(["git", *words], cwd=ROOT, capture_output=True, text=True)
     if result.returncode != 0:
@@ -330,6 +346,9 @@ def project_name(path):
 def main():
     parser = argparse.ArgumentParser(description="source tree of a lockstep run against a reference RTL")
     parser.add_argument("--reference", default="58cf428", help="git revision of the reference RTL")
+    parser.add_argument("--reference-diff", default=None, metavar="FROM..TO",
+                        help="the RTL changes between two revisions, applied to the reference RTL before the run, "
+                             "for changes of behaviour made since the reference; every hunk must apply")
     parser.add_argument("--reference-design", default="design.json",
                         help="design file at that revision whose files are the reference RTL")
     parser.add_argument("--design", default="design.json", help="design file of the RTL under test and the bench")
@@ -366,6 +385,15 @@ def main():
 
     # REFERENCE
     sources = {name: git("show", f"{revision}:{name}") for name in reference_design["files"]}
+    if args.reference_diff:
+        first, _, last = args.reference_diff.partition("..")
+        if not first or not last:
+            sys.exit(f"lockstep: --reference-diff {args.reference_diff} is not FROM..TO")
+        patch = out / "reference.patch"
+        patch.write_text(git("diff", first, last, "--", *sources))
+        if not patch.read_text().strip():
+            sys.exit(f"lockstep: {args.reference_diff} changes none of the reference's files")
+        sources = patched(sources, patch, out / "patch")
     shared = set(design.get("macros", [])) | set(reference_design.get("macros", []))
     units = set()
     for text in sources.values():

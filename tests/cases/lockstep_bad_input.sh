@@ -2,18 +2,20 @@
 # The lockstep run must fail, with the checker's MISMATCH naming issue_valid,
 # when a scratch patch delays issue_valid by one core_clk cycle. The patch
 # goes to tools/regress.py's copy of the current RTL, never to rtl/; the
-# reference copy keeps the RTL of LOCKSTEP_REFERENCE.
+# reference copy keeps the RTL of LOCKSTEP_REFERENCE with the changes of
+# LOCKSTEP_REFERENCE_DIFF.
 set -u
 root=$(cd "$(dirname "$0")/../.." && pwd)
 cd "$root"
 work=build/lockstep_bad
 patch=tests/cases/lockstep_one_cycle.patch
 reference=${LOCKSTEP_REFERENCE:-58cf428}
+reference_diff=${LOCKSTEP_REFERENCE_DIFF:?needs LOCKSTEP_REFERENCE_DIFF}
 jobs=${LOCKSTEP_JOBS:-2}
 
 rm -rf $work
 mkdir -p $work
-python3 scripts/lockstep.py --reference "$reference" --out $work/src > $work.log 2>&1 || {
+python3 scripts/lockstep.py --reference "$reference" --reference-diff "$reference_diff" --out $work/src > $work.log 2>&1 || {
     echo "FAIL lockstep_bad_input: the lockstep tree was not written"; cat $work.log; exit 1; }
 python3 tools/regress.py --design $work/src/design.json --work $work --jobs "$jobs" \
     --verilator-seeds 0 --simulator-seeds 0 --runs workload,registers --patch $patch >> $work.log 2>&1
