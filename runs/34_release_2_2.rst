@@ -156,7 +156,9 @@ Hand-off
   the rebuilt tolerance.
 - The hand-off constraints of each layout checked against its 1.0 GHz
   sign-off report, and every hand-off check fails on its bad copies (17 of
-  17 on each layout).
+  17 on each layout). Correction (run 35): the derivative's constraints
+  were not compared with its report, because the step looked the DEF up
+  under the released layout's path. They agree with it when compared.
 - Reset simulation of each final netlist from unknown state: RESET KNOWN
   PASS. Scan shift through every chain of each final netlist: PASS.
 - The RTL's steps: reset simulation of the synthesized netlist, the

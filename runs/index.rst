@@ -338,6 +338,16 @@ Runs
      - 0
      - 0 router, 0 counted at sign-off
      - 6,685 portrait, 6,690 2.1
+   * - `35 <35_handoff_constraints.rst>`_
+     - 5388da8
+     - the derivative's hand-off constraints of run 34's layout compared
+       with its sign-off reports at both grades
+     - portrait +80.0 (1.0 GHz), +145.0 (900 MHz), hand-off files
+     - 0
+     - +8.2 (FF)
+     - -
+     - -
+     - -
 
 Slack is setup at SS in ``func``, with ideal clocks before the clock tree
 (runs 01 to 03), extracted in the flow after routing (run 04) and from the
