@@ -130,10 +130,12 @@ Pipeline
    * - TS
      - redirect applied to PC, path count and window, hit check, fill
        completion, write-backs from DEC, starts
-     - thread table and eligibility
+     - thread table, eligibility, and whether the next word's line is
+       buffered
    * - SEL
-     - per-bank round robin, pick of up to four banks, credit reservation,
-       bank address and enable
+     - per-bank round robin, pick of up to four banks in rotating order from
+       the bank after the last one granted, credit reservation, bank address
+       and enable
      - SRAM address (captured by the SRAM), slot control
    * - RD
      - SRAM read and crossbar
@@ -162,6 +164,17 @@ issue pins in cycle 6. A target at PC[2:1] = 3 with no residue is read twice
 back to back (the first word supplies the low halfword), which moves the
 operation to cycle 7. The limit of seven cycles is then used up, so no stage
 can be added on this path.
+
+Byte 14. An instruction without a residue needs only the line of its PC, so
+a 16-bit one at byte 14 does not wait for the next line. Its second read
+takes a word of the next line, and SEL passes on with the slot whether that
+line was buffered. If it was not and the instruction is 32 bits long, DEC
+drops it: no operation, a write-back that keeps the PC with the low
+halfword as residue, and the credit back in the pool on the next edge. The
+thread is selected again once the next line is written and reads that word
+alone. A per-line record of the last halfword's length would have avoided
+the dropped selection, but its 512 flops cost about 190 um2, against 43 um2
+of room under the area limit.
 
 Turnaround. A thread selected in cycle s writes back from DEC at the end of
 s+2, TS takes it in s+3 and the thread can be selected again in s+4. Each
