@@ -7,6 +7,7 @@ module decode_cluster_tb;
   localparam int HISTORY = 64;
   localparam int DISABLE_MARGIN = 16;
   localparam int RESET_CYCLES = 12;
+  localparam int NEVER = 32'h3fff_ffff;
   localparam bit [1:0] RESP_OKAY = 2'b00;
   localparam bit [1:0] RESP_SLVERR = 2'b10;
 
@@ -165,6 +166,8 @@ module decode_cluster_tb;
     bit [30:0]  pc;
     bit         fresh;
     int         count;
+    int         drop_from;              // cycles in which the path can have had a dropped selection
+    int         drop_to;
   } kill_t;
 
   owed_t      owed_queue[$];
@@ -175,6 +178,7 @@ module decode_cluster_tb;
   int         credit_delay_max = 2;
   bit         credit_hold;
   int         credit_release;           // credits to return now while held
+  int         credit_keep;              // credits the execution cluster keeps; only the others come back
   int         redirect_delay_min = 2;
   int         redirect_delay_max = 2;
   int         fence_redirect_delay;     // overrides the delay for FENCE.I when not 0
@@ -208,6 +212,7 @@ module decode_cluster_tb;
   int         idle_cycles [THREADS];
   bit         liveness_off;
   int         live_ops [THREADS];
+  int         ops_of [THREADS];         // operations issued, live or dead
   int         live_total;
   int         dead_total;
   int         stale_writebacks;         // dead operations written back two paths late
@@ -231,9 +236,8 @@ module decode_cluster_tb;
   int         fences_passed [THREADS];  // live operations that directly follow a FENCE.I
   bit         after_fence [THREADS];
   bit         probe_armed;
-  int         probe_first;
-  int         probe_last;
   int         probe_cycles[$];          // selection cycle of each operation while armed
+  int         probe_late_cycles[$];     // the same, or a cycle later after a dropped selection
 
   // FABRIC
   typedef struct {
@@ -264,7 +268,9 @@ module decode_cluster_tb;
   int         redirects_of [THREADS];
   int         slow_line_delay [bit [32:0]];
   bit         hold_line [bit [32:0]];
+  bit         fill_hold_all;            // every line requested is held until released
   int         line_written [bit [32:0]];  // cycle of the last fill of each line
+  int         line_requested [bit [32:0]];  // cycle of the last request of each line
   logic       previous_req_valid;
   logic       previous_req_ready;
   logic [4:0] previous_req_thread;
@@ -411,7 +417,11 @@ module decode_cluster_tb;
     kills[thread][s.path].pc = s.pc;
     kills[thread][s.path].fresh = s.fresh;
     kills[thread][s.path].count = 0;
+    kills[thread][s.path].drop_from = drop_current[thread].valid ? drop_current[thread].from : NEVER;
+    kills[thread][s.path].drop_to = drop_current[thread].valid && drop_current[thread].to < cycle ? drop_current[thread].to : cycle;
+    if (!s.start_pending) drop_finish(thread, cycle);
     s.redirect(target);
+    if (!s.start_pending) drop_begin(thread, cycle + 2, 1'b1);
     last_redirect_cycle[thread] = cycle;
     measuring[thread] = 1'b1;
     window_event(thread, EVENT_REDIRECT, cycle + 2, cycle + 2, target[30:3], cycle + 2);
@@ -478,8 +488,8 @@ module decode_cluster_tb;
           count++;
         end
       end else begin
-        while (count < 4 && credit_due.size() > 0 && credit_due[0] <= cycle) begin
-          void'(credit_due.pop_front());
+        while (count < 4 && credit_due.size() > credit_keep && credit_due[credit_keep] <= cycle) begin
+          credit_due.delete(credit_keep);
           count++;
         end
       end
@@ -622,11 +632,21 @@ module decode_cluster_tb;
       window_reset(t, stream[t].enabled);
       last_selection[t].live = 1'b0;
       redirect_cycles[t].delete();
+      fence_unsettled[t] = 1'b0;
+      drop_current[t].valid = 1'b0;
+      if (stream[t].enabled) drop_begin(t, cycle, 1'b0);
     end
     for (int b = 0; b < 8; b++) begin
       selections[b].delete();
+      drop_history[b].delete();
       bank_turn[b] = 3;
+      bank_turns[b] = 4'b1000;
+      bank_last_early[b] = -NEVER;
+      bank_last_cycle[b] = -NEVER;
     end
+    grant_cycles.delete();
+    order_starts = 8'h01;
+    order_cycle = cycle;
     taken_lines.delete();
     issued_total = 0;
     returned_total = 0;
@@ -1016,6 +1036,122 @@ module decode_cluster_tb;
     window_settle(t);
   endfunction
 
+  // DROPPED SELECTIONS
+  // A 32-bit instruction at byte 14 of a line, read without a residue, gives
+  // no operation when it is selected before the next line is buffered, and
+  // is read once when its thread is selected again. The pins show neither
+  // that selection nor which read the operation had, so each thread keeps
+  // the span of cycles in which it can have had one. The span runs from the
+  // redirect or start that leads to the instruction until the thread leaves
+  // it, issues it, or surely has the next line. A copy of that line taken in
+  // cycle c after the redirect is buffered by the end of c+5, a cycle later
+  // for each redirect around it, and selection sees it a cycle after that.
+  // Lines taken during a start or an unfinished FENCE.I do not count,
+  // because the restart that follows empties the window.
+  typedef struct {
+    bit        valid;
+    int        thread;
+    int        from;                    // first cycle of a possible dropped selection
+    int        to;                      // last one, NEVER while open
+    bit        by_line;                 // a line of the next address can end the span
+    bit        kept_open;               // the redirect's keep decision is still to be judged
+    bit [27:0] next_line;
+    int        taken;                   // cycle that line was taken, or -1
+    int        deadline;                // last selection that can miss it
+  } drop_span_t;
+
+  drop_span_t drop_current [THREADS];   // span of the thread's present instruction
+  drop_span_t drop_history [8][$];      // ended spans, by bank
+  bit         fence_unsettled [THREADS];  // a FENCE.I can still empty the window
+  int         drops_possible;           // operations that may have had a dropped selection
+
+  function automatic void drop_begin(int t, int from, bit by_line);
+    bit [30:0] pc;
+    pc = stream[t].pc;
+    drop_current[t].valid = 1'b0;
+    if (!stream[t].fresh || pc[2:0] != 3'd7 || is_compressed(image.read_half(pc))) return;
+    if (!stream[t].enabled && cycle >= disable_deadline[t]) return;
+    drop_current[t].valid = 1'b1;
+    drop_current[t].thread = t;
+    drop_current[t].from = from;
+    drop_current[t].to = stream[t].enabled ? NEVER : disable_deadline[t];
+    drop_current[t].by_line = by_line;
+    drop_current[t].kept_open = by_line;
+    drop_current[t].next_line = pc[30:3] + 28'd1;
+    drop_current[t].taken = -1;
+    drop_current[t].deadline = NEVER;
+  endfunction
+
+  function automatic void drop_finish(int t, int to);
+    if (!drop_current[t].valid) return;
+    if (to < drop_current[t].to) drop_current[t].to = to;
+    if (drop_current[t].to >= drop_current[t].from) drop_history[t % 8].push_back(drop_current[t]);
+    drop_current[t].valid = 1'b0;
+  endfunction
+
+  function automatic bit drop_possible(int t, int first, int last);
+    if (drop_current[t].valid && drop_current[t].from <= last && drop_current[t].to >= first) return 1'b1;
+    foreach (drop_history[t % 8][i]) begin
+      if (drop_history[t % 8][i].thread == t && drop_history[t % 8][i].from <= last && drop_history[t % 8][i].to >= first) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic void drop_line_written(int t, int taken, int now);
+    int held;
+    held = 0;
+    for (int c = taken - 8; c < now; c++) begin
+      if (c >= 0 && c > now - HISTORY && redirect_thread_at[c % HISTORY] >= 0) held++;
+    end
+    drop_current[t].taken = taken;
+    drop_current[t].deadline = taken < now - 48 ? -NEVER : taken + 6 + held;
+  endfunction
+
+  // A line of thread t taken from the fill channel in cycle now
+  function automatic void drop_line_taken(int t, bit [27:0] line, int now);
+    if (!drop_current[t].valid || !drop_current[t].by_line || fence_unsettled[t] || drop_current[t].taken >= 0) return;
+    if (line != drop_current[t].next_line || now < drop_current[t].from - 2 || drop_current[t].to != NEVER) return;
+    drop_line_written(t, now, now);
+  endfunction
+
+  // A redirect that surely keeps the window keeps the next line buffered
+  // when that line was requested in the window and taken after its request.
+  // The keep decision is made on the window after the write-backs of the
+  // operations on the pins up to the cycle after the redirect, so it is
+  // judged at the end of that cycle, with only the redirect itself still
+  // to reach the window model.
+  function automatic void drop_line_kept(int t, int now);
+    bit [32:0] key;
+    key = line_key(t, drop_current[t].next_line);
+    drop_current[t].kept_open = 1'b0;
+    if (fence_unsettled[t] || window_pending[t].size() != 1 || window_pending[t][0].kind != EVENT_REDIRECT) return;
+    if (!window_surely_keeps(t, drop_current[t].next_line - 28'd1) || !window_surely_keeps(t, drop_current[t].next_line)) return;
+    if (!line_written.exists(key) || !line_requested.exists(key) || line_written[key] < line_requested[key]) return;
+    drop_line_written(t, line_written[key], now);
+  endfunction
+
+  function automatic void drop_judge_kept(int now);
+    for (int t = 0; t < THREADS; t++) begin
+      if (!drop_current[t].valid || !drop_current[t].kept_open) continue;
+      if (now == drop_current[t].from - 1 && drop_current[t].taken < 0) drop_line_kept(t, now);
+      if (now >= drop_current[t].from - 1) drop_current[t].kept_open = 1'b0;
+    end
+  endfunction
+
+  function automatic void drop_track(int now);
+    for (int t = 0; t < THREADS; t++) begin
+      if (fence_unsettled[t] && !fence_blocked[t] && outstanding_req[t] == 0 && !(fill_req_valid && fill_req_thread == 5'(t))) begin
+        fence_unsettled[t] = 1'b0;
+      end
+      if (!drop_current[t].valid || drop_current[t].taken < 0 || drop_current[t].to != NEVER) continue;
+      if (redirect_valid && now <= drop_current[t].deadline) drop_current[t].deadline++;
+      if (now > drop_current[t].deadline) drop_current[t].to = drop_current[t].deadline < -1 ? -1 : drop_current[t].deadline;
+    end
+    for (int b = 0; b < 8; b++) begin
+      while (drop_history[b].size() > 0 && drop_history[b][0].to < now - 200) void'(drop_history[b].pop_front());
+    end
+  endfunction
+
   // BANK TURNS
   // The selections of each bank are checked in the order they were made,
   // five cycles late, when every operation selected up to then has reached
@@ -1024,7 +1160,15 @@ module decode_cluster_tb;
   // sure for a thread whose last operation was live, has reached the pins
   // and did not wait, when nothing has reached the thread since and its
   // next instruction lies wholly in the line that operation came from.
+  //
+  // A dropped selection moves a bank's turn without showing on the pins,
+  // and the operation after it has one of two selection cycles. The bank
+  // therefore keeps the set of turns it can have, and a thread counts as
+  // passed over only when it comes before the selected one after each of
+  // them. A selection whose order against the one before it is unknown
+  // makes the turn unknown.
   typedef struct {
+    int        early;                   // selection cycle, or the earlier of two
     int        cycle;
     int        thread;
     int        issued;
@@ -1037,13 +1181,18 @@ module decode_cluster_tb;
   selection_t selections [8][$];
   selection_t last_selection [THREADS];
   int         bank_turn [8];            // local index of the thread each bank selected last
+  bit [3:0]   bank_turns [8];           // local indices the bank's turn can stand at
+  int         bank_last_early [8];
+  int         bank_last_cycle [8];
   int         redirect_cycles [THREADS][$];
   int         enable_cycle [THREADS] = '{default: -100};
   int         turns_checked;
   int         turns_contested;          // selections with another thread of the bank ready
+  int         turns_unknown;            // selections checked against more than one turn
 
-  function automatic void note_selection(int t, int selected, int issued, bit live, bit waits, bit [30:0] pc, bit [30:0] next_pc);
+  function automatic void note_selection(int t, int early, int selected, bit doubled, int issued, bit live, bit waits, bit [30:0] pc, bit [30:0] next_pc);
     selection_t item;
+    item.early = early;
     item.cycle = selected;
     item.thread = t;
     item.issued = issued;
@@ -1052,6 +1201,7 @@ module decode_cluster_tb;
     item.pc = pc;
     item.next_pc = next_pc;
     selections[t % 8].push_back(item);
+    note_grant(t % 8, early, selected, doubled);
   endfunction
 
   function automatic bit surely_ready(int t, int selected);
@@ -1059,13 +1209,19 @@ module decode_cluster_tb;
     bit [30:0]  last_half;
     last = last_selection[t];
     if (!last.live || last.waits || last.issued > selected) return 1'b0;
-    if (!stream[t].enabled || enable_cycle[t] >= last.cycle) return 1'b0;
+    if (!stream[t].enabled || enable_cycle[t] >= last.early) return 1'b0;
     if (stall_history[(selected - 1) % HISTORY][t]) return 1'b0;
     foreach (redirect_cycles[t][i]) begin
-      if (redirect_cycles[t][i] >= last.cycle - 1 && redirect_cycles[t][i] < selected) return 1'b0;
+      if (redirect_cycles[t][i] >= last.early - 1 && redirect_cycles[t][i] < selected) return 1'b0;
     end
     last_half = last.next_pc + (is_compressed(image.read_half(last.next_pc)) ? 31'd0 : 31'd1);
     return last.next_pc[30:3] == last.pc[30:3] && last_half[30:3] == last.pc[30:3];
+  endfunction
+
+  // Thread position other comes before position chosen in a bank's turn
+  // after position turn.
+  function automatic bit turn_before(int turn, int other, int chosen);
+    return (other - turn + 3) % 4 < (chosen - turn + 3) % 4;
   endfunction
 
   function automatic void check_turns(int now);
@@ -1073,16 +1229,33 @@ module decode_cluster_tb;
     int         position;
     int         other;
     bit         contested;
+    bit         passed;
+    bit [3:0]   turns;
     for (int b = 0; b < 8; b++) begin
-      selections[b].sort() with (item.cycle);
+      // Of two selections with the same latest cycle, one with two possible
+      // cycles was made in the earlier one.
+      selections[b].sort() with (2 * item.cycle + int'(item.early == item.cycle));
       while (selections[b].size() > 0 && selections[b][0].cycle <= now - 5) begin
         chosen = selections[b].pop_front();
         position = chosen.thread / 8;
         contested = 1'b0;
-        for (int k = 1; k < 4; k++) begin
-          other = b + 8 * ((bank_turn[b] + k) % 4);
-          if (other == chosen.thread) break;
-          if (surely_ready(other, chosen.cycle)) begin
+
+        // Turns the bank can have
+        turns = bank_turns[b];
+        if (chosen.early <= bank_last_cycle[b]) turns = 4'b1111;
+        for (int k = 0; k < 4; k++) begin
+          if (drop_possible(b + 8 * k, bank_last_early[b] + 1, chosen.cycle - 1)) turns[k] = 1'b1;
+        end
+        if (turns != 4'b0001 << bank_turn[b]) turns_unknown++;
+
+        for (int k = 0; k < 4; k++) begin
+          other = b + 8 * k;
+          if (k == position) continue;
+          passed = 1'b1;
+          for (int turn = 0; turn < 4; turn++) begin
+            if (turns[turn] && !turn_before(turn, k, position)) passed = 1'b0;
+          end
+          if (passed && surely_ready(other, chosen.cycle) && surely_ready(other, chosen.early)) begin
             fail($sformatf("bank %0d selected thread %0d in cycle %0d, but thread %0d, which comes before it in the bank's turn after thread %0d, could be selected (pc %08h)",
                            b, chosen.thread, chosen.cycle, other, b + 8 * bank_turn[b], {last_selection[other].next_pc, 1'b0}));
           end
@@ -1092,9 +1265,13 @@ module decode_cluster_tb;
         end
         turns_checked++;
         turns_contested += contested;
+        bank_turns[b] = 4'b0001 << position;
+        if (chosen.early <= bank_last_cycle[b]) bank_turns[b][bank_turn[b]] = 1'b1;
         bank_turn[b] = position;
+        bank_last_early[b] = chosen.early;
+        bank_last_cycle[b] = chosen.cycle;
         last_selection[chosen.thread] = chosen;
-        while (redirect_cycles[chosen.thread].size() > 0 && redirect_cycles[chosen.thread][0] < chosen.cycle - 1) begin
+        while (redirect_cycles[chosen.thread].size() > 0 && redirect_cycles[chosen.thread][0] < chosen.early - 1) begin
           void'(redirect_cycles[chosen.thread].pop_front());
         end
       end
@@ -1134,6 +1311,159 @@ module decode_cluster_tb;
     return 1'b0;
   endfunction
 
+  // BANK ORDER
+  // Banks are taken in rotating order from the bank after the last one
+  // selected, so in a cycle with selections a bank that surely had a thread
+  // to offer and was passed over comes after every selected bank in that
+  // order. The start of the order is kept as the set of banks it can be at.
+  // Each cycle with selections narrows the set to the starts that explain
+  // it and moves it on. A cycle that can hold a dropped selection is judged
+  // with and without it, and a cycle with an operation of two possible
+  // selection cycles leaves the start unknown.
+  typedef struct {
+    bit [7:0] granted;                  // banks with a selection surely in the cycle
+    bit [7:0] held;                     // banks that a double read can hold in the cycle
+    bit       uncertain;                // a selection of two possible cycles
+  } grant_cycle_t;
+
+  grant_cycle_t grant_cycles [int];
+  bit [7:0]     order_starts;           // banks the order can start at
+  int           order_cycle;            // next cycle to check
+  int           order_checked;          // cycles with a bank passed over that was ready
+  int           order_unknown;          // cycles whose selections left the start unknown
+
+  function automatic grant_cycle_t grant_at(int c);
+    grant_cycle_t g;
+    if (grant_cycles.exists(c)) return grant_cycles[c];
+    g = '{granted: 8'h00, held: 8'h00, uncertain: 1'b0};
+    return g;
+  endfunction
+
+  function automatic void note_grant(int b, int early, int selected, bit doubled);
+    grant_cycle_t g;
+    if (early != selected) begin
+      g = grant_at(early);
+      g.uncertain = 1'b1;
+      grant_cycles[early] = g;
+      g = grant_at(selected);
+      g.uncertain = 1'b1;
+      g.held[b] = 1'b1;
+      grant_cycles[selected] = g;
+    end else begin
+      g = grant_at(selected);
+      g.granted[b] = 1'b1;
+      grant_cycles[selected] = g;
+      if (doubled) begin
+        g = grant_at(selected + 1);
+        g.held[b] = 1'b1;
+        grant_cycles[selected + 1] = g;
+      end
+    end
+  endfunction
+
+  // The bank surely asked to be selected in cycle s: a thread was ready, no
+  // fill write held the bank, and no double read of the cycle before did.
+  function automatic bit bank_surely_requests(int b, int s, grant_cycle_t g);
+    if (g.held[b]) return 1'b0;
+    for (int k = 0; k < 4; k++) begin
+      if (drop_possible(b + 8 * k, s - 1, s - 1)) return 1'b0;
+    end
+    for (int k = 0; k < 4; k++) begin
+      if (surely_ready(b + 8 * k, s) && !bank_contended(b + 8 * k, s)) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic string bank_list(bit [7:0] banks);
+    string text;
+    text = "";
+    for (int b = 0; b < 8; b++) begin
+      if (banks[b]) text = {text, text == "" ? "" : " ", $sformatf("%0d", b)};
+    end
+    return text;
+  endfunction
+
+  function automatic void check_order_cycle(int s);
+    grant_cycle_t g;
+    bit [7:0]     dropped;
+    bit [7:0]     ready;
+    bit [7:0]     granted;
+    bit [7:0]     waiting;
+    bit [7:0]     starts;
+    int           drop_banks[$];
+    int           last;
+    int           first;
+
+    g = grant_at(s);
+    grant_cycles.delete(s);
+    if (g.uncertain) begin
+      order_starts = 8'hff;
+      order_unknown++;
+      return;
+    end
+    dropped = 8'h00;
+    for (int b = 0; b < 8; b++) begin
+      for (int k = 0; k < 4; k++) begin
+        if (!g.granted[b] && drop_possible(b + 8 * k, s, s)) dropped[b] = 1'b1;
+      end
+      if (dropped[b]) drop_banks.push_back(b);
+    end
+    if (g.granted == 8'h00 && dropped == 8'h00) return;
+    if (drop_banks.size() > 3) begin
+      order_starts = 8'hff;
+      order_unknown++;
+      return;
+    end
+    ready = 8'h00;
+    if (g.granted != 8'h00) begin
+      for (int b = 0; b < 8; b++) begin
+        if (!g.granted[b] && bank_surely_requests(b, s, g)) ready[b] = 1'b1;
+      end
+    end
+
+    // Each set of dropped selections the cycle can hold
+    starts = 8'h00;
+    for (int variant = 0; variant < (1 << drop_banks.size()); variant++) begin
+      granted = g.granted;
+      foreach (drop_banks[i]) begin
+        if (variant[i]) granted[drop_banks[i]] = 1'b1;
+      end
+      waiting = ready & ~granted;
+      if (granted == 8'h00) begin
+        starts |= order_starts;
+        continue;
+      end
+      for (int start = 0; start < 8; start++) begin
+        if (!order_starts[start]) continue;
+        last = 0;
+        first = 8;
+        for (int b = 0; b < 8; b++) begin
+          if (granted[b] && (b - start + 8) % 8 > last) last = (b - start + 8) % 8;
+          if (waiting[b] && (b - start + 8) % 8 < first) first = (b - start + 8) % 8;
+        end
+        if (first > last) starts[(start + last + 1) % 8] = 1'b1;
+      end
+    end
+    if (ready != 8'h00) order_checked++;
+    if (starts == 8'h00) begin
+      fail($sformatf("cycle %0d selected banks %s, but of the banks %s, which could also be selected, one comes before a selected bank in the order from bank %s",
+                     s, bank_list(g.granted), bank_list(ready), bank_list(order_starts)));
+    end
+    order_starts = starts;
+    if (starts != (starts & -starts)) order_unknown++;
+  endfunction
+
+  function automatic void check_order(int now);
+    while (order_cycle <= now - 5) begin
+      check_order_cycle(order_cycle);
+      order_cycle++;
+    end
+  endfunction
+
+  function automatic bit stalled_at(int t, int selected);
+    return selected - 1 >= core_high_cycle + 1 + core_lag && stall_history[(selected - 1) % HISTORY][t];
+  endfunction
+
   function automatic void check_live(operation_t op, int now);
     thread_stream s;
     operation_t   expected;
@@ -1142,7 +1472,10 @@ module decode_cluster_tb;
     bit [30:0]    last_half;
     bit [27:0]    op_lines [2];
     int           selected;
+    int           selected_late;
+    bit           reselected;
     int           latency;
+    int           earliest;
     int           t;
 
     t = op.thread;
@@ -1150,6 +1483,15 @@ module decode_cluster_tb;
     expected = s.predict(image);
     straddle = s.fresh && s.pc[1:0] == 2'b11;
     selected = now - 4 - int'(straddle);
+
+    // After a dropped selection the instruction is read once, so it was
+    // selected in now-4 and not now-5. The pins do not show which, so
+    // checks of the selection cycle accept both.
+    reselected = straddle && drop_current[t].valid &&
+                drop_current[t].from <= (drop_current[t].to < now - 9 ? drop_current[t].to : now - 9);
+    selected_late = reselected ? now - 4 : selected;
+    drop_finish(t, now - 9);
+    drops_possible += reselected;
 
     if (s.waiting) begin
       fail($sformatf("thread %0d issued a live operation while it waits for a redirect%s", t, compare_ops(op, expected)));
@@ -1176,8 +1518,9 @@ module decode_cluster_tb;
     end
 
     // Selection rules
-    if (selected - 1 >= core_high_cycle + 1 + core_lag && stall_history[(selected - 1) % HISTORY][t]) begin
-      fail($sformatf("thread %0d selected in cycle %0d while its stall bit was in the input register%s", t, selected, compare_ops(op, expected)));
+    if (stalled_at(t, selected) && stalled_at(t, selected_late)) begin
+      fail($sformatf("thread %0d selected in cycle %0d%s while its stall bit was in the input register%s", t, selected,
+                     reselected ? $sformatf(" or %0d", selected_late) : "", compare_ops(op, expected)));
     end
     if (stall_since[t] >= 0 && now > stall_since[t]) begin
       ops_after_stall[t]++;
@@ -1188,9 +1531,10 @@ module decode_cluster_tb;
     end
     if (s.fresh && measuring[t]) begin
       latency = now - last_redirect_cycle[t];
-      if (latency < 6 + int'(straddle)) begin
+      earliest = 6 + int'(straddle);
+      if (latency < earliest) begin
         fail($sformatf("thread %0d: first operation of the new path %0d cycles after the redirect, earliest is %0d%s",
-                       t, latency, 6 + int'(straddle), compare_ops(op, expected)));
+                       t, latency, earliest, compare_ops(op, expected)));
       end
       if (exact_latency[t] && (bank_contended(t, selected) || bank_contended(t, selected + int'(straddle)))) begin
         latency_contended++;
@@ -1218,9 +1562,8 @@ module decode_cluster_tb;
     end
 
     if (probe_armed) begin
-      if (probe_first < 0) probe_first = selected;
-      probe_last = selected;
       probe_cycles.push_back(selected);
+      probe_late_cycles.push_back(selected_late);
     end
     last_live_straddle[t] = straddle;
     last_live_fresh[t] = s.fresh;
@@ -1231,7 +1574,7 @@ module decode_cluster_tb;
     // Window events: the FENCE.I stops requests from the cycle after its
     // decode, and the PC moves on from that cycle at the earliest.
     next_pc = op.pc + (op.rvc ? 31'd1 : 31'd2);
-    note_selection(t, selected, now, 1'b1, op.waits, op.pc, next_pc);
+    note_selection(t, selected, selected_late, straddle, now, 1'b1, op.waits, op.pc, next_pc);
     if (after_fence[t]) window_event(t, EVENT_FENCE, now - 1, now - 1, 28'h0, now);
     if (next_pc[30:3] != op.pc[30:3]) window_event(t, EVENT_ADVANCE, now - 1, now, 28'h0, now);
     s.take(op);
@@ -1256,6 +1599,7 @@ module decode_cluster_tb;
     end
     if (!op.illegal && op.op_class == CLASS_FENCEI) begin
       fence_blocked[t] = 1'b1;
+      fence_unsettled[t] = 1'b1;
       fence_cycle[t] = now;
       fences_done++;
       fences_of[t]++;
@@ -1269,6 +1613,9 @@ module decode_cluster_tb;
     int         t;
     operation_t expected;
     bit         straddle;
+    bit         reselected;
+    int         selected;
+    int         selected_late;
     bit [30:0]  next_pc;
     t = op.thread;
     if (!kills[t][op.path].valid) begin
@@ -1280,6 +1627,10 @@ module decode_cluster_tb;
     expected.path = op.path;
     expected.pc = kills[t][op.path].pc;
     straddle = kills[t][op.path].fresh && kills[t][op.path].pc[1:0] == 2'b11;
+    reselected = straddle && kills[t][op.path].drop_from <= (kills[t][op.path].drop_to < now - 9 ? kills[t][op.path].drop_to : now - 9);
+    selected = now - 4 - int'(straddle);
+    selected_late = reselected ? now - 4 : selected;
+    drops_possible += reselected;
     if (kills[t][op.path].waiting) begin
       fail($sformatf("thread %0d: operation of path %0d issued after a wait operation of that path%s",
                      t, op.path, compare_ops(op, expected)));
@@ -1302,22 +1653,23 @@ module decode_cluster_tb;
       stale_writebacks++;
     end
     if (probe_armed) begin
-      if (probe_first < 0) probe_first = now - 4 - int'(straddle);
-      probe_last = now - 4 - int'(straddle);
-      probe_cycles.push_back(now - 4 - int'(straddle));
+      probe_cycles.push_back(selected);
+      probe_late_cycles.push_back(selected_late);
     end
     // An operation is written back on the edge before it reaches the pins.
     // One on the pins in the cycle of its redirect or the next was written
     // back before the redirect's own edge, so its line advance, and a
     // FENCE.I, still act on the window.
     next_pc = op.pc + (op.rvc ? 31'd1 : 31'd2);
-    note_selection(t, now - 4 - int'(straddle), now, 1'b0, op.waits, op.pc, next_pc);
+    note_selection(t, selected, selected_late, straddle, now, 1'b0, op.waits, op.pc, next_pc);
     if (now <= kills[t][op.path].cycle + 1) begin
       if (!op.illegal && op.op_class == CLASS_FENCEI) begin
         window_event(t, EVENT_FENCE, now - 1, now - 1, 28'h0, now);
         measuring[t] = 1'b0;
         fence_cycle[t] = now;
         fence_redirect_cycle[t] = kills[t][op.path].cycle;
+        fence_unsettled[t] = 1'b1;
+        drop_current[t].taken = -1;
       end
       if (next_pc[30:3] != op.pc[30:3]) window_event(t, EVENT_ADVANCE, now - 1, now, 28'h0, now);
     end
@@ -1396,6 +1748,7 @@ module decode_cluster_tb;
         op = operation_t'(issue_op[100*lane +: 100]);
         if (op.thread == trace_thread) $display("cycle %0d: lane %0d %s (model path %0d)", now, lane, describe(op), stream[op.thread].path);
         issued_total++;
+        ops_of[op.thread]++;
         if (now >= window_from && now < window_to) begin
           window_ops++;
         end
@@ -1436,11 +1789,12 @@ module decode_cluster_tb;
       if (slow_line_delay.exists(line_key(t, fill_req_addr))) begin
         item.due = now + slow_line_delay[line_key(t, fill_req_addr)];
       end
-      item.held = hold_line.exists(line_key(t, fill_req_addr));
-      if (item.held) begin
+      item.held = hold_line.exists(line_key(t, fill_req_addr)) || fill_hold_all;
+      if (hold_line.exists(line_key(t, fill_req_addr))) begin
         hold_line.delete(line_key(t, fill_req_addr));
       end
       fill_pending.push_back(item);
+      line_requested[line_key(t, fill_req_addr)] = now;
       outstanding_req[t]++;
       requests_total++;
       if (last_request_cycle == now - 1) begin
@@ -1459,6 +1813,7 @@ module decode_cluster_tb;
       outstanding_req[offer.thread]--;
       line_written[line_key(offer.thread, offer.line)] = now;
       last_line_cycle[offer.thread] = now;
+      drop_line_taken(offer.thread, offer.line, now);
       taken_lines.push_back('{cycle: now, thread: offer.thread});
       while (taken_lines[0].cycle < now - 40) void'(taken_lines.pop_front());
       lines_total++;
@@ -1489,8 +1844,11 @@ module decode_cluster_tb;
       end
     end
 
+    drop_track(now);
     window_flush(now);
+    drop_judge_kept(now);
     check_turns(now);
+    check_order(now);
 
     if (now > max_cycles) begin
       fail($sformatf("watchdog: run did not finish within %0d cycles", max_cycles));
@@ -1576,11 +1934,14 @@ module decode_cluster_tb;
         window_event(t, EVENT_RISE, cycle, cycle + DISABLE_MARGIN, shadow_start[t][31:4], cycle);
         enable_cycle[t] = cycle;
         idle_cycles[t] = 0;
+        drop_finish(t, cycle + DISABLE_MARGIN);
+        drop_begin(t, cycle, 1'b0);
       end else if (previous_value[t] && !next_value[t]) begin
         stream[t].enable_fall();
         window_event(t, EVENT_FALL, cycle, cycle + DISABLE_MARGIN, 28'h0, cycle + DISABLE_MARGIN);
         enable_cycle[t] = cycle;
         disable_deadline[t] = cycle + DISABLE_MARGIN;
+        drop_finish(t, disable_deadline[t]);
       end
     end
   endfunction
@@ -3439,14 +3800,64 @@ module decode_cluster_tb;
     drain(600);
   endtask
 
+  // Each operation seen while the probe was armed takes one of the
+  // expected selection cycles, either of its two after a dropped selection.
+  function automatic bit probes_match(int expected[$]);
+    int  order[$];
+    bit  used[$];
+    bit  found;
+    if (probe_cycles.size() != expected.size()) return 1'b0;
+    expected.sort();
+    foreach (expected[i]) used.push_back(1'b0);
+    foreach (probe_cycles[i]) order.push_back(i);
+    order.sort() with (probe_late_cycles[item]);
+    foreach (order[k]) begin
+      found = 1'b0;
+      foreach (expected[i]) begin
+        if (!found && !used[i] && expected[i] >= probe_cycles[order[k]] && expected[i] <= probe_late_cycles[order[k]]) begin
+          used[i] = 1'b1;
+          found = 1'b1;
+        end
+      end
+      if (!found) return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic string probe_text();
+    string text;
+    text = "";
+    foreach (probe_cycles[i]) begin
+      text = {text, i > 0 ? ", " : "", $sformatf("%0d", probe_cycles[i])};
+      if (probe_late_cycles[i] != probe_cycles[i]) text = {text, $sformatf(" or %0d", probe_late_cycles[i])};
+    end
+    return text == "" ? "none" : text;
+  endfunction
+
+  // True when none of the threads can have a dropped selection from this
+  // cycle on, so that every credit spent from now gives an operation.
+  function automatic bit drop_quiet(bit [31:0] mask);
+    for (int t = 0; t < THREADS; t++) begin
+      if (mask[t] && drop_current[t].valid && drop_current[t].to >= cycle) return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  task automatic wait_drop_quiet(bit [31:0] mask, int limit, output bit quiet);
+    for (int guard = 0; guard < limit && !drop_quiet(mask); guard++) @(cycle_done);
+    quiet = drop_quiet(mask);
+  endtask
+
   task automatic test_credits();
     int    issued_before;
     int    now;
     int    count;
     int    returned[$];
+    int    expected[$];
     int    t;
     int    released;
     int    judged;
+    bit    quiet;
 
     for (int t = 0; t < THREADS; t++) begin
       setup_loop(t, 32'h0008_0000 + 32'(t) * 32'h400, random_range(160, 224), 6, 12, 50, 0);
@@ -3468,11 +3879,20 @@ module decode_cluster_tb;
                      issued_total - returned_total, CREDITS));
     end
     check_register(12'h008, 32'h0, "CREDITS with the pool empty");
+
+    // A dropped selection spends a credit that the pins do not show, and
+    // the credit comes back five cycles later. Each round therefore waits
+    // until no thread can make one, and is left out if that takes too long.
+    judged = 0;
     for (int round = 0; round < 12; round++) begin
       count = (round % 4) + 1;
       wait_cycles(12);
+      wait_drop_quiet(32'hffff_ffff, 100, quiet);
+      if (!quiet) continue;
+      judged++;
       issued_before = issued_total;
-      probe_first = -1;
+      probe_cycles.delete();
+      probe_late_cycles.delete();
       probe_armed = 1'b1;
       credit_release = count;
       @(cycle_done);
@@ -3482,11 +3902,14 @@ module decode_cluster_tb;
       if (issued_total - issued_before != count) begin
         fail($sformatf("%0d credits returned in cycle %0d, %0d operations issued", count, now, issued_total - issued_before));
       end
-      if (probe_first != now + 1 || probe_last != now + 1) begin
-        fail($sformatf("%0d credits returned on the pins in cycle %0d were spent by selections in cycles %0d to %0d, expected %0d",
-                       count, now, probe_first, probe_last, now + 1));
+      expected.delete();
+      repeat (count) expected.push_back(now + 1);
+      if (!probes_match(expected)) begin
+        fail($sformatf("%0d credits returned on the pins in cycle %0d were spent by selections in cycles %s, expected %0d",
+                       count, now, probe_text(), now + 1));
       end
     end
+    if (judged < 8) fail($sformatf("only %0d of 12 credit returns came with no dropped selection possible", judged));
 
     // One thread let go from a stall, and one credit returned in the cycle
     // of the release or up to two cycles after it. The thread is ready from
@@ -3501,7 +3924,10 @@ module decode_cluster_tb;
       t = round / 3 + 8 * random_below(4);
       wait_cycles(30);
       wait_bank_quiet(t % 8, 8);
+      wait_drop_quiet(32'h1 << t, 100, quiet);
+      if (!quiet) continue;
       probe_cycles.delete();
+      probe_late_cycles.delete();
       probe_armed = 1'b1;
       stall_level[t] = 1'b0;
       released = cycle;
@@ -3514,13 +3940,15 @@ module decode_cluster_tb;
       stall_level[t] = 1'b1;
       if (bank_contended(t, now + 1)) continue;
       judged++;
-      if (probe_cycles.size() != 1 || probe_cycles[0] != now + 1) begin
-        fail($sformatf("thread %0d let go from its stall in cycle %0d and a credit returned in cycle %0d: %0d selections, the first in cycle %0d, expected one in cycle %0d",
-                       t, released, now, probe_cycles.size(), probe_cycles.size() > 0 ? probe_cycles[0] : -1, now + 1));
+      expected.delete();
+      expected.push_back(now + 1);
+      if (!probes_match(expected)) begin
+        fail($sformatf("thread %0d let go from its stall in cycle %0d and a credit returned in cycle %0d: %0d selections, in cycles %s, expected one in cycle %0d",
+                       t, released, now, probe_cycles.size(), probe_text(), now + 1));
       end
     end
-    $display("credits: %0d of 24 stall releases judged, the others met a fill write", judged);
-    if (judged < 16) fail($sformatf("only %0d of 24 stall releases were free of fill writes", judged));
+    $display("credits: %0d of 24 stall releases judged, the others met a fill write or a possible dropped selection", judged);
+    if (judged < 16) fail($sformatf("only %0d of 24 stall releases were free of fill writes and dropped selections", judged));
 
     // One credit a cycle, with one thread of each bank let go from a stall
     // in the cycle of the first credit or up to two cycles before it. The
@@ -3528,10 +3956,15 @@ module decode_cluster_tb;
     // still ready for the next, so each credit must be spent by a selection
     // in the cycle after it returns.
     stall_level = 32'hffff_ffff;
+    judged = 0;
     for (int round = 0; round < 6; round++) begin
       wait_cycles(40);
+      wait_drop_quiet(32'h0000_00ff, 100, quiet);
+      if (!quiet) continue;
+      judged++;
       returned.delete();
       probe_cycles.delete();
+      probe_late_cycles.delete();
       probe_armed = 1'b1;
       stall_level = 32'hffff_ff00;
       wait_cycles(round % 3);
@@ -3543,18 +3976,18 @@ module decode_cluster_tb;
       wait_cycles(10);
       probe_armed = 1'b0;
       stall_level = 32'hffff_ffff;
-      probe_cycles.sort();
       if (probe_cycles.size() != returned.size()) begin
         fail($sformatf("%0d credits returned one a cycle from cycle %0d, %0d operations issued",
                        returned.size(), returned[0], probe_cycles.size()));
       end
-      foreach (returned[i]) begin
-        if (probe_cycles[i] != returned[i] + 1) begin
-          fail($sformatf("credits returned one a cycle in cycles %0d to %0d: selection %0d was in cycle %0d, expected %0d",
-                         returned[0], returned[returned.size() - 1], i + 1, probe_cycles[i], returned[i] + 1));
-        end
+      expected.delete();
+      foreach (returned[i]) expected.push_back(returned[i] + 1);
+      if (!probes_match(expected)) begin
+        fail($sformatf("credits returned one a cycle in cycles %0d to %0d were spent by selections in cycles %s, expected %0d to %0d",
+                       returned[0], returned[returned.size() - 1], probe_text(), returned[0] + 1, returned[returned.size() - 1] + 1));
       end
     end
+    if (judged < 4) fail($sformatf("only %0d of 6 rounds of one credit a cycle came with no dropped selection possible", judged));
     stall_level = 32'h0;
     credit_hold = 1'b0;
     liveness_off = 1'b0;
@@ -4549,6 +4982,7 @@ module decode_cluster_tb;
         window_event(t, EVENT_FALL, cycle, cycle + DISABLE_MARGIN, 28'h0, cycle + DISABLE_MARGIN);
         enable_cycle[t] = cycle;
         disable_deadline[t] = cycle + DISABLE_MARGIN;
+        drop_finish(t, disable_deadline[t]);
       end
     end
     wait_writes(1);
@@ -4578,6 +5012,313 @@ module decode_cluster_tb;
     stop_threads(32'hffff_ffff);
     wait_cycles(40);
     drain(600);
+  endtask
+
+  // Lets the held lines of thread t go, or of every thread for -1.
+  function automatic void release_held(int t);
+    foreach (fill_pending[j]) begin
+      if (fill_pending[j].held && (t < 0 || fill_pending[j].thread == t)) begin
+        fill_pending[j].held = 1'b0;
+        fill_pending[j].due = cycle;
+      end
+    end
+  endfunction
+
+  // BANK SHARE
+  // Every thread runs straight 16-bit code in a region of its own. After
+  // 400 cycles the execution cluster keeps all but k credits and returns each
+  // of the others d cycles after its operation is on the pins. A selection
+  // in cycle s reaches the pins in s+4, its credit comes back in s+4+d and
+  // is spent in s+5+d: k selections in each round of d+5 cycles. Every
+  // thread waits far longer than that between its operations, so all 32 can
+  // be selected at every selection. With the banks served in turn, each
+  // bank takes N/8 of N selections, up to one either way, and with the
+  // turns within a bank each thread takes every 32nd selection, at most
+  // ceil(32/k) rounds apart. The checks allow each bank two either way of
+  // N/8 and each thread's longest gap one round more, and want an operation
+  // of every thread. A fill write keeps its bank out of a selection, so the
+  // fabric holds every line while a count runs; no thread gets through the
+  // 8 lines it has buffered ahead of its PC in one count.
+  string share_failures[$];
+
+  function automatic string plural(int n, string noun);
+    return $sformatf("%0d %s", n, n == 1 ? noun : {noun, "s"});
+  endfunction
+
+  task automatic count_shares(int k, int d, int length);
+    int    from;
+    int    ops [THREADS];
+    int    gap [THREADS];
+    int    last;
+    int    bank_ops [8];
+    int    total;
+    int    low;
+    int    high;
+    int    bound;
+    int    fewest;
+    int    longest;
+    string what;
+    string text;
+
+    // Settle with lines flowing, then hold them and let the writes end
+    credit_keep = CREDITS - k;
+    credit_delay_min = d;
+    credit_delay_max = d;
+    fill_hold_all = 1'b0;
+    release_held(-1);
+    wait_cycles(60);
+    fill_hold_all = 1'b1;
+    foreach (fill_pending[j]) fill_pending[j].held = 1'b1;
+    while (offering) @(cycle_done);
+    wait_cycles(8);
+
+    from = cycle;
+    for (int t = 0; t < THREADS; t++) begin
+      ops[t] = live_ops[t];
+      gap[t] = 0;
+    end
+    repeat (length) begin
+      @(cycle_done);
+      for (int t = 0; t < THREADS; t++) begin
+        last = last_live_cycle[t] > from ? last_live_cycle[t] : from;
+        if (cycle - last > gap[t]) gap[t] = cycle - last;
+      end
+    end
+
+    total = 0;
+    bank_ops = '{default: 0};
+    fewest = length;
+    longest = 0;
+    for (int t = 0; t < THREADS; t++) begin
+      ops[t] = live_ops[t] - ops[t];
+      bank_ops[t % 8] += ops[t];
+      total += ops[t];
+      if (ops[t] < fewest) fewest = ops[t];
+      if (gap[t] > longest) longest = gap[t];
+    end
+    low = (total - 16 + 7) / 8;
+    high = (total + 16) / 8;
+    bound = ((32 + k - 1) / k + 1) * (d + 5);
+    what = $sformatf("%s returned %s after the operation", plural(k, "credit"), plural(d, "cycle"));
+    text = "";
+    foreach (bank_ops[b]) text = {text, $sformatf(" %0d", bank_ops[b])};
+    $display("bank_share: %s, cycles %0d to %0d: %0d operations, banks 0 to 7%s (allowed %0d to %0d), threads %0d or more, longest gap %0d cycles (bound %0d)",
+             what, from, from + length - 1, total, text, low, high, fewest, longest, bound);
+
+    text = "";
+    foreach (bank_ops[b]) begin
+      if (bank_ops[b] < low || bank_ops[b] > high) text = {text, $sformatf(" bank %0d %0d,", b, bank_ops[b])};
+    end
+    if (text != "") share_failures.push_back($sformatf("%s: operations per bank out of %0d to %0d of %0d in %0d cycles:%s",
+                                                       what, low, high, total, length, text.substr(0, text.len() - 2)));
+    text = "";
+    for (int t = 0; t < THREADS; t++) begin
+      if (ops[t] == 0) text = {text, $sformatf(" %0d", t)};
+    end
+    if (text != "") share_failures.push_back($sformatf("%s: threads with no operation in %0d cycles:%s", what, length, text));
+    for (int t = 0; t < THREADS; t++) begin
+      if (gap[t] > bound) begin
+        share_failures.push_back($sformatf("%s: thread %0d went %0d cycles without an operation, bound %0d", what, t, gap[t], bound));
+        break;
+      end
+    end
+  endtask
+
+  task automatic test_bank_share();
+    bit [31:0] base;
+    for (int t = 0; t < THREADS; t++) begin
+      base = 32'h00b0_0000 + 32'(t) * 32'h1000;
+      set_region(t, base, 1024);
+      region_starts[t].delete();
+      write_straight(image, base, 1024, 100);
+      target_mode[t] = TARGET_PROGRAM;
+    end
+    fill_delay_min = 1;
+    fill_delay_max = 5;
+    credit_delay_min = 2;
+    credit_delay_max = 2;
+    start_threads(32'hffff_ffff);
+    wait_cycles(400);
+
+    // The checks of count_shares stand in for the idle check
+    liveness_off = 1'b1;
+    count_shares(1, 1, 4000);
+    count_shares(1, 2, 1200);
+    count_shares(1, 5, 1200);
+    count_shares(2, 1, 1200);
+    count_shares(3, 1, 1200);
+    count_shares(4, 1, 1200);
+    liveness_off = 1'b0;
+
+    credit_keep = 0;
+    fill_hold_all = 1'b0;
+    release_held(-1);
+    stop_threads(32'hffff_ffff);
+    wait_cycles(40);
+    drain(800);
+    check_register(12'h008, 32'(CREDITS), "CREDITS when idle");
+    foreach (share_failures[i]) $display("bank_share: FAILED %s", share_failures[i]);
+    if (share_failures.size() > 0) begin
+      fail($sformatf("%0d bank share checks failed, the first: %s", share_failures.size(), share_failures[0]));
+    end
+  endtask
+
+  // LINE END
+  // One thread at a time starts at S, the start of a line, where jal x0, 0
+  // waits. Its redirect comes 40 cycles after it is on the pins, to byte 14
+  // of line L, where c.j 0 lies wholly in L, or a 32-bit instruction whose
+  // upper half is byte 0 of line L+1, followed by jal x0, 0. Every later
+  // redirect goes back to S. Lines come back 3 cycles after their request,
+  // but in a held case the fabric keeps line L+1 until 150 cycles after it
+  // took L; where the window restarts at L, it keeps the lines after L+1
+  // as well, so that no fill write meets the read of L. Credits come back
+  // two cycles after their operation. Kept cases have L four lines above
+  // S, requested and written before the redirect, so the redirect keeps the
+  // window; restart cases have L 2 KB away.
+  // - c.j kept: on the pins at most 7 cycles after the redirect (Buffering
+  //   and throughput), and before L+1 is taken.
+  // - c.j restart: L taken in cycle c is written by the end of c+5, so the
+  //   thread can be selected from c+6 and is on the pins by c+11 (s+5 for
+  //   a read at PC[2:1] = 3), before L+1 is taken.
+  // - 32-bit held: on the pins only after L+1 is taken, with no operation
+  //   of the thread between the redirect and it, and the jump after it
+  //   next.
+  // - 32-bit kept with both lines written: at most 7 cycles.
+  // Whether a c.j there takes 6 or 7 cycles is left open, so its earliest
+  // cycle is 6 here. The model checks every operation as elsewhere.
+  localparam int LINE_HOLD = 150;
+  int    line_end_cases;
+  string line_end_failures[$];
+
+  task automatic line_end_step(int t, bit [27:0] line, ref int guard);
+    @(cycle_done);
+    if (line_written.exists(line_key(t, line)) && cycle >= line_written[line_key(t, line)] + LINE_HOLD) release_held(t);
+    guard++;
+    if (guard > 800) fail($sformatf("line end case of thread %0d did not go on (pc %08h)", t, {stream[t].pc, 1'b0}));
+  endtask
+
+  task automatic line_end_case(int t, int slot, bit restart, bit wide, bit held);
+    bit [31:0] start;
+    bit [27:0] line;
+    bit [31:0] target;
+    int        seen;
+    int        guard;
+    int        redirect_cycle;
+    int        ops_before;
+    int        issued;
+    int        taken;
+    int        next_taken;
+    int        latency;
+    string     what;
+    string     after_next;
+    string     failure;
+
+    start = 32'h00c0_0000 + 32'(line_end_cases) * 32'h1000 + 32'(slot) * 16;
+    line = 28'(start[31:4] + (restart ? 28'h80 : 28'd4));
+    target = {line, 4'd14};
+    line_end_cases++;
+    write_straight(image, start, 16 * 12, 50);
+    image.write_word(start, encode_jump(start, start, 5'd0));
+    write_straight(image, {line, 4'd0}, 16 * 10, 50);
+    if (wide) begin
+      image.write_word(target, random_plain32());
+      image.write_word(target + 4, encode_jump(target + 4, target + 4, 5'd0));
+    end else begin
+      image.write_half(target, encode_compressed_jump(target, target, 1'b0));
+    end
+    set_region(t, start, 16);
+    region_starts[t].delete();
+    target_list[t].delete();
+    target_list[t].push_back(target[31:1]);
+    target_list[t].push_back(start[31:1]);
+    target_mode[t] = TARGET_LIST;
+    for (int k = 1; held && k <= (restart ? 8 : 1); k++) hold_line[line_key(t, line + 28'(k))] = 1'b1;
+    what = $sformatf("t%0d c.j at %08h", t, target);
+    if (wide) what = $sformatf("t%0d 32-bit instruction at %08h", t, target);
+    if (restart) what = {what, ", window restarted"};
+    else what = {what, ", window kept"};
+    start_threads(32'h1 << t);
+
+    // The jump at S, its redirect, and the instruction at the target
+    wait_waiting(t);
+    seen = redirects_of[t];
+    guard = 0;
+    while (redirects_of[t] == seen) line_end_step(t, line, guard);
+    redirect_cycle = last_redirect_cycle[t];
+    ops_before = ops_of[t];
+    seen = live_ops[t];
+    while (live_ops[t] == seen) line_end_step(t, line, guard);
+    issued = last_live_cycle[t];
+    latency = issued - redirect_cycle;
+    taken = line_written.exists(line_key(t, line)) ? line_written[line_key(t, line)] : -1;
+    next_taken = line_written.exists(line_key(t, line + 28'd1)) ? line_written[line_key(t, line + 28'd1)] : -1;
+    $display("line_end: %s: redirect in cycle %0d, line %07h taken in cycle %0d, line %07h in cycle %0d, on the pins in cycle %0d (%0d after the redirect)",
+             what, redirect_cycle, line, taken, line + 28'd1, next_taken, issued, latency);
+
+    after_next = "";
+    if (next_taken >= 0 && next_taken < issued) after_next = $sformatf(", after line %07h was taken in cycle %0d", line + 28'd1, next_taken);
+    failure = "";
+    if (ops_of[t] - ops_before != 1) begin
+      failure = $sformatf("%0d operations of the thread between the redirect and the instruction", ops_of[t] - ops_before - 1);
+    end else if (!wide && !restart && (latency > 7 || after_next != "")) begin
+      failure = $sformatf("on the pins %0d cycles after the redirect of cycle %0d, bound 7%s", latency, redirect_cycle, after_next);
+    end else if (!wide && restart && (issued > taken + 11 || after_next != "")) begin
+      failure = $sformatf("on the pins %0d cycles after line %07h was taken in cycle %0d, bound 11%s", issued - taken, line, taken, after_next);
+    end else if (wide && held && after_next == "") begin
+      failure = $sformatf("on the pins in cycle %0d, before line %07h, which holds its upper half, was taken", issued, line + 28'd1);
+    end else if (wide && !held && latency > 7) begin
+      failure = $sformatf("with both lines written, on the pins %0d cycles after the redirect of cycle %0d, bound 7", latency, redirect_cycle);
+    end
+    if (wide && failure == "") begin
+      seen = live_ops[t];
+      while (live_ops[t] == seen) line_end_step(t, line, guard);
+      if (ops_of[t] - ops_before != 2) failure = $sformatf("%0d operations of the thread between it and the jump after it", ops_of[t] - ops_before - 2);
+    end
+    if (failure != "") line_end_failures.push_back({what, ": ", failure});
+
+    release_held(t);
+    wait_cycles(60);
+    stop_threads(32'h1 << t);
+    wait_cycles(30);
+    drain(600);
+  endtask
+
+  task automatic test_line_end();
+    int restart_threads [6] = '{2, 11, 20, 29, 6, 15};
+
+    // After another test, every thread is stopped and the fabric drained
+    // first, so that the cases meet no contention
+    stop_threads(32'hffff_ffff);
+    wait_cycles(40);
+    drain(800);
+    exact_latency = '{default: 1'b0};
+    exact_gap = '{default: 1'b0};
+    fill_delay_min = 3;
+    fill_delay_max = 3;
+    credit_delay_min = 2;
+    credit_delay_max = 2;
+    redirect_delay_min = 40;
+    redirect_delay_max = 40;
+
+    // c.j, window kept: S at slot 0, and at slot 11 so that L is the last
+    // line of a 16-line group
+    line_end_case(5, 0, 1'b0, 1'b0, 1'b1);
+    line_end_case(13, 11, 1'b0, 1'b0, 1'b1);
+    // c.j, window restarted: six threads of six banks, L at six slots
+    foreach (restart_threads[i]) line_end_case(restart_threads[i], 3 * i, 1'b1, 1'b0, 1'b1);
+    // 32-bit, L+1 held, window kept and restarted
+    line_end_case(7, 2, 1'b0, 1'b1, 1'b1);
+    line_end_case(14, 15, 1'b1, 1'b1, 1'b1);
+    line_end_case(24, 5, 1'b1, 1'b1, 1'b1);
+    // 32-bit, both lines written before the redirect
+    line_end_case(22, 7, 1'b0, 1'b1, 1'b0);
+    line_end_case(1, 11, 1'b0, 1'b1, 1'b0);
+
+    check_register(12'h008, 32'(CREDITS), "CREDITS when idle after the line end cases");
+    foreach (line_end_failures[i]) $display("line_end: FAILED %s", line_end_failures[i]);
+    if (line_end_failures.size() > 0) begin
+      fail($sformatf("%0d of %0d line end cases failed, the first: %s", line_end_failures.size(), line_end_cases, line_end_failures[0]));
+    end
   endtask
 
   // MAIN
@@ -4616,24 +5357,29 @@ module decode_cluster_tb;
 
     case (test_name)
       "workload":   test_workload();
-      "redirect":   test_redirect();
+      "redirect":   begin test_redirect(); test_line_end(); end
       "traps":      test_traps();
       "fills":      test_fills();
       "stall":      test_stall();
-      "credits":    test_credits();
+      "credits":    begin test_credits(); test_bank_share(); end
       "handshake":  test_handshake();
       "registers":  test_registers();
       "decode":     test_decode();
       "core_reset": test_core_reset();
       "reg_reset":  test_reg_reset();
       "threads":    test_threads();
+      "bank_share": test_bank_share();
+      "line_end":   test_line_end();
       default:      fail({"unknown test ", test_name});
     endcase
 
     wait_cycles(10);
     $display("%s: %0d cycles, %0d operations issued (%0d live, %0d dead), %0d redirects, %0d fill requests",
              test_name, cycle, live_total + dead_total, live_total, dead_total, redirects_sent, requests_total);
-    $display("bank turns: %0d selections checked, %0d with another thread of the bank ready", turns_checked, turns_contested);
+    $display("bank turns: %0d selections checked, %0d with another thread of the bank ready, %0d with more than one possible turn",
+             turns_checked, turns_contested, turns_unknown);
+    $display("bank order: %0d cycles with a ready bank passed over, %0d with the start unknown", order_checked, order_unknown);
+    $display("dropped selections: %0d operations may have had one", drops_possible);
     $display("stimulus: %0d random draws, generator state %08h", random_draws, random_state);
     $display("BENCH PASS");
     $finish;
