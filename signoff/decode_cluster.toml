@@ -213,3 +213,13 @@ fails = "bench:run/test=fills"
 patch = "tests/faults/count_gate_drop_missed.patch"
 command = "make equiv-release"
 says = "NOT-EQUIVALENT"
+
+# Release 2.2's RTL: the bank order turned with time, and a read at halfword 3
+# waited for the next line whatever the instruction's length
+[[fault]]
+patch = "tests/faults/bank_pointer_every_cycle.patch"
+fails = "bench:run/test=credits"
+
+[[fault]]
+patch = "tests/faults/line_end_waits_next_line.patch"
+fails = "bench:run/test=redirect"
