@@ -8,8 +8,9 @@ plan added six cases (S1 to S6), the plan of release 1.2 five more (P1
 to P5), the ECO plan of release 1.3 five more (E1 to E5) and the plan of
 release 2.0, the 1.0 GHz grade, five more (F1 to F5), and the plan of
 release 2.1, the power recovery by clock gating, five more (G1 to G5), and
-the plan of release 2.2, the portrait derivative, four more (H1 to H4). The
-table keeps each
+the plan of release 2.2, the portrait derivative, four more (H1 to H4),
+and the bank order and the selection at byte 14 of release 2.3 four more
+(J1 to J4). The table keeps each
 finding, its fix and the test or run that covers it. Bench runs are named by
 their ``+test`` plusarg. The ECO files that E1 to E5 name are those of
 release 1.3 (commit 96c5905).
@@ -439,3 +440,44 @@ release 1.3 (commit 96c5905).
        lock item.
      - run 31 (the lock item failing on 050414b), release 2.2's CI run and
        the README's building section
+   * - J1
+     - A per-line record of whether a line's last halfword is a 16-bit
+       instruction needs 512 flops (about 190 um2 with scan), against 43 um2
+       of room under the area limit of release 2.1's layout.
+     - high
+     - No record: a read without a residue needs the line of its PC alone,
+       and a 32-bit instruction at byte 14 whose next line was not buffered
+       at selection is dropped in DEC and read again with the low halfword
+       as residue. The decode slot keeps the FIRST read's top halfword in
+       its RD to DEC register instead of a register of its own, which pays
+       for most of the added flops.
+     - ``redirect`` (line end cases), fault ``line_end_waits_next_line``,
+       cell area of both layouts (run 36)
+   * - J2
+     - A dropped selection does not show at the pins, so the bench cannot
+       see when a bank's turn moved or which read an operation had, and its
+       turn and stall checks fail on correct behaviour.
+     - high
+     - The specification states the drop, its turn and its credit. The bench
+       keeps, for each thread, the span in which a drop is possible, takes
+       the bank's turn as a set of possible turns from then on, and accepts
+       either read timing for that operation alone.
+     - ``stall``, ``handshake``, ``credits``, the regression (run 36)
+   * - J3
+     - Moving the bank pointer after the grants puts the grants' rank logic
+       on the pointer's path as well as the slot assignment's.
+     - medium
+     - The pointer takes the last granted bank from the thermometer rank
+       already formed for the grants (rank equal to the selection count
+       less one), with no adder.
+     - ``credits`` (bank order and bank share), setup at SS at both grades
+       (run 36)
+   * - J4
+     - On the mended netlist the derivative's global route overflowed in the
+       channel by one track of M3 at four gcells, and the released layout's
+       default placement put the read stage 35 um east of the array.
+     - medium
+     - The derivative keeps 15% of M3 back instead of 20%. A region for the
+       read stage was tried on the released layout and congested the
+       channel, so its placement stays free, and its cell area is listed.
+     - runs 36 and 37
