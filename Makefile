@@ -273,14 +273,21 @@ equiv: place
 # the last release, whose registers it keeps by name. A clock gate stands for
 # the enable of its registers, so an RTL gate whose enable misses a write of
 # one of its registers fails the proof. The reference sources are taken from
-# git once, into the build folder.
+# git once, into the build folder, with the RTL changes of behaviour made
+# since (REFERENCE_CHANGES, the bank order and the selection at byte 14 of
+# release 2.3) applied to them.
 EQUIV_REFERENCE ?= 58cf428
+REFERENCE_CHANGES = 5388da8 1ecf336
 EQUIV_RELEASE_DIR = build/eq_release
 EQUIV_REFERENCE_RTL = $(addprefix $(EQUIV_RELEASE_DIR)/reference/,$(DESIGN_RTL))
 
+# reference_source: revision, source, target
+reference_source = git show $(1):$(2) > $(3).part && git diff $(REFERENCE_CHANGES) -- $(2) > $(3).diff && \
+    { [ ! -s $(3).diff ] || patch -s --no-backup-if-mismatch $(3).part $(3).diff; } && mv $(3).part $(3)
+
 $(EQUIV_RELEASE_DIR)/reference/%.v:
 	@mkdir -p $(dir $@)
-	git show $(EQUIV_REFERENCE):$*.v > $@.part && mv $@.part $@
+	$(call reference_source,$(EQUIV_REFERENCE),$*.v,$@)
 
 equiv-release: synth $(EQUIV_REFERENCE_RTL)
 	$(call stage,$(EQUIV_RELEASE_DIR)/work/report.json,$(NETLIST) $(EQUIV_REFERENCE_RTL) $(EQUIV_TOOL_FILES), \
@@ -343,7 +350,7 @@ regress-ci:
 # bank order and the selection at byte 14 of release 2.3, which change what
 # the ports show.
 LOCKSTEP_REFERENCE ?= 58cf428
-LOCKSTEP_REFERENCE_DIFF ?= 5388da8..1ecf336
+LOCKSTEP_REFERENCE_DIFF ?= $(word 1,$(REFERENCE_CHANGES))..$(word 2,$(REFERENCE_CHANGES))
 LOCKSTEP_DESIGN ?= design.json
 LOCKSTEP_VERILATOR_SEEDS ?= 0-999
 LOCKSTEP_SIMULATOR_SEEDS ?= 0-99

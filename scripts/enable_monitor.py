@@ -150,6 +150,7 @@ GATES = [
     ("u_fill.gen_entry[{i}].u_entry_gate", "fill_port", "u_entry_gate", tuple(range(2)), "core_clk"),
     ("u_fill.u_output_gate", "fill_port", "u_output_gate", (), "core_clk"),
     ("gen_slot[{i}].u_slot.u_capture_gate", "decode_slot", "u_capture_gate", tuple(range(4)), "core_clk"),
+    ("gen_slot[{i}].u_slot.u_top_gate", "decode_slot", "u_top_gate", tuple(range(4)), "core_clk"),
     ("gen_slot[{i}].u_slot.u_result_gate", "decode_slot", "u_result_gate", tuple(range(4)), "core_clk"),
     ("u_issue.u_output_gate", "issue_merge", "u_output_gate", (), "core_clk"),
     ("u_regs.u_enable_gate", "axi_regs", "u_enable_gate", (), "reg_clk"),
