@@ -1,5 +1,6 @@
 # PAIRED EQUIVALENCE WITH THE RELEASED RTL
-# The RTL against the RTL of EQUIV_REFERENCE with registers paired one to one
+# The RTL against the RTL of EQUIV_REFERENCE, with REFERENCE_CHANGES applied,
+# with registers paired one to one
 # and each clock gate taken as the enable of its registers. The chain adds
 # the proof of the placed netlist against the RTL.
 EQUIV_PAIRED_DIR = build/eq_paired
@@ -9,7 +10,7 @@ EQUIV_PAIRED_REFERENCE = $(addprefix $(EQUIV_PAIRED_DIR)/reference/,$(DESIGN_RTL
 
 $(EQUIV_PAIRED_DIR)/reference/%.v:
 	@mkdir -p $(dir $@)
-	git show $(EQUIV_REFERENCE):$*.v > $@.part && mv $@.part $@
+	$(call reference_source,$(EQUIV_REFERENCE),$*.v,$@)
 
 .PHONY: equiv-paired equiv-chain equiv-paired-cases
 
