@@ -504,12 +504,13 @@ buffered. An instruction read in two cycles (a 16-bit or 32-bit one at
 PC[2:1] = 3 after a redirect or start) also needs its bank to have no fill write announced.
 
 The second read of such an instruction at byte 14 of a line takes the next
-line. If that line was not buffered at selection and the instruction is 32
-bits long, the selection gives no operation. The thread keeps its PC, with the
+line. If the write of that line had not completed by the end of cycle s-2,
+where s is the cycle of the selection, and the instruction is 32 bits long,
+the selection gives no operation. The thread keeps its PC, with the
 first halfword held as if the previous word had supplied it, and waits for the
 next line. The selection's credit returns to the pool for selections from
-cycle s+5, where s is the cycle of the selection, and the selection takes the
-thread's turn in its bank like any other.
+cycle s+5, and the selection takes the thread's turn in its bank, and counts
+as the last one selected in the order between banks, like any other.
 
 Buffering and throughput
 ------------------------
@@ -549,8 +550,8 @@ of a line ahead of it in the channel, is in the input register.
 
 The following figures hold with no contention for banks or credits:
 
-- A redirect on the pins in cycle 0 whose target instruction is buffered
-  reaches the issue pins in cycle 6, or in cycle 7 when the target is at byte
+- A redirect on the pins in cycle 0 whose target instruction lies wholly in
+  buffered lines reaches the issue pins in cycle 6, or in cycle 7 when the target is at byte
   offset 6 of an 8-byte word (PC[2:1] = 3) and the previous word did not
   supply the first halfword. A 16-bit instruction at byte 14 of a line needs
   only its own line.
