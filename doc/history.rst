@@ -32,9 +32,80 @@ it. The releases and their commits are:
    * - 2.2
      - 62b4c1b
      - 34 (the portrait derivative beside release 2.1)
+   * - 2.3
+     - 98346ed
+     - 37 (the bank order and the selection at byte 14, both layouts laid
+       out again; sign-off in the working tree, not on a clean checkout)
 
 ``runs/index.rst`` lists every run with its commit. The sections below keep
 the comparisons that the README carried at each release, newest first.
+
+Release 2.3 against release 2.2
+-------------------------------
+
+Release 2.3 mends two faults of the selection and lays both layouts out
+again from one synthesis. Its records are ``runs/35_handoff_constraints.rst``
+(the derivative's hand-off constraints of release 2.2 compared with its
+sign-off for the first time), ``runs/36_mends_layouts.rst`` (the layouts
+and what was tried on the released one) and ``runs/37_release_2_3.rst``
+(the sign-off runs).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 2.2 released, 1.0 GHz
+     - 2.3 released, 1.0 GHz
+     - 2.2 portrait, 1.0 GHz
+     - 2.3 portrait, 1.0 GHz
+   * - setup at SS (ps)
+     - +54.4
+     - +34.7
+     - +90.3
+     - +91.9
+   * - hold at FF (ps)
+     - +7.6
+     - +8.3
+     - +8.1
+     - +7.6
+   * - power outside the SRAMs (mW)
+     - 13.104
+     - 13.574
+     - 13.245
+     - 13.158
+   * - cell area (um2, at most 6,733.9)
+     - 6,690.4
+     - 6,780.3
+     - 6,684.9
+     - 6,703.6
+   * - hold buffers
+     - 1,773
+     - 1,696
+     - 1,090
+     - 778
+
+At release 2.2 these items were open, and they stay open in release 2.3:
+
+- The fault patch ``tests/faults/count_gate_drop_missed.patch`` ran on a
+  short slice of the lockstep run and the locked bench only (seeds 0 to 19
+  and 0 to 4), which both fail on it, while the bench's workload run passes
+  every seed of the slice.
+- SRAM clock gates were not tried, since the SRAM view charges clock power
+  on every edge whatever the chip enable.
+- No branch-by-branch tree change was made.
+- The router's timer takes some conditional arcs of ``AO332x1`` and
+  ``AO32x1`` faster than OpenROAD's on the same parasitics (run 27).
+- Scan crossings between clock branches rose with release 2.1's gates.
+- ``make power-baseline-cases`` runs in the release's own steps, not in CI.
+- Of release 2.1's mutant survivors, 103 and 31 are bench gaps, as is mutant
+  27 of draw 1, and the locked bench keeps the gaps that run 29 lists.
+- The FENCE.I race stays specified as the RTL does it.
+- The bench plants no fault for S6, and R7 and S5 are covered by layout and
+  scan checks only.
+- The released layout's flow carries margins on the ``reg_clk`` outputs
+  found by builds rather than derived.
+- The constraints check's setup tolerance of 30 ps, and the flow's own drop
+  estimate at an activity of 0.2.
 
 Release 2.2: the portrait derivative beside release 2.1
 -------------------------------------------------------
