@@ -12,6 +12,30 @@ give what the chip must provide around the block. The ports and their
 behaviour are specified in the Decode cluster interface note, and the
 floorplan, clocking and power grid in the Brassica-DEC decode cluster plan.
 
+Release 2.3
+-----------
+
+Release 2.3 lays both layouts out again for two mends of the selection: the
+order between banks and an instruction at byte 14 (interface note,
+Threads). The execution cluster sees the same ports and the same contract;
+a dropped selection never reaches the issue pins, and its credit stays in
+the block. For the chip it changes:
+
+- Nothing in the footprint. Each layout's abstract keeps its outline, pins
+  and straps.
+- The Liberty views of both layouts (``views/``, ``views/portrait``). The
+  released layout's minimum periods at SS are 987.1 ps on core_clk and
+  1,319.9 ps on reg_clk, the derivative's 921.0 and 1,018.9 ps. The
+  released layout's views have no hold-side arc worse than release 1.1's,
+  and its insertion delays lie within 14.8 ps of release 1.1's at FF
+  (reg_clk latest), and up to 27.6 ps later at SS.
+- The constraints of the 900 MHz grade, ``decode_cluster_func_900mhz.sdc``,
+  beside the 1.0 GHz file (Port timing).
+- Power outside the SRAMs: 12.224 and 13.574 mW on the released layout at
+  900 MHz and 1.0 GHz, 11.850 and 13.158 mW on the derivative.
+
+The figures of the sections below are those of their releases.
+
 Release 2.2: the portrait derivative
 ------------------------------------
 
