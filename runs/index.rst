@@ -348,6 +348,26 @@ Runs
      - -
      - -
      - -
+   * - `36 <36_mends_layouts.rst>`_
+     - 1ecf336
+     - both layouts of the mended netlist, with the attempts on the
+       released layout's placement
+     - released +32.4, portrait +79.2 (flow, 1.0 GHz)
+     - 0
+     - -
+     - 0
+     - 0 router
+     - 6,780 released (over its limit), 6,704 portrait
+   * - `37 <37_release_2_3.rst>`_
+     - 98346ed
+     - full sign-off of all four configurations with ``--record``, in the
+       working tree (release 2.3)
+     - released +34.7 (1.0 GHz), +105.7 (900 MHz); portrait +91.9, +174.3
+     - 0
+     - +8.3 (FF), portrait +7.6
+     - 0
+     - 0 router, 0 counted at sign-off
+     - 6,780 released, 6,704 portrait
 
 Slack is setup at SS in ``func``, with ideal clocks before the clock tree
 (runs 01 to 03), extracted in the flow after routing (run 04) and from the
