@@ -18,11 +18,14 @@ LAYOUT_FILE = flow/layouts/$(LAYOUT).tcl
 ifeq ($(LAYOUT),decode_cluster)
 LAYOUT_BUILD = build
 VIEWS_DIR = views
+# Global placement starts from release 2.2's registers (see PLACEMENT SEED)
+PLACEMENT_SEED = flow/layouts/decode_cluster_seed.tsv
 # Release 1.1's port arcs, which the chip's top was built against
 PORT_ARCS = constraints/port_arcs_release_1_1_edges.tsv
 else ifeq ($(LAYOUT),decode_cluster_portrait)
 LAYOUT_BUILD = build/portrait
 VIEWS_DIR = views/portrait
+PLACEMENT_SEED =
 # The derivative's hand-off contract is its own views
 PORT_ARCS = none
 else
@@ -90,7 +93,7 @@ FLOW_ENV = DESIGN=$(TOP) PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(FLOW_DIR) \
 PORT_ARCS_FILE = $(filter-out none,$(PORT_ARCS))
 FLOW_COMMON = flow/setup.tcl $(LAYOUT_FILE) $(PLATFORM) $(SDC) $(PNR_TOOL_FILES)
 
-.PHONY: ci review signoff-steps shared-steps compare-views-2.1 reset-known-final synth platform floorplan place cts port-hold route hold-eco final gds power power-groups hold-causes equiv early check-floorplan check-flow equiv-release equiv-release-cases \
+.PHONY: ci review placement-seed signoff-steps shared-steps compare-views-2.1 reset-known-final synth platform floorplan place cts port-hold route hold-eco final gds power power-groups hold-causes equiv early check-floorplan check-flow equiv-release equiv-release-cases \
     bench-1g scan-shift reset-known check-own-cases check-own views handoff compare-views check-handoff-cases bench \
     signoff signoff-steps release signoff-run signoff-run-1g scan-shift-final cell-report timing-excerpts \
     timing-excerpts-1g compare-views-2.0 power-groups-1g regress regress-ci timing-classes clean \
@@ -123,9 +126,27 @@ floorplan: synth platform
 # Global placement, spare islands, scan stitching by location, repair and
 # legalization.
 place: floorplan
-	$(call stage,$(FLOW_DIR)/3_place.odb,$(FLOW_DIR)/2_floorplan.odb flow/place.tcl flow/spares.tcl flow/scan_stitch.tcl $(FLOW_COMMON), \
+	$(call stage,$(FLOW_DIR)/3_place.odb,$(FLOW_DIR)/2_floorplan.odb flow/place.tcl flow/placement_seed.tcl $(PLACEMENT_SEED) flow/spares.tcl flow/scan_stitch.tcl $(FLOW_COMMON), \
 	    $(FLOW_ENV) $(call pnr_run,flow/place.tcl,$(LOG_DIR)/3_place.log),$(LOG_DIR)/3_place.log)
 	@test -f $(FLOW_DIR)/3_place.def || { echo "$(FLOW_DIR)/3_place.def is missing"; exit 1; }
+
+# PLACEMENT SEED
+# The released layout's global placement starts from the registers' places
+# in release 2.2's placement: the place stage of commit 5388da8, the last
+# before the mends of release 2.3. make placement-seed writes the seed again
+# from that commit, built in a worktree of its own under build/.
+SEED_COMMIT = 5388da8
+SEED_SOURCE = build/seed_source
+
+placement-seed:
+	rm -rf $(SEED_SOURCE)
+	git worktree prune
+	git worktree add --detach $(SEED_SOURCE) $(SEED_COMMIT)
+	$(MAKE) -C $(SEED_SOURCE) place
+	python3 scripts/placement_seed.py --def $(SEED_SOURCE)/build/flow/3_place.def \
+	    --lef $$(cat $(SEED_SOURCE)/build/platform/cell_lef.list) \
+	    --source "the place stage of commit $(SEED_COMMIT) (make placement-seed)" \
+	    --out flow/layouts/decode_cluster_seed.tsv
 
 # PLACEMENT REVIEW
 # A floorplan is judged on its placement: the global route's overflow and
@@ -472,7 +493,9 @@ views: $(GDS_STAGE)
 	    --limit core_clk=$(VIEWS_CORE_PERIOD_PS) --limit reg_clk=$(VIEWS_REG_PERIOD_PS) | tee $(HANDOFF_DIR)/reports/handoff_periods.rpt
 	@$(views_sum) > $(VIEWS_SUM)
 
-# Views of another layout or flow are written again first
+# Views of another layout or flow are written again first. Every comparison
+# runs, so that one that fails does not hide the others, and the target then
+# fails naming them.
 handoff: $(GDS_STAGE)
 	@if [ "$$(cat $(VIEWS_SUM) 2>/dev/null)" = "$$($(views_sum))" ]; then \
 	    echo "$(HANDOFF_DIR): views of this layout, kept"; \
@@ -480,12 +503,15 @@ handoff: $(GDS_STAGE)
 	    $(MAKE) --no-print-directory views; \
 	fi
 	@rm -f $(HANDOFF_DIR)/reports/handoff_constraints_*.rpt
-	@for mode in $(HANDOFF_MODES); do \
+	@failed=""; \
+	for mode in $(HANDOFF_MODES); do \
 	    for corner in $(HANDOFF_TIMED_CORNERS); do \
-	        $(call handoff_step,constraints,$$corner,$$mode,constraints_$${mode}_$$corner); \
+	        ( $(call handoff_step,constraints,$$corner,$$mode,constraints_$${mode}_$$corner) ) || \
+	            failed="$$failed $${mode}_$$corner"; \
 	    done; \
-	done
-	@cat $(HANDOFF_DIR)/reports/handoff_*.rpt
+	done; \
+	cat $(HANDOFF_DIR)/reports/handoff_*.rpt; \
+	if [ -n "$$failed" ]; then echo "handoff constraints failed:$$failed"; exit 1; fi
 
 # VIEWS AGAINST THE REFERENCE
 # The abstract must keep the reference's outline, pins and straps, and no

@@ -6,8 +6,16 @@ set block [current_block]
 # GLOBAL PLACEMENT
 # Cells with scan take about 57% of the free core, so a target density of
 # 0.65 leaves the placer room without spreading cells far from their nets.
+# A layout file that names a placement seed has the placer start from it
+# rather than from its own first solution (flow/placement_seed.tcl).
 set density 0.65
-global_placement -timing_driven -density $density
+if {[info exists layout::placement_seed]} {
+  source [file join [file dirname [info script]] placement_seed.tcl]
+  seed_placement $layout::placement_seed
+  global_placement -timing_driven -density $density -skip_initial_place
+} else {
+  global_placement -timing_driven -density $density
+}
 source [file join [file dirname [info script]] spares.tcl]
 
 # SCAN CHAINS

@@ -93,6 +93,11 @@ figure = "power_outside_srams_mw"
 value = "power_mw - macro_power_mw"
 max = 13.65
 
+# Standard-cell area with the spares, within release 2.1's (README, targets)
+[[goal]]
+figure = "cell_area_um2"
+max = 6733.9
+
 # HAND-OFF VIEWS
 [[rebuilt]]
 committed = "views/decode_cluster.lef"

@@ -58,3 +58,14 @@ set straps {
 # in the west strip, the one over the channel dropped. Six rows from the
 # band south of the array to the band north of it.
 set spare_grid {rule bank_columns rows 6}
+
+# PLACEMENT SEED
+# Global placement starts from the registers' places in release 2.2's
+# placement (see flow/placement_seed.tcl; the Makefile's PLACEMENT SEED
+# writes the file). From its own first solution the placer put the thread
+# table north of the read stage, and the selection and the decode slots some
+# 35 um east of the bank array, so that the bank addresses and the read data
+# crossed that distance: setup at SS on global routes was -132.4 ps, the
+# route stage's repair took 119.8 um2 and the cell area reached 6,780.3 um2.
+# From the seed the same netlist reads -7.0 ps there (run 38).
+set placement_seed flow/layouts/decode_cluster_seed.tsv
