@@ -368,6 +368,16 @@ Runs
      - 0
      - 0 router, 0 counted at sign-off
      - 6,780 released, 6,704 portrait
+   * - `38 <38_seeded_placement.rst>`_
+     - a422297
+     - the released layout placed from release 2.2's registers, and delay
+       cells of more delay for hold (dropped)
+     - released +69.6 (flow, 1.0 GHz, extracted before the hold ECO)
+     - 0
+     - +9.6 (flow, FF)
+     - 0
+     - 0 router
+     - 6,720 released, 6,790 with the delay cells
 
 Slack is setup at SS in ``func``, with ideal clocks before the clock tree
 (runs 01 to 03), extracted in the flow after routing (run 04) and from the

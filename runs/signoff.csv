@@ -1,36 +1,36 @@
 name,figure,value
 decode_cluster,bench_ops_per_cycle,3.91
 decode_cluster,bench_redirect_cycles,7
-decode_cluster,cell_area_um2,6780.34
+decode_cluster,cell_area_um2,6720.07
 decode_cluster,core_area_um2,16073.8
 decode_cluster,die_area_um2,16637.8
 decode_cluster,excepted_endpoints,5262
 decode_cluster,exceptions,6
-decode_cluster,hold_slack_ns,0.008261
+decode_cluster,hold_slack_ns,0.008215
 decode_cluster,max_delays_ns,5.555
 decode_cluster,period_ns,1.111
-decode_cluster,power_mw,60.9042
-decode_cluster,power_outside_srams_mw,12.2241
-decode_cluster,setup_slack_ns,0.105729
+decode_cluster,power_mw,60.5239
+decode_cluster,power_outside_srams_mw,11.8316
+decode_cluster,setup_slack_ns,0.146564
 decode_cluster,synth_cells,39007
 decode_cluster,timed_endpoints,30466
-decode_cluster,wire_length_um,502563
+decode_cluster,wire_length_um,447743
 decode_cluster_1g,bench_ops_per_cycle,3.91
 decode_cluster_1g,bench_redirect_cycles,7
-decode_cluster_1g,cell_area_um2,6780.34
+decode_cluster_1g,cell_area_um2,6720.07
 decode_cluster_1g,core_area_um2,16073.8
 decode_cluster_1g,die_area_um2,16637.8
 decode_cluster_1g,excepted_endpoints,5262
 decode_cluster_1g,exceptions,6
-decode_cluster_1g,hold_slack_ns,0.008261
+decode_cluster_1g,hold_slack_ns,0.008215
 decode_cluster_1g,max_delays_ns,5.5
 decode_cluster_1g,period_ns,1
-decode_cluster_1g,power_mw,64.4552
-decode_cluster_1g,power_outside_srams_mw,13.5745
-decode_cluster_1g,setup_slack_ns,0.034685
+decode_cluster_1g,power_mw,64.0393
+decode_cluster_1g,power_outside_srams_mw,13.1449
+decode_cluster_1g,setup_slack_ns,0.069506
 decode_cluster_1g,synth_cells,39007
 decode_cluster_1g,timed_endpoints,30466
-decode_cluster_1g,wire_length_um,502563
+decode_cluster_1g,wire_length_um,447743
 decode_cluster_portrait,bench_ops_per_cycle,3.91
 decode_cluster_portrait,bench_redirect_cycles,7
 decode_cluster_portrait,cell_area_um2,6703.64
