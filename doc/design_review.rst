@@ -452,7 +452,7 @@ release 1.3 (commit 96c5905).
        its RD to DEC register instead of a register of its own, which pays
        for most of the added flops.
      - ``redirect`` (line end cases), fault ``line_end_waits_next_line``,
-       cell area of both layouts (run 36)
+       cell area of both layouts (runs 36 and 38)
    * - J2
      - A dropped selection does not show at the pins, so the bench cannot
        see when a bank's turn moved or which read an operation had, and its
@@ -477,7 +477,9 @@ release 1.3 (commit 96c5905).
        channel by one track of M3 at four gcells, and the released layout's
        default placement put the read stage 35 um east of the array.
      - medium
-     - The derivative keeps 15% of M3 back instead of 20%. A region for the
-       read stage was tried on the released layout and congested the
-       channel, so its placement stays free, and its cell area is listed.
-     - runs 36 and 37
+     - The derivative keeps 15% of M3 back instead of 20%. The released
+       layout's global placement starts from release 2.2's registers
+       (``flow/placement_seed.tcl``), which puts the selection and the
+       decode slots beside the array again.
+     - cell area and setup at SS of the released layout at both grades
+       (runs 38 and 39), the derivative's global route (run 36)

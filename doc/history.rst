@@ -33,9 +33,9 @@ it. The releases and their commits are:
      - 62b4c1b
      - 34 (the portrait derivative beside release 2.1)
    * - 2.3
-     - 98346ed
-     - 37 (the bank order and the selection at byte 14, both layouts laid
-       out again; sign-off in the working tree, not on a clean checkout)
+     - 0bd0306
+     - 39 (the bank order and the selection at byte 14, both layouts laid
+       out again, the released one placed from release 2.2's registers)
 
 ``runs/index.rst`` lists every run with its commit. The sections below keep
 the comparisons that the README carried at each release, newest first.
@@ -47,8 +47,10 @@ Release 2.3 mends two faults of the selection and lays both layouts out
 again from one synthesis. Its records are ``runs/35_handoff_constraints.rst``
 (the derivative's hand-off constraints of release 2.2 compared with its
 sign-off for the first time), ``runs/36_mends_layouts.rst`` (the layouts
-and what was tried on the released one) and ``runs/37_release_2_3.rst``
-(the sign-off runs).
+and what was tried on the released one), ``runs/37_release_2_3.rst`` (the
+first sign-off runs, in the working tree), ``runs/38_seeded_placement.rst``
+(the released layout placed from release 2.2's registers) and
+``runs/39_release_2_3.rst`` (the release run).
 
 .. list-table::
    :header-rows: 1
@@ -60,27 +62,27 @@ and what was tried on the released one) and ``runs/37_release_2_3.rst``
      - 2.3 portrait, 1.0 GHz
    * - setup at SS (ps)
      - +54.4
-     - +34.7
+     - +69.5
      - +90.3
      - +91.9
    * - hold at FF (ps)
      - +7.6
-     - +8.3
+     - +8.2
      - +8.1
      - +7.6
    * - power outside the SRAMs (mW)
      - 13.104
-     - 13.574
+     - 13.145
      - 13.245
      - 13.158
    * - cell area (um2, at most 6,733.9)
      - 6,690.4
-     - 6,780.3
+     - 6,720.1
      - 6,684.9
      - 6,703.6
    * - hold buffers
      - 1,773
-     - 1,696
+     - 1,737
      - 1,090
      - 778
 

@@ -24,15 +24,19 @@ the block. For the chip it changes:
 - Nothing in the footprint. Each layout's abstract keeps its outline, pins
   and straps.
 - The Liberty views of both layouts (``views/``, ``views/portrait``). The
-  released layout's minimum periods at SS are 987.1 ps on core_clk and
-  1,319.9 ps on reg_clk, the derivative's 921.0 and 1,018.9 ps. The
+  released layout's minimum periods at SS are 946.9 ps on core_clk and
+  1,189.1 ps on reg_clk, the derivative's 921.0 and 1,018.9 ps. The
   released layout's views have no hold-side arc worse than release 1.1's,
-  and its insertion delays lie within 14.8 ps of release 1.1's at FF
-  (reg_clk latest), and up to 27.6 ps later at SS.
+  and its insertion delays lie within 8.0 ps of release 1.1's at FF
+  (core_clk latest, earlier), 13.2 ps at TT and 21.0 ps at SS (core_clk
+  latest, earlier), and its reg_clk latest lies 12.6 ps later at SS.
 - The constraints of the 900 MHz grade, ``decode_cluster_func_900mhz.sdc``,
   beside the 1.0 GHz file (Port timing).
-- Power outside the SRAMs: 12.224 and 13.574 mW on the released layout at
+- Power outside the SRAMs: 11.832 and 13.145 mW on the released layout at
   900 MHz and 1.0 GHz, 11.850 and 13.158 mW on the derivative.
+- The derivative's hand-off constraints count the port budgets from other
+  registers than its sign-off run does, which moves input hold at SS by
+  6.7 ps (Port timing).
 
 The figures of the sections below are those of their releases.
 
@@ -373,6 +377,18 @@ grades, ``decode_cluster_func.sdc`` (1.0 GHz) and
 ``decode_cluster_func_900mhz.sdc`` (900 MHz). Each is written from the
 layout, so its budgets count from a register of that layout's clock tree,
 and each is checked against the sign-off run of its grade.
+
+That register is the one nearest the mean arrival on the flow's own
+extraction. The sign-off run picks its own on its extraction, and on the
+derivative the two differ: the hand-off constraints count core_clk budgets
+from ``u_threads.gen_thread[24].pc[0]`` and reg_clk budgets from
+``u_regs.g_start[5].start_address[10]``, the sign-off run from
+``u_threads.gen_thread[2].pc[19]`` and ``u_regs.g_start[23].start_address[21]``.
+At SS the derivative's inputs then hold 24.7 ps by the hand-off constraints
+and 18.7 ps by its sign-off (18.1 ps with the sign-off run's registers
+written into the hand-off constraints). A chip that times the derivative
+with these constraints should allow for 7 ps less input hold at SS than
+they state.
 
 The block was closed with every input, the clock pins included, driven by
 ``BUFx4_ASAP7_75t_R`` and every output loaded with 4 fF, which is a short

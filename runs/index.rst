@@ -378,6 +378,17 @@ Runs
      - 0
      - 0 router
      - 6,720 released, 6,790 with the delay cells
+   * - `39 <39_release_2_3.rst>`_
+     - 0bd0306
+     - ``make release`` on a clean checkout (release 2.3): SIGNOFF PASS
+       with the release bars on all four configurations, the derivative's
+       ``make handoff`` failed at SS
+     - released +69.5 (1.0 GHz), +146.6 (900 MHz); portrait +91.9, +174.3
+     - 0
+     - +8.2 (FF), portrait +7.6
+     - 0
+     - 0 router, 0 counted at sign-off
+     - 6,720 released, 6,704 portrait
 
 Slack is setup at SS in ``func``, with ideal clocks before the clock tree
 (runs 01 to 03), extracted in the flow after routing (run 04) and from the
