@@ -147,5 +147,17 @@ The tolerances were kept. The integration notes (Port timing) state how
 much less input hold at SS the chip should allow for with the derivative's
 constraints.
 
-Not run: ``make ci`` on this clone (CI runs it on landing), and a second
-release run after the documents that followed this commit.
+After the run
+-------------
+
+Commit 1bca9ae added the records, the documents and ``signoff/pending``.
+On a clone of it:
+
+- ``signoff run signoff/decode_cluster_portrait.toml --release``, on the
+  build of run 39, gave SIGNOFF PASS (31 passed), so the pending rows of the
+  project's own keys leave the release bars' verdict unchanged;
+- ``make ci`` on a fresh clone: 21 passed, 0 failed, in 1,372 s, with that
+  sign-off run on six cores beside it.
+
+Not run: a second full release run on 1bca9ae, which changes no input of a
+layout or a check.
