@@ -15,6 +15,10 @@ parser.add_argument("--allowed", help="listed misses: corner, arc, ps it may get
 parser.add_argument("--list-beyond", metavar="PCT,PS",
                     help="also list every arc whose tables differ by more than PCT percent and PS ps at some point")
 parser.add_argument("--report-only", action="store_true", help="list the faults but exit 0")
+parser.add_argument("--insertion-bound", type=float,
+                    help="ps by which each clock's earliest and latest insertion delay at the rising edge may move")
+parser.add_argument("--insertion-corners", nargs="+", default=["ss", "ff"],
+                    help="corners at which the insertion bound is judged")
 args = parser.parse_args()
 if args.list_beyond:
     beyond_pct, beyond_ps = (float(value) for value in args.list_beyond.split(","))
@@ -326,6 +330,7 @@ def compare_liberty(corner, reference_path, built_path):
     # maximum or a shorter minimum delay.
     changes = {kind: [] for kind in ("input setup", "input hold", "output max delay", "output min delay")}
     clock_figures = {}
+    insertion_tables = {}
     for key, before in reference.items():
         kind = arc_kind(key, reference_directions)
         if key not in built or kind is None:
@@ -356,12 +361,14 @@ def compare_liberty(corner, reference_path, built_path):
                     figure = (f"clock_to_output_{side}", key[1])
                     held = clock_figures.get(figure, (old_value, new_value))
                     clock_figures[figure] = (pick(held[0], old_value), pick(held[1], new_value))
+        elif kind in ("min_clock_tree_path", "max_clock_tree_path"):
+            insertion_tables[(key[0], kind)] = (before, after)
         else:
-            pick = min if kind == "min_clock_tree_path" else max
+            pick = min if kind == "minimum_period" else max
             old = values_of(before, ("cell_rise", "cell_fall", "rise_constraint", "fall_constraint"))
             new = values_of(after, ("cell_rise", "cell_fall", "rise_constraint", "fall_constraint"))
             if old and new:
-                clock_figures[(kind.replace("_clock_tree_path", "_insertion"), key[0])] = (pick(old), pick(new))
+                clock_figures[(kind, key[0])] = (pick(old), pick(new))
 
     if args.list_beyond:
         list_differences(corner, reference, built, reference_directions)
@@ -388,6 +395,50 @@ def compare_liberty(corner, reference_path, built_path):
                 print(f"    {label} {change:+.2f} ps")
     for (figure, clock), (old, new) in sorted(clock_figures.items(), key=lambda item: (item[0][1], item[0][0])):
         print(f"  clock {clock:10} {figure:24} reference {old:8.2f} built {new:8.2f} change {new - old:+7.2f} ps")
+    compare_insertion(corner, insertion_tables)
+
+
+# INSERTION DELAY
+# Each clock's earliest (min_clock_tree_path) and latest (max_clock_tree_path)
+# insertion delay, each edge against the same edge of the reference at every
+# input transition that both tables hold. Every register and SRAM of the
+# block is clocked by the rising edge, so the bound is judged there; the
+# falling edge is printed and not judged.
+def transitions(axis):
+    text = ",".join(axis) if isinstance(axis, (list, tuple)) else (axis or "")
+    return [float(value) for value in text.split(",") if value.strip()]
+
+
+def compare_insertion(corner, tables):
+    judged = args.insertion_bound is not None and corner in args.insertion_corners
+    for (clock, kind), (before, after) in sorted(tables.items()):
+        side = "earliest" if kind == "min_clock_tree_path" else "latest"
+        for table, edge in (("cell_rise", "rising"), ("cell_fall", "falling")):
+            if table not in before or table not in after:
+                fault(f"{corner}: {clock} {kind} has no {table} table in both views")
+                continue
+            old, old_axes = before[table]
+            new, new_axes = after[table]
+            old_index = transitions(old_axes[0])
+            new_index = transitions(new_axes[0])
+            if len(old_index) != len(old) or len(new_index) != len(new):
+                fault(f"{corner}: {clock} {kind} {table} has no transition index of its length")
+                continue
+            points = [(transition, old[old_index.index(transition)], new[new_index.index(transition)])
+                      for transition in old_index if transition in new_index]
+            if not points:
+                fault(f"{corner}: {clock} {kind} {table} shares no input transition with the reference")
+                continue
+            worst = max(points, key=lambda point: abs(point[2] - point[1]))
+            transition, old_value, new_value = worst
+            beyond = judged and edge == "rising" and round(abs(new_value - old_value), 6) > args.insertion_bound
+            verdict = "beyond" if beyond else "within" if judged and edge == "rising" else "not judged"
+            print(f"  clock {clock:10} {side:8} insertion {edge:7} edge: largest change {new_value - old_value:+7.2f} ps "
+                  f"at {transition:g} ps ({old_value:.2f} to {new_value:.2f}) over {len(points)} transitions, "
+                  f"{verdict}" + (f" {args.insertion_bound:g} ps" if verdict != "not judged" else ""))
+            if beyond:
+                fault(f"{corner}: {clock} {side} insertion delay at the rising edge moved {new_value - old_value:+.2f} ps "
+                      f"at {transition:g} ps transition, beyond {args.insertion_bound:g} ps")
 
 
 compare_lef(os.path.join(args.reference, names[0]), os.path.join(args.built, names[0]))
@@ -401,4 +452,6 @@ if faults:
     print(f"FAIL views: {len(faults)} differences from {args.reference}")
     sys.exit(1)
 print(f"PASS views: {args.built} keeps the abstract of {args.reference}, and no hold-side arc is worse "
-      f"by more than {args.tolerance:g} ps" + (f" but {len(allowed)} listed in {args.allowed}" if allowed else ""))
+      f"by more than {args.tolerance:g} ps" + (f" but {len(allowed)} listed in {args.allowed}" if allowed else "") +
+      (f"; each clock's insertion delay at the rising edge is within {args.insertion_bound:g} ps at "
+       f"{' and '.join(corner.upper() for corner in args.insertion_corners)}" if args.insertion_bound is not None else ""))

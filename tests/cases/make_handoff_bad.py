@@ -6,13 +6,15 @@ import re
 import sys
 
 parser = argparse.ArgumentParser()
-parser.add_argument("kind", choices=["liberty", "hold", "lef", "gds", "timing", "lvs"])
+parser.add_argument("kind", choices=["liberty", "hold", "insertion", "lef", "gds", "timing", "lvs"])
 parser.add_argument("source", help="good view")
 parser.add_argument("out", help="faulty copy, or for lef a folder of copies")
 parser.add_argument("--pin", default="issue_valid[0]", help="liberty: output pin whose delay arcs are scaled")
 parser.add_argument("--scale", type=float, default=1.1, help="liberty: factor on those delays")
 parser.add_argument("--hold-pin", default="fill_data[0]", help="hold: input pin whose hold requirement grows")
 parser.add_argument("--hold-ps", type=float, default=1.0, help="hold: growth of that requirement in ps")
+parser.add_argument("--clock", default="core_clk", help="insertion: clock pin whose latest insertion delay moves")
+parser.add_argument("--insertion-ps", type=float, default=-21.0, help="insertion: move of that delay in ps")
 args = parser.parse_args()
 
 
@@ -66,6 +68,30 @@ elif args.kind == "hold":
     pin = pin[:arc.start()] + grown + pin[arc.end():]
     write(args.out, text[:start] + pin + text[end:])
     print(f"{args.out}: {tables} hold tables of {args.hold_pin} {args.hold_ps:g} ps longer")
+
+# INSERTION
+# The latest insertion delay of one clock pin at the rising edge moves by the
+# same time at every transition
+elif args.kind == "insertion":
+    start = text.find(f'pin("{args.clock}")')
+    end = text.find("\n    pin(", start + 1)
+    if start < 0:
+        sys.exit(f"no pin {args.clock} in {args.source}")
+    pin = text[start:end]
+    unit = re.search(r'time_unit : "1(ps|ns)";', text)
+    step = args.insertion_ps / (1000.0 if unit and unit.group(1) == "ns" else 1.0)
+
+    def move_table(match):
+        values = re.sub(r"-?\d+(?:\.\d+)?(?:e-?\d+)?",
+                        lambda number: f"{float(number.group(0)) + step:g}", match.group(2))
+        return match.group(1) + values
+
+    pin, tables = re.subn(r"(timing_type : max_clock_tree_path;\s*cell_rise\(\w+\) \{\s*values\()([^)]*)",
+                          move_table, pin)
+    if tables != 1:
+        sys.exit(f"pin {args.clock} has {tables} rising max_clock_tree_path tables, not one")
+    write(args.out, text[:start] + pin + text[end:])
+    print(f"{args.out}: latest insertion of {args.clock} at the rising edge moved {args.insertion_ps:g} ps")
 
 # ABSTRACT
 # One fault a copy: a pin on another layer, a pin on another edge, another

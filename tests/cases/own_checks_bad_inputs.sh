@@ -60,6 +60,10 @@ expect_failure views_listed "FAIL ff: 1 input hold arcs worse" \
 copy=$(views_copy min_delay)
 python3 $cases/make_handoff_bad.py liberty views/decode_cluster_ss.lib "$copy/decode_cluster_ss.lib" --scale 0.99
 expect_failure views_min_delay "FAIL ss: 1 output min delay arcs worse" compare_views "$copy"
+copy=$(views_copy insertion)
+python3 $cases/make_handoff_bad.py insertion views/decode_cluster_ss.lib "$copy/decode_cluster_ss.lib"
+expect_failure views_insertion "FAIL ss: core_clk latest insertion delay at the rising edge moved -21.00 ps" \
+    python3 scripts/compare_views.py --reference views --built "$copy" --insertion-bound 20 --insertion-corners ss ff
 copy=$(views_copy pin_layer)
 python3 $cases/make_handoff_bad.py lef views/decode_cluster.lef "$work/views_lef"
 cp "$work/views_lef/pin_layer.lef" "$copy/decode_cluster.lef"
