@@ -93,7 +93,7 @@ FLOW_ENV = DESIGN=$(TOP) PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(FLOW_DIR) \
 PORT_ARCS_FILE = $(filter-out none,$(PORT_ARCS))
 FLOW_COMMON = flow/setup.tcl $(LAYOUT_FILE) $(PLATFORM) $(SDC) $(PNR_TOOL_FILES)
 
-.PHONY: ci review placement-seed signoff-steps shared-steps compare-views-2.1 reset-known-final synth platform floorplan place cts port-hold route hold-eco final gds power power-groups hold-causes equiv early check-floorplan check-flow equiv-release equiv-release-cases \
+.PHONY: ci review placement-seed insertion-eco signoff-steps shared-steps compare-views-2.1 reset-known-final synth platform floorplan place cts port-hold route hold-eco final gds power power-groups hold-causes equiv early check-floorplan check-flow equiv-release equiv-release-cases \
     bench-1g scan-shift reset-known check-own-cases check-own views handoff compare-views check-handoff-cases bench \
     signoff signoff-steps release signoff-run signoff-run-1g scan-shift-final cell-report timing-excerpts \
     timing-excerpts-1g compare-views-2.0 power-groups-1g regress regress-ci timing-classes clean \
@@ -184,15 +184,32 @@ route: port-hold
 	$(call stage,$(FLOW_DIR)/5_route.odb,$(FLOW_DIR)/4_2_port_hold.odb flow/route.tcl flow/route_adjustments.tcl $(PORT_ARCS_FILE) $(FLOW_COMMON), \
 	    $(FLOW_ENV) $(call pnr_run,flow/route.tcl,$(LOG_DIR)/5_route.log),$(LOG_DIR)/5_route.log)
 
+# INSERTION DELAY ECO
+# The released layout's latest register of each clock is held to release
+# 1.1's views at SS on the routed database (flow/insertion_eco.tcl). The
+# derivative is held to no reference views and goes from routing to the hold
+# ECO.
+ifeq ($(PORT_ARCS),none)
+ROUTED_TARGET = route
+ROUTED_STAGE = 5_route
+else
+ROUTED_TARGET = insertion-eco
+ROUTED_STAGE = 5_0_insertion_eco
+endif
+
+insertion-eco: route
+	$(call stage,$(FLOW_DIR)/5_0_insertion_eco.odb,$(FLOW_DIR)/5_route.odb flow/insertion_eco.tcl flow/views_timing.tcl $(PORT_ARCS_FILE) $(FLOW_COMMON), \
+	    $(FLOW_ENV) $(call pnr_run,flow/insertion_eco.tcl,$(LOG_DIR)/5_0_insertion_eco.log),$(LOG_DIR)/5_0_insertion_eco.log)
+
 # HOLD ECO
 # Paths below the hold margin on the extracted routed database get their
 # buffers, in four rounds (both corners, SS, FF, both corners), and only the
 # changed nets are routed again.
-hold-eco: route
-	$(call stage,$(FLOW_DIR)/5_route_clocks.list,$(FLOW_DIR)/5_route.def flow/clock_parasitics.tcl $(PLATFORM) $(CLOCK_RC_TOOL_FILES), \
-	    $(FLOW_ENV) $(call clock_rc_run,flow/clock_parasitics.tcl,$(LOG_DIR)/5_route_clocks.log),$(LOG_DIR)/5_route_clocks.log)
-	$(call stage,$(FLOW_DIR)/5_1_hold_eco.odb,$(FLOW_DIR)/5_route.odb $(FLOW_DIR)/5_route_clocks.list flow/hold_eco.tcl $(PORT_ARCS_FILE) $(FLOW_COMMON), \
-	    $(FLOW_ENV) HOLD_ECO_ROUND=1 $(call pnr_run,flow/hold_eco.tcl,$(LOG_DIR)/5_1_hold_eco.log),$(LOG_DIR)/5_1_hold_eco.log)
+hold-eco: $(ROUTED_TARGET)
+	$(call stage,$(FLOW_DIR)/5_route_clocks.list,$(FLOW_DIR)/$(ROUTED_STAGE).def flow/clock_parasitics.tcl $(PLATFORM) $(CLOCK_RC_TOOL_FILES), \
+	    $(FLOW_ENV) ROUTED_STAGE=$(ROUTED_STAGE) $(call clock_rc_run,flow/clock_parasitics.tcl,$(LOG_DIR)/5_route_clocks.log),$(LOG_DIR)/5_route_clocks.log)
+	$(call stage,$(FLOW_DIR)/5_1_hold_eco.odb,$(FLOW_DIR)/$(ROUTED_STAGE).odb $(FLOW_DIR)/5_route_clocks.list flow/hold_eco.tcl $(PORT_ARCS_FILE) $(FLOW_COMMON), \
+	    $(FLOW_ENV) ROUTED_STAGE=$(ROUTED_STAGE) HOLD_ECO_ROUND=1 $(call pnr_run,flow/hold_eco.tcl,$(LOG_DIR)/5_1_hold_eco.log),$(LOG_DIR)/5_1_hold_eco.log)
 	$(call stage,$(FLOW_DIR)/5_2_hold_eco.odb,$(FLOW_DIR)/5_1_hold_eco.odb flow/hold_eco.tcl $(PORT_ARCS_FILE) $(FLOW_COMMON), \
 	    $(FLOW_ENV) HOLD_ECO_ROUND=2 $(call pnr_run,flow/hold_eco.tcl,$(LOG_DIR)/5_2_hold_eco.log),$(LOG_DIR)/5_2_hold_eco.log)
 	$(call stage,$(FLOW_DIR)/5_3_hold_eco.odb,$(FLOW_DIR)/5_2_hold_eco.odb flow/hold_eco.tcl $(PORT_ARCS_FILE) $(FLOW_COMMON), \
@@ -468,7 +485,7 @@ handoff_step = log=$(LOG_DIR)/7_handoff_$(4).log; echo "handoff $(4): log in $$l
 
 # The sum of the layout and scripts that the views were written from, kept
 # once every view has passed its check
-VIEWS_INPUTS = $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.def $(GDS) flow/handoff.tcl scripts/check_gds_layers.py \
+VIEWS_INPUTS = $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.def $(GDS) flow/handoff.tcl flow/views_timing.tcl scripts/check_gds_layers.py \
     scripts/check_netlists.py scripts/check_abstract.py $(FLOW_COMMON)
 VIEWS_SUM = $(HANDOFF_DIR)/work/views.inputs
 views_sum = sha256sum $(VIEWS_INPUTS) | sha256sum | cut -d' ' -f1
@@ -514,15 +531,18 @@ handoff: $(GDS_STAGE)
 	if [ -n "$$failed" ]; then echo "handoff constraints failed:$$failed"; exit 1; fi
 
 # VIEWS AGAINST THE REFERENCE
-# The abstract must keep the reference's outline, pins and straps, and no
-# hold-side arc of the Liberty views may get worse. The reference is the
-# views/ folder of a commit, and the views compared must be those of this
-# layout.
+# The abstract must keep the reference's outline, pins and straps, no
+# hold-side arc of the Liberty views may get worse, and each clock's earliest
+# and latest insertion delay at the rising edge must stay within 20 ps of the
+# reference's at SS and FF, compared at each input transition. The reference
+# is the views/ folder of a commit, and the views compared must be those of
+# this layout.
 VIEWS_REFERENCE = 887b292
 VIEWS_TOLERANCE_PS = 0
+VIEWS_INSERTION_BOUND_PS = 20
 VIEWS_LISTED_MISSES = views/listed_misses.tsv
 VIEWS_COMPARE_OUT = $(HANDOFF_DIR)/reports/views_vs_reference.rpt
-VIEWS_COMPARE_FLAGS =
+VIEWS_COMPARE_FLAGS = --insertion-bound $(VIEWS_INSERTION_BOUND_PS) --insertion-corners ss ff
 VIEW_FILES = $(TOP).lef $(foreach corner,$(HANDOFF_CORNERS),$(TOP)_$(corner).lib)
 VIEWS_REFERENCE_DIR = $(HANDOFF_DIR)/work/views_reference
 

@@ -10,7 +10,9 @@ read_lef $platform_tech_lef
 foreach lef [concat $platform_cell_lefs $platform_macro_lefs] {
   read_lef $lef
 }
-read_def $results/5_route.def
+# The routed database that the hold ECO rounds start from
+set routed_stage [expr {[info exists ::env(ROUTED_STAGE)] && $::env(ROUTED_STAGE) ne "" ? $::env(ROUTED_STAGE) : "5_route"}]
+read_def $results/$routed_stage.def
 
 # EXTRACTION
 # This extractor is sign-off's. It keeps each straight run of wire as one
@@ -26,7 +28,7 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 if {$clock_nets eq {}} {
-  error "no clock nets in $results/5_route.def"
+  error "no clock nets in $results/$routed_stage.def"
 }
 
 # CLOCK NETS

@@ -323,28 +323,8 @@ if {$step eq "constraints"} {
   exit
 }
 
-# CONSTRAINTS WITHOUT THE PORT DRIVER
-# write_timing_model counts the driver of the clock port into every arc, and
-# the top drives the pins with its own cells. The functional constraints are
-# read with every set_driving_cell line taken out, and the files they source
-# from constraints/ are copied in with them.
-proc constraints_without_driver {path} {
-  set text ""
-  set fp [open $path]
-  foreach line [split [read $fp] "\n"] {
-    if {[regexp {^\s*set_driving_cell\M} $line]} {
-      continue
-    }
-    if {[regexp {^\s*source\s+(constraints/\S+)\s*$} $line -> inner]} {
-      append text [constraints_without_driver $inner]
-      continue
-    }
-    append text $line "\n"
-  }
-  close $fp
-  return $text
-}
-
+# CONSTRAINTS WITHOUT THE PORT DRIVER (flow/views_timing.tcl)
+source [file join [file dirname [info script]] views_timing.tcl]
 set model_sdc $work/func_${corner}_no_driver.sdc
 set fp [open $model_sdc w]
 puts -nonewline $fp [constraints_without_driver $sdc_func]

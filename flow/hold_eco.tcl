@@ -7,7 +7,10 @@ set round [expr {[info exists ::env(HOLD_ECO_ROUND)] ? $::env(HOLD_ECO_ROUND) : 
 set corners [lindex {{ss ff} ss ff {ss ff}} [expr {$round - 1}]]
 source [file join [file dirname [info script]] setup.tcl]
 set ::clock_tree_built 1
-load_stage [expr {$round == 1 ? "5_route" : "5_[expr {$round - 1}]_hold_eco"}]
+# The first round starts from the routed database: the route stage's, or
+# the insertion ECO's on the released layout (ROUTED_STAGE)
+set routed_stage [env_or ROUTED_STAGE 5_route]
+load_stage [expr {$round == 1 ? $routed_stage : "5_[expr {$round - 1}]_hold_eco"}]
 
 set block [current_block]
 
@@ -17,7 +20,8 @@ set block [current_block]
 # from the tree to the SRAM clock buffers that reads the SRAM clock up to 3 ps
 # later, which took up to 4.8 ps off the hold of their inputs (run 26). These
 # rounds change no clock net, so the clock nets are timed on sign-off's
-# extractor's reading of 5_route (flow/clock_parasitics.tcl).
+# extractor's reading of the routed database that they start from
+# (flow/clock_parasitics.tcl).
 proc read_clock_parasitics {} {
   set list $::results/5_route_clocks.list
   if {![file exists $list]} {

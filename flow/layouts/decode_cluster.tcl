@@ -69,3 +69,10 @@ set spare_grid {rule bank_columns rows 6}
 # route stage's repair took 119.8 um2 and the cell area reached 6,780.3 um2.
 # From the seed the same netlist reads -7.0 ps there (run 38).
 set placement_seed flow/layouts/decode_cluster_seed.tsv
+
+# INSERTION DELAY OF RELEASE 1.1
+# The latest insertion delay of each clock in release 1.1's views at SS
+# (views/decode_cluster_ss.lib of 887b292, max_clock_tree_path at the rising
+# edge and 0 ps transition), which flow/insertion_eco.tcl holds the routed
+# layout to.
+set views_latest_insertion_ss {core_clk 230.35 reg_clk 220.44}
