@@ -389,6 +389,16 @@ Runs
      - 0
      - 0 router, 0 counted at sign-off
      - 6,720 released, 6,704 portrait
+   * - `40 <40_insertion_eco.rst>`_
+     - 617fb65
+     - the released layout with the insertion ECO: core_clk's latest
+       register at SS 5.97 ps before release 1.1's views (29.30 before)
+     - released +69.5 (1.0 GHz), +147.1 (900 MHz)
+     - 0
+     - +8.2 (FF)
+     - 0
+     - 0 router, 0 counted at sign-off
+     - 6,722 released
 
 Slack is setup at SS in ``func``, with ideal clocks before the clock tree
 (runs 01 to 03), extracted in the flow after routing (run 04) and from the
