@@ -46,7 +46,8 @@ The fix
   hold, and judges the rising edge within 20 ps at SS and FF
   (``VIEWS_COMPARE_FLAGS``). On release 2.3's views it fails with
   ``FAIL ss: core_clk latest insertion delay at the rising edge moved
-  -29.30 ps at 0 ps transition, beyond 20 ps``. The bad case in
+  -29.30 ps at 0 ps transition, beyond 20 ps``, and exits 1
+  (``runs/40_views_insertion_2_3.txt``). The bad case in
   ``tests/cases/own_checks_bad_inputs.sh`` moves one latest insertion by
   -21 ps and must fail.
 - ``flow/insertion_eco.tcl`` (``make insertion-eco``) reads ``5_route`` as
