@@ -185,10 +185,13 @@ release 1.3 (commit 96c5905).
      - The port arcs of release 1.1's views are kept: repair holds the
        outputs and inputs to a table of them
        (``constraints/port_arcs_release_1_1.tsv``), the clock tree stage
-       keeps the port registers within 15 ps of release 1.1's arrivals, and
-       the views are compared arc by arc.
+       keeps the port registers within 15 ps of release 1.1's arrivals, the
+       insertion ECO keeps each clock's latest register within 15 ps of
+       release 1.1's views at SS, and the views are compared arc by arc and
+       insertion delay by insertion delay at the rising edge.
      - Port arrivals against the mean in run 15; ``make compare-views`` and
-       the views' insertion delays against release 1.1's in run 16
+       the views' insertion delays against release 1.1's in run 16; the
+       insertion bound failing on release 2.3's views and met in run 40
    * - P4
      - A lower hold target invites a smaller repair margin, and a 5 ps margin
        once ended at -0.4 ps at sign-off. Flat chip timing reads hold inside a

@@ -36,9 +36,53 @@ it. The releases and their commits are:
      - 0bd0306
      - 39 (the bank order and the selection at byte 14, both layouts laid
        out again, the released one placed from release 2.2's registers)
+   * - 2.4
+     - e3d0c9e
+     - 41 (the released layout's insertion delay held to release 1.1's
+       views, not signed off: the derivative's hand-off at SS)
 
 ``runs/index.rst`` lists every run with its commit. The sections below keep
 the comparisons that the README carried at each release, newest first.
+
+Release 2.4 against release 2.3
+-------------------------------
+
+Release 2.4 keeps release 2.3's RTL and derivative. The released layout
+gets one clock buffer at the gate of the fill request registers from the
+insertion ECO on the routed database, and the views are compared with
+release 1.1's insertion delays edge by edge. Its records are
+``runs/40_insertion_eco.rst`` (the cause, the stage and the record runs)
+and ``runs/41_release_2_4.rst`` (the release run). Release 2.3 was not
+signed off, for the derivative's hand-off at SS, and neither is 2.4, for
+the same three comparisons.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (released layout)
+     - 2.3
+     - 2.4
+   * - core_clk latest insertion at SS against release 1.1's views, rising
+       edge (ps)
+     - -29.30
+     - -5.97
+   * - setup at SS, 1.0 GHz and 900 MHz (ps)
+     - +69.5, +146.6
+     - +69.5, +147.1
+   * - hold at FF (ps)
+     - +8.2
+     - +8.2
+   * - power outside the SRAMs, 1.0 GHz (mW)
+     - 13.145
+     - 13.145
+   * - cell area (um2, at most 6,733.9)
+     - 6,720.1
+     - 6,721.6
+   * - hold buffers
+     - 1,737
+     - 1,761
+
+The open items of release 2.3, listed below, stay open in release 2.4.
 
 Release 2.3 against release 2.2
 -------------------------------

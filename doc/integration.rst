@@ -12,6 +12,57 @@ give what the chip must provide around the block. The ports and their
 behaviour are specified in the Decode cluster interface note, and the
 floorplan, clocking and power grid in the Brassica-DEC decode cluster plan.
 
+Release 2.4
+-----------
+
+Release 2.4 gives the released layout back the insertion delay that the
+chip's tree was balanced against. The RTL, the derivative and its views are
+release 2.3's. For the chip it changes:
+
+- Nothing in the footprint. The abstract equals release 1.1's byte for
+  byte.
+- The Liberty views of the released layout (``views/``). Each clock's
+  earliest and latest insertion delay at the rising edge lies within 20 ps
+  of release 1.1's views at SS and FF, at every input transition of the
+  tables (below). No hold-side arc is worse than release 1.1's, and the
+  minimum periods at SS stay 946.9 ps on core_clk and 1,189.1 ps on
+  reg_clk.
+- The fill request outputs (``fill_req_valid``, ``fill_req_thread``,
+  ``fill_req_addr``) leave 25 ps later at SS and 14.5 ps later at FF than
+  in release 2.3, since their registers' branch carries one more clock
+  buffer. Their minimum delays grow by as much.
+
+Insertion delays of the released layout against release 1.1's views, at
+the rising edge, the largest change over the input transitions, in ps
+(``make compare-views``, run 41):
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - earliest
+     - latest
+   * - core_clk
+     - SS
+     - -8.0
+     - -6.0
+   * - core_clk
+     - FF
+     - -6.6
+     - +3.8
+   * - reg_clk
+     - SS
+     - -14.1
+     - +15.2
+   * - reg_clk
+     - FF
+     - -7.8
+     - +13.4
+
+The falling edge clocks no register or SRAM, and its tables are not held:
+reg_clk's latest falling edge at SS lies 27.1 ps after release 1.1's.
+
 Release 2.3
 -----------
 
@@ -27,9 +78,8 @@ the block. For the chip it changes:
   released layout's minimum periods at SS are 946.9 ps on core_clk and
   1,189.1 ps on reg_clk, the derivative's 921.0 and 1,018.9 ps. The
   released layout's views have no hold-side arc worse than release 1.1's,
-  and its insertion delays lie within 8.0 ps of release 1.1's at FF
-  (core_clk latest, earlier), 13.2 ps at TT and 21.0 ps at SS (core_clk
-  latest, earlier), and its reg_clk latest lies 12.6 ps later at SS.
+  but core_clk's latest register at SS arrives 29.3 ps before release
+  1.1's at the rising edge, past the 20 ps allowed (mended in release 2.4).
 - The constraints of the 900 MHz grade, ``decode_cluster_func_900mhz.sdc``,
   beside the 1.0 GHz file (Port timing).
 - Power outside the SRAMs: 11.832 and 13.145 mW on the released layout at

@@ -399,6 +399,18 @@ Runs
      - 0
      - 0 router, 0 counted at sign-off
      - 6,722 released
+   * - `41 <41_release_2_4.rst>`_
+     - e3d0c9e
+     - ``make release`` on a clean checkout (release 2.4), its sign-off
+       steps resumed after the disk filled: SIGNOFF PASS with the release
+       bars on all four configurations, the derivative's ``make handoff``
+       failed at SS
+     - released +69.5 (1.0 GHz), +147.1 (900 MHz); portrait +91.9, +174.3
+     - 0
+     - +8.2 (FF), portrait +7.6
+     - 0
+     - 0 router, 0 counted at sign-off
+     - 6,722 released, 6,704 portrait
 
 Slack is setup at SS in ``func``, with ideal clocks before the clock tree
 (runs 01 to 03), extracted in the flow after routing (run 04) and from the
